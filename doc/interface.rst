@@ -368,6 +368,14 @@ errors of each checked word, saturating at 255. A lane that is not LOCKED in
 any cycle of the window reports 255, the worst value, whatever it counted.
 So a dead lane never reads as a good point.
 
+The window is a four-phase handshake in LCLK. The top raises ``win_open``;
+the partition clears the counts, starts counting and lowers ``win_done``.
+The top counts the dwell from the cycle in which it sees ``win_done`` low,
+then lowers ``win_open``. The partition stops counting and raises
+``win_done``, and ``win_counts`` then holds until the next window. A module
+that does not answer either step within 256 LCLK cycles is skipped at that
+point.
+
 Timestamp
 ---------
 
@@ -613,7 +621,7 @@ counting up. It first sets ``win_sweep`` to every module, then, at each
 point, drives the point on every swept module's ``phy_ctl``, waits the
 settle time, opens the window on the modules whose RCLK is not idle for the
 dwell time, closes it, waits for each to answer, and writes each answering
-module's counts to its map. After the last point it drives the operating
+module's counts to its map. The next point starts when every write is done. After the last point it drives the operating
 points again, waits the settle time and clears ``win_sweep``. A module
 whose RCLK is idle at a point is skipped there, is marked in
 ``SWEEP_STATUS``, and its map word for that point is not written.
