@@ -1,0 +1,49 @@
+# LIBRARIES
+set_thread_count $::env(THREADS)
+
+foreach lib $::env(SYNTH_LIBS) {
+  read_liberty $lib
+}
+foreach lib $::env(SYNTH_MACRO_LIBS) {
+  read_liberty $lib
+}
+read_lef $::env(TECH_LEF)
+foreach lef $::env(SYNTH_LEFS) {
+  read_lef $lef
+}
+
+# No scan twin exists for DFFHQx4, and the scan swap after the floorplan
+# turns every DFFHQN into an SDFH, so only those flops may be mapped.
+set_dont_use $::env(DONT_USE_CELLS)
+
+# DESIGN
+set rtl_options [list -top $::env(TOP)]
+foreach module $::env(SYNTH_BLACKBOXES) {
+  lappend rtl_options -blackbox $module
+}
+read_rtl {*}$rtl_options $::env(SYNTH_FILES)
+
+# Registers pair by name with the RTL for the sign-off checks, and none
+# may hold its complement.
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+# ESTIMATE
+set_layout_estimate -figures $::env(SYNTH_FIGURES)
+
+# CONSTRAINTS
+read_sdc -read_dir $::env(SDC_HELPER_DIR) $::env(SYNTH_SDC)
+
+# BUILD
+synthesize -effort $::env(SYNTH_EFFORT)
+
+# REPORTS
+set reports $::env(SYNTH_REPORTS)
+report_results > $reports/synth_results.txt
+report_estimate -path_count 4 > $reports/synth_estimate.txt
+report_cell_usage -flat > $reports/synth_cells.txt
+report_checks -path_count 20 > $reports/synth_checks.txt
+report_results
+
+write_netlist $::env(SYNTH_NETLIST)
