@@ -1,0 +1,101 @@
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.SECONDARY:
+
+include flow/config.mk
+include tools/tools.mk
+
+OPENROAD ?= openroad
+MODE ?= HI
+
+# LEVELS
+lane_partition_RTL = $(sort $(wildcard rtl/common/*.sv rtl/partition/*.sv))
+lane_partition_SDC = constraints/lane_partition.sdc
+lane_partition_MACRO_LEFS =
+lane_partition_MACRO_LIBS_SS =
+lane_partition_PLACE_DENSITY = 0.78
+
+VIEWS := build/lane_partition/views
+d2d_bist_RTL = $(sort $(wildcard rtl/common/*.sv rtl/top/*.sv))
+d2d_bist_SDC = constraints/d2d_bist.sdc
+d2d_bist_MACRO_LEFS = $(SRAM_LEFS) $(VIEWS)/lane_partition.lef
+d2d_bist_MACRO_LIBS_SS = $(SRAM_LIBS) $(VIEWS)/lane_partition_ss.lib
+d2d_bist_PLACE_DENSITY = 0.72
+
+# Settings that every stage of a level sees
+stage_env = LEVEL=$(1) TOP=$(1) BUILD_DIR=build/$(1) SIGNOFF_MODE=$(MODE) \
+	SDC_FILE=$($(1)_SDC) LIBS="$(LIBS_SS)" MACRO_LEFS="$($(1)_MACRO_LEFS)" MACRO_LIBS="$($(1)_MACRO_LIBS_SS)" \
+	PLACE_DENSITY=$($(1)_PLACE_DENSITY) PORT_BUFFER=BUFx4_ASAP7_75t_L
+
+synth_env = SYNTH_FILES="$($(1)_RTL)" SYNTH_SDC=$($(1)_SDC) SYNTH_LIBS="$(LIBS_SS)" \
+	SYNTH_MACRO_LIBS="$($(1)_MACRO_LIBS_SS)" SYNTH_LEFS="$(SC_LEFS) $($(1)_MACRO_LEFS)" \
+	SYNTH_BLACKBOXES= SYNTH_EFFORT=high SYNTH_FIGURES= SYNTH_NETLIST=build/$(1)/1_synth.v \
+	SYNTH_REPORTS=build/$(1)/reports SDC_HELPER_DIR=/opt/signoff
+
+.PHONY: all synth place views images clean FORCE
+all: place views
+
+synth: build/lane_partition/1_synth.v build/d2d_bist/1_synth.v
+place: build/lane_partition/4_place.def build/d2d_bist/4_place.def
+views: $(VIEWS)/lane_partition.lef
+images: doc/images/lane_partition.png doc/images/d2d_bist.png
+
+lane_partition d2d_bist: %: build/%/4_place.def
+
+# STAMPS
+# A stage reruns when the content of its inputs or settings changes, not
+# their dates: its stamp holds their md5 and is rewritten only on a change.
+stamp = @mkdir -p build/$(1)/logs build/$(1)/reports; \
+	{ md5sum $(filter-out FORCE,$^); echo '$(call stage_env,$(1))'; } | md5sum > $@.new; \
+	cmp -s $@.new $@ && rm -f $@.new || mv -f $@.new $@
+
+COMMON := flow/config.mk tools/tools.mk
+
+build/%/1_synth.md5: tools/synth.tcl $(COMMON) FORCE ; $(call stamp,$*)
+build/%/2_floorplan.md5: build/%/1_synth.v flow/%/floorplan.tcl flow/scan_swap.tcl flow/libraries.tcl $(COMMON) FORCE ; $(call stamp,$*)
+build/%/3_pdn.md5: build/%/2_floorplan.odb flow/%/pdn.tcl flow/libraries.tcl $(COMMON) FORCE ; $(call stamp,$*)
+build/%/4_place.md5: build/%/3_pdn.odb flow/place.tcl flow/libraries.tcl $(COMMON) FORCE ; $(call stamp,$*)
+
+build/lane_partition/1_synth.md5: $(lane_partition_RTL) $(lane_partition_SDC)
+build/d2d_bist/1_synth.md5: $(d2d_bist_RTL) $(d2d_bist_SDC) $(d2d_bist_MACRO_LEFS) $(d2d_bist_MACRO_LIBS_SS)
+build/d2d_bist/2_floorplan.md5: $(d2d_bist_MACRO_LEFS)
+
+# STAGES
+build/%/1_synth.v: build/%/1_synth.md5
+	$(call stage_env,$*) $(call synth_env,$*) $(call run_synth,$*)
+
+build/%/2_floorplan.odb: build/%/2_floorplan.md5
+	$(call stage_env,$*) $(call run_pnr,$*,2_floorplan,flow/$*/floorplan.tcl)
+
+build/%/3_pdn.odb: build/%/3_pdn.md5
+	$(call stage_env,$*) $(call run_pnr,$*,3_pdn,flow/$*/pdn.tcl)
+
+build/%/4_place.odb build/%/4_place.def: build/%/4_place.md5
+	$(call stage_env,$*) $(call run_pnr,$*,4_place,flow/place.tcl)
+
+# PARTITION VIEWS
+# The abstract and one timing model per corner, each corner in a session of
+# its own, from the constraints without their driving cells.
+VIEW_SOURCE := 4_place
+build/lane_partition/views.md5: build/lane_partition/$(VIEW_SOURCE).odb $(lane_partition_SDC) flow/views.tcl $(COMMON) FORCE
+	$(call stamp,lane_partition)
+
+view = $(call stage_env,lane_partition) LIBS="$(LIBS_$(1))" SDC_FILE=$(VIEWS)/lane_partition.sdc \
+	VIEW_SOURCE=$(VIEW_SOURCE) VIEW_CORNER=$(1) $(call run_pnr,lane_partition,views_$(1),flow/views.tcl)
+
+$(VIEWS)/lane_partition.lef $(VIEWS)/lane_partition_ss.lib: build/lane_partition/views.md5
+	@mkdir -p $(VIEWS)
+	grep -v set_driving_cell $(lane_partition_SDC) > $(VIEWS)/lane_partition.sdc
+	$(call view,SS)
+	$(call view,FF)
+	$(call view,TT)
+
+# PICTURES
+# The picture is cut to 16 colours to stay small in the repository.
+doc/images/%.png: build/%/4_place.def flow/image.tcl
+	$(call stage_env,$*) DEF_FILE=$< IMAGE_FILE=build/$*/$*.png QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_splash -exit flow/image.tcl > build/$*/logs/image.log 2>&1
+	convert build/$*/$*.png -colors 16 PNG8:$@
+
+clean:
+	rm -rf build/lane_partition build/d2d_bist
