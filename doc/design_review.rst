@@ -5,7 +5,9 @@ The plan was reviewed twice before design work, against the requirements
 and the plan alone. Every finding was shown with a concrete failing case.
 Findings R1 to R12 come from the first review and C1 to C5 from the second,
 which took the plan with its fixes. No requirement was eased. A finding
-stays open until the test or run that covers it passes. No covering test or
+stays open until the test or run that covers it passes. Bench runs are
+named by their ``+test=`` argument and sign-off checks by their names in the
+sign-off command. No covering test or
 run has passed yet, so every row is open.
 
 .. list-table::
