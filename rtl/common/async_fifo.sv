@@ -1,0 +1,193 @@
+// Dual-clock FIFO with Gray pointers and a reset handshake that clears both sides.
+module async_fifo #(
+  parameter int WIDTH = 64,
+  parameter int DEPTH_LOG2 = 4
+) (
+  input  logic             wclk,
+  input  logic             wrst_n,
+  input  logic             w_valid,
+  input  logic [WIDTH-1:0] w_data,
+  output logic             w_ready,
+  output logic             w_active,
+  input  logic             rclk,
+  input  logic             rrst_n,
+  output logic             r_valid,
+  output logic [WIDTH-1:0] r_data,
+  input  logic             r_ready,
+  output logic             r_active
+);
+
+  localparam int DEPTH = 2 ** DEPTH_LOG2;
+  localparam int PTR_WIDTH = DEPTH_LOG2 + 1;
+
+  // A side that leaves reset waits for this many observed edges of the peer's
+  // beat before it trusts the peer's acknowledge. Three may predate the reset,
+  // six cover the peer's synchronizer, delay flop, state and acknowledge, and
+  // three more let the acknowledge itself cross back.
+  localparam logic [3:0] PEER_BEATS = 4'd12;
+
+  // STORAGE
+  logic [WIDTH-1:0] memory [DEPTH];
+
+  // WRITE SIDE STATE
+  logic [PTR_WIDTH-1:0] wptr_bin;
+  logic [PTR_WIDTH-1:0] wptr_gray;
+  logic [PTR_WIDTH-1:0] wptr_next;
+  logic [PTR_WIDTH-1:0] rptr_gray_wclk;     // read pointer seen in wclk
+  logic [2:0]           read_state_wclk;    // alive, ack, beat seen in wclk
+  logic                 w_alive;
+  logic                 w_ack;
+  logic                 w_beat;
+  logic                 w_join;
+  logic                 w_clear_step;
+  logic                 w_peer_down_q;
+  logic                 r_alive_seen;       // extra stage against pointer skew
+  logic                 r_beat_prev;
+  logic [3:0]           w_beat_count;
+  logic                 w_window_done;
+  logic                 w_rejoin;
+  logic                 w_full;
+  logic                 w_write;
+
+  // READ SIDE STATE
+  logic [PTR_WIDTH-1:0] rptr_bin;
+  logic [PTR_WIDTH-1:0] rptr_gray;
+  logic [PTR_WIDTH-1:0] rptr_next;
+  logic [PTR_WIDTH-1:0] wptr_gray_rclk;     // write pointer seen in rclk
+  logic [2:0]           write_state_rclk;   // alive, ack, beat seen in rclk
+  logic                 r_alive;
+  logic                 r_ack;
+  logic                 r_beat;
+  logic                 r_clear;
+  logic                 r_join;
+  logic                 w_alive_seen;       // extra stage against pointer skew
+  logic                 w_beat_prev;
+  logic [3:0]           r_beat_count;
+  logic                 r_window_done;
+  logic                 r_rejoin;
+  logic                 r_empty;
+  logic                 r_read;
+
+  // CROSSINGS
+  sync_2ff #(.WIDTH(PTR_WIDTH)) u_sync_rptr (
+    .clk (wclk),
+    .d   (rptr_gray),
+    .q   (rptr_gray_wclk)
+  );
+
+  sync_2ff #(.WIDTH(3)) u_sync_read_state (
+    .clk (wclk),
+    .d   ({r_alive, r_ack, r_beat}),
+    .q   (read_state_wclk)
+  );
+
+  sync_2ff #(.WIDTH(PTR_WIDTH)) u_sync_wptr (
+    .clk (rclk),
+    .d   (wptr_gray),
+    .q   (wptr_gray_rclk)
+  );
+
+  sync_2ff #(.WIDTH(3)) u_sync_write_state (
+    .clk (rclk),
+    .d   ({w_alive, w_ack, w_beat}),
+    .q   (write_state_rclk)
+  );
+
+  // WRITE CONTROL
+  assign wptr_next = wptr_bin + 1'b1;
+  assign w_full = wptr_gray == {~rptr_gray_wclk[PTR_WIDTH-1:PTR_WIDTH-2], rptr_gray_wclk[PTR_WIDTH-3:0]};
+  assign w_ready = wrst_n & w_join & ~w_full;
+  assign w_write = w_valid & w_ready;
+  assign w_window_done = w_beat_count == PEER_BEATS;
+  assign w_rejoin = ~w_alive & w_window_done & read_state_wclk[1];
+  assign w_active = w_join;
+
+  // The write pointer is kept through a write-side reset so that the read
+  // side can drain what was written. It is cleared while the read side is
+  // down, and once more when this side rejoins after the read side has
+  // drained and acknowledged.
+  always_ff @(posedge wclk) begin
+    r_alive_seen <= read_state_wclk[2];
+    r_beat_prev <= read_state_wclk[0];
+    w_peer_down_q <= ~r_alive_seen;
+    w_ack <= wrst_n & ~r_alive_seen & w_peer_down_q;
+
+    if (!r_alive_seen || w_rejoin) begin
+      wptr_bin <= '0;
+      wptr_gray <= '0;
+    end else if (w_write) begin
+      wptr_bin <= wptr_next;
+      wptr_gray <= wptr_next ^ (wptr_next >> 1);
+    end
+
+    if (!wrst_n) begin
+      w_alive <= 1'b0;
+      w_beat <= 1'b0;
+      w_beat_count <= '0;
+      w_clear_step <= 1'b0;
+      w_join <= 1'b0;
+    end else begin
+      w_beat <= ~w_beat;
+      if (!w_window_done && read_state_wclk[0] != r_beat_prev)
+        w_beat_count <= w_beat_count + 1'b1;
+      w_clear_step <= w_rejoin;
+      if (w_rejoin && w_clear_step)
+        w_alive <= 1'b1;
+      w_join <= w_alive & r_alive_seen;
+    end
+  end
+
+  always_ff @(posedge wclk) begin
+    if (w_write)
+      memory[wptr_bin[DEPTH_LOG2-1:0]] <= w_data;
+  end
+
+  // READ CONTROL
+  assign rptr_next = rptr_bin + 1'b1;
+  assign r_empty = rptr_gray == wptr_gray_rclk;
+  assign r_valid = rrst_n & r_alive & ~r_clear & ~r_empty;
+  assign r_read = r_valid & r_ready;
+  assign r_data = memory[rptr_bin[DEPTH_LOG2-1:0]];
+  assign r_window_done = r_beat_count == PEER_BEATS;
+  assign r_rejoin = ~r_alive & r_window_done & write_state_rclk[1];
+  assign r_active = r_join;
+
+  // After a write-side reset the read side goes on reading until it reaches
+  // the held write pointer, then clears its own pointer and acknowledges.
+  always_ff @(posedge rclk) begin
+    w_alive_seen <= write_state_rclk[2];
+    w_beat_prev <= write_state_rclk[0];
+
+    if (!rrst_n) begin
+      r_alive <= 1'b0;
+      r_ack <= 1'b0;
+      r_beat <= 1'b0;
+      r_beat_count <= '0;
+      r_clear <= 1'b1;
+      r_join <= 1'b0;
+      rptr_bin <= '0;
+      rptr_gray <= '0;
+    end else begin
+      r_beat <= ~r_beat;
+      if (!r_window_done && write_state_rclk[0] != w_beat_prev)
+        r_beat_count <= r_beat_count + 1'b1;
+      if (r_rejoin)
+        r_alive <= 1'b1;
+      r_ack <= r_clear & ~w_alive_seen;
+      r_join <= r_alive & ~r_clear & w_alive_seen;
+
+      if (r_clear) begin
+        if (r_alive && w_alive_seen)
+          r_clear <= 1'b0;
+      end else if (!w_alive_seen && r_empty) begin
+        r_clear <= 1'b1;
+        rptr_bin <= '0;
+        rptr_gray <= '0;
+      end else if (r_read) begin
+        rptr_bin <= rptr_next;
+        rptr_gray <= rptr_next ^ (rptr_next >> 1);
+      end
+    end
+  end
+
+endmodule
