@@ -1,0 +1,180 @@
+source flow/libraries.tcl
+
+read_verilog $::env(BUILD_DIR)/1_synth.v
+link_design $::env(TOP)
+read_sdc $::env(SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+source flow/scan_swap.tcl
+
+# MACROS BY QUERY
+set block [ord::get_db_block]
+proc microns {dbu} {
+  return [ord::dbu_to_microns $dbu]
+}
+
+proc instances_of {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] == $master_name} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+# The first index in an SRAM's instance name is its module, and the second,
+# on a margin map, the map (phase bit 4).
+proc name_indexes {inst} {
+  return [regexp -all -inline {[0-9]+} [$inst getName]]
+}
+
+set partitions [instances_of lane_partition]
+set logs [instances_of fakeram_256x64]
+set maps [instances_of fakeram_256x128]
+if {[llength $partitions] != 8 || [llength $logs] != 8 || [llength $maps] != 16} {
+  error "floorplan: expected 8 partitions, 8 logs and 16 maps"
+}
+set partition_master [[lindex $partitions 0] getMaster]
+set partition_width [microns [$partition_master getWidth]]
+set partition_height [microns [$partition_master getHeight]]
+set log_master [[lindex $logs 0] getMaster]
+set map_master [[lindex $maps 0] getMaster]
+set sram_width [microns [$map_master getWidth]]
+set map_height [microns [$map_master getHeight]]
+
+# OUTLINE
+# From south to north: the port buffer strip, the partition row, a gap for
+# lclk_switch and the LCLK trunk, the SRAM band and the shared logic band.
+# Macro origins sit on multiples of the M4 and M5 pitch (0.048 um), so that
+# the macros' pins fall on the top's tracks.
+set row_height 0.270
+set core_margin_x 0.540
+set core_margin_y 1.080
+set strip_height [expr {8 * $row_height}]
+set macro_halo 1.080
+set channel 6.0
+set trunk_gap 4.320
+set north_band 32.400
+set row_west 1.104
+
+set row_width [expr {8 * $partition_width + 7 * $channel}]
+set die_width [expr {$row_width + 2 * $row_west}]
+set partition_y [expr {$core_margin_y + $strip_height + $macro_halo}]
+set sram_y [expr {ceil(($partition_y + $partition_height + $trunk_gap) / 0.048) * 0.048}]
+set die_height [expr {$sram_y + $map_height + $north_band + $core_margin_y}]
+set die_height [expr {ceil($die_height / (2 * $row_height)) * 2 * $row_height}]
+puts [format "outline: die %.3f x %.3f um, partitions at y %.3f, SRAMs at y %.3f" \
+  $die_width $die_height $partition_y $sram_y]
+
+initialize_floorplan -site $::env(SITE) \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin_x $core_margin_y \
+    [expr {$die_width - $core_margin_x}] [expr {$die_height - $core_margin_y}]]
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# PARTITIONS
+# u_module0 at the west, all upright, so that every partition's lane order
+# runs west to east like the top's pins.
+set pitch [expr {$partition_width + $channel}]
+set module_x {}
+for {set module 0} {$module < 8} {incr module} {
+  lappend module_x [expr {$row_west + $module * $pitch}]
+  place_macro -macro_name u_module$module \
+    -location [list [lindex $module_x end] $partition_y] -orientation R0
+}
+
+# SRAMS
+# Each module's column holds, from west to east: margin map 0, mirrored so
+# that its pins face east, the margin logic, margin map 1 and the log logic
+# with their pins facing west, and the error log at the east end of the
+# column. The two logic columns are at least 14 um of row each beside the
+# halos, so that their rows keep their taps.
+set margin_column 17.840
+foreach inst $maps {
+  lassign [name_indexes $inst] module map
+  set x [lindex $module_x $module]
+  if {$map == 0} {
+    place_macro -macro_name [$inst getName] -location [list $x $sram_y] -orientation MY
+  } else {
+    set x [expr {$x + $sram_width + $margin_column}]
+    place_macro -macro_name [$inst getName] -location [list $x $sram_y] -orientation R0
+  }
+}
+foreach inst $logs {
+  set module [lindex [name_indexes $inst] 0]
+  set x [expr {[lindex $module_x $module] + $partition_width - $sram_width}]
+  place_macro -macro_name [$inst getName] -location [list $x $sram_y] -orientation R0
+}
+
+# CHANNELS
+# The 6 um channels between partitions, and between one module's error log
+# and the next module's margin map, hold no cells: rows that short beside a
+# macro get no taps. The trunk gap between them keeps its rows.
+set log_height [microns [$log_master getHeight]]
+proc block_channel {x0 x1 y0 y1} {
+  odb::dbBlockage_create [ord::get_db_block] \
+    [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]
+}
+
+for {set module 0} {$module < 7} {incr module} {
+  set x0 [expr {[lindex $module_x $module] + $partition_width}]
+  set x1 [lindex $module_x [expr {$module + 1}]]
+  block_channel $x0 $x1 [expr {$partition_y - $macro_halo}] [expr {$partition_y + $partition_height + $macro_halo}]
+  block_channel $x0 $x1 [expr {$sram_y - $macro_halo}] [expr {$sram_y + $log_height + $macro_halo}]
+}
+
+# PINS
+# Each PHY pin lies straight south of the partition pin that it feeds, and
+# the PLL clocks and rate select enter between u_module3 and u_module4.
+set pin_pitch 0.144
+set south_pins 0
+foreach partition $partitions {
+  foreach iterm [$partition getITerms] {
+    set net [$iterm getNet]
+    if {$net == "NULL" || [$iterm isSpecial]} {
+      continue
+    }
+    set bbox [$iterm getBBox]
+    if {[$bbox yMin] > [ord::microns_to_dbu $partition_y] + 10} {
+      continue
+    }
+    foreach bterm [$net getBTerms] {
+      set x [microns [expr {([$bbox xMin] + [$bbox xMax]) / 2}]]
+      place_pin -pin_name [$bterm getName] -layer M5 -location [list $x 0] -force_to_die_boundary
+      incr south_pins
+    }
+  }
+}
+puts "pins: $south_pins under the partitions"
+
+set clock_x [expr {[lindex $module_x 3] + $partition_width + $channel / 2}]
+foreach name {tclk_hi rate_lo tclk_lo} offset {-1 0 1} {
+  place_pin -pin_name $name -layer M5 -location [list [expr {$clock_x + $offset * $pin_pitch}] 0] \
+    -force_to_die_boundary
+}
+
+# The sideband, scan, test clock and reset pins at the north centre, above
+# the shared logic.
+set north_names {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getFirstPinPlacementStatus] == "NONE"} {
+    lappend north_names [$bterm getName]
+  }
+}
+set north_names [lsort -dictionary $north_names]
+set x [expr {$die_width / 2 - ([llength $north_names] - 1) * $pin_pitch / 2}]
+foreach name $north_names {
+  place_pin -pin_name $name -layer M5 -location [list $x $die_height] -force_to_die_boundary
+  set x [expr {$x + $pin_pitch}]
+}
+puts "pins: [llength $north_names] on the north edge"
+
+# TAPS
+# Row pieces under 14 um beside macros are dropped rather than left without
+# taps.
+tapcell -distance 25 -tapcell_master $::env(TAP_CELL) -endcap_master $::env(TAP_CELL) \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width 14
+
+report_design_area
+write_db $::env(BUILD_DIR)/2_floorplan.odb
