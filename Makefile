@@ -16,7 +16,10 @@ lane_partition_MACRO_LIBS_SS =
 lane_partition_PLACE_DENSITY = 0.78
 
 VIEWS := build/lane_partition/views
-d2d_bist_RTL = $(sort $(wildcard rtl/common/*.sv rtl/top/*.sv))
+# The partitions are macros at the top: their RTL is read only for the
+# module's ports and parameters, and their timing comes from the views.
+d2d_bist_RTL = $(sort $(wildcard rtl/common/*.sv rtl/partition/*.sv rtl/top/*.sv))
+d2d_bist_BLACKBOXES = lane_partition
 d2d_bist_SDC = constraints/d2d_bist.sdc
 d2d_bist_MACRO_LEFS = $(SRAM_LEFS) $(VIEWS)/lane_partition.lef
 d2d_bist_MACRO_LIBS_SS = $(SRAM_LIBS) $(VIEWS)/lane_partition_ss.lib
@@ -29,7 +32,7 @@ stage_env = LEVEL=$(1) TOP=$(1) BUILD_DIR=build/$(1) SIGNOFF_MODE=$(MODE) \
 
 synth_env = SYNTH_FILES="$($(1)_RTL)" SYNTH_SDC=$($(1)_SDC) SYNTH_LIBS="$(LIBS_SS)" \
 	SYNTH_MACRO_LIBS="$($(1)_MACRO_LIBS_SS)" SYNTH_LEFS="$(SC_LEFS) $($(1)_MACRO_LEFS)" \
-	SYNTH_BLACKBOXES= SYNTH_EFFORT=high SYNTH_FIGURES= SYNTH_NETLIST=build/$(1)/1_synth.v \
+	SYNTH_BLACKBOXES="$($(1)_BLACKBOXES)" SYNTH_EFFORT=high SYNTH_FIGURES= SYNTH_NETLIST=build/$(1)/1_synth.v \
 	SYNTH_REPORTS=build/$(1)/reports SDC_HELPER_DIR=/opt/signoff
 
 .PHONY: all synth place views images clean FORCE

@@ -37,5 +37,30 @@ report_design_area
 report_worst_slack -max
 report_tns
 
+# CELL COUNTS
+# Standard cells by threshold flavour, taps and macros apart; SLVT is held
+# to 28% of the cells.
+set counts [dict create L 0 SL 0 R 0]
+set cell_area 0.0
+set macros 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    incr macros
+    continue
+  }
+  if {[$master getType] != "CORE" || ![regexp {_ASAP7_75t_(L|SL|R)$} [$master getName] -> flavour]} {
+    continue
+  }
+  dict incr counts $flavour
+  set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / 1e6}]
+}
+set cells [expr {[dict get $counts L] + [dict get $counts SL] + [dict get $counts R]}]
+set report [open $reports/place_cells.txt w]
+puts $report [format "cells %d (LVT %d, SLVT %d, RVT %d), SLVT %.1f%%, cell area %.1f um2, macros %d" \
+  $cells [dict get $counts L] [dict get $counts SL] [dict get $counts R] \
+  [expr {100.0 * [dict get $counts SL] / max($cells, 1)}] $cell_area $macros]
+close $report
+
 write_db $::env(BUILD_DIR)/4_place.odb
 write_def $::env(BUILD_DIR)/4_place.def
