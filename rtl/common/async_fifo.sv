@@ -20,11 +20,12 @@ module async_fifo #(
   localparam int DEPTH = 2 ** DEPTH_LOG2;
   localparam int PTR_WIDTH = DEPTH_LOG2 + 1;
 
-  // A side that leaves reset waits for this many observed edges of the peer's
-  // beat before it trusts the peer's acknowledge. Three may predate the reset,
-  // six cover the peer's synchronizer, delay flop, state and acknowledge, and
-  // three more let the acknowledge itself cross back.
-  localparam logic [3:0] PEER_BEATS = 4'd12;
+  // A side that leaves reset trusts the peer's acknowledge only after this
+  // many round trips of its ping through the peer. The first round only
+  // flushes a ping from before the reset. Each later one spans at least three
+  // peer edges, and three cover the peer's synchronizer, delay stage, state
+  // and acknowledge, then let the acknowledge cross back.
+  localparam logic [2:0] ROUND_TRIPS = 3'd4;
 
   // STORAGE
   logic [WIDTH-1:0] memory [DEPTH];
@@ -34,16 +35,17 @@ module async_fifo #(
   logic [PTR_WIDTH-1:0] wptr_gray;
   logic [PTR_WIDTH-1:0] wptr_next;
   logic [PTR_WIDTH-1:0] rptr_gray_wclk;     // read pointer seen in wclk
-  logic [2:0]           read_state_wclk;    // alive, ack, beat seen in wclk
+  logic [3:0]           read_state_wclk;    // alive, ack, ping, echo seen in wclk
   logic                 w_alive;
   logic                 w_ack;
-  logic                 w_beat;
+  logic                 w_ping;
+  logic                 w_echo;             // read side's ping sent back
+  logic                 w_ping_wait;
   logic                 w_join;
   logic                 w_clear_step;
   logic                 w_peer_down_q;
   logic                 r_alive_seen;       // extra stage against pointer skew
-  logic                 r_beat_prev;
-  logic [3:0]           w_beat_count;
+  logic [2:0]           w_rounds;
   logic                 w_window_done;
   logic                 w_rejoin;
   logic                 w_full;
@@ -54,15 +56,16 @@ module async_fifo #(
   logic [PTR_WIDTH-1:0] rptr_gray;
   logic [PTR_WIDTH-1:0] rptr_next;
   logic [PTR_WIDTH-1:0] wptr_gray_rclk;     // write pointer seen in rclk
-  logic [2:0]           write_state_rclk;   // alive, ack, beat seen in rclk
+  logic [3:0]           write_state_rclk;   // alive, ack, ping, echo seen in rclk
   logic                 r_alive;
   logic                 r_ack;
-  logic                 r_beat;
+  logic                 r_ping;
+  logic                 r_echo;             // write side's ping sent back
+  logic                 r_ping_wait;
   logic                 r_clear;
   logic                 r_join;
   logic                 w_alive_seen;       // extra stage against pointer skew
-  logic                 w_beat_prev;
-  logic [3:0]           r_beat_count;
+  logic [2:0]           r_rounds;
   logic                 r_window_done;
   logic                 r_rejoin;
   logic                 r_empty;
@@ -75,9 +78,9 @@ module async_fifo #(
     .q   (rptr_gray_wclk)
   );
 
-  sync_2ff #(.WIDTH(3)) u_sync_read_state (
+  sync_2ff #(.WIDTH(4)) u_sync_read_state (
     .clk (wclk),
-    .d   ({r_alive, r_ack, r_beat}),
+    .d   ({r_alive, r_ack, r_ping, r_echo}),
     .q   (read_state_wclk)
   );
 
@@ -87,9 +90,9 @@ module async_fifo #(
     .q   (wptr_gray_rclk)
   );
 
-  sync_2ff #(.WIDTH(3)) u_sync_write_state (
+  sync_2ff #(.WIDTH(4)) u_sync_write_state (
     .clk (rclk),
-    .d   ({w_alive, w_ack, w_beat}),
+    .d   ({w_alive, w_ack, w_ping, w_echo}),
     .q   (write_state_rclk)
   );
 
@@ -98,8 +101,8 @@ module async_fifo #(
   assign w_full = wptr_gray == {~rptr_gray_wclk[PTR_WIDTH-1:PTR_WIDTH-2], rptr_gray_wclk[PTR_WIDTH-3:0]};
   assign w_ready = wrst_n & w_join & ~w_full;
   assign w_write = w_valid & w_ready;
-  assign w_window_done = w_beat_count == PEER_BEATS;
-  assign w_rejoin = ~w_alive & w_window_done & read_state_wclk[1];
+  assign w_window_done = w_rounds == ROUND_TRIPS;
+  assign w_rejoin = ~w_alive & w_window_done & read_state_wclk[2];
   assign w_active = w_join;
 
   // The write pointer is kept through a write-side reset so that the read
@@ -107,8 +110,8 @@ module async_fifo #(
   // down, and once more when this side rejoins after the read side has
   // drained and acknowledged.
   always_ff @(posedge wclk) begin
-    r_alive_seen <= read_state_wclk[2];
-    r_beat_prev <= read_state_wclk[0];
+    r_alive_seen <= read_state_wclk[3];
+    w_echo <= read_state_wclk[1];
     w_peer_down_q <= ~r_alive_seen;
     w_ack <= wrst_n & ~r_alive_seen & w_peer_down_q;
 
@@ -122,14 +125,19 @@ module async_fifo #(
 
     if (!wrst_n) begin
       w_alive <= 1'b0;
-      w_beat <= 1'b0;
-      w_beat_count <= '0;
+      w_ping <= 1'b0;
+      w_ping_wait <= 1'b1;
+      w_rounds <= '0;
       w_clear_step <= 1'b0;
       w_join <= 1'b0;
     end else begin
-      w_beat <= ~w_beat;
-      if (!w_window_done && read_state_wclk[0] != r_beat_prev)
-        w_beat_count <= w_beat_count + 1'b1;
+      if (!w_ping_wait && !w_window_done) begin
+        w_ping <= ~w_ping;
+        w_ping_wait <= 1'b1;
+      end else if (w_ping_wait && read_state_wclk[0] == w_ping) begin
+        w_ping_wait <= 1'b0;
+        w_rounds <= w_rounds + 1'b1;
+      end
       w_clear_step <= w_rejoin;
       if (w_rejoin && w_clear_step)
         w_alive <= 1'b1;
@@ -148,29 +156,34 @@ module async_fifo #(
   assign r_valid = rrst_n & r_alive & ~r_clear & ~r_empty;
   assign r_read = r_valid & r_ready;
   assign r_data = memory[rptr_bin[DEPTH_LOG2-1:0]];
-  assign r_window_done = r_beat_count == PEER_BEATS;
-  assign r_rejoin = ~r_alive & r_window_done & write_state_rclk[1];
+  assign r_window_done = r_rounds == ROUND_TRIPS;
+  assign r_rejoin = ~r_alive & r_window_done & write_state_rclk[2];
   assign r_active = r_join;
 
   // After a write-side reset the read side goes on reading until it reaches
   // the held write pointer, then clears its own pointer and acknowledges.
   always_ff @(posedge rclk) begin
-    w_alive_seen <= write_state_rclk[2];
-    w_beat_prev <= write_state_rclk[0];
+    w_alive_seen <= write_state_rclk[3];
+    r_echo <= write_state_rclk[1];
 
     if (!rrst_n) begin
       r_alive <= 1'b0;
       r_ack <= 1'b0;
-      r_beat <= 1'b0;
-      r_beat_count <= '0;
+      r_ping <= 1'b0;
+      r_ping_wait <= 1'b1;
+      r_rounds <= '0;
       r_clear <= 1'b1;
       r_join <= 1'b0;
       rptr_bin <= '0;
       rptr_gray <= '0;
     end else begin
-      r_beat <= ~r_beat;
-      if (!r_window_done && write_state_rclk[0] != w_beat_prev)
-        r_beat_count <= r_beat_count + 1'b1;
+      if (!r_ping_wait && !r_window_done) begin
+        r_ping <= ~r_ping;
+        r_ping_wait <= 1'b1;
+      end else if (r_ping_wait && write_state_rclk[0] == r_ping) begin
+        r_ping_wait <= 1'b0;
+        r_rounds <= r_rounds + 1'b1;
+      end
       if (r_rejoin)
         r_alive <= 1'b1;
       r_ack <= r_clear & ~w_alive_seen;
