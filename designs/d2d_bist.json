@@ -1,0 +1,141 @@
+{
+  "top": "d2d_bist",
+  "files": [
+    "rtl/common/async_fifo.sv",
+    "rtl/common/clock_gate.sv",
+    "rtl/common/clock_mux.sv",
+    "rtl/common/clock_or.sv",
+    "rtl/common/reset_sync.sv",
+    "rtl/common/sync_2ff.sv",
+    "rtl/top/d2d_bist.sv",
+    "rtl/top/lclk_switch.sv",
+    "rtl/top/log_writer.sv",
+    "rtl/top/margin_sequencer.sv",
+    "rtl/top/packet_decoder.sv",
+    "rtl/top/readback.sv",
+    "rtl/top/register_bus.sv",
+    "rtl/top/reset_fanout.sv",
+    "rtl/top/sideband_fifo.sv",
+    "rtl/top/sram_256x128.sv",
+    "rtl/top/sram_256x64.sv",
+    "rtl/top/test_clock_mux.sv",
+    "rtl/top/timestamp_counter.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "tclk_hi",
+      "period_ns": 0.6667,
+      "target_ns": 0.6667
+    },
+    {
+      "port": "tclk_lo",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "rclk0",
+      "period_ns": 0.6667,
+      "target_ns": 0.6667
+    },
+    {
+      "port": "rclk1",
+      "period_ns": 0.6667,
+      "target_ns": 0.6667
+    },
+    {
+      "port": "rclk2",
+      "period_ns": 0.6667,
+      "target_ns": 0.6667
+    },
+    {
+      "port": "rclk3",
+      "period_ns": 0.6667,
+      "target_ns": 0.6667
+    },
+    {
+      "port": "rclk4",
+      "period_ns": 0.6667,
+      "target_ns": 0.6667
+    },
+    {
+      "port": "rclk5",
+      "period_ns": 0.6667,
+      "target_ns": 0.6667
+    },
+    {
+      "port": "rclk6",
+      "period_ns": 0.6667,
+      "target_ns": 0.6667
+    },
+    {
+      "port": "rclk7",
+      "period_ns": 0.6667,
+      "target_ns": 0.6667
+    },
+    {
+      "port": "sbclk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "shclk",
+      "period_ns": null,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "lrst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "sbrst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "d2d_bist_tb",
+    "files": [
+      "tb/models/fakeram_256x64.sv",
+      "tb/models/fakeram_256x128.sv",
+      "tb/d2d_model_pkg.sv",
+      "tb/d2d_bist_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=rate_switch",
+      "+test=margin_sweep",
+      "+test=log_readback",
+      "+test=reset_lrst",
+      "+test=reset_sbrst",
+      "+test=reset_rx",
+      "+test=resets_all +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=rclk_stop",
+      "+test=saturation",
+      "+test=latency",
+      "+test=patterns"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "tb/d2d_model_pkg.sv",
+  "macros": [
+    "fakeram_256x64",
+    "fakeram_256x128"
+  ],
+  "platform": "asap7",
+  "flow": null,
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
