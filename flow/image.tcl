@@ -14,4 +14,10 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V0 V1 V2 V3 V4 V5 V6 V7 V8 V9 Pad} {
 foreach control {Nets/Signal Nets/Clock Nets/Power Nets/Ground Misc/Instances/Pins Misc/Instances/Names} {
   lappend options -display_option [list $control false]
 }
+# On the top a cell is smaller than a pixel, so its placement is shown as
+# density instead.
+set die [[ord::get_db_block] getDieArea]
+if {[ord::dbu_to_microns [$die dx]] > 200} {
+  lappend options -display_option [list {Heat Maps/Placement Density} true]
+}
 save_image -width 900 {*}$options $::env(IMAGE_FILE)
