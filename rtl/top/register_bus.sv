@@ -78,7 +78,7 @@ module register_bus #(
   logic [31:0] read_log_count_q;
   logic [31:0] read_log_drops_q;
   logic [15:0] read_log_wraps_q;
-  logic [11:0] read_operating_q;
+  logic [8:0]  read_operating_q;
   logic [31:0] misc_value;
   logic [31:0] read_value;
 
@@ -257,7 +257,7 @@ module register_bus #(
       read_log_count_q <= log_count[module_index];
       read_log_drops_q <= log_drops[module_index];
       read_log_wraps_q <= log_wraps[module_index];
-      read_operating_q <= {operating_vref[module_index], 3'd0, operating_phase[module_index]};
+      read_operating_q <= {operating_vref[module_index], operating_phase[module_index]};
     end
   end
 
@@ -267,7 +267,7 @@ module register_bus #(
       5'h03:   read_value = read_log_count_q;
       5'h04:   read_value = read_log_drops_q;
       5'h05:   read_value = {16'd0, read_log_wraps_q};
-      5'h06:   read_value = {20'd0, read_operating_q};
+      5'h06:   read_value = {20'd0, read_operating_q[8:5], 3'd0, read_operating_q[4:0]};
       default: read_value = read_misc_q;
     endcase
   end
