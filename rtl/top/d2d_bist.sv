@@ -69,6 +69,7 @@ module d2d_bist #(
   logic               sbclk_root;
   logic               lclk_rst_sync_n;
   logic [8:0]         lclk_rst_n;           // one per module, then the shared logic
+  logic               sbclk_arst_n;
   logic               sbclk_rst_sync_n;
   logic               sbclk_rst_n;
   logic               core_rst_n;
@@ -213,9 +214,14 @@ module d2d_bist #(
     .rst_n_out (lclk_rst_n)
   );
 
+  // LCLK stops while lrst_n is low, so the LCLK sides of the sideband FIFOs take
+  // their reset only after it ends. lrst_n also resets the SBCLK sides, to keep
+  // sb_in_ready and sb_out_valid low over the whole pulse.
+  assign sbclk_arst_n = sbrst_n & lrst_n;
+
   reset_sync u_reset_sync_sbclk (
     .clk       (sbclk_root),
-    .arst_n    (sbrst_n),
+    .arst_n    (sbclk_arst_n),
     .test_mode (test_mode),
     .rst_n     (sbclk_rst_sync_n)
   );
