@@ -16,10 +16,11 @@ module lclk_switch (
   logic lo_enable;
   logic lo_gated;
 
-  // A branch asks for its clock only while the other branch's enable is low,
-  // so the two gates are never open together and LCLK pauses at a switch.
-  assign hi_request = ~rate_lo & ~lo_enable;
-  assign lo_request = rate_lo & ~hi_enable;
+  // A branch asks for its clock only while both stages of the other branch are low,
+  // so the two gates are never open together and LCLK pauses at a switch. Watching
+  // the first stage too keeps this true when rate_lo changes faster than a handover.
+  assign hi_request = ~rate_lo & ~lo_meta & ~lo_enable;
+  assign lo_request = rate_lo & ~hi_meta & ~hi_enable;
 
   // HI BRANCH
   // These synchronizers reset asynchronously because LCLK stops while lrst_n is low.
