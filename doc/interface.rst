@@ -15,8 +15,8 @@ Conventions
   ``N`` is ``phy_tx_mN[16L+15:16L]`` and ``phy_rx_mN[16L+15:16L]``.
 * A register is 32 bits wide. Unused bits read 0 and ignore writes.
 * "RW" registers read back what was written. "RO" registers ignore writes.
-  "WO" registers read 0. A write to a read-only register completes with
-  status OK and changes nothing.
+  "WO" registers read 0 with status OK. A write to a read-only register
+  completes with status OK and changes nothing.
 * Counts saturate at their all-ones value unless stated otherwise.
 
 Ports of ``d2d_bist``
@@ -602,10 +602,14 @@ Logs
 Each module has an error log of 256 records in a 256 x 64 SRAM. The log
 writer takes records from the partition's FIFO in order and writes each at
 the next write index. In wrap mode (``STOP_WHEN_FULL`` 0) it goes on past
-255 at 0, overwriting the oldest record, and sets ``WRAPPED``. In stop mode
-a record that finds the log full (256 records since the clear) is counted in
-``LOG_DROPS`` and not written. ``LOG_CLEAR`` sets the write index, the
-flags and all three counts to 0. It does not erase the SRAM.
+255 at 0, overwriting the oldest record. ``FULL`` is set once 256 records
+have been written since the clear, in either mode, and ``WRAPPED`` at the
+first overwrite (the 257th record in wrap mode). In stop mode a record that
+finds the log full is counted in ``LOG_DROPS`` and not written, and the
+write index then reads 0. ``LOG_CLEAR`` sets the write index, the flags and
+all three counts to 0. It does not erase the SRAM. Up to two records that
+the writer already holds when the clear comes are written after it, from
+index 0, and counted.
 
 Margin maps
 ~~~~~~~~~~~
@@ -617,14 +621,19 @@ count.
 
 A sweep runs over the modules in ``SWEEP_MODULES`` and the point range of
 ``SWEEP_RANGE``, phase in the outer loop and Vref in the inner one, both
-counting up. It first sets ``win_sweep`` to every module, then, at each
-point, drives the point on every swept module's ``phy_ctl``, waits the
-settle time, opens the window on the modules whose RCLK is not idle for the
-dwell time, closes it, waits for each to answer, and writes each answering
-module's counts to its map. The next point starts when every write is done. After the last point it drives the operating
-points again, waits the settle time and clears ``win_sweep``. A module
-whose RCLK is idle at a point is skipped there, is marked in
-``SWEEP_STATUS``, and its map word for that point is not written.
+counting up. A last value below the first counts up through the wrap to
+0. The sweep first sets ``win_sweep`` to all eight modules and holds it for
+32 LCLK cycles before it drives the first point. Then, at each point, it
+drives the point on every swept module's ``phy_ctl``, waits the settle
+time, opens the window on the modules whose RCLK is not idle, keeps each
+open for the dwell time counted from that module's answer, closes it, waits
+for each to answer, and writes each answering module's counts to its map.
+The next point starts when every write is done. After the last point it
+drives the operating points again, waits the settle time and 32 more LCLK
+cycles, and clears ``win_sweep``. A settle or dwell of 0 counts as 1. A
+module whose RCLK is idle at a point, or that has not answered the last
+window, is skipped there, is marked in ``SWEEP_STATUS``, and its map word
+for that point is not written.
 
 Packets
 -------
@@ -753,7 +762,8 @@ Resets
    * - ``lrst_n``
      - 16 ns (16 TCLK_LO cycles)
      - LCLK and PLL clock domains, all registers, counters, logs' write
-       state and sequencer, and every receive domain. The SRAM contents stay.
+       state and sequencer, every receive domain, and the SBCLK sides of
+       both sideband FIFOs. The SRAM contents stay.
    * - ``sbrst_n``
      - 20 ns (16 SBCLK cycles)
      - the SBCLK sides of both sideband FIFOs
@@ -781,6 +791,11 @@ An idle RCLK (no edge for 32 LCLK cycles) is a status only. The receive
 state is kept, the log writer goes on draining the FIFO, and ``COMMAND`` and
 ``SNAPSHOT`` writes complete with ``RX_UNAVAILABLE``. In loopback the receive
 root runs on LCLK, so it is never idle.
+
+LCLK stops while ``lrst_n`` is low, since both clock gates of the switch
+are held off. LCLK registers take their reset at LCLK's first edges after
+``lrst_n`` rises, while the LCLK reset synchronizer still holds them, so
+both PLL clocks must run when ``lrst_n`` rises. RCLK need not run.
 
 The switch between rates runs without a reset. LCLK pauses for a few cycles
 of each PLL clock and then runs at the new rate, and no state is lost.
