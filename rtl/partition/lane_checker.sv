@@ -1,0 +1,201 @@
+// Self-seeding checker of one receive lane with bit slip, deskew, counters and record forming.
+module lane_checker
+  import lane_pattern_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic [15:0] rx_word,            // lane word ahead of the input register
+  input  logic        enable,
+  input  logic [2:0]  pattern,
+  input  logic [3:0]  slip,
+  input  logic [2:0]  deskew,
+  input  logic [15:0] user_word,
+  input  logic        apply,
+  input  logic        clear,
+  input  logic        preset,
+  input  logic [47:0] preset_value,
+  input  logic        hold,               // margin sweep: no counting, no records
+  output logic [47:0] bit_count,
+  output logic [47:0] error_count,
+  output logic        overflow,
+  output logic        lock_lost,
+  output logic        locked,
+  output logic        compared_locked,    // the word in the error map was compared while LOCKED
+  output logic [4:0]  error_weight,       // errors in the word in the error map
+  output logic        record_valid,
+  output logic [15:0] record_map,
+  output logic [2:0]  record_pattern
+);
+
+  localparam logic [1:0] UNLOCKED = 2'd0;
+  localparam logic [1:0] SEEDED = 2'd1;
+  localparam logic [1:0] LOCKED = 2'd2;
+
+  // S0 INPUT REGISTER
+  logic [15:0] input_word;
+  logic [15:0] input_previous;
+
+  always_ff @(posedge clk) begin
+    input_word <= rx_word;
+    input_previous <= input_word;
+  end
+
+  // S1 BIT SLIP
+  logic [15:0] slip_window;
+  logic [15:0] slipped_word;
+
+  assign slip_window = 16'({input_word, input_previous} >> slip);
+
+  always_ff @(posedge clk) begin
+    slipped_word <= slip_window;
+  end
+
+  // S2 DESKEW
+  logic [15:0] delay_line [7];
+  logic [15:0] checked_word;
+  logic [15:1] checked_previous;
+
+  always_ff @(posedge clk) begin
+    delay_line[0] <= slipped_word;
+    for (int i = 1; i < 7; i++)
+      delay_line[i] <= delay_line[i - 1];
+    if (deskew == 3'd0)
+      checked_word <= slipped_word;
+    else
+      checked_word <= delay_line[deskew - 3'd1];
+    checked_previous <= checked_word[15:1];
+  end
+
+  // S3 COMPARE AND LOCK STATE
+  logic [1:0]  state;
+  logic [30:0] history;                   // PRBS bits, or the last walking word in 15:0
+  logic [1:0]  good_run;
+  logic [1:0]  bad_run;
+  logic [15:0] predicted;
+  logic [15:0] difference;
+  logic        any_error;
+  logic        heavy_error;
+  logic [30:0] received_history;
+  logic        seed_good;
+  logic [15:0] error_map;
+  logic        lock_dropped;
+
+  always_comb begin
+    case (pattern)
+      PATTERN_WALK_ONES,
+      PATTERN_WALK_ZEROS: predicted = walk_next(history[15:0]);
+      PATTERN_USER: predicted = user_word;
+      default: predicted = prbs_word(history, pattern[1:0]);
+    endcase
+  end
+
+  assign difference = checked_word ^ predicted;
+  assign any_error = difference != '0;
+  assign heavy_error = $countones(difference) >= 4;
+  assign received_history = {{<<{checked_previous[15:1]}}, reverse_word(checked_word)};
+
+  always_comb begin
+    case (pattern)
+      PATTERN_WALK_ONES: seed_good = $onehot(checked_word);
+      PATTERN_WALK_ZEROS: seed_good = $onehot(~checked_word);
+      PATTERN_USER: seed_good = checked_word == user_word;
+      default: seed_good = !prbs_history_dead(received_history, pattern[1:0]);
+    endcase
+  end
+
+  assign lock_dropped = state == LOCKED && heavy_error && bad_run == 2'd3;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !enable || pattern == PATTERN_OFF || apply) begin
+      state <= UNLOCKED;
+    end else begin
+      case (state)
+        UNLOCKED:
+          if (seed_good)
+            state <= SEEDED;
+        SEEDED:
+          if (any_error)
+            state <= UNLOCKED;
+          else if (good_run == 2'd2)
+            state <= LOCKED;
+        default:
+          if (lock_dropped)
+            state <= UNLOCKED;
+      endcase
+    end
+
+    if (state == UNLOCKED)
+      history <= is_walk(pattern) ? {15'd0, checked_word} : received_history;
+    else if (is_walk(pattern))
+      history <= {15'd0, predicted};
+    else
+      history <= prbs_history(history[14:0], predicted);
+
+    if (state == SEEDED && !any_error)
+      good_run <= good_run + 2'd1;
+    else
+      good_run <= 2'd0;
+
+    if (state == LOCKED && heavy_error)
+      bad_run <= bad_run + 2'd1;
+    else
+      bad_run <= 2'd0;
+
+    error_map <= difference;
+    compared_locked <= rst_n && state == LOCKED && !apply;
+  end
+
+  assign locked = state == LOCKED;
+
+  // S4 COUNTERS AND RECORD
+  logic [48:0] bit_sum;
+  logic [48:0] error_sum;
+  logic        counting;
+
+  assign error_weight = 5'($countones(error_map));
+  assign bit_sum = {1'b0, bit_count} + 49'd16;
+  assign error_sum = {1'b0, error_count} + {44'd0, error_weight};
+  assign counting = compared_locked && !hold;
+
+  // The two counts saturate together, so a rate read from them stays true.
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear && !preset) begin
+      bit_count <= '0;
+      error_count <= '0;
+      overflow <= 1'b0;
+    end else if (preset) begin
+      bit_count <= preset_value;
+      error_count <= preset_value;
+      overflow <= 1'b0;
+    end else if (counting && !overflow) begin
+      if (bit_sum[48] || error_sum[48]) begin
+        overflow <= 1'b1;
+      end else begin
+        bit_count <= bit_sum[47:0];
+        error_count <= error_sum[47:0];
+      end
+    end
+
+    if (!rst_n || clear || preset)
+      lock_lost <= 1'b0;
+    else if (lock_dropped)
+      lock_lost <= 1'b1;
+
+    record_valid <= counting && error_map != '0;
+    record_map <= error_map;
+    record_pattern <= pattern;
+  end
+
+  // PIPELINE DEPTH
+  // A record leaves S4 + D exactly 4 + D edges after the newer of its two
+  // input words was loaded into S0. Adding or removing a stage fails this.
+  for (genvar depth = 0; depth < 8; depth++) begin : g_depth
+    property record_depth;
+      @(posedge clk) disable iff (!rst_n)
+        record_valid && deskew == depth && $past(deskew, 4 + depth) == depth && $past(slip, 4 + depth) == slip
+        |-> record_map == ($past(slip_window, 4 + depth) ^ $past(predicted, 2));
+    endproperty
+    assert property (record_depth);
+  end
+
+endmodule
