@@ -1,0 +1,277 @@
+// Unit bench of lane_partition: lock, injected errors, records, stamps, counters, loopback and resets.
+`timescale 1ps/1ps
+module lane_partition_tb;
+
+  localparam int LCLK_PERIOD = 666;
+
+  logic         lclk = 1'b0;
+  logic         rclk = 1'b0;
+  logic         lrst_n = 1'b0;
+  logic [255:0] phy_tx;
+  logic [255:0] phy_rx = '0;
+  logic [4:0]   ctl_phase = '0;
+  logic [3:0]   ctl_vref = '0;
+  logic [4:0]   phy_ctl_phase;
+  logic [3:0]   phy_ctl_vref;
+  logic [39:0]  ts_gray = '0;
+  logic         reg_valid = 1'b0;
+  logic         reg_write = 1'b0;
+  logic [7:0]   reg_addr = '0;
+  logic [31:0]  reg_wdata = '0;
+  logic         reg_rvalid;
+  logic [31:0]  reg_rdata;
+  logic [1:0]   reg_status;
+  logic         rec_valid;
+  logic [63:0]  rec_data;
+  logic         rec_ready = 1'b1;
+  logic         win_sweep = 1'b0;
+  logic         win_open = 1'b0;
+  logic         win_done;
+  logic [127:0] win_counts;
+  logic         rx_active;
+  logic         rx_idle;
+  logic         test_mode = 1'b0;
+  logic         scan_en = 1'b0;
+  logic [3:0]   scan_in = '0;
+  logic [3:0]   scan_out;
+
+  lane_partition dut (.*);
+
+  int errors;
+  int rperiod;
+  bit rstop;
+
+  // CLOCKS
+  always #(LCLK_PERIOD / 2) lclk = ~lclk;
+
+  initial begin
+    #($urandom_range(0, 600));
+    forever begin
+      #(rperiod / 2);
+      if (!rstop)
+        rclk = ~rclk;
+    end
+  end
+
+  // TIMESTAMP COUNTER
+  // As at the top, ts_gray is a Gray register loaded from the count register.
+  logic [39:0] count = '0;
+
+  always @(posedge lclk) begin
+    count <= count + 40'd1;
+    ts_gray <= count ^ (count >> 1);
+  end
+
+  // PHY: the receive lanes carry the transmit words a few cycles later,
+  // taken on RCLK, which runs at the LCLK rate with its own phase.
+  logic [255:0] line [8];
+
+  always @(posedge lclk) begin
+    line[0] <= phy_tx;
+    for (int i = 1; i < 8; i++)
+      line[i] <= line[i - 1];
+  end
+
+  always @(posedge rclk) begin
+    phy_rx <= line[3];
+  end
+
+  // REGISTER ACCESS
+  task automatic access(input bit write, input logic [7:0] addr, input logic [31:0] data,
+                        output logic [31:0] rdata, output logic [1:0] status);
+    int cycles = 0;
+    @(posedge lclk);
+    reg_valid <= 1'b1;
+    reg_write <= write;
+    reg_addr <= addr;
+    reg_wdata <= data;
+    @(posedge lclk);
+    reg_valid <= 1'b0;
+    while (!reg_rvalid) begin
+      @(posedge lclk);
+      cycles++;
+      if (cycles > 300) begin
+        errors++;
+        $error("no response to %0h", addr);
+        return;
+      end
+    end
+    rdata = reg_rdata;
+    status = reg_status;
+  endtask
+
+  task automatic write(logic [7:0] addr, logic [31:0] data, logic [1:0] expect_status = 2'd0);
+    logic [31:0] rdata;
+    logic [1:0]  status;
+    access(1'b1, addr, data, rdata, status);
+    if (status != expect_status) begin
+      errors++;
+      $error("write %0h: status %0d, expected %0d", addr, status, expect_status);
+    end
+  endtask
+
+  task automatic read(logic [7:0] addr, output logic [31:0] rdata);
+    logic [1:0] status;
+    access(1'b0, addr, 32'd0, rdata, status);
+  endtask
+
+  task automatic snapshot(int lane, output logic [47:0] bits, output logic [47:0] errs, output logic [31:0] snap_status);
+    logic [31:0] value;
+    write(8'h07, lane);
+    read(8'h08, value);
+    bits[31:0] = value;
+    read(8'h09, value);
+    bits[47:32] = value[15:0];
+    read(8'h0A, value);
+    errs[31:0] = value;
+    read(8'h0B, value);
+    errs[47:32] = value[15:0];
+    read(8'h0C, snap_status);
+  endtask
+
+  task automatic check(bit condition, string message);
+    if (!condition) begin
+      errors++;
+      $error("%s", message);
+    end
+  endtask
+
+  // RECORDS AND STAMP LAG
+  // The lag is T minus the stamp, T being the count at the last LCLK edge at
+  // or before the edge that formed the record. The stamp is the timestamp
+  // register as loaded at that edge, which the record's slot takes next.
+  int          records;
+  logic [63:0] last_record;
+  int          lag_min = 1000;
+  int          lag_max = -1000;
+
+  for (genvar k = 0; k < 16; k++) begin : g_watch
+    always @(posedge rclk) begin
+      int lag;
+      #1;
+      if (dut.g_checker[k].u_checker.record_valid && !test_mode) begin
+        lag = int'(count - dut.timestamp);
+        if (lag < lag_min)
+          lag_min = lag;
+        if (lag > lag_max)
+          lag_max = lag;
+      end
+    end
+  end
+
+  always @(posedge lclk) begin
+    if (rec_valid && rec_ready) begin
+      records++;
+      last_record <= rec_data;
+    end
+  end
+
+  // SEQUENCE
+  logic [31:0] value;
+  logic [47:0] bits;
+  logic [47:0] errs;
+  logic [31:0] snap_status;
+  int          seed;
+
+  initial begin
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    void'($urandom(seed));
+    rperiod = LCLK_PERIOD;
+    repeat (30) @(posedge lclk);
+    lrst_n <= 1'b1;
+    repeat (60) @(posedge lclk);
+    check(rx_active, "receive side not active after reset");
+    check(!rx_idle, "RCLK idle while it runs");
+
+    // every lane on its own pattern, checked with no slip and no deskew
+    for (int lane = 0; lane < 16; lane++)
+      write(8'h10 + lane, 32'h8 | (lane % 4));
+    write(8'h03, 32'h5A3C);
+    write(8'h00, 32'h1);
+    write(8'h01, 32'h1);
+    repeat (40) @(posedge lclk);
+    read(8'h02, value);
+    snapshot(0, bits, errs, snap_status);
+    check(snap_status[4], "lane 0 not locked");
+    read(8'h02, value);
+    check(value[31:16] == 16'hFFFF, $sformatf("locked lanes %h", value[31:16]));
+    check(value[0] == 1'b1, "STATUS.RX_ACTIVE low");
+
+    // clear, inject and count
+    write(8'h01, 32'h2);
+    for (int i = 0; i < 40; i++) begin
+      write(8'h04, (($urandom_range(15)) << 16) | (1 << (i % 16)));
+      repeat ($urandom_range(0, 5)) @(posedge lclk);
+    end
+    repeat (40) @(posedge lclk);
+    check(records == 40, $sformatf("%0d records for 40 injected errors", records));
+    snapshot(5, bits, errs, snap_status);
+    check(errs == 48'd3 || errs == 48'd2, $sformatf("lane 5 error count %0d", errs));
+    check(bits > 48'd1000 && bits[3:0] == 4'd0, $sformatf("lane 5 bit count %0d", bits));
+    check(snap_status[3:0] == 4'd5 && snap_status[4], "lane 5 snapshot status");
+
+    // preset near saturation: the counts stop together and OVERFLOW is set
+    write(8'h05, 32'hFFFF_FF00);
+    write(8'h06, 32'hFFFF);
+    write(8'h01, 32'h4);
+    repeat (40) @(posedge lclk);
+    snapshot(2, bits, errs, snap_status);
+    check(snap_status[5], "OVERFLOW not set");
+    check(bits == 48'hFFFF_FFFF_FFF0, $sformatf("saturated bit count %h", bits));
+    write(8'h01, 32'h2);
+
+    // bad address and a read of a write-only register
+    write(8'h0D, 32'h0, 2'd1);
+    read(8'h01, value);
+    check(value == 0, "COMMAND reads back");
+
+    // margin window: all lanes locked and clean
+    @(posedge lclk);
+    win_open <= 1'b1;
+    wait (!win_done);
+    repeat (50) @(posedge lclk);
+    win_open <= 1'b0;
+    wait (win_done);
+    @(posedge lclk);
+    check(win_counts == '0, $sformatf("margin counts %h", win_counts));
+
+    // receive reset into near-end loopback, then back
+    write(8'h00, 32'h7);
+    write(8'h00, 32'h5);
+    repeat (60) @(posedge lclk);
+    read(8'h02, value);
+    check(value[2], "LOOPBACK_ON low");
+    check(value[31:16] == 16'hFFFF, $sformatf("locked lanes in loopback %h", value[31:16]));
+    write(8'h04, 32'h0003_0100);
+    repeat (30) @(posedge lclk);
+    check(last_record[23:20] == 4'd8 && last_record[19:4] == 16'h0008, $sformatf("loopback record %h", last_record));
+
+    // slip and deskew: the lane is read one bit late, with words deskewed
+    write(8'h00, 32'h3);
+    write(8'h00, 32'h1);
+    repeat (60) @(posedge lclk);
+    write(8'h10 + 9, 32'h0000_0318);
+    write(8'h01, 32'h1);
+    repeat (60) @(posedge lclk);
+    snapshot(9, bits, errs, snap_status);
+    check(snap_status[4], "lane 9 not locked with slip 1 and deskew 3");
+
+    // RCLK stops: idle, and a snapshot is refused at once
+    rstop = 1'b1;
+    repeat (60) @(posedge lclk);
+    check(rx_idle, "RX_IDLE low with RCLK stopped");
+    write(8'h07, 32'h1, 2'd2);
+    rstop = 1'b0;
+    repeat (60) @(posedge lclk);
+
+    $display("records %0d, stamp lag T-%0d to T-%0d", records, lag_max, lag_min);
+    check(lag_min >= 4 && lag_max <= 7, "stamp lag outside T-7 to T-4");
+    if (errors == 0)
+      $display("PASS");
+    else
+      $error("FAIL with %0d errors", errors);
+    $finish;
+  end
+
+endmodule
