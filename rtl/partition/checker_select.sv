@@ -2,6 +2,7 @@
 module checker_select #(
   parameter int CHECKERS = 16
 ) (
+  input  logic         clk,
   input  logic [255:0] rx_lanes,
   input  logic [255:0] tx_lanes,                  // generator registers, for near-end loopback
   input  logic         loopback,
@@ -17,6 +18,9 @@ module checker_select #(
   assign source_lanes = loopback ? tx_lanes : rx_lanes;
 
   // A checker whose lane lies past lane 15 in this pass gets pattern off.
+  // The configuration by pass is registered to keep the select off the
+  // prediction path. It changes only on an apply, which unlocks every
+  // checker anyway.
   for (genvar k = 0; k < CHECKERS; k++) begin : g_checker
     if (CHECKERS == 16) begin : g_direct
       assign checker_word[k] = source_lanes[16 * k +: 16];
@@ -26,9 +30,12 @@ module checker_select #(
       logic [7:0] lane;
 
       assign lane = 8'(pass) * 8'(CHECKERS) + 8'(k);
-      assign checker_lane[k] = lane[3:0];
       assign checker_word[k] = source_lanes[16 * lane[3:0] +: 16];
-      assign checker_config[k] = lane < 8'd16 ? lane_config[lane[3:0]] : 11'h007;
+
+      always_ff @(posedge clk) begin
+        checker_lane[k] <= lane[3:0];
+        checker_config[k] <= lane < 8'd16 ? lane_config[lane[3:0]] : 11'h007;
+      end
     end
   end
 

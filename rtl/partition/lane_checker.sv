@@ -73,6 +73,7 @@ module lane_checker
   logic [1:0]  bad_run;
   logic [15:0] predicted;
   logic [15:0] difference;
+  logic [4:0]  difference_weight;
   logic        any_error;
   logic        heavy_error;
   logic [30:0] received_history;
@@ -91,7 +92,8 @@ module lane_checker
 
   assign difference = checked_word ^ predicted;
   assign any_error = difference != '0;
-  assign heavy_error = $countones(difference) >= 4;
+  assign difference_weight = 5'($countones(difference));
+  assign heavy_error = difference_weight >= 5'd4;
   assign received_history = {{<<{checked_previous[15:1]}}, reverse_word(checked_word)};
 
   always_comb begin
@@ -141,7 +143,10 @@ module lane_checker
     else
       bad_run <= 2'd0;
 
+    // The weight is needed here for the lock rule, so it is registered with
+    // the map and the S4 adder starts from a flop.
     error_map <= difference;
+    error_weight <= difference_weight;
     compared_locked <= rst_n && state == LOCKED && !apply;
   end
 
@@ -152,7 +157,6 @@ module lane_checker
   logic [48:0] error_sum;
   logic        counting;
 
-  assign error_weight = 5'($countones(error_map));
   assign bit_sum = {1'b0, bit_count} + 49'd16;
   assign error_sum = {1'b0, error_count} + {44'd0, error_weight};
   assign counting = compared_locked && !hold;

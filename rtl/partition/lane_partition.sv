@@ -199,6 +199,7 @@ module lane_partition #(
   logic [2:0]  record_pattern [CHECKERS];
 
   checker_select #(.CHECKERS(CHECKERS)) u_checker_select (
+    .clk            (rx_clk),
     .rx_lanes       (phy_rx),
     .tx_lanes       (phy_tx),
     .loopback       (rx_loopback),
