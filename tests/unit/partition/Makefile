@@ -5,7 +5,12 @@ SEEDS ?= 1 2 3 4 5 6 7 8
 VERILATOR ?= verilator
 VFLAGS := --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style
 
-BENCHES := async_fifo
+BENCHES := async_fifo lane_partition lane_partition_8
+
+PARTITION := $(addprefix $(ROOT)/rtl/partition/, lane_pattern_pkg.sv lane_generator.sv lane_checker.sv \
+  checker_select.sv record_arbiter.sv record_fifo.sv timestamp_sync.sv margin_window.sv \
+  partition_regs.sv rx_clock_select.sv rx_activity_monitor.sv lane_partition.sv)
+COMMON := $(addprefix $(ROOT)/rtl/common/, sync_2ff.sv reset_sync.sv clock_mux.sv async_fifo.sv)
 
 .PHONY: all $(BENCHES)
 all: $(BENCHES)
@@ -17,6 +22,25 @@ async_fifo:
 	  sync_2ff_skew.sv $(ROOT)/rtl/common/async_fifo.sv async_fifo_tb.sv > $(BUILD)/$@.build.log
 	for seed in $(SEEDS); do \
 	  $(BUILD)/$@/V$@_tb +seed=$$seed > $(BUILD)/$@.$$seed.log; \
+	  grep -q '^PASS' $(BUILD)/$@.$$seed.log || { echo "$@ seed $$seed failed"; exit 1; }; \
+	done
+	@echo "$@: $(words $(SEEDS)) seeds passed"
+
+lane_partition:
+	$(VERILATOR) $(VFLAGS) --assert --top-module $@_tb -Mdir $(BUILD)/$@ \
+	  $(PARTITION) $(COMMON) $(ROOT)/tb/models/kit_cells.sv $@_tb.sv > $(BUILD)/$@.build.log
+	for seed in $(SEEDS); do \
+	  $(BUILD)/$@/V$@_tb +seed=$$seed > $(BUILD)/$@.$$seed.log; \
+	  grep -q '^PASS' $(BUILD)/$@.$$seed.log || { echo "$@ seed $$seed failed"; exit 1; }; \
+	done
+	@echo "$@: $(words $(SEEDS)) seeds passed"
+
+# The same bench with eight checkers, on pass 1.
+lane_partition_8:
+	$(VERILATOR) $(VFLAGS) --assert -GCHECKERS=8 --top-module lane_partition_tb -Mdir $(BUILD)/$@ \
+	  $(PARTITION) $(COMMON) $(ROOT)/tb/models/kit_cells.sv lane_partition_tb.sv > $(BUILD)/$@.build.log
+	for seed in $(SEEDS); do \
+	  $(BUILD)/$@/Vlane_partition_tb +seed=$$seed > $(BUILD)/$@.$$seed.log; \
 	  grep -q '^PASS' $(BUILD)/$@.$$seed.log || { echo "$@ seed $$seed failed"; exit 1; }; \
 	done
 	@echo "$@: $(words $(SEEDS)) seeds passed"

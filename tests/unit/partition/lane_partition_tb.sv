@@ -1,8 +1,14 @@
 // Unit bench of lane_partition: lock, injected errors, records, stamps, counters, loopback and resets.
 `timescale 1ps/1ps
-module lane_partition_tb;
+module lane_partition_tb #(
+  parameter int CHECKERS = 16
+);
 
   localparam int LCLK_PERIOD = 666;
+
+  // With fewer checkers the bench runs pass 1, which checks lanes from CHECKERS up.
+  localparam int PASS = CHECKERS == 16 ? 0 : 1;
+  localparam logic [15:0] SERVED = 16'(((32'd1 << CHECKERS) - 1) << (PASS * CHECKERS));
 
   logic         lclk = 1'b0;
   logic         rclk = 1'b0;
@@ -35,7 +41,7 @@ module lane_partition_tb;
   logic [3:0]   scan_in = '0;
   logic [3:0]   scan_out;
 
-  lane_partition dut (.*);
+  lane_partition #(.CHECKERS(CHECKERS)) dut (.*);
 
   int errors;
   int rperiod;
@@ -145,7 +151,7 @@ module lane_partition_tb;
   int          lag_min = 1000;
   int          lag_max = -1000;
 
-  for (genvar k = 0; k < 16; k++) begin : g_watch
+  for (genvar k = 0; k < CHECKERS; k++) begin : g_watch
     always @(posedge rclk) begin
       int lag;
       #1;
@@ -172,6 +178,7 @@ module lane_partition_tb;
   logic [47:0] errs;
   logic [31:0] snap_status;
   int          seed;
+  int          injected_served;
 
   initial begin
     if (!$value$plusargs("seed=%d", seed))
@@ -188,35 +195,38 @@ module lane_partition_tb;
     for (int lane = 0; lane < 16; lane++)
       write(8'h10 + lane, 32'h8 | (lane % 4));
     write(8'h03, 32'h5A3C);
-    write(8'h00, 32'h1);
+    write(8'h00, 32'h1 | PASS << 8);
     write(8'h01, 32'h1);
     repeat (40) @(posedge lclk);
     read(8'h02, value);
-    snapshot(0, bits, errs, snap_status);
-    check(snap_status[4], "lane 0 not locked");
+    snapshot(15, bits, errs, snap_status);
+    check(snap_status[4], "lane 15 not locked");
     read(8'h02, value);
-    check(value[31:16] == 16'hFFFF, $sformatf("locked lanes %h", value[31:16]));
+    check(value[31:16] == SERVED, $sformatf("locked lanes %h", value[31:16]));
     check(value[0] == 1'b1, "STATUS.RX_ACTIVE low");
 
     // clear, inject and count
     write(8'h01, 32'h2);
     for (int i = 0; i < 40; i++) begin
       write(8'h04, (($urandom_range(15)) << 16) | (1 << (i % 16)));
+      injected_served += SERVED[i % 16];
       repeat ($urandom_range(0, 5)) @(posedge lclk);
     end
     repeat (40) @(posedge lclk);
-    check(records == 40, $sformatf("%0d records for 40 injected errors", records));
-    snapshot(5, bits, errs, snap_status);
-    check(errs == 48'd3 || errs == 48'd2, $sformatf("lane 5 error count %0d", errs));
-    check(bits > 48'd1000 && bits[3:0] == 4'd0, $sformatf("lane 5 bit count %0d", bits));
-    check(snap_status[3:0] == 4'd5 && snap_status[4], "lane 5 snapshot status");
+    check(records == injected_served, $sformatf("%0d records for %0d errors injected on checked lanes", records, injected_served));
+    snapshot(13, bits, errs, snap_status);
+    check(errs == 48'd2, $sformatf("lane 13 error count %0d", errs));
+    check(bits > 48'd1000 && bits[3:0] == 4'd0, $sformatf("lane 13 bit count %0d", bits));
+    check(snap_status[3:0] == 4'd13 && snap_status[4], "lane 13 snapshot status");
+    snapshot(PASS == 0 ? 0 : 2, bits, errs, snap_status);
+    check(CHECKERS == 16 || bits == '0 && snap_status[4] == 1'b0, "a lane outside the pass has counts");
 
     // preset near saturation: the counts stop together and OVERFLOW is set
     write(8'h05, 32'hFFFF_FF00);
     write(8'h06, 32'hFFFF);
     write(8'h01, 32'h4);
     repeat (40) @(posedge lclk);
-    snapshot(2, bits, errs, snap_status);
+    snapshot(12, bits, errs, snap_status);
     check(snap_status[5], "OVERFLOW not set");
     check(bits == 48'hFFFF_FFFF_FFF0, $sformatf("saturated bit count %h", bits));
     write(8'h01, 32'h2);
@@ -234,22 +244,23 @@ module lane_partition_tb;
     win_open <= 1'b0;
     wait (win_done);
     @(posedge lclk);
-    check(win_counts == '0, $sformatf("margin counts %h", win_counts));
+    for (int lane = 0; lane < 16; lane++)
+      check(win_counts[8 * lane +: 8] == (SERVED[lane] ? 8'd0 : 8'hFF), $sformatf("margin counts %h", win_counts));
 
     // receive reset into near-end loopback, then back
-    write(8'h00, 32'h7);
-    write(8'h00, 32'h5);
+    write(8'h00, 32'h7 | PASS << 8);
+    write(8'h00, 32'h5 | PASS << 8);
     repeat (60) @(posedge lclk);
     read(8'h02, value);
     check(value[2], "LOOPBACK_ON low");
-    check(value[31:16] == 16'hFFFF, $sformatf("locked lanes in loopback %h", value[31:16]));
+    check(value[31:16] == SERVED, $sformatf("locked lanes in loopback %h", value[31:16]));
     write(8'h04, 32'h0003_0100);
     repeat (30) @(posedge lclk);
     check(last_record[23:20] == 4'd8 && last_record[19:4] == 16'h0008, $sformatf("loopback record %h", last_record));
 
     // slip and deskew: the lane is read one bit late, with words deskewed
-    write(8'h00, 32'h3);
-    write(8'h00, 32'h1);
+    write(8'h00, 32'h3 | PASS << 8);
+    write(8'h00, 32'h1 | PASS << 8);
     repeat (60) @(posedge lclk);
     write(8'h10 + 9, 32'h0000_0318);
     write(8'h01, 32'h1);
