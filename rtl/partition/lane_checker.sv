@@ -94,7 +94,11 @@ module lane_checker
   assign any_error = difference != '0;
   assign difference_weight = 5'($countones(difference));
   assign heavy_error = difference_weight >= 5'd4;
-  assign received_history = {{<<{checked_previous[15:1]}}, reverse_word(checked_word)};
+  always_comb begin
+    received_history[15:0] = reverse_word(checked_word);
+    for (int j = 0; j < 15; j++)
+      received_history[16 + j] = checked_previous[15 - j];
+  end
 
   always_comb begin
     case (pattern)

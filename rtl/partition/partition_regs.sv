@@ -103,6 +103,16 @@ module partition_regs #(
 
   assign handshake_late = request_internal ? handshake_age[8] : pending_late;
 
+  // RECEIVE SIDE STATE
+  logic        request_rx;
+  logic        starting;
+  logic [47:0] capture_bits;
+  logic [47:0] capture_errors;
+  logic [2:0]  capture_flags;
+  logic [15:0] capture_drops;
+  logic [15:0] capture_locked_lanes;
+  logic [15:0] locked_lanes;
+
   // DECODE
   logic        is_command;
   logic        known_address;
@@ -273,14 +283,6 @@ module partition_regs #(
   // RECEIVE SIDE
   // The request's kind, bits, lane, preset value and configuration are LCLK
   // registers that do not change while the request is up.
-  logic        request_rx;
-  logic        starting;
-  logic [47:0] capture_bits;
-  logic [47:0] capture_errors;
-  logic [2:0]  capture_flags;
-  logic [15:0] capture_drops;
-  logic [15:0] capture_locked_lanes;
-  logic [15:0] locked_lanes;
 
   sync_2ff u_sync_request (
     .clk (rx_clk),

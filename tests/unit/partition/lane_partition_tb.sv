@@ -190,6 +190,8 @@ module lane_partition_tb #(
     repeat (60) @(posedge lclk);
     check(rx_active, "receive side not active after reset");
     check(!rx_idle, "RCLK idle while it runs");
+    check(!$isunknown({reg_rvalid, reg_status, reg_rdata, rec_valid, win_done, rx_active, rx_idle, phy_tx,
+                       phy_ctl_phase, phy_ctl_vref, scan_out}), "an output is unknown after reset");
 
     // every lane on its own pattern, checked with no slip and no deskew
     for (int lane = 0; lane < 16; lane++)
