@@ -52,17 +52,21 @@ module lane_checker
 
   // S2 DESKEW
   logic [15:0] delay_line [7];
+  logic [15:0] delay_taps [8];
   logic [15:0] checked_word;
   logic [15:1] checked_previous;
+
+  always_comb begin
+    delay_taps[0] = slipped_word;
+    for (int i = 1; i < 8; i++)
+      delay_taps[i] = delay_line[i - 1];
+  end
 
   always_ff @(posedge clk) begin
     delay_line[0] <= slipped_word;
     for (int i = 1; i < 7; i++)
       delay_line[i] <= delay_line[i - 1];
-    if (deskew == 3'd0)
-      checked_word <= slipped_word;
-    else
-      checked_word <= delay_line[deskew - 3'd1];
+    checked_word <= delay_taps[deskew];
     checked_previous <= checked_word[15:1];
   end
 
