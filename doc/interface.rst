@@ -280,8 +280,8 @@ within the module). With ``GEN_ENABLE`` set to 1 the first word is ``w[0]``
 of the rule. A change of ``PATTERN`` or ``USER_WORD`` while enabled takes
 effect at the next word and restarts a walking pattern at its first word.
 A write to ``INJECT`` inverts bit ``INJECT.BIT`` of the next word of each
-lane in ``INJECT.LANES``. The stream itself is not changed: the word after it
-is the rule's.
+lane in ``INJECT.LANES`` that is sending a pattern. The stream itself is
+not changed: the word after it is the rule's.
 
 Checker
 ~~~~~~~
@@ -308,8 +308,9 @@ or the receive side is in reset, it is UNLOCKED.
      - Seeds from the word it checks: for a PRBS the state becomes the last
        31 received bits; for a walking pattern the prediction becomes the
        received word rotated by one. A seed that cannot come from the
-       pattern is refused and the checker stays UNLOCKED: an all-zero PRBS
-       history, a walking-ones word that is not one-hot, or a walking-zeros
+       pattern is refused and the checker stays UNLOCKED: a PRBS history
+       whose last ``n`` bits are all zero (``n`` the polynomial's degree), a
+       walking-ones word that is not one-hot, or a walking-zeros
        word that is not one-cold. For the user word there is no seed. On a
        good seed the checker goes to SEEDED.
    * - SEEDED
@@ -326,7 +327,9 @@ For the user word, UNLOCKED goes to SEEDED on any word equal to
 and its number of errors to its error count, unless ``win_sweep`` is 1.
 Both counts are 48 bits. When an addition would take either past
 ``2^48-1``, neither changes again and the lane's sticky ``OVERFLOW`` flag is
-set. Only a clear or a preset ends that.
+set. Only a clear or a preset ends that. The word that completes SEEDED is
+not counted. The fourth heavy word in LOCKED is still counted and can form
+a record.
 
 Error records
 ~~~~~~~~~~~~~
@@ -358,7 +361,9 @@ receive domain at that edge. That value lags the timestamp counter: if
 Each lane holds one pending record. The lanes' pending records enter the
 record FIFO in round-robin order, at most one each RCLK cycle. A record that
 finds its lane's slot still full is dropped, and the lane's drop count
-(16 bits) goes up by one. The record FIFO holds 16 records.
+(16 bits) goes up by one. A slot that empties into the FIFO on the same edge
+takes the new record. The record FIFO holds 16 records, and one more waits
+in its registered output.
 
 Margin counts
 ~~~~~~~~~~~~~
@@ -483,16 +488,22 @@ and user word change only then. An apply sends every checker to UNLOCKED.
 
 ``COMMAND`` takes its bits together, with ``APPLY`` first: ``CLEAR`` sets
 every lane's counts, flags and drop count to 0, and ``PRESET`` sets both
-counts of every lane to the preset value and clears the flags (``PRESET``
-wins over ``CLEAR``). ``SNAPSHOT`` copies the lane's counts, flags and drop
+counts of every lane to the preset value and clears the flags and drop
+counts (``PRESET`` wins over ``CLEAR``). A write with no bit set still runs
+the handshake. ``SNAPSHOT`` copies the lane's counts, flags and drop
 count, all from one RCLK cycle, into the ``SNAP_*`` registers. A write to
 ``COMMAND`` or ``SNAPSHOT`` completes once the receive side has done it. It
 completes at once with status ``RX_UNAVAILABLE`` and does nothing if the
 receive side is in reset or RCLK is idle, and after 256 LCLK cycles with that
-status if no answer came. A late answer is then ignored.
+status if no answer came. A late answer is then ignored. The copy made when
+the receive side leaves reset is an internal apply. A register request that
+arrives during it waits for it. Plain register reads and writes answer 2
+cycles after their request.
 
 ``PASS`` selects the lanes checked when ``CHECKERS`` is less than 16: checker
-``k`` checks lane ``PASS * CHECKERS + k``. With 16 checkers it is ignored.
+``k`` checks lane ``PASS * CHECKERS + k``. A lane outside the pass reads 0
+in a snapshot and in ``STATUS``, and 255 as its margin count. With 16
+checkers ``PASS`` is ignored.
 
 Top registers
 ~~~~~~~~~~~~~
@@ -772,7 +783,9 @@ Resets
      - the partition's receive domain: checkers, counts, pending records and
        the write side of its record FIFO
 
-A reset of one side of a FIFO also clears the other side. Until both sides
+A reset of one side of a FIFO also clears the other side. A reset of the
+write side first lets the read side drain the words already written, then
+both pointers clear. Apart from that drain, until both sides
 are out of reset and have seen each other, the FIFO is empty, ``rec_valid``
 and ``sb_out_valid`` are 0 and ``sb_in_ready`` is 0. No stale word is
 replayed.
@@ -799,4 +812,7 @@ both PLL clocks must run when ``lrst_n`` rises. RCLK need not run.
 
 The switch between rates runs without a reset. LCLK pauses for a few cycles
 of each PLL clock and then runs at the new rate, and no state is lost.
-``LOOPBACK`` reaches the receive clock root only while ``RX_RESET`` is 1.
+``LOOPBACK`` reaches the receive clock root only once ``RX_RESET`` has been
+1 for a cycle, and only while it stays 1. ``RX_ACTIVE`` is 1 while the read
+side of the record FIFO is joined to its write side. ``RX_IDLE`` follows
+RCLK edges alone, so it stays 0 during ``RX_RESET`` while RCLK runs.
