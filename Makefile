@@ -102,3 +102,4 @@ doc/images/%.png: build/%/4_place.def flow/image.tcl
 
 clean:
 	rm -rf build/lane_partition build/d2d_bist
+include checks/checks.mk
