@@ -1,0 +1,179 @@
+# MODE
+if {[info exists ::SIGNOFF_MODE]} {
+  set mode $::SIGNOFF_MODE
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+} else {
+  error "SIGNOFF_MODE is not set: give HI, LO or SHIFT"
+}
+if {$mode ni {HI LO SHIFT}} {
+  error "SIGNOFF_MODE is $mode: give HI, LO or SHIFT"
+}
+
+set hi_period 666.667
+set lo_period 1000.0
+set sbclk_period 1250.0
+set shclk_period 10000.0
+set link_period [dict get [dict create HI $hi_period LO $lo_period SHIFT $shclk_period] $mode]
+
+# CLOCKS
+if {$mode eq "SHIFT"} {
+  create_clock -name SHCLK -period $shclk_period [get_ports shclk]
+  set_clock_uncertainty -setup [expr {0.03 * $shclk_period}] [get_clocks SHCLK]
+
+  # The PLL clocks carry no scan data. They get the shift period here only so
+  # that lclk_switch's own flip-flops stay clocked; HI and LO time them at speed.
+  create_clock -name TCLK_HI -period $shclk_period [get_ports tclk_hi]
+  create_clock -name TCLK_LO -period $shclk_period [get_ports tclk_lo]
+  set_clock_uncertainty -setup [expr {0.03 * $shclk_period}] [get_clocks {TCLK_HI TCLK_LO}]
+} else {
+  create_clock -name TCLK_HI -period $hi_period [get_ports tclk_hi]
+  create_clock -name TCLK_LO -period $lo_period [get_ports tclk_lo]
+  set_clock_uncertainty -setup [expr {0.03 * $hi_period}] [get_clocks TCLK_HI]
+  set_clock_uncertainty -setup [expr {0.03 * $lo_period}] [get_clocks TCLK_LO]
+
+  # LCLK starts at the OR of the two gated PLL clocks and follows the PLL
+  # clock that the mode selects.
+  set lclk_root [get_pins u_lclk_switch.u_or.u_or/Y]
+  if {$mode eq "HI"} {
+    create_generated_clock -name LCLK -source [get_ports tclk_hi] -master_clock TCLK_HI -divide_by 1 -combinational $lclk_root
+  } else {
+    create_generated_clock -name LCLK -source [get_ports tclk_lo] -master_clock TCLK_LO -divide_by 1 -combinational $lclk_root
+  }
+  set_clock_uncertainty -setup [expr {0.03 * $link_period}] [get_clocks LCLK]
+
+  create_clock -name SBCLK -period $sbclk_period [get_ports sbclk]
+  set_clock_uncertainty -setup [expr {0.03 * $sbclk_period}] [get_clocks SBCLK]
+
+  for {set module 0} {$module < 8} {incr module} {
+    create_clock -name RCLK$module -period $link_period [get_ports rclk$module]
+    set_clock_uncertainty -setup [expr {0.03 * $link_period}] [get_clocks RCLK$module]
+  }
+}
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# CASE ANALYSIS
+if {$mode eq "SHIFT"} {
+  # Scan test puts SHCLK on every clock root and holds the synchronized resets
+  # off. scan_en stays free, so that shift and capture are both timed.
+  set_case_analysis 1 [get_ports test_mode]
+  # SBCLK and the receive clocks are not used in scan test.
+  set_case_analysis 0 [get_ports {sbclk rclk*}]
+} else {
+  # The functional modes run with scan test off.
+  set_case_analysis 0 [get_ports test_mode]
+  set_case_analysis 0 [get_ports scan_en]
+  # SHCLK is stopped outside scan test.
+  set_case_analysis 0 [get_ports shclk]
+}
+
+# PORT DRIVE AND LOAD
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# DERATES
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The SRAMs have a typical view only, so they take twice the derate.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_*]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_*]
+
+# PORT BUDGETS
+# Each delay is the share of the period outside the block, counted from the
+# clock's mean arrival at the registers.
+source /opt/signoff/sdc.tcl
+
+proc port_delay {direction clock outside ports} {
+  set reference [at_mean_arrival $clock]
+  set_${direction}_delay {*}$reference -max $outside $ports
+  set_${direction}_delay {*}$reference -min 0 $ports
+}
+
+set async_inputs [get_ports {rate_lo lrst_n sbrst_n}]
+
+if {$mode eq "SHIFT"} {
+  set shift_inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if {![regexp {^(rate_lo|lrst_n|sbrst_n|sbclk|rclk[0-7])$} [get_full_name $port]]} {
+      lappend shift_inputs $port
+    }
+  }
+  port_delay input SHCLK [expr {0.50 * $shclk_period}] $shift_inputs
+  port_delay output SHCLK [expr {0.50 * $shclk_period}] [all_outputs]
+} else {
+  # PHY transmit
+  port_delay output LCLK [expr {0.65 * $link_period}] [get_ports phy_tx_m*]
+
+  # PHY receive
+  for {set module 0} {$module < 8} {incr module} {
+    port_delay input RCLK$module [expr {0.60 * $link_period}] [get_ports phy_rx_m$module*]
+  }
+
+  # Phase and Vref
+  port_delay output LCLK [expr {0.50 * $link_period}] [get_ports phy_ctl_m*]
+
+  # Sideband
+  port_delay input SBCLK [expr {0.45 * $sbclk_period}] [get_ports {sb_in_data* sb_in_sop sb_in_valid sb_out_ready}]
+  port_delay output SBCLK [expr {0.45 * $sbclk_period}] [get_ports {sb_in_ready sb_out_data* sb_out_sop sb_out_valid}]
+
+  # Test ports, static in these modes
+  port_delay input LCLK [expr {0.50 * $link_period}] [get_ports {test_mode scan_en scan_in*}]
+  port_delay output LCLK [expr {0.50 * $link_period}] [get_ports scan_out*]
+}
+
+# ASYNCHRONOUS INPUTS
+# rate_lo, lrst_n and sbrst_n have no clock. Each reaches only two-flop
+# synchronizers or reset synchronizers, so it is bounded, not timed.
+set_max_delay $hi_period -ignore_clock_latency -from $async_inputs
+set_false_path -hold -from $async_inputs
+
+# CROSSINGS
+if {$mode ne "SHIFT"} {
+  # Held data and level synchronizers are bounded by one HI period. Gray
+  # pointers are bounded by half the HI period less the 120 ps skew of the
+  # capturing tree, so that no synchronizer can take two steps at once.
+  set gray_bound [expr {$hi_period / 2 - 120}]
+
+  # TCLK_HI and TCLK_LO
+  # Each branch of lclk_switch synchronizes the other branch's enable.
+  set_max_delay $hi_period -ignore_clock_latency -from [get_clocks TCLK_HI] -to [get_clocks TCLK_LO]
+  set_false_path -hold -from [get_clocks TCLK_HI] -to [get_clocks TCLK_LO]
+  # The same in the other direction.
+  set_max_delay $hi_period -ignore_clock_latency -from [get_clocks TCLK_LO] -to [get_clocks TCLK_HI]
+  set_false_path -hold -from [get_clocks TCLK_LO] -to [get_clocks TCLK_HI]
+
+  # SBCLK and LCLK
+  # The sideband FIFOs: pointers, alive and ack levels, and words held until
+  # their pointer has crossed.
+  set_max_delay $hi_period -ignore_clock_latency -from [get_clocks SBCLK] -to [get_clocks LCLK]
+  set_false_path -hold -from [get_clocks SBCLK] -to [get_clocks LCLK]
+  # The same in the other direction.
+  set_max_delay $hi_period -ignore_clock_latency -from [get_clocks LCLK] -to [get_clocks SBCLK]
+  set_false_path -hold -from [get_clocks LCLK] -to [get_clocks SBCLK]
+
+  # Gray write pointers into LCLK and SBCLK.
+  set_max_delay $gray_bound -ignore_clock_latency -from [get_clocks SBCLK] -to [get_pins u_sb_in_fifo.u_fifo.u_sync_wptr.meta*/D]
+  set_max_delay $gray_bound -ignore_clock_latency -from [get_clocks LCLK] -to [get_pins u_sb_out_fifo.u_fifo.u_sync_wptr.meta*/D]
+  # Gray read pointers back into the write sides.
+  set_max_delay $gray_bound -ignore_clock_latency -from [get_clocks LCLK] -to [get_pins u_sb_in_fifo.u_fifo.u_sync_rptr.meta*/D]
+  set_max_delay $gray_bound -ignore_clock_latency -from [get_clocks SBCLK] -to [get_pins u_sb_out_fifo.u_fifo.u_sync_rptr.meta*/D]
+
+  # The response word leaves the outbound FIFO's LCLK storage straight to the
+  # port. It is held for two SBCLK cycles before sb_out_valid shows it, so it
+  # gets the SBCLK budget of the port (the period less the output delay).
+  set_max_delay $sbclk_period -ignore_clock_latency -from [get_clocks LCLK] -to [get_ports {sb_out_data* sb_out_sop}]
+
+  # PARTITION MARGIN COUNTS
+  # win_counts leaves each partition's receive registers and is held from
+  # before win_done rises until the next window. One HI period is shared: the
+  # partition takes 40% to its pin, the top the rest from there.
+  set_max_delay [expr {0.60 * $hi_period}] -ignore_clock_latency -from [get_pins u_module*/win_counts*]
+  set_false_path -hold -from [get_pins u_module*/win_counts*]
+  for {set module 0} {$module < 8} {incr module} {
+    # The partition's view times the same counts from its rclk pin.
+    set_false_path -hold -from [get_clocks RCLK$module] -through [get_pins u_module$module/win_counts*] -to [get_clocks LCLK]
+  }
+}

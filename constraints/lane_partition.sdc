@@ -1,0 +1,158 @@
+# MODE
+if {[info exists ::SIGNOFF_MODE]} {
+  set mode $::SIGNOFF_MODE
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+} else {
+  error "SIGNOFF_MODE is not set: give HI, LO or SHIFT"
+}
+if {$mode ni {HI LO SHIFT}} {
+  error "SIGNOFF_MODE is $mode: give HI, LO or SHIFT"
+}
+set tree_built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
+
+set hi_period 666.667
+set lo_period 1000.0
+set shclk_period 10000.0
+set link_period [dict get [dict create HI $hi_period LO $lo_period SHIFT $shclk_period] $mode]
+
+# CLOCKS
+if {$mode eq "SHIFT"} {
+  create_clock -name SHCLK -period $shclk_period [get_ports lclk]
+  set_clock_uncertainty -setup [expr {0.03 * $shclk_period}] [get_clocks SHCLK]
+} else {
+  create_clock -name LCLK -period $link_period [get_ports lclk]
+  create_clock -name RCLK -period $link_period [get_ports rclk]
+
+  # The receive root is a clock mux of rclk and lclk (loopback). Each clock
+  # gets a copy on its output, and the two copies never run together. Two
+  # clocks on one pin stop the tree builder, so LCLK_RX waits for the tree;
+  # until then the loopback paths are bounded as crossings.
+  set rx_root [get_pins u_rx_clock_select.u_mux.u_mux/Y]
+  create_generated_clock -name RCLK_RX -source [get_ports rclk] -master_clock RCLK -divide_by 1 -combinational $rx_root
+  if {$tree_built} {
+    # LCLK on the receive root in near-end loopback.
+    create_generated_clock -name LCLK_RX -source [get_ports lclk] -master_clock LCLK -divide_by 1 -combinational -add $rx_root
+    # One mux output carries one clock at a time.
+    set_clock_groups -physically_exclusive -group RCLK_RX -group LCLK_RX
+  }
+  set_clock_uncertainty -setup [expr {0.03 * $link_period}] [all_clocks]
+}
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# CASE ANALYSIS
+if {$mode eq "SHIFT"} {
+  # Scan test puts SHCLK (on lclk) on both roots and holds the synchronized
+  # resets off. scan_en stays free, so that shift and capture are both timed.
+  set_case_analysis 1 [get_ports test_mode]
+  # RCLK is not used in scan test.
+  set_case_analysis 0 [get_ports rclk]
+} else {
+  # The functional modes run with scan test off.
+  set_case_analysis 0 [get_ports test_mode]
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# PORT DRIVE AND LOAD
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# DERATES
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# PORT BUDGETS
+# Each delay is the share of the period outside the partition, counted from
+# the clock's mean arrival at the registers. The shares are derived from the
+# top's budgets in the plan, less the top's port buffer, wire and OCV.
+source /opt/signoff/sdc.tcl
+
+proc port_delay {direction clock outside ports} {
+  set reference [at_mean_arrival $clock]
+  set_${direction}_delay {*}$reference -max $outside $ports
+  set_${direction}_delay {*}$reference -min 0 $ports
+}
+
+# A scan port is timed on the clock of the register at its end of the chain.
+# Before the chains are stitched it drives nothing and takes LCLK.
+proc chain_clock {port clocks fallback} {
+  if {[info commands all_fanout] eq ""} {
+    return $fallback
+  }
+  if {[get_property $port direction] eq "input"} {
+    set pins [all_fanout -from $port -endpoints_only -flat]
+  } else {
+    set pins [all_fanin -to $port -startpoints_only -flat]
+  }
+  foreach clock $clocks {
+    set registers [all_registers -clock $clock -cells]
+    foreach pin $pins {
+      if {[lsearch -exact $registers [get_cells -of_objects $pin]] >= 0} {
+        return $clock
+      }
+    }
+  }
+  return $fallback
+}
+
+if {$mode eq "SHIFT"} {
+  set shift_inputs [all_inputs -no_clocks]
+  set shift_inputs [lsearch -all -inline -not -exact $shift_inputs [get_ports rclk]]
+  port_delay input SHCLK [expr {0.50 * $shclk_period}] $shift_inputs
+  port_delay output SHCLK [expr {0.50 * $shclk_period}] [all_outputs]
+} else {
+  # PHY transmit and PHY controls, registered at the south edge
+  port_delay output LCLK [expr {0.77 * $link_period}] [get_ports phy_tx*]
+  port_delay output LCLK [expr {0.62 * $link_period}] [get_ports {phy_ctl_phase* phy_ctl_vref*}]
+
+  # PHY receive, to the receive root
+  port_delay input RCLK_RX [expr {0.67 * $link_period}] [get_ports phy_rx*]
+
+  # Top-facing ports
+  set top_inputs [get_ports {lrst_n ctl_phase* ctl_vref* ts_gray* reg_valid reg_write reg_addr* reg_wdata* rec_ready win_sweep win_open}]
+  set top_outputs [get_ports {reg_rvalid reg_rdata* reg_status* rec_valid rec_data* win_done win_counts* rx_active rx_idle}]
+  port_delay input LCLK [expr {0.60 * $link_period}] $top_inputs
+  port_delay output LCLK [expr {0.60 * $link_period}] $top_outputs
+
+  # Test ports, static in these modes
+  port_delay input LCLK [expr {0.50 * $link_period}] [get_ports {test_mode scan_en}]
+  foreach port [get_ports {scan_in* scan_out*}] {
+    set direction [expr {[get_property $port direction] eq "input" ? "input" : "output"}]
+    port_delay $direction [chain_clock $port {RCLK_RX} LCLK] [expr {0.50 * $link_period}] $port
+  }
+}
+
+# CROSSINGS
+if {$mode ne "SHIFT"} {
+  # Held data and level synchronizers are bounded by one HI period. Gray
+  # buses are bounded by half the HI period less the 60 ps skew of the
+  # capturing tree, so that no synchronizer can take two steps at once.
+  set gray_bound [expr {$hi_period / 2 - 60}]
+
+  # LCLK INTO THE RECEIVE ROOT
+  # Configuration copies, handshakes, resets and window levels into the
+  # receive domain; also the loopback words until LCLK_RX exists.
+  set_max_delay $hi_period -ignore_clock_latency -from [get_clocks LCLK] -to [get_clocks RCLK_RX]
+  set_false_path -hold -from [get_clocks LCLK] -to [get_clocks RCLK_RX]
+
+  # The timestamp, registered at the pin, into its two-flop synchronizers.
+  set_max_delay $gray_bound -ignore_clock_latency -from [get_pins u_timestamp_sync.gray_lclk*/CLK] -to [get_clocks RCLK_RX]
+
+  # The record FIFO's read pointer back into its write side.
+  set_max_delay $gray_bound -ignore_clock_latency -from [get_pins u_record_fifo.u_fifo.rptr_gray*/CLK] -to [get_clocks RCLK_RX]
+
+  # RECEIVE ROOT INTO LCLK
+  # Record FIFO words, handshake answers, snapshots, activity toggle.
+  set_max_delay $hi_period -ignore_clock_latency -from [get_clocks RCLK_RX] -to [get_clocks LCLK]
+  set_false_path -hold -from [get_clocks RCLK_RX] -to [get_clocks LCLK]
+
+  # The record FIFO's write pointer into LCLK.
+  set_max_delay $gray_bound -ignore_clock_latency -from [get_pins u_record_fifo.u_fifo.wptr_gray*/CLK] -to [get_clocks LCLK]
+
+  # The margin counts leave their receive registers straight to the pins and
+  # are held from before win_done rises until the next window. The bound
+  # less the output delay leaves them the budget of any top-facing output.
+  set_max_delay $hi_period -ignore_clock_latency -from [get_clocks RCLK_RX] -to [get_ports win_counts*]
+}
