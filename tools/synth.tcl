@@ -35,6 +35,11 @@ set_layout_estimate -figures $::env(SYNTH_FIGURES)
 # CONSTRAINTS
 read_sdc -read_dir $::env(SDC_HELPER_DIR) $::env(SYNTH_SDC)
 
+# The port budgets count from the mean clock arrival at the registers. With
+# no latency given, gatesyn would count them from the clock's source and
+# charge the tree's depth to every output and credit it to every input.
+set_clock_latency 0 [all_clocks]
+
 # BUILD
 synthesize -effort $::env(SYNTH_EFFORT)
 
