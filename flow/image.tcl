@@ -20,4 +20,7 @@ set die [[ord::get_db_block] getDieArea]
 if {[ord::dbu_to_microns [$die dx]] > 200} {
   lappend options -display_option [list {Heat Maps/Placement Density} true]
 }
-save_image -width 900 {*}$options $::env(IMAGE_FILE)
+
+# The longer side is 900 pixels.
+set width [expr {int(900 * min(1.0, double([$die dx]) / [$die dy]))}]
+save_image -width $width {*}$options $::env(IMAGE_FILE)

@@ -19,6 +19,12 @@ buffer_ports -buffer_cell $::env(PORT_BUFFER)
 estimate_parasitics -placement
 repair_design
 
+# SETUP REPAIR
+# Clocks are still ideal, so only setup is repaired here; hold waits for
+# the tree.
+estimate_parasitics -placement
+repair_timing -setup
+
 # DETAILED PLACEMENT
 detailed_placement
 optimize_mirroring

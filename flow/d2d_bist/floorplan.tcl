@@ -46,8 +46,11 @@ set map_height [microns [$map_master getHeight]]
 # OUTLINE
 # From south to north: the port buffer strip, the partition row, a gap for
 # lclk_switch and the LCLK trunk, the SRAM band and the shared logic band.
-# Macro origins sit on multiples of the M4 and M5 pitch (0.048 um), so that
-# the macros' pins fall on the top's tracks.
+# The width follows from the partition row, and the height from the cells
+# and macros at the starting utilization, so the north band takes what the
+# other bands leave. Macro origins sit on multiples of the M4 and M5 pitch
+# (0.048 um), so that the macros' pins fall on the top's tracks.
+set utilization 0.66
 set row_height 0.270
 set core_margin_x 0.540
 set core_margin_y 1.080
@@ -55,23 +58,38 @@ set strip_height [expr {8 * $row_height}]
 set macro_halo 1.080
 set channel 6.0
 set trunk_gap 4.320
-set north_band 32.400
 set row_west 1.104
 
 set row_width [expr {8 * $partition_width + 7 * $channel}]
 set die_width [expr {$row_width + 2 * $row_west}]
 set partition_y [expr {$core_margin_y + $strip_height + $macro_halo}]
 set sram_y [expr {ceil(($partition_y + $partition_height + $trunk_gap) / 0.048) * 0.048}]
-set die_height [expr {$sram_y + $map_height + $north_band + $core_margin_y}]
-set die_height [expr {ceil($die_height / (2 * $row_height)) * 2 * $row_height}]
-puts [format "outline: die %.3f x %.3f um, partitions at y %.3f, SRAMs at y %.3f" \
-  $die_width $die_height $partition_y $sram_y]
+
+set area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+set core_width [expr {$die_width - 2 * $core_margin_x}]
+set core_height [expr {$area / $utilization / $core_width}]
+set core_height [expr {ceil($core_height / (2 * $row_height)) * 2 * $row_height}]
+set die_height [expr {$core_height + 2 * $core_margin_y}]
+set north_band [expr {$die_height - $core_margin_y - $sram_y - $map_height}]
+puts [format "outline: cells and macros %.0f um2, die %.3f x %.3f um, partitions at y %.3f, SRAMs at y %.3f, north band %.1f um" \
+  $area $die_width $die_height $partition_y $sram_y $north_band]
+if {$north_band < 10.0} {
+  error "floorplan: the north band is only $north_band um"
+}
 
 initialize_floorplan -site $::env(SITE) \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin_x $core_margin_y \
     [expr {$die_width - $core_margin_x}] [expr {$die_height - $core_margin_y}]]
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# ROUTING LAYERS
+# M1 carries only the cells' own pins, and clocks stay on M4 and above.
+set_routing_layers -signal M2-M7 -clock M4-M7
 
 # PARTITIONS
 # u_module0 at the west, all upright, so that every partition's lane order

@@ -35,6 +35,10 @@ initialize_floorplan -site $::env(SITE) \
   -core_area [list $margin_x $margin_y [expr {$die_width - $margin_x}] [expr {$margin_y + $core_height}]]
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
+# ROUTING LAYERS
+# M1 carries only the cells' own pins, and clocks stay on M4 and above.
+set_routing_layers -signal M2-M6 -clock M4-M6
+
 # PINS
 # A row of pins on M5 at the south or north edge, at a pitch of three M5
 # tracks, starting at x and in the order given.
