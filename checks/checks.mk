@@ -41,13 +41,13 @@ FLOORPLAN_CASES := \
 
 case_word = $(word $(2),$(subst :, ,$(1)))
 
-# $(1) level, $(2) check, $(3) case, $(4) verdict, $(5) item, $(6) command
-expect_case = { $(6) > $(CHECK_DIR)/cases/$(strip $(3)).log 2>&1; \
-	grep "^$(strip $(4)) $(strip $(1)).$(2).$(strip $(5)) " $(CHECK_DIR)/cases/$(strip $(3)).log \
-	  || { echo "$(strip $(3)): no $(strip $(4)) on $(strip $(1)).$(2).$(strip $(5))"; false; }; }
+# $(1) item key, $(2) case, $(3) verdict, $(4) command
+expect_case = { $(4) > $(CHECK_DIR)/cases/$(strip $(2)).log 2>&1; \
+	grep "^$(strip $(3)) $(strip $(1)) " $(CHECK_DIR)/cases/$(strip $(2)).log \
+	  || { echo "$(strip $(2)): no $(strip $(3)) on $(strip $(1))"; false; }; }
 
-floorplan_case = $(call expect_case,$(call case_word,$(1),1),floorplan,$(call case_word,$(1),2),\
-	$(call case_word,$(1),3),$(call case_word,$(1),4),\
+floorplan_case = $(call expect_case,$(call case_word,$(1),1).floorplan.$(call case_word,$(1),4),\
+	$(call case_word,$(1),2),$(call case_word,$(1),3),\
 	$(call run_floorplan,$(call case_word,$(1),1),$(call placed_db,$(call case_word,$(1),1)),tests/cases/$(call case_word,$(1),2).tcl))
 
 check-cases: check-floorplan-cases
@@ -56,3 +56,6 @@ check-cases: check-floorplan-cases
 check-floorplan-cases:
 	@mkdir -p $(CHECK_DIR)/cases
 	@$(foreach case,$(FLOORPLAN_CASES),$(call floorplan_case,$(case)) && ) true
+
+# EQUIVALENCE
+include tools/equiv.mk
