@@ -42,7 +42,7 @@ FLOORPLAN_CASES := \
 case_word = $(word $(2),$(subst :, ,$(1)))
 
 # $(1) item key, $(2) case, $(3) verdict, $(4) command
-expect_case = { $(4) > $(CHECK_DIR)/cases/$(strip $(2)).log 2>&1; \
+expect_case = { { $(4); } > $(CHECK_DIR)/cases/$(strip $(2)).log 2>&1; \
 	grep "^$(strip $(3)) $(strip $(1)) " $(CHECK_DIR)/cases/$(strip $(2)).log \
 	  || { echo "$(strip $(2)): no $(strip $(3)) on $(strip $(1))"; false; }; }
 
@@ -59,3 +59,32 @@ check-floorplan-cases:
 
 # EQUIVALENCE
 include tools/equiv.mk
+
+# FOUR-STATE RESET SIMULATION
+# The simulator's command line is run_sim in tools/tools.mk: $(1) top
+# module, $(2) file list, $(3) log.
+XCHECK_DIR := $(CHECK_DIR)/xcheck
+xcheck_files = $(filter %_pkg.sv,$(d2d_bist_RTL)) $(filter-out %_pkg.sv,$(d2d_bist_RTL)) \
+	tb/models/kit_cells.sv tb/models/fakeram_256x64.sv tb/models/fakeram_256x128.sv checks/xcheck_tb.sv
+
+# $(1) folder, $(2) files
+xcheck_run = mkdir -p $(1); printf '%s\n' $(2) > $(1)/files.f; \
+	$(if $(run_sim),$(call run_sim,xcheck_tb,$(1)/files.f,$(1)/run.log), \
+	  echo "FAIL d2d_bist.xcheck.simulator  tools/tools.mk defines no run_sim" > $(1)/run.log); \
+	grep -E '^(PASS|FAIL)' $(1)/run.log || true
+
+.PHONY: xcheck check-xcheck-cases
+xcheck:
+	@$(call xcheck_run,$(XCHECK_DIR),$(xcheck_files))
+	tclsh checks/pending.tcl $(PENDING) '*.xcheck.*' $(XCHECK_DIR)/run.log
+
+# BAD INPUT
+# A copy of the FIFO with one register left unreset must leave sb_in_ready
+# unknown.
+XCHECK_CASE_DIR := $(CHECK_DIR)/cases/xcheck_unreset
+check-cases: check-xcheck-cases
+check-xcheck-cases:
+	@mkdir -p $(XCHECK_CASE_DIR)
+	@sed -f tests/cases/xcheck_unreset.sed rtl/common/async_fifo.sv > $(XCHECK_CASE_DIR)/async_fifo.sv
+	@$(call expect_case,d2d_bist.xcheck.sb_in_ready,xcheck_unreset,FAIL,\
+	  $(call xcheck_run,$(XCHECK_CASE_DIR),$(subst rtl/common/async_fifo.sv,$(XCHECK_CASE_DIR)/async_fifo.sv,$(xcheck_files))))
