@@ -47,3 +47,56 @@ input_pct = [0, 50]
 output_pct = [0, 50]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
+
+# CROSSINGS
+# Registers behind the receive root mux form their own domain (LCLK+RCLK).
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_timestamp_sync.gray_lclk", "u_record_fifo.u_fifo.wptr_gray", "u_record_fifo.u_fifo.rptr_gray"]
+reason = "Gray code that moves one bit per step: the timestamp, registered at the pin, and the record FIFO pointers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_record_fifo.u_fifo.w_alive", "u_record_fifo.u_fifo.w_ack", "u_record_fifo.u_fifo.w_ping", "u_record_fifo.u_fifo.w_echo", "u_record_fifo.u_fifo.r_alive", "u_record_fifo.u_fifo.r_ack", "u_record_fifo.u_fifo.r_ping", "u_record_fifo.u_fifo.r_echo"]
+reason = "levels and ping toggles of the record FIFO's reset handshake, each held until the other side answers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.request", "u_regs.acknowledge"]
+reason = "toggle request and answer of the command and snapshot handshake"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["sweep_lclk", "u_margin_window.open_lclk", "u_margin_window.counting"]
+reason = "margin window levels: win_sweep and win_open registered in LCLK, and the receive side's counting state"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx_activity_monitor.toggle"]
+reason = "RCLK activity toggle, read in LCLK for a change only"
+
+[[crossing]]
+scheme = "reset"
+from = ["lrst_retimed", "rx_arst_n_q"]
+reason = "asynchronous inputs of the receive reset synchronizers, registered in LCLK so that they never glitch"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.capture_bits", "u_regs.capture_errors", "u_regs.capture_flags", "u_regs.capture_drops", "u_regs.capture_locked_lanes"]
+reason = "snapshot held in receive registers from before the answer toggles; LCLK takes it on the synchronized answer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.lane_config", "u_regs.user_word", "u_regs.request_bits", "u_regs.request_snapshot", "u_regs.snap_lane", "u_regs.preset_value", "u_rx_clock_select.loopback_on"]
+reason = "configuration and command held in LCLK registers while the request is open; the receive side takes them on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_record_fifo.u_fifo.memory"]
+reason = "record FIFO words, read only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["g_generator[*].u_generator.tx_word"]
+to = ["g_checker[*].u_checker.input_word"]
+reason = "loopback words, chosen only when the root carries LCLK; the select is a receive copy taken on the synchronized request"
