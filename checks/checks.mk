@@ -36,6 +36,7 @@ FLOORPLAN_CASES := \
 	lane_partition:floorplan_wire_high:FAIL:layers_setting \
 	lane_partition:floorplan_chains_stitched:PASS:chains \
 	lane_partition:floorplan_chains_gap:FAIL:chains \
+	d2d_bist:floorplan_chains_stitched:PASS:chains \
 	d2d_bist:floorplan_channel_cell:FAIL:keepouts \
 	d2d_bist:floorplan_macro_flip:FAIL:macros
 

@@ -688,7 +688,7 @@ proc chain_stop {net depth} {
       return [list partition $iterm]
     }
   }
-  if {$depth >= 4} {
+  if {$depth >= 16} {
     return {}
   }
   foreach iterm [$net getITerms] {

@@ -1,4 +1,5 @@
-# Four chains in name order over every scan flop, without lockup latches
+# Chains in name order over every scan flop, without lockup latches: four
+# at the partition, and at the top eight on scan_in[39:32]
 set block [ord::get_db_block]
 set flops {}
 foreach inst [$block getInsts] {
@@ -7,7 +8,12 @@ foreach inst [$block getInsts] {
   }
 }
 set flops [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $flops]
-set length [expr {([llength $flops] + 3) / 4}]
+if {[$block findInst u_module0] == "NULL"} {
+  set ports {0 1 2 3}
+} else {
+  set ports {32 33 34 35 36 37 38 39}
+}
+set length [expr {([llength $flops] + [llength $ports] - 1) / [llength $ports]}]
 
 proc output_net {inst} {
   set iterm [$inst findITerm QN]
@@ -17,13 +23,14 @@ proc output_net {inst} {
   return [$iterm getNet]
 }
 
-for {set chain 0} {$chain < 4} {incr chain} {
-  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+foreach port $ports {
+  set chain [lsearch $ports $port]
+  set net [[$block findBTerm "scan_in\[$port\]"] getNet]
   foreach flop [lrange $flops [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]] {
     odb::dbITerm_connect [$flop findITerm SI] $net
     set net [output_net $flop]
   }
-  set out [$block findBTerm "scan_out\[$chain\]"]
+  set out [$block findBTerm "scan_out\[$port\]"]
   $out disconnect
   $out connect $net
 }

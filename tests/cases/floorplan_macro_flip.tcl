@@ -1,10 +1,14 @@
-# An error log mirrored in its own place, so that its pins face the next
-# module's channel, and one partition flipped
+# The error log of module 3 mirrored in its own place, so that its pins face
+# away from its cells, and one partition flipped
 set block [ord::get_db_block]
-foreach name {u_log_ram3.u_ram u_module5} {
-  [$block findInst $name] setPlacementStatus PLACED
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] == "fakeram_256x64" && [regexp {^[^0-9]*3\D} [$inst getName]]} {
+    set sram $inst
+  }
 }
-set sram [$block findInst u_log_ram3.u_ram]
+foreach inst [list $sram [$block findInst u_module5]] {
+  $inst setPlacementStatus PLACED
+}
 set west [[$sram getBBox] xMin]
 $sram setOrient MY
 lassign [$sram getLocation] x y
