@@ -65,16 +65,20 @@ build/d2d_bist/2_floorplan.md5: $(d2d_bist_MACRO_LEFS)
 
 # STAGES
 build/%/1_synth.v: build/%/1_synth.md5
-	$(call stage_env,$*) $(call synth_env,$*) $(call run_synth,$*)
+	@echo "$*: synthesis"
+	@export $(call stage_env,$*) $(call synth_env,$*); $(call run_synth,$*)
 
 build/%/2_floorplan.odb: build/%/2_floorplan.md5
-	$(call stage_env,$*) $(call run_pnr,$*,2_floorplan,flow/$*/floorplan.tcl)
+	@echo "$*: floorplan"
+	@export $(call stage_env,$*); $(call run_pnr,$*,2_floorplan,flow/$*/floorplan.tcl)
 
 build/%/3_pdn.odb: build/%/3_pdn.md5
-	$(call stage_env,$*) $(call run_pnr,$*,3_pdn,flow/$*/pdn.tcl)
+	@echo "$*: power grid"
+	@export $(call stage_env,$*); $(call run_pnr,$*,3_pdn,flow/$*/pdn.tcl)
 
 build/%/4_place.odb build/%/4_place.def: build/%/4_place.md5
-	$(call stage_env,$*) $(call run_pnr,$*,4_place,flow/place.tcl)
+	@echo "$*: placement"
+	@export $(call stage_env,$*); $(call run_pnr,$*,4_place,flow/place.tcl)
 
 # PARTITION VIEWS
 # The abstract and one timing model per corner, each corner in a session of
@@ -83,22 +87,24 @@ VIEW_SOURCE := 4_place
 build/lane_partition/views.md5: build/lane_partition/$(VIEW_SOURCE).odb $(lane_partition_SDC) flow/views.tcl $(COMMON) FORCE
 	$(call stamp,lane_partition)
 
-view = $(call stage_env,lane_partition) LIBS="$(LIBS_$(1))" SDC_FILE=$(VIEWS)/lane_partition.sdc \
-	VIEW_SOURCE=$(VIEW_SOURCE) VIEW_CORNER=$(1) $(call run_pnr,lane_partition,views_$(1),flow/views.tcl)
+view = export $(call stage_env,lane_partition) LIBS="$(LIBS_$(1))" SDC_FILE=$(VIEWS)/lane_partition.sdc \
+	VIEW_SOURCE=$(VIEW_SOURCE) VIEW_CORNER=$(1); $(call run_pnr,lane_partition,views_$(1),flow/views.tcl)
 
-$(VIEWS)/lane_partition.lef $(VIEWS)/lane_partition_ss.lib: build/lane_partition/views.md5
+$(VIEWS)/lane_partition.lef $(VIEWS)/lane_partition_ss.lib &: build/lane_partition/views.md5
 	@mkdir -p $(VIEWS)
-	grep -v set_driving_cell $(lane_partition_SDC) > $(VIEWS)/lane_partition.sdc
-	$(call view,SS)
-	$(call view,FF)
-	$(call view,TT)
+	@grep -v set_driving_cell $(lane_partition_SDC) > $(VIEWS)/lane_partition.sdc
+	@echo "lane_partition: views"
+	@$(call view,SS)
+	@$(call view,FF)
+	@$(call view,TT)
 
 # PICTURES
 # The picture is cut to 16 colours to stay small in the repository.
 doc/images/%.png: build/%/4_place.def flow/image.tcl
-	$(call stage_env,$*) DEF_FILE=$< IMAGE_FILE=build/$*/$*.png QT_QPA_PLATFORM=offscreen \
+	@echo "$*: picture"
+	@$(call stage_env,$*) DEF_FILE=$< IMAGE_FILE=build/$*/$*.png QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_splash -exit flow/image.tcl > build/$*/logs/image.log 2>&1
-	convert build/$*/$*.png -colors 16 PNG8:$@
+	@convert build/$*/$*.png -colors 16 PNG8:$@
 
 clean:
 	rm -rf build/lane_partition build/d2d_bist

@@ -20,9 +20,11 @@ estimate_parasitics -placement
 repair_design
 
 # SETUP REPAIR
-# Clocks are still ideal, so only setup is repaired here; hold waits for
-# the tree.
+# Clocks are still ideal, so only setup is repaired here, and hold waits
+# for the tree. The repair goes on over ends within reach where one end
+# seems out of it, so that a single far end does not cut the repair short.
 estimate_parasitics -placement
+set_opt_config -close_reachable 1
 repair_timing -setup
 
 # DETAILED PLACEMENT

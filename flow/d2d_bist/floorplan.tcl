@@ -108,7 +108,7 @@ for {set module 0} {$module < 8} {incr module} {
 # with their pins facing west, and the error log at the east end of the
 # column. The two logic columns are at least 14 um of row each beside the
 # halos, so that their rows keep their taps.
-set margin_column 17.840
+set margin_column 17.400
 foreach inst $maps {
   lassign [name_indexes $inst] module map
   set x [lindex $module_x $module]
