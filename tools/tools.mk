@@ -12,6 +12,10 @@ run_synth = start=$$(date +%s); \
 	echo "1_synth $$(( $$(date +%s) - start )) s" >> build/$(1)/logs/times.txt
 
 # LAYOUT
+# Settings of the router's own, sourced by the flow scripts as hooks
+export PRE_REPAIR_TIMING_TCL := tools/hooks/repair_timing.tcl
+TOOL_HOOKS := $(PRE_REPAIR_TIMING_TCL)
+
 # $(1) level, $(2) stage, $(3) flow script
 run_pnr = start=$$(date +%s); \
 	$(LAYPNR) -exit -no_splash -threads $(THREADS) -log build/$(1)/logs/$(2).log $(3) > /dev/null 2>&1 \
