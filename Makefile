@@ -52,7 +52,7 @@ stamp = @mkdir -p build/$(1)/logs build/$(1)/reports; \
 	{ md5sum $(filter-out FORCE,$^); echo '$(call stage_env,$(1))'; } | md5sum > $@.new; \
 	cmp -s $@.new $@ && rm -f $@.new || mv -f $@.new $@
 
-COMMON := flow/config.mk tools/tools.mk
+COMMON := flow/config.mk tools/tools.mk $(TOOL_HOOKS)
 
 build/%/1_synth.md5: tools/synth.tcl $(COMMON) FORCE ; $(call stamp,$*)
 build/%/2_floorplan.md5: build/%/1_synth.v flow/%/floorplan.tcl flow/scan_swap.tcl flow/libraries.tcl $(COMMON) FORCE ; $(call stamp,$*)

@@ -5,7 +5,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -virtual_cts -density $::env(PLACE_DENSITY)
+global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
 # SCAN STITCH
 # Chains are stitched by location once the flops have their first places.
@@ -21,10 +21,11 @@ repair_design
 
 # SETUP REPAIR
 # Clocks are still ideal, so only setup is repaired here, and hold waits
-# for the tree. The repair goes on over ends within reach where one end
-# seems out of it, so that a single far end does not cut the repair short.
+# for the tree.
 estimate_parasitics -placement
-set_opt_config -close_reachable 1
+if {[info exists ::env(PRE_REPAIR_TIMING_TCL)]} {
+  source $::env(PRE_REPAIR_TIMING_TCL)
+}
 repair_timing -setup
 
 # DETAILED PLACEMENT
