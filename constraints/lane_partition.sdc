@@ -51,6 +51,12 @@ if {$mode eq "SHIFT"} {
   # The functional modes run with scan test off.
   set_case_analysis 0 [get_ports test_mode]
   set_case_analysis 0 [get_ports scan_en]
+
+  # The receive root's select moves only while the receive side is held in
+  # reset (rx_clock_select waits until RX_RESET has been seen for a cycle), so
+  # a short pulse on the root does no harm and its mux needs no clock-gating
+  # check. Synthesis passes over this command.
+  set_disable_inferred_clock_gating [get_pins {u_rx_clock_select.u_mux.u_mux/A2 u_rx_clock_select.u_mux.u_mux/B2}]
 }
 
 # PORT DRIVE AND LOAD
