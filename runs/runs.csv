@@ -1,0 +1,11 @@
+run,level,stage reached,WNS (ps),TNS (ps),hold WNS (ps),overflow,DRC count,cell area (um2),utilization (%)
+partition-place-1,lane_partition,placement,-109.6,-5751.0,-185.2,,,7477.0,74.8
+partition-place-2,lane_partition,placement,-114.9,-12576.0,-194.3,,,7474.2,74.9
+partition-place-3,lane_partition,placement,25.5,0.0,-194.3,,,7491.3,75.0
+partition-place-4,lane_partition,placement,29.3,0.0,17.5,,,7436.8,74.4
+top-place-1,d2d_bist,placement,-2.6,-2.6,22.4,,,6008.6,66.5
+top-place-2,d2d_bist,placement,-87.0,-444.0,22.4,,,5994.3,66.5
+top-place-3,d2d_bist,placement,18.2,0.0,22.4,,,6002.1,66.5
+top-place-4,d2d_bist,placement,10.7,0.0,22.6,,,6020.3,66.5
+partition-place-5,lane_partition,placement,17.0,0.0,17.5,,,7458.1,74.6
+top-place-5,d2d_bist,placement,-0.3,-0.3,22.6,,,6048.5,66.6

@@ -1,0 +1,104 @@
+Top placement, runs 1 to 4
+==========================
+
+The top ``d2d_bist`` was placed with the eight partitions as macros, timed
+by the SS model that the partition's placement wrote, and the 24 SRAMs by
+their typical Liberty. Figures on paths through an SRAM or a partition are
+therefore estimates.
+
+Run 1: a log column without rows
+--------------------------------
+
+The first placement met setup within 3 ps, but the floorplan check found
+the eight log columns, between margin map 1 and the error log, without rows::
+
+    FAIL d2d_bist.floorplan.channels  plain channels over 10.0 um:
+      u_map_sram0_1.u_ram to u_log_sram0.u_ram: 16.00 um without rows; ...
+
+The margin column was 17.84 um wide, which left 16.00 um for the log
+column. Less the two 1.08 um halos that is 13.84 um of row, and the tap
+insertion drops row pieces under 14 um, so the log writer and its wrapper
+had no rows beside the error log's pins. We narrowed the margin column to
+17.40 um, which leaves 14.28 um of row in the log column and 15.24 um in
+the margin column.
+
+Run 2: repair cut short
+-----------------------
+
+With the new columns the worst path missed by 87 ps, from the margin
+sequencer at the north centre to ``u_module0``, at the west end::
+
+    Startpoint: u_margin_sequencer.ctl_phase[0]$_DFF_P_
+    Endpoint: u_module0 (rising edge-triggered flip-flop clocked by LCLK)
+      ... six BUFx2 repeaters over about 360 um
+                             -87.0   slack (VIOLATED)
+
+The path has 472 ps for the wire once the partition's own 174 ps of setup
+is taken off, enough for a chain of stronger repeaters. The setup repair's
+log showed why it stopped with BUFx2: it had taken one end for out of reach
+and cut its steps short, so the other ends were left as they were. We let
+the repair close the ends within reach (a setting of the router's own, kept
+with the tools), and run 3 met with 18 ps to spare. Run 4 is the clean
+rebuild of both levels.
+
+Run 5 drops the placer's option of a virtual clock tree, which OpenROAD
+lacks, so that the flow scripts hold OpenROAD's commands alone. The top
+then ends 0.3 ps short on one end, within the placed target of -33 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - WNS (ps)
+     - TNS (ps)
+     - cells
+     - SLVT
+   * - 1
+     - first placement
+     - -2.6
+     - -2.6
+     - 39,330
+     - 8.3%
+   * - 2
+     - margin column 17.40 um
+     - -87.0
+     - -444
+     - 39,318
+     - 8.3%
+   * - 3
+     - repair closes reachable ends
+     - 18.2
+     - 0
+     - 39,370
+     - 5.4%
+   * - 4
+     - clean rebuild
+     - 10.7
+     - 0
+     - 39,570
+     - 7.2%
+   * - 5
+     - no virtual clock tree in placement
+     - -0.3
+     - -0.3
+     - 39,891
+     - 5.5%
+
+The worst path of run 5 runs from ``u_module0``'s register read data, 179 ps
+after the clock inside the partition, over about 350 um to the register bus
+at the north centre and through its eight-way select into
+``u_register_bus.response_rdata`` (four BUFx6f repeaters, five gates). The
+read-back word select into ``u_readback.module_word_q``, which gathers a
+256-bit word from all eight modules' SRAM wrappers in one cycle, comes next
+(10.7 ps to spare in run 4).
+
+Synthesis gives 31,145 cells of the top's own (9,400 registers). The outline
+comes out at 716.2 x 248.4 um from the cells and macros at 66%, with a north
+band of 31.6 um, because the partition is 123.12 um tall rather than 116 um.
+
+Notes:
+
+* Hold is reported with ideal clocks: +22.6 ps.
+* The overflow and DRC columns of the table stay empty until routing.
+* The scan chains are not stitched yet, so every SI pin is open.
