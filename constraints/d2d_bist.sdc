@@ -92,6 +92,28 @@ proc port_delay {direction clock outside ports} {
   set_${direction}_delay {*}$reference -min 0 $ports
 }
 
+# A scan port is timed on the clock of the register at its end of the chain.
+# Before the chains are stitched it drives nothing and takes LCLK.
+proc chain_clock {port clocks fallback} {
+  if {[info commands all_fanout] eq ""} {
+    return $fallback
+  }
+  if {[get_property $port direction] eq "input"} {
+    set pins [all_fanout -from $port -endpoints_only -flat]
+  } else {
+    set pins [all_fanin -to $port -startpoints_only -flat]
+  }
+  foreach clock $clocks {
+    set registers [all_registers -clock $clock -cells]
+    foreach pin $pins {
+      if {[lsearch -exact $registers [get_cells -of_objects $pin]] >= 0} {
+        return $clock
+      }
+    }
+  }
+  return $fallback
+}
+
 set async_inputs [get_ports {rate_lo lrst_n sbrst_n}]
 
 if {$mode eq "SHIFT"} {
@@ -120,8 +142,11 @@ if {$mode eq "SHIFT"} {
   port_delay output SBCLK [expr {0.45 * $sbclk_period}] [get_ports {sb_in_ready sb_out_data* sb_out_sop sb_out_valid}]
 
   # Test ports, static in these modes
-  port_delay input LCLK [expr {0.50 * $link_period}] [get_ports {test_mode scan_en scan_in*}]
-  port_delay output LCLK [expr {0.50 * $link_period}] [get_ports scan_out*]
+  port_delay input LCLK [expr {0.50 * $link_period}] [get_ports {test_mode scan_en}]
+  foreach port [get_ports {scan_in* scan_out*}] {
+    set direction [expr {[get_property $port direction] eq "input" ? "input" : "output"}]
+    port_delay $direction [chain_clock $port {SBCLK} LCLK] [expr {0.50 * $link_period}] $port
+  }
 }
 
 # ASYNCHRONOUS INPUTS
@@ -167,13 +192,14 @@ if {$mode ne "SHIFT"} {
   set_max_delay $sbclk_period -ignore_clock_latency -from [get_clocks LCLK] -to [get_ports {sb_out_data* sb_out_sop}]
 
   # PARTITION MARGIN COUNTS
-  # win_counts leaves each partition's receive registers and is held from
-  # before win_done rises until the next window. One HI period is shared: the
-  # partition takes 40% to its pin, the top the rest from there.
-  set_max_delay [expr {0.60 * $hi_period}] -ignore_clock_latency -from [get_pins u_module*/win_counts*]
-  set_false_path -hold -from [get_pins u_module*/win_counts*]
+  # win_counts leaves each partition's receive registers straight to its pins
+  # and is held from before win_done rises until the next window. The
+  # partition's view times it from its rclk pin, through its own RCLK
+  # insertion, so the bound is one HI period plus the 380 ps insertion limit.
+  set counts_bound [expr {$hi_period + 380}]
   for {set module 0} {$module < 8} {incr module} {
-    # The partition's view times the same counts from its rclk pin.
-    set_false_path -hold -from [get_clocks RCLK$module] -through [get_pins u_module$module/win_counts*] -to [get_clocks LCLK]
+    set counts [get_pins u_module$module/win_counts*]
+    set_max_delay $counts_bound -ignore_clock_latency -from [get_clocks RCLK$module] -through $counts -to [get_clocks LCLK]
+    set_false_path -hold -from [get_clocks RCLK$module] -through $counts -to [get_clocks LCLK]
   }
 }
