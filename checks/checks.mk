@@ -17,15 +17,18 @@ check-floorplan: $(foreach level,$(CHECK_LEVELS),$(CHECK_DIR)/floorplan_$(level)
 run_floorplan = LEVEL=$(1) CHECK_DB=$(2) CHECK_EDIT=$(3) PLACE_DENSITY=$($(1)_PLACE_DENSITY) \
 	$(LAYPNR) -exit -no_splash checks/floorplan.tcl
 
+# $(1) level, $(2) check, $(3) log, $(4) command; a level without a placed
+# database fails.
+check_on_placed = if [ -z "$(call placed_db,$(1))" ]; then \
+	  echo "FAIL $(1).$(2).database  no placed database in build/$(1)" > $(3); \
+	else \
+	  $(4) > $(3) 2>&1; \
+	fi; \
+	grep -E '^(PASS|FAIL)' $(3) || true
+
 $(CHECK_DIR)/floorplan_%.log: FORCE
 	@mkdir -p $(CHECK_DIR)
-	@database=$(call placed_db,$*); \
-	if [ -z "$$database" ]; then \
-	  echo "FAIL $*.floorplan.database  no placed database in build/$*" > $@; \
-	else \
-	  $(call run_floorplan,$*,$$database,) > $@ 2>&1; \
-	fi; \
-	grep -E '^(PASS|FAIL)' $@ || true
+	@$(call check_on_placed,$*,floorplan,$@,$(call run_floorplan,$*,$(call placed_db,$*),))
 
 # BAD INPUTS
 # Each case edits the level's database in the check's own session, and
@@ -89,3 +92,55 @@ check-xcheck-cases:
 	@sed -f tests/cases/xcheck_unreset.sed rtl/common/async_fifo.sv > $(XCHECK_CASE_DIR)/async_fifo.sv
 	@$(call expect_case,d2d_bist.xcheck.sb_in_ready,xcheck_unreset,FAIL,\
 	  $(call xcheck_run,$(XCHECK_CASE_DIR),$(subst rtl/common/async_fifo.sv,$(XCHECK_CASE_DIR)/async_fifo.sv,$(xcheck_files))))
+
+# CLOCKS
+# Insertion, skew and SRAM clock offsets in both functional modes
+CLOCK_MODES := HI LO
+
+# $(1) level, $(2) mode, $(3) database, $(4) edit of a test case or nothing
+run_clocks = $(call stage_env,$(1)) SIGNOFF_MODE=$(2) CHECK_DB=$(3) CHECK_EDIT=$(4) \
+	$(LAYPNR) -exit -no_splash checks/clocks.tcl
+
+.PHONY: check-clocks
+check-clocks: $(foreach level,$(CHECK_LEVELS),$(foreach mode,$(CLOCK_MODES),$(CHECK_DIR)/clocks.$(level).$(mode).log))
+	tclsh checks/pending.tcl $(PENDING) '*.clocks.*' $^
+
+$(CHECK_DIR)/clocks.%.log: FORCE
+	@mkdir -p $(CHECK_DIR)
+	@$(call check_on_placed,$(basename $*),clocks,$@,\
+	  $(call run_clocks,$(basename $*),$(patsubst .%,%,$(suffix $*)),$(call placed_db,$(basename $*)),))
+
+# A tree built in the session behind a late root must fail the partition's
+# insertion limit.
+check-cases: check-clocks-cases
+.PHONY: check-clocks-cases
+check-clocks-cases:
+	@mkdir -p $(CHECK_DIR)/cases
+	@$(call expect_case,lane_partition.clocks.hi.lclk_insertion,clocks_tree_late,FAIL,\
+	  $(call run_clocks,lane_partition,HI,$(call placed_db,lane_partition),tests/cases/clocks_tree_late.tcl))
+
+# The same at the top with one SRAM clock pin late must fail its offset.
+check-clocks-cases: check-clocks-sram-case
+.PHONY: check-clocks-sram-case
+check-clocks-sram-case:
+	@mkdir -p $(CHECK_DIR)/cases
+	@$(call expect_case,d2d_bist.clocks.hi.sram_offset,clocks_sram_late,FAIL,\
+	  $(call run_clocks,d2d_bist,HI,$(call placed_db,d2d_bist),tests/cases/clocks_sram_late.tcl))
+
+# CELL MIX
+run_cells = LEVEL=$(1) CHECK_DB=$(2) CHECK_EDIT=$(3) $(LAYPNR) -exit -no_splash checks/cells.tcl
+
+.PHONY: check-cells check-cells-cases
+check-cells: $(foreach level,$(CHECK_LEVELS),$(CHECK_DIR)/cells.$(level).log)
+	tclsh checks/pending.tcl $(PENDING) '*.cells.*' $^
+
+$(CHECK_DIR)/cells.%.log: FORCE
+	@mkdir -p $(CHECK_DIR)
+	@$(call check_on_placed,$*,cells,$@,$(call run_cells,$*,$(call placed_db,$*),))
+
+# Every logic cell swapped to SLVT where it can be must fail the limit.
+check-cases: check-cells-cases
+check-cells-cases:
+	@mkdir -p $(CHECK_DIR)/cases
+	@$(call expect_case,lane_partition.cells.slvt,cells_slvt,FAIL,\
+	  $(call run_cells,lane_partition,$(call placed_db,lane_partition),tests/cases/cells_slvt.tcl))
