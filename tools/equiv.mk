@@ -25,7 +25,7 @@ equiv_run = $(call stage_env,$(1)) $(call synth_env,$(1)) \
 
 $(EQUIV_DIR)/%.log: FORCE
 	@mkdir -p $(EQUIV_DIR)
-	@$(call equiv_run,$*,$(EQUIV_DIR)/$*) > $@
+	@$(call equiv_run,$*,$(EQUIV_DIR)/$*) > $@; grep -E "^(PASS|FAIL)" $@ || true
 
 # BAD INPUT
 # One gate of the partition's database changed must fail the proof.
