@@ -21,3 +21,8 @@ run_pnr = start=$$(date +%s); \
 	$(LAYPNR) -exit -no_splash -threads $(THREADS) -log build/$(1)/logs/$(2).log $(3) > /dev/null 2>&1 \
 	  || { tail -20 build/$(1)/logs/$(2).log; exit 1; }; \
 	echo "$(2) $$(( $$(date +%s) - start )) s" >> build/$(1)/logs/times.txt
+
+# SIMULATION
+# $(1) bench top, $(2) file list, $(3) log
+POPPY ?= poppy
+run_sim = $(POPPY) sim -f $(2) --top $(1) --seed 1 > $(3) 2>&1
