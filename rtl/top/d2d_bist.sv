@@ -252,6 +252,8 @@ module d2d_bist #(
     .r_active (request_active)
   );
 
+  logic out_word_sop;
+
   sideband_fifo u_sb_out_fifo (
     .wclk     (lclk),
     .wrst_n   (core_rst_n),
@@ -262,10 +264,13 @@ module d2d_bist #(
     .rclk     (sbclk_root),
     .rrst_n   (sbclk_rst_n),
     .r_valid  (sb_out_valid),
-    .r_data   ({sb_out_sop, sb_out_data}),
+    .r_data   ({out_word_sop, sb_out_data}),
     .r_ready  (sb_out_ready),
     .r_active ()
   );
+
+  // the FIFO's memory has no reset, so sop is only defined with valid
+  assign sb_out_sop = sb_out_valid & out_word_sop;
 
   // SHARED LOGIC
   packet_decoder u_packet_decoder (
