@@ -1,0 +1,14 @@
+include = ["signoff/lane_partition.limits.toml", "signoff/lane_partition.modes.toml"]
+design = "designs/lane_partition.json"
+
+[files]
+synth = "build/lane_partition/1_synth.v"
+def = "build/lane_partition/6_final.def"
+gds = "build/lane_partition/6_final.gds"
+
+# scan chains are stitched by placement, so only the netlist has them
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and stitched by location after global placement"
