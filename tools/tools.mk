@@ -13,8 +13,10 @@ run_synth = start=$$(date +%s); \
 
 # LAYOUT
 # Settings of the router's own, sourced by the flow scripts as hooks
+export PRE_GLOBAL_PLACE_TCL := tools/hooks/switch_enables.tcl
 export PRE_REPAIR_TIMING_TCL := tools/hooks/repair_timing.tcl
-TOOL_HOOKS := $(PRE_REPAIR_TIMING_TCL)
+export POST_REPAIR_TIMING_TCL := tools/hooks/switch_enables_lift.tcl
+TOOL_HOOKS := $(PRE_GLOBAL_PLACE_TCL) $(PRE_REPAIR_TIMING_TCL) $(POST_REPAIR_TIMING_TCL)
 
 # $(1) level, $(2) stage, $(3) flow script
 run_pnr = start=$$(date +%s); \
