@@ -5,6 +5,9 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
 # GLOBAL PLACEMENT
+if {[info exists ::env(PRE_GLOBAL_PLACE_TCL)]} {
+  source $::env(PRE_GLOBAL_PLACE_TCL)
+}
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
 # SCAN STITCH
@@ -27,6 +30,9 @@ if {[info exists ::env(PRE_REPAIR_TIMING_TCL)]} {
   source $::env(PRE_REPAIR_TIMING_TCL)
 }
 repair_timing -setup
+if {[info exists ::env(POST_REPAIR_TIMING_TCL)]} {
+  source $::env(POST_REPAIR_TIMING_TCL)
+}
 
 # DETAILED PLACEMENT
 detailed_placement
@@ -47,8 +53,8 @@ report_worst_slack -max
 report_tns
 
 # CELL COUNTS
-# Standard cells by threshold flavour, taps and macros apart; SLVT is held
-# to 28% of the cells.
+# Standard cells by threshold flavour, without taps and macros. SLVT is
+# held to 28% of the cells.
 set counts [dict create L 0 SL 0 R 0]
 set cell_area 0.0
 set macros 0
