@@ -1,4 +1,4 @@
-Partition placement, runs 1 to 4
+Partition placement, runs 1 to 5
 ================================
 
 The first placement of ``lane_partition`` at SS in HI missed setup by

@@ -9,3 +9,5 @@ top-place-3,d2d_bist,placement,18.2,0.0,22.4,,,6002.1,66.5
 top-place-4,d2d_bist,placement,10.7,0.0,22.6,,,6020.3,66.5
 partition-place-5,lane_partition,placement,17.0,0.0,17.5,,,7458.1,74.6
 top-place-5,d2d_bist,placement,-0.3,-0.3,22.6,,,6048.5,66.6
+top-place-6a,d2d_bist,placement,-158.8,-4298.4,22.6,,,6030.3,66.6
+top-place-6,d2d_bist,placement,-4.9,-67.0,22.5,,,6035.9,66.6

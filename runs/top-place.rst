@@ -1,4 +1,4 @@
-Top placement, runs 1 to 4
+Top placement, runs 1 to 6
 ==========================
 
 The top ``d2d_bist`` was placed with the eight partitions as macros, timed
@@ -45,6 +45,26 @@ Run 5 drops the placer's option of a virtual clock tree, which OpenROAD
 lacks, so that the flow scripts hold OpenROAD's commands alone. The top
 then ends 0.3 ps short on one end, within the placed target of -33 ps.
 
+Run 6: the clock switch's gate enables
+--------------------------------------
+
+Rebuilt on the next constraints and RTL, the top came out 159 ps short, on
+the partitions' register read data into the register bus behind chains of
+BUFx2 that the repair had not sized. Both the placer's and the repair's own
+worst end was a clock gate enable of ``lclk_switch``, which they read at
+-500 ps to -1,070 ps, while the timer gives it +520 ps::
+
+    Startpoint: u_lclk_switch.hi_enable$_DFF_PN0_
+    Endpoint: u_lclk_switch.u_gate_hi.u_icg
+      (rising clock gating-check end-point clocked by TCLK_HI)
+                             522.2   slack (MET)
+
+A miss that large makes the repair take the target for out of reach, so it
+took few steps. We keep the two enables out of placement and repair with a
+false path that a hook of the router's own sets before global placement and
+lifts after the repair, so the reports and the database time the
+constraints as committed. The same rebuild then ends at -4.9 ps.
+
 .. list-table::
    :header-rows: 1
 
@@ -84,16 +104,30 @@ then ends 0.3 ps short on one end, within the placed target of -33 ps.
      - -0.3
      - 39,891
      - 5.5%
+   * - 6a
+     - next constraints and RTL
+     - -158.8
+     - -4,298
+     - 39,563
+     - 4.9%
+   * - 6
+     - switch enables kept out of the repair
+     - -4.9
+     - -67
+     - 39,494
+     - 5.7%
 
-The worst path of run 5 runs from ``u_module0``'s register read data, 179 ps
-after the clock inside the partition, over about 350 um to the register bus
-at the north centre and through its eight-way select into
-``u_register_bus.response_rdata`` (four BUFx6f repeaters, five gates). The
-read-back word select into ``u_readback.module_word_q``, which gathers a
-256-bit word from all eight modules' SRAM wrappers in one cycle, comes next
-(10.7 ps to spare in run 4).
+The worst paths of run 6 run from the partitions' register read data and
+status into ``u_register_bus.response_rdata`` at the north centre, -4.9 ps
+for ``u_module0``: 148 ps of clock to output inside the partition, five
+BUFx6f repeaters over about 380 um (190 ps) and five gates of the eight-way
+select (255 ps). Next is the read-back word select into
+``u_readback.module_word_q``, which gathers a 256-bit word from all eight
+modules' SRAM wrappers in one cycle (-4.8 ps). Both cross half the die in
+one cycle by the RTL's design, so they are noted as RTL risks rather than
+left to the flow.
 
-Synthesis gives 31,145 cells of the top's own (9,400 registers). The outline
+Synthesis gives about 31,000 cells of the top's own (9,400 registers). The outline
 comes out at 716.2 x 248.4 um from the cells and macros at 66%, with a north
 band of 31.6 um, because the partition is 123.12 um tall rather than 116 um.
 
