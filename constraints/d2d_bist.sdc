@@ -191,7 +191,7 @@ if {$mode ne "SHIFT"} {
   # gets the SBCLK budget of the port (the period less the output delay).
   set_max_delay $sbclk_period -ignore_clock_latency -from [get_clocks LCLK] -to [get_ports {sb_out_data* sb_out_sop}]
 
-  # PARTITION MARGIN COUNTS
+  # PARTITION BOUNDARY
   # win_counts leaves each partition's receive registers straight to its pins
   # and is held from before win_done rises until the next window. The
   # partition's view times it from its rclk pin, through its own RCLK
@@ -201,5 +201,12 @@ if {$mode ne "SHIFT"} {
     set counts [get_pins u_module$module/win_counts*]
     set_max_delay $counts_bound -ignore_clock_latency -from [get_clocks RCLK$module] -through $counts -to [get_clocks LCLK]
     set_false_path -hold -from [get_clocks RCLK$module] -through $counts -to [get_clocks LCLK]
+
+    # A view made after the tree also checks phy_rx against lclk, for the
+    # loopback root, where the checkers take the generator words instead.
+    # Those paths start on RCLKn and are bounded as crossings.
+    set receive [get_pins u_module$module/phy_rx*]
+    set_max_delay $hi_period -ignore_clock_latency -from [get_clocks RCLK$module] -through $receive -to [get_clocks LCLK]
+    set_false_path -hold -from [get_clocks RCLK$module] -through $receive -to [get_clocks LCLK]
   }
 }

@@ -137,6 +137,9 @@ by the same pair of commands from its port.
    * - ``win_counts``, ``rclkN`` through the partition's view to LCLK
      - top
      - 666.7 + 380 = 1046.7 ps
+   * - ``phy_rx``, ``rclkN`` to the partition view's ``lclk`` check
+     - top
+     - 666.7 ps, less the 60% input delay
    * - outbound sideband words to ``sb_out_data`` and ``sb_out_sop``
      - top
      - 1250 ps, less the 45% output delay
@@ -158,6 +161,12 @@ starts the same path at its ``rclk`` pin and counts the partition's RCLK
 insertion as data, so the top bounds it by one HI period plus the 380 ps
 insertion limit. In loopback the view's ``lclk`` arcs keep these paths
 ordinary LCLK paths at the top.
+
+A partition view made after the tree also checks ``phy_rx`` against
+``lclk``, because the receive root carries LCLK in loopback. In loopback the
+checkers take the generator words, so these paths from ``rclkN`` carry no
+data that is used. The top bounds them as crossings, which leaves the
+partition the same 40% as the paths that it checks against ``rclk``.
 
 The outbound sideband word reaches the port from the FIFO's LCLK storage
 through the SBCLK read mux. It is written at least two SBCLK cycles before
@@ -252,6 +261,18 @@ endpoints are the partition pins and the paths that start at them, since
 the partitions have no timing view yet. It lists ``rate_lo``, ``lrst_n`` and
 ``sbrst_n`` without input delay, as intended, and after the tree it lists
 the partition's receive registers under two clocks, RCLK_RX and LCLK_RX.
+
+Partition views
+---------------
+
+The top sees each partition through the timing view that the flow writes.
+That view must be written from the partition's constraints with
+``clock_tree_built`` set to 1, so that LCLK_RX exists and the receive
+registers get arcs from ``lclk`` as well as from ``rclk``. A view from before
+the tree has ``rclk`` arcs only. The top then times loopback paths from the
+wrong clock, and in SHIFT, where ``rclkN`` is held at 0, it leaves the
+partitions' ``phy_rx`` and ``win_counts`` pins unconstrained. We saw the
+latter on the first views of the placed partition.
 
 What is not yet checked:
 
