@@ -119,8 +119,8 @@ if {$mode eq "SHIFT"} {
   # Top-facing ports
   set top_inputs [get_ports {lrst_n ctl_phase* ctl_vref* ts_gray* reg_valid reg_write reg_addr* reg_wdata* rec_ready win_sweep win_open}]
   set top_outputs [get_ports {reg_rvalid reg_rdata* reg_status* rec_valid rec_data* win_done win_counts* rx_active rx_idle}]
-  port_delay input LCLK [expr {0.60 * $link_period}] $top_inputs
-  port_delay output LCLK [expr {0.60 * $link_period}] $top_outputs
+  port_delay input LCLK [expr {0.65 * $link_period}] $top_inputs
+  port_delay output LCLK [expr {0.65 * $link_period}] $top_outputs
 
   # Test ports, static in these modes
   port_delay input LCLK [expr {0.50 * $link_period}] [get_ports {test_mode scan_en}]

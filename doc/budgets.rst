@@ -63,9 +63,9 @@ the top 7% (47 ps) there.
    * - top-facing: ``lrst_n``, ``ctl_*``, ``ts_gray``, ``reg_*``,
        ``rec_*``, ``win_*``, ``rx_*``
      - one period, register to register
-     - 60%
-     - 40% (267 ps)
-     - input and output 60%
+     - 65%
+     - 35% (233 ps)
+     - input and output 65%
    * - ``scan_*``, ``test_mode`` (SHIFT), every port in SHIFT
      - 50%
      -
@@ -77,9 +77,13 @@ logic that drives or takes them is in the north band or in the module's
 column. The farthest pin is about 330 um from the shared logic. A BUFx8
 every 50 um of M4 costs about 43 ps a segment at SS (38 ps of buffer and
 5 ps of wire, from the platform's RC), so that wire takes about 285 ps and
-a flip-flop's clock-to-output another 60 to 100 ps. The top therefore keeps
-60% (400 ps). The partition's 40% covers a pin buffer and the 116 um run of
-``ctl_*`` down to its south-edge registers.
+a flip-flop's clock-to-output another 60 to 100 ps. The first placements of
+the top measured about 190 ps of repeated wire and 255 ps of the register
+bus's eight-way select on the read data of ``u_module0``, 445 ps in all. The
+top therefore keeps 65% (433 ps), and that read path stays an RTL risk even
+so. The partition's 35% covers a pin buffer and the 116 um run of ``ctl_*``
+down to its south-edge registers, and its register read data took 148 ps of
+it in the same placement.
 
 Every port has a BUFx4 driver and a 5 fF load at both levels, and every
 ``-min`` delay is 0. The partition's budgets are listed for sign-off as
@@ -133,7 +137,7 @@ by the same pair of commands from its port.
      - 666.7 ps
    * - ``win_counts``, receive registers to the partition pins
      - partition
-     - 666.7 ps, less the 60% output delay
+     - 666.7 ps, less the 65% output delay
    * - ``win_counts``, ``rclkN`` through the partition's view to LCLK
      - top
      - 666.7 + 380 = 1046.7 ps
@@ -156,7 +160,7 @@ path to the pin is an ordinary LCLK path with the top-facing budget.
 the partition pins, and the top registers it in LCLK once it has seen
 ``win_done``. The counts are still from before ``win_done`` rose, so one HI
 period is ample. The partition bounds its part with the output delay of any
-top-facing output, which leaves it 40% of the period. The partition's view
+top-facing output, which leaves it 35% of the period. The partition's view
 starts the same path at its ``rclk`` pin and counts the partition's RCLK
 insertion as data, so the top bounds it by one HI period plus the 380 ps
 insertion limit. In loopback the view's ``lclk`` arcs keep these paths
@@ -166,7 +170,7 @@ A partition view made after the tree also checks ``phy_rx`` against
 ``lclk``, because the receive root carries LCLK in loopback. In loopback the
 checkers take the generator words, so these paths from ``rclkN`` carry no
 data that is used. The top bounds them as crossings, which leaves the
-partition the same 40% as the paths that it checks against ``rclk``.
+block the same 40% as the paths that the view checks against ``rclk``.
 
 The outbound sideband word reaches the port from the FIFO's LCLK storage
 through the SBCLK read mux. It is written at least two SBCLK cycles before

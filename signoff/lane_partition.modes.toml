@@ -32,8 +32,8 @@ input_pct = [0, 67]
 [[timing.port]]
 name = ["lrst_n", "ctl_*", "ts_gray*", "reg_*", "rec_*", "win_*", "rx_*"]
 modes = ["HI", "LO"]
-input_pct = [0, 60]
-output_pct = [0, 60]
+input_pct = [0, 65]
+output_pct = [0, 65]
 
 [[timing.port]]
 name = ["scan_*"]
