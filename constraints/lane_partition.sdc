@@ -71,8 +71,8 @@ set_timing_derate -late -net_delay 1.05
 
 # PORT BUDGETS
 # Each delay is the share of the period outside the partition, counted from
-# the clock's mean arrival at the registers. The shares are derived from the
-# top's budgets in the plan, less the top's port buffer, wire and OCV.
+# the clock's mean arrival at the registers. The shares are the top's own
+# budgets less its port buffer, wire and OCV.
 source /opt/signoff/sdc.tcl
 
 proc port_delay {direction clock outside ports} {

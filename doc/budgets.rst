@@ -235,10 +235,11 @@ sign-off with the tree and extracted parasitics.
 Checks run
 ----------
 
-We ran ``signoff run CONFIG --early`` on netlists synthesized from the
-current RTL, with a short configuration that includes the locked limits and
-the modes file, and the crossings check on a floorplanned copy of the same
-netlists. The top's partitions were black boxes with their RTL ports.
+We ran ``signoff run signoff/LEVEL.toml --early`` on each level's
+synthesized netlist from the flow, and on its placed layout, and the
+crossings check on the placed layouts. The top was also run with a
+partition view written after the tree, which gives the receive registers
+both kinds of arc.
 
 .. list-table::
    :header-rows: 1
@@ -259,12 +260,17 @@ netlists. The top's partitions were black boxes with their RTL ports.
      - PARTIAL, no failed item
      - pass in all modes
 
+The early run notes that the top's bounds through the partition pins match
+no path yet. It does not trace through a partition view, and the layout
+tool shows them taking the paths from ``rclkN``.
+
 ``check_setup`` in the layout tool finds no unconstrained endpoint and no
-unclocked register on the partition. On the top the only unconstrained
-endpoints are the partition pins and the paths that start at them, since
-the partitions have no timing view yet. It lists ``rate_lo``, ``lrst_n`` and
-``sbrst_n`` without input delay, as intended, and after the tree it lists
-the partition's receive registers under two clocks, RCLK_RX and LCLK_RX.
+unclocked register on the partition. On the placed top with the
+partition's views, the only unconstrained endpoints are the scan inputs of
+chains that are not stitched yet and the scan outputs. It lists
+``rate_lo``, ``lrst_n`` and ``sbrst_n`` without input delay, as intended,
+and after the tree it lists the partition's receive registers under two
+clocks, RCLK_RX and LCLK_RX.
 
 Partition views
 ---------------
@@ -280,7 +286,8 @@ latter on the first views of the placed partition.
 
 What is not yet checked:
 
-* the top with the partition's timing views, where ``win_counts`` and any
-  scan port whose chain ends on the receive root are related to ``rclk``;
-* the top in SHIFT with views, whose arcs were made in a functional mode;
+* scan ports on stitched chains, which take the clock of the register at
+  their end of the chain, found by a query that has only seen unstitched
+  chains so far;
+* the top in SHIFT with a view written after the tree, in a whole run;
 * every slack figure after the tree, which only a whole sign-off run judges.
