@@ -29,9 +29,6 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-# ESTIMATE
-set_layout_estimate -figures $::env(SYNTH_FIGURES)
-
 # CONSTRAINTS
 read_sdc -read_dir $::env(SDC_HELPER_DIR) $::env(SYNTH_SDC)
 
