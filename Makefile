@@ -32,7 +32,7 @@ stage_env = LEVEL=$(1) TOP=$(1) BUILD_DIR=build/$(1) SIGNOFF_MODE=$(MODE) \
 
 synth_env = SYNTH_FILES="$($(1)_RTL)" SYNTH_SDC=$($(1)_SDC) SYNTH_LIBS="$(LIBS_SS)" \
 	SYNTH_MACRO_LIBS="$($(1)_MACRO_LIBS_SS)" SYNTH_LEFS="$(SC_LEFS) $($(1)_MACRO_LEFS)" \
-	SYNTH_BLACKBOXES="$($(1)_BLACKBOXES)" SYNTH_EFFORT=high SYNTH_FIGURES= SYNTH_NETLIST=build/$(1)/1_synth.v \
+	SYNTH_BLACKBOXES="$($(1)_BLACKBOXES)" SYNTH_EFFORT=high SYNTH_NETLIST=build/$(1)/1_synth.v \
 	SYNTH_REPORTS=build/$(1)/reports SDC_HELPER_DIR=/opt/signoff
 
 .PHONY: all synth place views images clean FORCE

@@ -127,8 +127,8 @@ foreach inst $logs {
 
 # CHANNELS
 # The 6 um channels between partitions, and between one module's error log
-# and the next module's margin map, hold no cells: rows that short beside a
-# macro get no taps. The trunk gap between them keeps its rows.
+# and the next module's margin map, hold no cells, because rows that short
+# beside a macro get no taps. The trunk gap between them keeps its rows.
 set log_height [microns [$log_master getHeight]]
 proc block_channel {x0 x1 y0 y1} {
   odb::dbBlockage_create [ord::get_db_block] \
@@ -143,28 +143,34 @@ for {set module 0} {$module < 7} {incr module} {
 }
 
 # PINS
-# Each PHY pin lies straight south of the partition pin that it feeds, and
-# the PLL clocks and rate select enter between u_module3 and u_module4.
+# Each PHY pin lies straight south of the partition pin that it feeds. A
+# north-edge port that feeds a single partition pin, such as that
+# partition's scan chains, lies straight north of it, because a chain end
+# in the far partitions could not reach the centre of the north edge in
+# the half period that its budget leaves.
 set pin_pitch 0.144
+set partition_top [ord::microns_to_dbu [expr {$partition_y + $partition_height}]]
 set south_pins 0
+set north_pins 0
 foreach partition $partitions {
   foreach iterm [$partition getITerms] {
     set net [$iterm getNet]
-    if {$net == "NULL" || [$iterm isSpecial]} {
+    if {$net == "NULL" || [$iterm isSpecial] || [llength [$net getBTerms]] != 1} {
       continue
     }
     set bbox [$iterm getBBox]
-    if {[$bbox yMin] > [ord::microns_to_dbu $partition_y] + 10} {
-      continue
-    }
-    foreach bterm [$net getBTerms] {
-      set x [microns [expr {([$bbox xMin] + [$bbox xMax]) / 2}]]
+    set x [microns [expr {([$bbox xMin] + [$bbox xMax]) / 2}]]
+    set bterm [lindex [$net getBTerms] 0]
+    if {[$bbox yMin] <= [ord::microns_to_dbu $partition_y] + 10} {
       place_pin -pin_name [$bterm getName] -layer M5 -location [list $x 0] -force_to_die_boundary
       incr south_pins
+    } elseif {[$bbox yMax] >= $partition_top - 10 && [llength [$net getITerms]] == 1} {
+      place_pin -pin_name [$bterm getName] -layer M5 -location [list $x $die_height] -force_to_die_boundary
+      incr north_pins
     }
   }
 }
-puts "pins: $south_pins under the partitions"
+puts "pins: $south_pins under the partitions, $north_pins above them"
 
 set clock_x [expr {[lindex $module_x 3] + $partition_width + $channel / 2}]
 foreach name {tclk_hi rate_lo tclk_lo} offset {-1 0 1} {
@@ -172,8 +178,8 @@ foreach name {tclk_hi rate_lo tclk_lo} offset {-1 0 1} {
     -force_to_die_boundary
 }
 
-# The sideband, scan, test clock and reset pins at the north centre, above
-# the shared logic.
+# The sideband, the top's own scan chains, test clock and reset pins at the
+# north centre, above the shared logic.
 set north_names {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getFirstPinPlacementStatus] == "NONE"} {

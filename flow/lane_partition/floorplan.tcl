@@ -13,7 +13,6 @@ source flow/scan_swap.tcl
 # utilization, rounded up to whole pairs of rows.
 set utilization 0.72
 set row_height 0.270
-set site_width 0.054
 set die_width 84.000
 set margin_x 0.420
 set margin_y 1.080
@@ -48,7 +47,6 @@ proc place_pin_row {names x y} {
     place_pin -pin_name $name -layer M5 -location [list $x $y] -force_to_die_boundary
     set x [expr {$x + $::pin_pitch}]
   }
-  return $x
 }
 
 proc bus_bits {name width} {
@@ -59,10 +57,11 @@ proc bus_bits {name width} {
   return $bits
 }
 
-# South edge: each lane's transmit then receive bits in a slice of its own,
-# lane 0 at the west. A gap at the centre holds the receive clock, which
-# enters beside the receive input registers and is reachable straight from
-# the top's south strip, with the PHY controls on either side of it.
+# On the south edge each lane's transmit then receive bits lie in a slice
+# of their own, lane 0 at the west. A gap at the centre holds the receive
+# clock, which enters beside the receive input registers and is reachable
+# straight from the top's south strip, with the PHY controls on either side
+# of it.
 set centre_gap 3.0
 set lane_slice [expr {($core_width - $centre_gap) / 16}]
 set lane_span [expr {32 * $pin_pitch}]
@@ -84,11 +83,12 @@ place_pin_row [bus_bits phy_ctl_phase 5] [expr {$centre - 6 * $pin_pitch}] 0
 place_pin_row [list rclk] $centre 0
 place_pin_row [bus_bits phy_ctl_vref 4] [expr {$centre + 2 * $pin_pitch}] 0
 
-# North edge: LCLK at the centre, below the top's trunk. Each group sits
-# under the top logic that it serves in the column north of the partition:
-# the margin window under the margin logic west of the centre, the record
-# FIFO under the log writer to the east. The register bus and PHY controls
-# take the west end, the timestamp, reset and test ports the east end.
+# On the north edge LCLK is at the centre, below the top's trunk. Each group
+# sits under the top logic that it serves in the column north of the
+# partition, the margin window under the margin logic west of the centre and
+# the record FIFO under the log writer to the east. The register bus and PHY
+# controls take the west end, the timestamp, reset and test ports the east
+# end.
 proc place_pin_group {names centre y} {
   set x [expr {$centre - ([llength $names] - 1) * $::pin_pitch / 2}]
   place_pin_row $names $x $y
