@@ -1,4 +1,4 @@
-Partition placement, runs 1 to 5
+Partition placement, runs 1 to 6
 ================================
 
 The first placement of ``lane_partition`` at SS in HI missed setup by
@@ -95,11 +95,22 @@ spare.
      - 0
      - 46,275
      - 7.4%
+   * - 6
+     - top-facing ports keep 35% of the period
+     - 25.0
+     - 0
+     - 50,109
+     - 10.1%
 
-Synthesis gives 43,264 cells (10,938 registers, 6,422 um²). The scan swap
-brings the area to 7,219 um², so the outline at 72% is 84.00 x 123.12 um
-against the 116 um that the plan assumed. Placement ends at about 74.5% with port
-buffers and repairs.
+Run 6 is the rebuild on the budgets that leave the partition 35% of the
+period on its top-facing ports. The repair meets them with 3,800 more cells
+(buffers and sizes on the register bus and record inputs), and the worst
+paths are now the transmit words at the south edge, 25 ps to spare.
+
+Synthesis gives 43,777 cells (10,938 registers, 6,438 um²). The scan swap
+brings the area to 7,235 um², so the outline at 72% is 84.00 x 123.12 um
+against the 116 um that the plan assumed. Placement ends at 76.7% with port
+buffers and repairs, under the 78% placement density.
 
 Notes:
 

@@ -11,3 +11,6 @@ partition-place-5,lane_partition,placement,17.0,0.0,17.5,,,7458.1,74.6
 top-place-5,d2d_bist,placement,-0.3,-0.3,22.6,,,6048.5,66.6
 top-place-6a,d2d_bist,placement,-158.8,-4298.4,22.6,,,6030.3,66.6
 top-place-6,d2d_bist,placement,-4.9,-67.0,22.5,,,6035.9,66.6
+partition-place-6,lane_partition,placement,25.0,0.0,17.6,,,7667.0,76.7
+top-place-7a,d2d_bist,placement,-194.0,-4179.8,29.8,,,6086.3,66.6
+top-place-7,d2d_bist,placement,3.3,0.0,29.6,,,6061.5,66.6

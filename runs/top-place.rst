@@ -1,4 +1,4 @@
-Top placement, runs 1 to 6
+Top placement, runs 1 to 7
 ==========================
 
 The top ``d2d_bist`` was placed with the eight partitions as macros, timed
@@ -116,8 +116,37 @@ constraints as committed. The same rebuild then ends at -4.9 ps.
      - -67
      - 39,494
      - 5.7%
+   * - 7a
+     - next budgets, scan ports timed in HI
+     - -194.0
+     - -4,180
+     - 40,013
+     - 8.3%
+   * - 7
+     - partition scan pins above their partitions
+     - 3.3
+     - 0
+     - 39,887
+     - 7.6%
 
-The worst paths of run 6 run from the partitions' register read data and
+Run 7: scan pins above their partitions
+---------------------------------------
+
+With the top's scan ports now timed in HI on their chain's clock, at half
+the period, run 7a missed by 194 ps on the far partitions' chains::
+
+    Startpoint: u_module7 (rising edge-triggered flip-flop clocked by RCLK7)
+    Endpoint: scan_out[29] (output port clocked by LCLK)
+                            -194.0   slack (VIOLATED)
+
+All 40 scan pins stood at the north centre, about 360 um across and 120 um
+up from ``u_module7``'s own scan pins. The floorplan now puts every
+north-edge port that feeds a single partition pin straight above that pin,
+which takes each partition's four chains to the north edge over its own
+column, and keeps only the top's own chains at the centre. Run 7 meets with
+3.3 ps to spare, the worst end being the top chain ``scan_out[35]``.
+
+The worst functional paths of run 6 ran from the partitions' register read data and
 status into ``u_register_bus.response_rdata`` at the north centre, -4.9 ps
 for ``u_module0``: 148 ps of clock to output inside the partition, five
 BUFx6f repeaters over about 380 um (190 ps) and five gates of the eight-way
