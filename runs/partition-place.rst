@@ -103,9 +103,9 @@ spare.
      - 10.1%
 
 Run 6 is the rebuild on the budgets that leave the partition 35% of the
-period on its top-facing ports. The repair meets them with 3,800 more cells
-(buffers and sizes on the register bus and record inputs), and the worst
-paths are now the transmit words at the south edge, 25 ps to spare.
+period on its top-facing ports. Placement meets them with 3,800 more cells
+than run 5 (500 of them from synthesis, the rest from repair), and the
+worst paths are now the transmit words at the south edge, 25 ps to spare.
 
 Synthesis gives 43,777 cells (10,938 registers, 6,438 um²). The scan swap
 brings the area to 7,235 um², so the outline at 72% is 84.00 x 123.12 um
