@@ -63,6 +63,10 @@ build/lane_partition/1_synth.md5: $(lane_partition_RTL) $(lane_partition_SDC)
 build/d2d_bist/1_synth.md5: $(d2d_bist_RTL) $(d2d_bist_SDC) $(d2d_bist_MACRO_LEFS) $(d2d_bist_MACRO_LIBS_SS)
 build/d2d_bist/2_floorplan.md5: $(d2d_bist_MACRO_LEFS)
 
+# A level's scan stitch hook, once it has one
+build/lane_partition/4_place.md5: $(wildcard flow/lane_partition/scan_stitch.tcl)
+build/d2d_bist/4_place.md5: $(wildcard flow/d2d_bist/scan_stitch.tcl)
+
 # STAGES
 build/%/1_synth.v: build/%/1_synth.md5
 	@echo "$*: synthesis"
