@@ -1,4 +1,4 @@
-Partition placement, runs 1 to 6
+Partition placement, runs 1 to 7
 ================================
 
 The first placement of ``lane_partition`` at SS in HI missed setup by
@@ -101,16 +101,27 @@ spare.
      - 0
      - 50,109
      - 10.1%
+   * - 7
+     - clean checkout, chains not stitched
+     - 25.9
+     - 0
+     - 46,986
+     - 7.6%
 
 Run 6 is the rebuild on the budgets that leave the partition 35% of the
-period on its top-facing ports. Placement meets them with 3,800 more cells
-than run 5 (500 of them from synthesis, the rest from repair), and the
-worst paths are now the transmit words at the south edge, 25 ps to spare.
+period on its top-facing ports. The worst paths are now the transmit words
+at the south edge, with 25 ps to spare.
+
+Run 6 was placed with the scan stitch scripts that were then being written
+beside the flow, and its 3,100 cells over run 7 are the repair of the
+stitched chains. Run 7 rebuilds from a clean export of the committed files,
+with the chains open.
 
 Synthesis gives 43,777 cells (10,938 registers, 6,438 um²). The scan swap
 brings the area to 7,235 um², so the outline at 72% is 84.00 x 123.12 um
-against the 116 um that the plan assumed. Placement ends at 76.7% with port
-buffers and repairs, under the 78% placement density.
+against the 116 um that the plan assumed. Placement ends at 75.0% (76.7% with the
+chains stitched) with port buffers and repairs, under the 78% placement
+density.
 
 Notes:
 

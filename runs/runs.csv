@@ -14,3 +14,5 @@ top-place-6,d2d_bist,placement,-4.9,-67.0,22.5,,,6035.9,66.6
 partition-place-6,lane_partition,placement,25.0,0.0,17.6,,,7667.0,76.7
 top-place-7a,d2d_bist,placement,-194.0,-4179.8,29.8,,,6086.3,66.6
 top-place-7,d2d_bist,placement,3.3,0.0,29.6,,,6061.5,66.6
+partition-place-7,lane_partition,placement,25.9,0.0,17.5,,,7489.1,75.0
+top-place-8,d2d_bist,placement,-31.0,-89.3,22.5,,,6040.8,66.6

@@ -1,4 +1,4 @@
-Top placement, runs 1 to 7
+Top placement, runs 1 to 8
 ==========================
 
 The top ``d2d_bist`` was placed with the eight partitions as macros, timed
@@ -128,6 +128,12 @@ constraints as committed. The same rebuild then ends at -4.9 ps.
      - 0
      - 39,887
      - 7.6%
+   * - 8
+     - clean checkout, chains not stitched
+     - -31.0
+     - -89
+     - 39,784
+     - 6.7%
 
 Run 7: scan pins above their partitions
 ---------------------------------------
@@ -145,6 +151,14 @@ north-edge port that feeds a single partition pin straight above that pin,
 which takes each partition's four chains to the north edge over its own
 column, and keeps only the top's own chains at the centre. Run 7 meets with
 3.3 ps to spare, the worst end being the top chain ``scan_out[35]``.
+
+Run 7 was placed with the scan stitch scripts that were then being written
+beside the flow, so its chains were stitched. Run 8 rebuilds both levels
+from a clean export of the committed files, where the chains are still
+open. It ends at -31.0 ps on three bits of the register bus response from
+``u_module0`` (the others at +16 ps and better), within the placed target
+but with little to spare. Between runs 5 to 8 the same paths moved over
+about 30 ps with the placement alone.
 
 The worst functional paths of run 6 ran from the partitions' register read data and
 status into ``u_register_bus.response_rdata`` at the north centre, -4.9 ps
