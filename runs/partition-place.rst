@@ -113,15 +113,15 @@ period on its top-facing ports. The worst paths are now the transmit words
 at the south edge, with 25 ps to spare.
 
 Run 6 was placed with the scan stitch scripts that were then being written
-beside the flow, and its 3,100 cells over run 7 are the repair of the
-stitched chains. Run 7 rebuilds from a clean export of the committed files,
+beside the flow, and it has 3,100 cells more than run 7, which was not
+stitched. Run 7 rebuilds from a clean export of the committed files,
 with the chains open.
 
 Synthesis gives 43,777 cells (10,938 registers, 6,438 um²). The scan swap
 brings the area to 7,235 um², so the outline at 72% is 84.00 x 123.12 um
-against the 116 um that the plan assumed. Placement ends at 75.0% (76.7% with the
-chains stitched) with port buffers and repairs, under the 78% placement
-density.
+against the 116 um that the plan assumed. Placement ends at 75.0% (76.7%
+with the chains stitched) with port buffers and repairs, under the 78%
+placement density.
 
 Notes:
 
