@@ -45,3 +45,13 @@ reason = "glitch-free clock switch: each branch's first stage samples rate_lo ga
 scheme = "qualified"
 from = ["u_sb_in_fifo.u_fifo.memory", "u_sb_out_fifo.u_fifo.memory"]
 reason = "sideband FIFO words, read only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "other"
+from = ["u_module*.win_counts"]
+reason = "margin counts, held in each partition's receive registers from before win_done rises until the next window; the sequencer takes them only once it has seen win_done, which the partition synchronizes into LCLK"
+
+[[crossing]]
+scheme = "static"
+from = ["u_module*.scan_out"]
+reason = "partition scan outputs: still in HI and LO, where scan_en is 0, and shifted on SHCLK in SHIFT"
