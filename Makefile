@@ -112,4 +112,39 @@ doc/images/%.png: build/%/4_place.def flow/image.tcl
 
 clean:
 	rm -rf build/lane_partition build/d2d_bist
+# TESTS
+# The README's test command: unit benches, the four-state reset simulation,
+# and the sign-off command's lock, design, bench and mutant checks on the RTL.
+SIGNOFF ?= signoff
+VERILATOR ?= verilator
+.PHONY: test unit unit-partition unit-top bench flow early
+
+test: unit xcheck bench
+
+unit: unit-partition unit-top
+
+unit-partition:
+	$(MAKE) -C tests/unit/partition
+
+unit-top:
+	@mkdir -p build/unit_top
+	$(VERILATOR) --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style --top-module lclk_switch_tb \
+	  -Mdir build/unit_top/lclk_switch tb/models/kit_cells.sv rtl/common/clock_gate.sv rtl/common/clock_or.sv \
+	  rtl/top/lclk_switch.sv tests/unit/top/lclk_switch_tb.sv > build/unit_top/lclk_switch.build.log
+	build/unit_top/lclk_switch/Vlclk_switch_tb > build/unit_top/lclk_switch.log
+	@grep lclk_switch: build/unit_top/lclk_switch.log
+	@! grep -q '%Error' build/unit_top/lclk_switch.log
+
+bench:
+	$(SIGNOFF) run signoff/d2d_bist.toml --only lock,design,bench,mutants --out build/signoff_bench
+
+# FLOW AND EARLY SIGN-OFF
+# CI takes the flow as far as it goes, then holds each level's constraints
+# and taps to the limits on its placed layout.
+flow: place views
+
+early:
+	$(SIGNOFF) run signoff/lane_partition.toml --early build/lane_partition/4_place.def
+	$(SIGNOFF) run signoff/d2d_bist.toml --early build/d2d_bist/4_place.def
+
 include checks/checks.mk
