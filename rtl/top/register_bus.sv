@@ -66,6 +66,9 @@ module register_bus #(
 
   logic        waiting_q;
   logic [7:0]  target_q;
+  logic [7:0]  answer_q;
+  logic [7:0][31:0] answer_rdata_q;
+  logic [7:0][1:0]  answer_status_q;
   logic        partition_hit;
   logic [31:0] partition_rdata;
   logic [1:0]  partition_status;
@@ -153,18 +156,38 @@ module register_bus #(
     end
   end
 
+  // Each partition's answer is registered at the top before the eight are
+  // gathered, so the wire from the partition and the select get a cycle each.
+  // The capture zeroes all but the target's answer, and its data unless the
+  // status is OK, so the gather is a plain OR.
+  for (genvar n = 0; n < 8; n++) begin : g_answer
+    logic taken;
+
+    assign taken = waiting_q & reg_rvalid[n] & target_q[n];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        answer_q[n] <= 1'b0;
+      else
+        answer_q[n] <= taken;
+    end
+
+    always_ff @(posedge clk) begin
+      answer_rdata_q[n] <= taken && reg_status[n] == STATUS_OK ? reg_rdata[n] : 32'd0;
+      answer_status_q[n] <= taken ? reg_status[n] : STATUS_OK;
+    end
+  end
+
   always_comb begin
     partition_rdata = '0;
     partition_status = '0;
     for (int n = 0; n < 8; n++) begin
-      if (target_q[n]) begin
-        partition_rdata = partition_rdata | reg_rdata[n];
-        partition_status = partition_status | reg_status[n];
-      end
+      partition_rdata = partition_rdata | answer_rdata_q[n];
+      partition_status = partition_status | answer_status_q[n];
     end
   end
 
-  assign partition_hit = waiting_q && (reg_rvalid & target_q) != 8'd0;
+  assign partition_hit = waiting_q && answer_q != 8'd0;
 
   // TOP REGISTER WRITES
   always_ff @(posedge clk) begin
@@ -289,7 +312,7 @@ module register_bus #(
       end else if (partition_hit) begin
         response_valid <= 1'b1;
         response_status <= partition_status;
-        response_rdata <= partition_status == STATUS_OK ? partition_rdata : 32'd0;
+        response_rdata <= partition_rdata;
       end
     end
   end
