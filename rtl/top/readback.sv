@@ -65,10 +65,6 @@ module readback (
   logic [15:0]       map_blocked;
 
   logic              select_valid_q;
-  logic [7:0]        select_module_q;
-  logic              select_map_q;
-  logic              select_bank_q;
-  logic [1:0]        select_word_q;
   logic              select_last_q;
 
   logic [7:0][31:0]  module_word_q;
@@ -174,25 +170,41 @@ module readback (
   end
 
   always_ff @(posedge clk) begin
-    if (issue) begin
-      select_module_q <= 8'd1 << module_q;
-      select_map_q <= map_q;
-      select_bank_q <= point_q[8];
-      select_word_q <= word_q;
+    if (issue)
       select_last_q <= last_word && remaining_q == 9'd0;
-    end
   end
 
   // The word is chosen next to each module's SRAMs, and only 32 bits per module travel to the buffer.
+  // Each module has its own copy of the select, so the wire from the centre
+  // is paid on the way into the copy and the 256 multiplexers are driven locally.
   for (genvar m = 0; m < 8; m++) begin : g_module_word
+    logic         select_here_q;
+    logic         select_map_q;
+    logic         select_bank_q;
+    logic [1:0]   select_word_q;
     logic [127:0] map_word;
     logic [31:0]  chosen;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n || abort)
+        select_here_q <= 1'b0;
+      else
+        select_here_q <= issue && module_q == 3'(m);
+    end
+
+    always_ff @(posedge clk) begin
+      if (issue) begin
+        select_map_q <= map_q;
+        select_bank_q <= point_q[8];
+        select_word_q <= word_q;
+      end
+    end
 
     assign map_word = select_bank_q ? map_rdata[2 * m + 1] : map_rdata[2 * m];
     assign chosen = select_map_q ? map_word[32 * select_word_q +: 32] : log_rdata[m][32 * select_word_q[0] +: 32];
 
     always_ff @(posedge clk) begin
-      if (select_valid_q && select_module_q[m])
+      if (select_here_q)
         module_word_q[m] <= chosen;
       else
         module_word_q[m] <= '0;
