@@ -28,6 +28,7 @@ module log_writer (
   logic             head_q;
   logic             tail_q;
   logic [1:0]       fill_q;
+  logic             stop_when_full_q;  // local copy of the mode bit
   logic             take;
   logic             head_valid;
   logic             log_full;
@@ -62,10 +63,19 @@ module log_writer (
   end
 
   // WRITE OR DROP
+  // The mode bit comes from the register bus at the north centre. It is
+  // registered here, so it takes effect one cycle after the register write.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      stop_when_full_q <= 1'b0;
+    else
+      stop_when_full_q <= stop_when_full;
+  end
+
   // A clear in the same cycle empties the log first, so the head record goes to index 0.
   assign log_full = full & ~clear;
-  assign drop = head_valid & stop_when_full & log_full;
-  assign write_valid = head_valid & ~(stop_when_full & log_full);
+  assign drop = head_valid & stop_when_full_q & log_full;
+  assign write_valid = head_valid & ~(stop_when_full_q & log_full);
   assign write_addr = clear ? 8'd0 : index;
   assign write_data = slot_q[head_q];
   assign commit = write_valid & write_ready;
