@@ -1,7 +1,5 @@
 // Top level of the die-to-die link BIST: eight lane partitions, their logs and margin maps, and the shared logic.
-module d2d_bist #(
-  parameter int CHECKERS = 16
-) (
+module d2d_bist (
   input  logic         tclk_hi,
   input  logic         tclk_lo,
   input  logic         rate_lo,
@@ -62,6 +60,10 @@ module d2d_bist #(
   input  logic [39:0]  scan_in,
   output logic [39:0]  scan_out
 );
+
+  // The partitions are hardened at their default of 16 checkers and take no
+  // override, so this must equal lane_partition's CHECKERS.
+  localparam int CHECKERS = 16;
 
   // CLOCKS AND RESETS
   logic               lclk_switched;
@@ -450,9 +452,7 @@ module d2d_bist #(
   end
 
   // LANE PARTITIONS
-  lane_partition #(
-    .CHECKERS (CHECKERS)
-  ) u_module0 (
+  lane_partition u_module0 (
     .lclk          (lclk),
     .rclk          (rclk0),
     .lrst_n        (lclk_rst_n[0]),
@@ -485,9 +485,7 @@ module d2d_bist #(
     .scan_out      (scan_out[3:0])
   );
 
-  lane_partition #(
-    .CHECKERS (CHECKERS)
-  ) u_module1 (
+  lane_partition u_module1 (
     .lclk          (lclk),
     .rclk          (rclk1),
     .lrst_n        (lclk_rst_n[1]),
@@ -520,9 +518,7 @@ module d2d_bist #(
     .scan_out      (scan_out[7:4])
   );
 
-  lane_partition #(
-    .CHECKERS (CHECKERS)
-  ) u_module2 (
+  lane_partition u_module2 (
     .lclk          (lclk),
     .rclk          (rclk2),
     .lrst_n        (lclk_rst_n[2]),
@@ -555,9 +551,7 @@ module d2d_bist #(
     .scan_out      (scan_out[11:8])
   );
 
-  lane_partition #(
-    .CHECKERS (CHECKERS)
-  ) u_module3 (
+  lane_partition u_module3 (
     .lclk          (lclk),
     .rclk          (rclk3),
     .lrst_n        (lclk_rst_n[3]),
@@ -590,9 +584,7 @@ module d2d_bist #(
     .scan_out      (scan_out[15:12])
   );
 
-  lane_partition #(
-    .CHECKERS (CHECKERS)
-  ) u_module4 (
+  lane_partition u_module4 (
     .lclk          (lclk),
     .rclk          (rclk4),
     .lrst_n        (lclk_rst_n[4]),
@@ -625,9 +617,7 @@ module d2d_bist #(
     .scan_out      (scan_out[19:16])
   );
 
-  lane_partition #(
-    .CHECKERS (CHECKERS)
-  ) u_module5 (
+  lane_partition u_module5 (
     .lclk          (lclk),
     .rclk          (rclk5),
     .lrst_n        (lclk_rst_n[5]),
@@ -660,9 +650,7 @@ module d2d_bist #(
     .scan_out      (scan_out[23:20])
   );
 
-  lane_partition #(
-    .CHECKERS (CHECKERS)
-  ) u_module6 (
+  lane_partition u_module6 (
     .lclk          (lclk),
     .rclk          (rclk6),
     .lrst_n        (lclk_rst_n[6]),
@@ -695,9 +683,7 @@ module d2d_bist #(
     .scan_out      (scan_out[27:24])
   );
 
-  lane_partition #(
-    .CHECKERS (CHECKERS)
-  ) u_module7 (
+  lane_partition u_module7 (
     .lclk          (lclk),
     .rclk          (rclk7),
     .lrst_n        (lclk_rst_n[7]),
