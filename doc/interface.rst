@@ -497,7 +497,7 @@ completes at once with status ``RX_UNAVAILABLE`` and does nothing if the
 receive side is in reset or RCLK is idle, and after 256 LCLK cycles with that
 status if no answer came. A late answer is then ignored. The copy made when
 the receive side leaves reset is an internal apply. A register request that
-arrives during it waits for it. Plain register reads and writes answer 2
+arrives during it waits for it. Plain register reads and writes answer 3
 cycles after their request.
 
 ``PASS`` selects the lanes checked when ``CHECKERS`` is less than 16: checker

@@ -77,6 +77,26 @@ module partition_regs #(
     assign lane_pattern[lane] = lane_config[lane][2:0];
   end
 
+  // REQUEST INPUT REGISTER
+  // The pins drive this stage alone, and the decode below starts from its flops.
+  logic        bus_valid;
+  logic        bus_write;
+  logic [7:0]  bus_addr;
+  logic [31:0] bus_wdata;
+
+  always_ff @(posedge lclk) begin
+    if (!lrst_n)
+      bus_valid <= 1'b0;
+    else
+      bus_valid <= reg_valid;
+  end
+
+  always_ff @(posedge lclk) begin
+    bus_write <= reg_write;
+    bus_addr <= reg_addr;
+    bus_wdata <= reg_wdata;
+  end
+
   // REQUEST LATCH
   // The top sends one request at a time, so one slot holds it until the
   // handshake in progress, if any, is over.
@@ -145,10 +165,10 @@ module partition_regs #(
     reg_rvalid <= 1'b0;
     inject <= 1'b0;
 
-    if (reg_valid) begin
-      pending_write <= reg_write;
-      pending_addr <= reg_addr;
-      pending_data <= reg_wdata;
+    if (bus_valid) begin
+      pending_write <= bus_write;
+      pending_addr <= bus_addr;
+      pending_data <= bus_wdata;
       pending_age <= '0;
     end else if (pending && !pending_late) begin
       pending_age <= pending_age + 9'd1;
@@ -182,7 +202,7 @@ module partition_regs #(
       snap_lane <= '0;
       snap_locked_lanes <= '0;
     end else begin
-      if (reg_valid)
+      if (bus_valid)
         pending <= 1'b1;
 
       case (state)
