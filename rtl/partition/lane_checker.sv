@@ -72,10 +72,12 @@ module lane_checker
 
   // S3 COMPARE AND LOCK STATE
   logic [1:0]  state;
-  logic [30:0] history;                   // PRBS bits, or the last walking word in 15:0
+  logic [14:0] history;                   // newest 15 PRBS bits before checked_word
+  logic [30:0] history_next;              // PRBS bits, or the walking word in 15:0
   logic [1:0]  good_run;
   logic [1:0]  bad_run;
-  logic [15:0] predicted;
+  logic [15:0] predicted;                 // prediction for checked_word, made from history_next
+  logic [15:0] predicted_next;
   logic [15:0] difference;
   logic [4:0]  difference_weight;
   logic        any_error;
@@ -84,15 +86,6 @@ module lane_checker
   logic        seed_good;
   logic [15:0] error_map;
   logic        lock_dropped;
-
-  always_comb begin
-    case (pattern)
-      PATTERN_WALK_ONES,
-      PATTERN_WALK_ZEROS: predicted = walk_next(history[15:0]);
-      PATTERN_USER: predicted = user_word;
-      default: predicted = prbs_word(history, pattern[1:0]);
-    endcase
-  end
 
   assign difference = checked_word ^ predicted;
   assign any_error = difference != '0;
@@ -115,6 +108,29 @@ module lane_checker
 
   assign lock_dropped = state == LOCKED && heavy_error && bad_run == 2'd3;
 
+  // NEXT PREDICTION
+  // The prediction is registered beside the history it comes from, so the
+  // compare and popcount start from a flop. The configuration changes only
+  // with an apply, which unlocks the checker, and a prediction made with the
+  // old pattern is never used in LOCKED.
+  always_comb begin
+    if (state == UNLOCKED)
+      history_next = is_walk(pattern) ? {15'd0, checked_word} : received_history;
+    else if (is_walk(pattern))
+      history_next = {15'd0, predicted};
+    else
+      history_next = prbs_history(history, predicted);
+  end
+
+  always_comb begin
+    case (pattern)
+      PATTERN_WALK_ONES,
+      PATTERN_WALK_ZEROS: predicted_next = walk_next(history_next[15:0]);
+      PATTERN_USER: predicted_next = user_word;
+      default: predicted_next = prbs_word(history_next, pattern[1:0]);
+    endcase
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n || !enable || pattern == PATTERN_OFF || apply) begin
       state <= UNLOCKED;
@@ -134,12 +150,8 @@ module lane_checker
       endcase
     end
 
-    if (state == UNLOCKED)
-      history <= is_walk(pattern) ? {15'd0, checked_word} : received_history;
-    else if (is_walk(pattern))
-      history <= {15'd0, predicted};
-    else
-      history <= prbs_history(history[14:0], predicted);
+    history <= history_next[14:0];
+    predicted <= predicted_next;
 
     if (state == SEEDED && !any_error)
       good_run <= good_run + 2'd1;
