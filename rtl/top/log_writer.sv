@@ -28,6 +28,8 @@ module log_writer (
   logic             head_q;
   logic             tail_q;
   logic [1:0]       fill_q;
+  logic [1:0]       fill_next;
+  logic             ready_q;           // copy of fill_q below two, for the partition's pin
   logic             stop_when_full_q;  // local copy of the mode bit
   logic             take;
   logic             head_valid;
@@ -37,11 +39,13 @@ module log_writer (
   logic             pop;
 
   // RECORD BUFFER
-  // Two entries keep rec_ready a function of local flops at full record rate.
-  assign rec_ready = ~fill_q[1];
-  assign take = rec_valid & rec_ready;
+  // Two entries keep rec_ready a flop at full record rate. It has a flop of
+  // its own, so the wire to the partition's pin is off the fill count's loop.
+  assign rec_ready = ready_q;
+  assign take = rec_valid & ready_q;
   assign head_valid = fill_q != 2'd0;
   assign pop = drop | commit;
+  assign fill_next = fill_q + {1'b0, take} - {1'b0, pop};
 
   always_ff @(posedge clk) begin
     if (take)
@@ -53,12 +57,14 @@ module log_writer (
       head_q <= 1'b0;
       tail_q <= 1'b0;
       fill_q <= 2'd0;
+      ready_q <= 1'b1;
     end else begin
       if (take)
         tail_q <= ~tail_q;
       if (pop)
         head_q <= ~head_q;
-      fill_q <= fill_q + {1'b0, take} - {1'b0, pop};
+      fill_q <= fill_next;
+      ready_q <= fill_next != 2'd2;
     end
   end
 
