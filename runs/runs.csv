@@ -16,3 +16,5 @@ top-place-7a,d2d_bist,placement,-194.0,-4179.8,29.8,,,6086.3,66.6
 top-place-7,d2d_bist,placement,3.3,0.0,29.6,,,6061.5,66.6
 partition-place-7,lane_partition,placement,25.9,0.0,17.5,,,7489.1,75.0
 top-place-8,d2d_bist,placement,-31.0,-89.3,22.5,,,6040.8,66.6
+partition-place-rtlfix,lane_partition,placement,28.3,0.0,17.4,,,7450.2,74.6
+top-place-rtlfix,d2d_bist,placement,33.3,0.0,22.5,,,6171.0,66.5
