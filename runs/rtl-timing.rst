@@ -34,7 +34,7 @@ The read-back already registered a masked word next to each module's SRAMs
 and ORed the eight words in a second stage. What crossed the die in one
 cycle was the select itself: one set of select registers at the centre
 drove the 256 word multiplexers. Each module now has its own copy of the
-select, loaded from the issue strobe, so the wire is paid on the way into
+select, loaded from the ``issue`` strobe, so the wire is paid on the way into
 the copy. The read-back is cycle for cycle the same as before, so the
 outcomes in "Where requests meet" are unchanged and so is the latency.
 
