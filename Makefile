@@ -148,3 +148,4 @@ early:
 	$(SIGNOFF) run signoff/d2d_bist.toml --early build/d2d_bist/4_place.def
 
 include checks/checks.mk
+include flow/backend.mk
