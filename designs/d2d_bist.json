@@ -7,6 +7,18 @@
     "rtl/common/clock_or.sv",
     "rtl/common/reset_sync.sv",
     "rtl/common/sync_2ff.sv",
+    "rtl/partition/lane_pattern_pkg.sv",
+    "rtl/partition/checker_select.sv",
+    "rtl/partition/lane_checker.sv",
+    "rtl/partition/lane_generator.sv",
+    "rtl/partition/lane_partition.sv",
+    "rtl/partition/margin_window.sv",
+    "rtl/partition/partition_regs.sv",
+    "rtl/partition/record_arbiter.sv",
+    "rtl/partition/record_fifo.sv",
+    "rtl/partition/rx_activity_monitor.sv",
+    "rtl/partition/rx_clock_select.sv",
+    "rtl/partition/timestamp_sync.sv",
     "rtl/top/d2d_bist.sv",
     "rtl/top/lclk_switch.sv",
     "rtl/top/log_writer.sv",

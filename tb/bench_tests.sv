@@ -1,89 +1,902 @@
-  // WORKLOAD
-  // All 128 lanes run looped at HI. Throughput is read from the bit counters over the timestamp:
-  // two passes of snapshots start on the same phase of every clock, so each lane's two snapshots
-  // lie exactly as far apart as the two timestamp reads.
-  localparam realtime ALIGN_NS = 1665.0;
+    // WORKLOAD
+    // All 128 lanes run looped at HI. Throughput is read from the bit counters over the timestamp:
+    // two passes of snapshots start on the same phase of every clock, so each lane's two snapshots
+    // lie exactly as far apart as the two timestamp reads.
+    localparam realtime ALIGN_NS = 1665.0;
 
-  task automatic align_clocks();
-    realtime now;
-    now = $realtime;
-    #(ALIGN_NS - (now - ALIGN_NS * $floor(now / ALIGN_NS)));
-  endtask
+    task align_clocks();
+      realtime now;
+      now = $realtime;
+      #(ALIGN_NS - (now - ALIGN_NS * $floor(now / ALIGN_NS)));
+    endtask
 
-  task automatic bits_pass(output longint bits [8][16], output longint stamp);
-    request_entry command [8][16];
-    request_entry low [8][16];
-    request_entry high [8][16];
-    request_entry ts_low;
-    request_entry ts_high;
-    read_reg(top_address(REG_TS_LO), ts_low);
-    read_reg(top_address(REG_TS_HI), ts_high);
-    for (int lane = 0; lane < 16; lane++)
+    task bits_pass(output longint bits [8][16], output longint stamp);
+      request_entry command [8][16];
+      request_entry low [8][16];
+      request_entry high [8][16];
+      request_entry ts_low;
+      request_entry ts_high;
+      read_reg(top_address(REG_TS_LO), ts_low);
+      read_reg(top_address(REG_TS_HI), ts_high);
+      for (int lane = 0; lane < 16; lane++)
+        for (int n = 0; n < 8; n++) begin
+          write_reg(lane_address(n, REG_SNAPSHOT), lane, STATUS_OK, command[n][lane]);
+          read_reg(lane_address(n, REG_SNAP_BITS_LO), low[n][lane]);
+          read_reg(lane_address(n, REG_SNAP_BITS_HI), high[n][lane]);
+        end
+      sync_host();
+      stamp = {ts_high.answer[1][7:0], ts_low.answer[1]};
+      for (int n = 0; n < 8; n++)
+        for (int lane = 0; lane < 16; lane++)
+          bits[n][lane] = {high[n][lane].answer[1][15:0], low[n][lane].answer[1]};
+    endtask
+
+    task test_workload();
+      longint bits_a [8][16];
+      longint bits_b [8][16];
+      longint stamp_a;
+      longint stamp_b;
+      longint edges_a;
+      longint edges_b;
+      longint total;
+      longint elapsed;
+      longint words;
+      longint start_cycle;
+      power_on();
+      calibrate(3);
+      remote_loopback(8'hFF, 1);
+      for (int n = 0; n < 8; n++)
+        bring_up(n, (n < 4) ? prbs31_all : mixed, no_deskew);
+      clear_log(8'hFF);
+      wait_lclk(40);
+      start_cycle = lclk_edges;
+      $display("FIGURE workload_start_ns %0d", longint'($realtime));
+      for (int n = 0; n < 8; n++)
+        sprinkle(n, 20, 60, 83);
+      align_clocks();
+      edges_a = lclk_edges;
+      generated_words = 0;
+      count_generated = 1;
+      bits_pass(bits_a, stamp_a);
+      #(ALIGN_NS * 2.0 - ($realtime - ALIGN_NS * $floor($realtime / ALIGN_NS)));
+      count_generated = 0;
+      words = generated_words;
+      edges_b = lclk_edges;
+      bits_pass(bits_b, stamp_b);
+      $display("FIGURE workload_end_ns %0d", longint'($realtime));
+      elapsed = stamp_b - stamp_a;
+      total = 0;
+      for (int n = 0; n < 8; n++)
+        for (int lane = 0; lane < 16; lane++)
+          total += bits_b[n][lane] - bits_a[n][lane];
+      expect_equal(elapsed, edges_b - edges_a, "timestamp cycles between the passes");
+      $display("FIGURE generated_bits_per_cycle %0d", (16 * words + elapsed / 2) / elapsed);
+      $display("FIGURE compared_bits_per_cycle %0d", (total + elapsed / 2) / elapsed);
+      expect_equal(total, 2048 * elapsed, "bits compared between the passes");
+      wait_lclk(60);
       for (int n = 0; n < 8; n++) begin
-        write_reg(lane_address(n, REG_SNAPSHOT), lane, STATUS_OK, command[n][lane]);
-        read_reg(lane_address(n, REG_SNAP_BITS_LO), low[n][lane]);
-        read_reg(lane_address(n, REG_SNAP_BITS_HI), high[n][lane]);
+        check_lane(n, (3 * n) % 16);
+        check_log_exact(n);
       end
-    sync_host();
-    stamp = {ts_high.answer[1][7:0], ts_low.answer[1]};
-    for (int n = 0; n < 8; n++)
-      for (int lane = 0; lane < 16; lane++)
-        bits[n][lane] = {high[n][lane].answer[1][15:0], low[n][lane].answer[1]};
-  endtask
+      $display("FIGURE cycles %0d", lclk_edges - start_cycle);
+    endtask
 
-  task automatic test_workload();
-    longint bits_a [8][16];
-    longint bits_b [8][16];
-    longint stamp_a;
-    longint stamp_b;
-    longint edges_a;
-    longint edges_b;
-    longint total;
-    longint elapsed;
-    longint words;
-    longint start_cycle;
-    power_on();
-    calibrate(3);
-    remote_loopback(8'hFF, 1);
-    for (int n = 0; n < 8; n++)
-      bring_up(n, (n < 4) ? prbs31_all : mixed, no_deskew);
-    clear_log(8'hFF);
-    wait_lclk(40);
-    start_cycle = lclk_edges;
-    $display("FIGURE workload_start_ns %0d", longint'($realtime));
-    for (int n = 0; n < 8; n++)
-      sprinkle(n, 20, 60, 83);
-    align_clocks();
-    edges_a = lclk_edges;
-    generated_words = 0;
-    count_generated = 1;
-    bits_pass(bits_a, stamp_a);
-    #(ALIGN_NS * 2.0 - ($realtime - ALIGN_NS * $floor($realtime / ALIGN_NS)));
-    count_generated = 0;
-    words = generated_words;
-    edges_b = lclk_edges;
-    bits_pass(bits_b, stamp_b);
-    $display("FIGURE workload_end_ns %0d", longint'($realtime));
-    elapsed = stamp_b - stamp_a;
-    total = 0;
-    for (int n = 0; n < 8; n++)
-      for (int lane = 0; lane < 16; lane++)
-        total += bits_b[n][lane] - bits_a[n][lane];
-    expect_equal(elapsed, edges_b - edges_a, "timestamp cycles between the passes");
-    $display("FIGURE generated_bits_per_cycle %0d", (16 * words + elapsed / 2) / elapsed);
-    $display("FIGURE compared_bits_per_cycle %0d", (total + elapsed / 2) / elapsed);
-    expect_equal(total, 2048 * elapsed, "bits compared between the passes");
-    wait_lclk(60);
-    for (int n = 0; n < 8; n++) begin
-      check_lane(n, (3 * n) % 16);
-      check_log_exact(n);
-    end
-    $display("FIGURE cycles %0d", lclk_edges - start_cycle);
-  endtask
+    // COMMON STEPS
+    task wait_words(input int n, input int words);
+      longint target;
+      target = rx_sent[n] + words;
+      wait (rx_sent[n] >= target);
+    endtask
 
-  task automatic run_test();
-    case (test_name)
-      "workload": test_workload();
-      default: fail($sformatf("no test %s", test_name));
-    endcase
-  endtask
+    task settle_records();
+      wait_lclk(80);
+    endtask
+
+    task loop_and_bring_up(input logic [7:0] modules, input int pattern [16]);
+      remote_loopback(modules, 1);
+      for (int n = 0; n < 8; n++)
+        if (modules[n])
+          bring_up(n, pattern, no_deskew);
+      clear_log(modules);
+      wait_lclk(30);
+    endtask
+
+    task send_raw(input logic [31:0] data, input bit sop);
+      sync_host();
+      @(negedge sbclk);
+      send_word(data, sop);
+      sb_in_valid = 0;
+    endtask
+
+    // RATE SWITCH
+    // HI to LO to HI in mid-pattern without a reset: every record must reach its log and every
+    // count must match, with the timestamp still counting LCLK cycles across both switches.
+    task test_rate_switch();
+      snapshot_t result;
+      power_on();
+      calibrate(3);
+      loop_and_bring_up(8'hFF, mixed);
+      for (int n = 0; n < 8; n++)
+        sprinkle(n, 10, 40, 41, 3);
+      wait_lclk(250);
+      check_lane(1, 4);
+      switch_rate(1);
+      wait_lclk(300);
+      calibrate(2);
+      check_lane(2, 9);
+      switch_rate(0);
+      wait_lclk(400);
+      calibrate(2);
+      settle_records();
+      for (int n = 0; n < 8; n++) begin
+        check_log_exact(n);
+        check_lane(n, (5 * n + 2) % 16);
+      end
+    endtask
+
+    // MARGIN SWEEP
+    localparam int SWEEP_DWELL = 64;
+    localparam int SWEEP_SETTLE = 40;
+
+    function int point_index(input int phase, input int vref);
+      return phase * 16 + vref;
+    endfunction
+
+    task watch_sweep(input int n, input logic [8:0] operating, output longint start_edge);
+      wait ({ctl_phase[n], ctl_vref[n]} != operating);
+      start_edge = lclk_edges;
+      model_hold[0] = 1;
+      model_hold[1] = 1;
+    endtask
+
+    task test_margin_sweep();
+      logic [8:0]   operating;
+      logic [31:0]  value;
+      logic [31:0]  count_before [2];
+      snapshot_t    held_first;
+      snapshot_t    held_second;
+      snapshot_t    result;
+      request_entry entry;
+      longint       start_edge;
+      int           low;
+      int           high;
+      power_on();
+      calibrate(3);
+      dead_lanes[1] = 16'h0040;
+      loop_and_bring_up(8'h03, prbs31_all);
+      operating = {5'd20, 4'd9};
+      write(top_address(REG_OPERATING_POINT + 0), 32'h0000_0914);
+      write(top_address(REG_OPERATING_POINT + 1), 32'h0000_0914);
+      write(top_address(REG_SWEEP_MODULES), 32'h03);
+      write(top_address(REG_SWEEP_RANGE), {4'h0, 4'd7, 4'h0, 4'd5, 3'h0, 5'd4, 3'h0, 5'd2});
+      write(top_address(REG_SWEEP_TIMING), {16'(SWEEP_SETTLE), 16'(SWEEP_DWELL)});
+      sync_host();
+      wait_lclk(20);
+      expect_equal({ctl_phase[0], ctl_vref[0]}, operating, "module 0 phy_ctl at the operating point");
+
+      // closed and marginal points
+      point_kind[0][point_index(3, 6)] = POINT_CLOSED;
+      point_lanes[0][point_index(3, 6)] = 16'hFFFF;
+      point_kind[0][point_index(4, 5)] = POINT_ONE_BIT;
+      point_lanes[0][point_index(4, 5)] = 16'h00FF;
+      point_kind[1][point_index(2, 7)] = POINT_CLOSED;
+      point_lanes[1][point_index(2, 7)] = 16'hFF00;
+      point_kind[1][point_index(3, 5)] = POINT_ONE_BIT;
+      point_lanes[1][point_index(3, 5)] = 16'hFFFF;
+
+      sprinkle(0, 5, 6, 23);
+      sprinkle(1, 5, 6, 23);
+      settle_records();
+      check_log_exact(0);
+      check_log_exact(1);
+      read_value(top_address(REG_LOG_COUNT + 0), count_before[0]);
+      read_value(top_address(REG_LOG_COUNT + 1), count_before[1]);
+      snapshot(1, 6, result);
+      expect_equal(result.locked, 0, "dead lane 6 of module 1 locked before the sweep");
+
+      fork
+        watch_sweep(0, operating, start_edge);
+      join_none
+      write(top_address(REG_SWEEP_START), 32'h1);
+      sync_host();
+      wait (model_hold[0]);
+      read_value(top_address(REG_TOP_STATUS), value);
+      expect_equal(value[16], 1, "TOP_STATUS sweep busy during the sweep");
+      write(top_address(REG_SWEEP_START), 32'h1);
+      snapshot(0, 3, held_first, STATUS_OK, 1 << 20);
+      wait_lclk(150);
+      snapshot(0, 3, held_second, STATUS_OK, 1 << 20);
+      expect_equal(held_second.bits, held_first.bits, "bit count held during the sweep");
+      expect_equal(held_second.errs, held_first.errs, "error count held during the sweep");
+      read_value(top_address(REG_LOG_COUNT + 0), value);
+      expect_equal(value, count_before[0], "module 0 records during the sweep");
+
+      // the operating point returns when the sweep ends
+      do begin
+        wait_lclk(40);
+        read_value(top_address(REG_SWEEP_STATUS), value);
+      end while (value[0]);
+      expect_equal(value[1], 1, "SWEEP_STATUS done");
+      expect_equal(value[15:8], 0, "SWEEP_STATUS modules skipped");
+      expect_equal({ctl_phase[0], ctl_vref[0]}, operating, "module 0 phy_ctl after the sweep");
+      expect_equal({ctl_phase[1], ctl_vref[1]}, operating, "module 1 phy_ctl after the sweep");
+      model_hold[0] = 0;
+      model_hold[1] = 0;
+      read_value(top_address(REG_LOG_COUNT + 0), value);
+      expect_equal(value, count_before[0], "module 0 records after the sweep");
+      read_value(top_address(REG_LOG_COUNT + 1), value);
+      expect_equal(value, count_before[1], "module 1 records after the sweep");
+
+      // maps
+      for (int n = 0; n < 2; n++)
+        for (int phase = 2; phase <= 4; phase++) begin
+          entry = make_request(OP_MARGIN, {n[2:0], 9'(point_index(phase, 5)), 3'h0, 9'd2},
+                               $sformatf("margin %0d", n));
+          post(entry);
+          wait_answer(entry);
+          for (int vref = 5; vref <= 7; vref++)
+            for (int lane = 0; lane < 16; lane++) begin
+              int          point;
+              int          count;
+              point_kind_e kind;
+              point = point_index(phase, vref);
+              count = int'(entry.answer[1 + 4 * (vref - 5) + lane / 4][8 * (lane % 4) +: 8]);
+              kind = point_lanes[n][point][lane] ? point_kind[n][point] : POINT_CLEAN;
+              if (dead_lanes[n][lane])
+                kind = POINT_DEAD;
+              margin_expected(kind, SWEEP_DWELL, low, high);
+              expect_range(count, low, high, $sformatf("module %0d map phase %0d vref %0d lane %0d", n,
+                                                        phase, vref, lane));
+            end
+        end
+
+      // counting and logging go on after the sweep
+      snapshot(1, 6, result, STATUS_OK, 1 << 20);
+      expect_equal(result.locked, 0, "dead lane 6 of module 1 locked after the sweep");
+      sprinkle(0, 10, 4, 19);
+      settle_records();
+      check_log_exact(0);
+      check_log_exact(1);
+      snapshot(0, 9, result, STATUS_OK, SWEEP_SETTLE + 200);
+    endtask
+
+    // LOG READ-BACK
+    task check_partial_log(input int n);
+      logic [31:0] count;
+      logic [63:0] entries [$];
+      int          written;
+      read_value(top_address(REG_LOG_COUNT + n), count);
+      written = (count > 64) ? 64 : int'(count);
+      if (written == 0)
+        return;
+      read_log(n, 0, written, entries);
+      foreach (entries[k]) begin
+        error_record record;
+        record = receive[n].formed[logs[n].first + k];
+        checks++;
+        if (entries[k][23:0] != record.packed_without_stamp())
+          fail($sformatf("module %0d log entry %0d %h during writes, model lane %0d map %h", n, k,
+                         entries[k], record.lane, record.error_map));
+        else
+          check_stamp(record, entries[k][63:24], $sformatf("module %0d log entry %0d", n, k));
+      end
+    endtask
+
+    task test_log_readback();
+      int        missing [16];
+      snapshot_t result;
+      int        drops_before [16];
+      power_on();
+      calibrate(3);
+      loop_and_bring_up(8'h24, mixed);
+
+      // wrap mode past 256 records
+      sprinkle(2, 10, 300, 3);
+      wait_words(2, 920);
+      settle_records();
+      check_log_exact(2);
+
+      // stop-when-full mode
+      write(top_address(REG_LOG_CONTROL), 32'h1);
+      clear_log(8'h20);
+      sync_host();
+      sprinkle(5, 10, 280, 3);
+      wait_words(5, 860);
+      settle_records();
+      check_log_exact(5, 1);
+
+      // read-back while records are being written
+      write(top_address(REG_LOG_CONTROL), 32'h0);
+      clear_log(8'h04);
+      sync_host();
+      sprinkle(2, 10, 60, 9);
+      repeat (5) begin
+        wait_lclk(70);
+        check_partial_log(2);
+      end
+      wait_words(2, 600);
+      settle_records();
+      check_log_exact(2);
+
+      // a burst on every lane at once: the arbiter drops, and each lane's records plus its drops
+      // must add up to what was formed
+      for (int lane = 0; lane < 16; lane++) begin
+        snapshot(2, lane, result);
+        drops_before[lane] = result.drops;
+      end
+      clear_log(8'h04);
+      sync_host();
+      for (int k = 0; k < 6; k++)
+        for (int lane = 0; lane < 16; lane++)
+          schedule_error(2, 20 + k, lane, 16'h1 << ((lane + k) % 16));
+      wait_words(2, 60);
+      settle_records();
+      check_log(2, 0, 1, missing);
+      for (int lane = 0; lane < 16; lane++) begin
+        snapshot(2, lane, result, STATUS_OK, 0, 0);
+        expect_equal(result.drops - drops_before[lane], missing[lane],
+                     $sformatf("module 2 lane %0d drops against missing records", lane));
+      end
+    endtask
+
+    // RESET OF LCLK ALONE
+    task after_main_reset();
+      reset_models_main();
+      drop_outstanding();
+    endtask
+
+    task test_reset_lrst();
+      request_entry entry;
+      request_entry lost;
+      logic [31:0]  value;
+      power_on();
+      calibrate(3);
+      loop_and_bring_up(8'h03, mixed);
+      sprinkle(0, 10, 10, 17);
+      sprinkle(1, 10, 10, 17);
+      wait_lclk(200);
+
+      // mid-packet: the write's header is taken, its data word stays valid across the reset
+      sync_host();
+      @(negedge sbclk);
+      send_word({OP_WRITE, 4'h3, 8'h00, lane_address(0, REG_USER_WORD)}, 1);
+      sb_in_data = 32'h0000_BEEF;
+      sb_in_sop = 0;
+      sb_in_valid = 1;
+      lrst_n = 0;
+      #16.0;
+      after_main_reset();
+      lrst_n = 1;
+      while (!sb_in_ready)
+        @(negedge sbclk);
+      @(negedge sbclk);
+      sb_in_valid = 0;
+      read_reg(lane_address(0, REG_USER_WORD), entry);
+      wait_answer(entry);
+      expect_equal(entry.answer[1], 0, "USER_WORD after the reset, with the write's data word held");
+      expect_equal(responses_seen, responses_seen, "responses");
+
+      // mid-response: a log read-back is cut by the reset
+      calibrate(2);
+      loop_and_bring_up(8'h03, mixed);
+      sprinkle(0, 10, 20, 7);
+      settle_records();
+      response_cut_allowed = 1;
+      lost = make_request(OP_LOG, {5'h0, 3'd0, 8'h0, 8'd19}, "log read cut by the reset");
+      post(lost);
+      wait (response_words.size() >= 12);
+      lrst_n = 0;
+      #16.0;
+      after_main_reset();
+      lrst_n = 1;
+
+      // an access in the first cycle after the reset
+      read_reg(top_address(REG_SWEEP_TIMING), entry);
+      wait_answer(entry);
+      response_cut_allowed = 0;
+      wait_lclk(100);
+      expect_equal(outstanding.size(), 0, "responses outstanding after the reset");
+
+      // mid-traffic, with records on their way
+      calibrate(2);
+      loop_and_bring_up(8'h03, mixed);
+      sprinkle(0, 10, 30, 3);
+      wait_words(0, 60);
+      lrst_n = 0;
+      #16.0;
+      after_main_reset();
+      lrst_n = 1;
+      read_value(top_address(REG_LOG_COUNT + 0), value);
+      expect_equal(value, 0, "module 0 LOG_COUNT right after the reset");
+      calibrate(3);
+      loop_and_bring_up(8'h03, mixed);
+      sprinkle(0, 10, 12, 11);
+      sprinkle(1, 10, 12, 11);
+      wait_words(0, 200);
+      settle_records();
+      check_log_exact(0);
+      check_log_exact(1);
+      check_lane(1, 7);
+    endtask
+
+    // RESET OF SBCLK ALONE
+    task test_reset_sbrst();
+      request_entry entry;
+      request_entry lost;
+      power_on();
+      calibrate(3);
+      loop_and_bring_up(8'h06, mixed);
+      write(lane_address(1, REG_USER_WORD), 32'h0000_5A5A);
+      write(top_address(REG_SWEEP_TIMING), 32'h0030_0050);
+      sprinkle(1, 10, 40, 13);
+      sprinkle(2, 10, 40, 13);
+      wait_lclk(100);
+
+      // mid-request: the host drops its data word, since its own side is reset too
+      sync_host();
+      @(negedge sbclk);
+      send_word({OP_WRITE, 4'h2, 8'h00, lane_address(1, REG_USER_WORD)}, 1);
+      sb_in_data = 32'h0000_1111;
+      sb_in_sop = 0;
+      sbrst_n = 0;
+      @(negedge sbclk);
+      sb_in_valid = 0;
+      #20.0;
+      sbrst_n = 1;
+      read_reg(lane_address(1, REG_USER_WORD), entry);
+      wait_answer(entry);
+
+      // mid-response: between the two words of a record of a log read-back
+      lost = make_request(OP_LOG, {5'h0, 3'd1, 8'h0, 8'd3}, "log read cut by the reset");
+      out_hold_at = 2;
+      post(lost);
+      wait (response_words.size() == 2);
+      #4.0;
+      response_cut_allowed = 1;
+      sbrst_n = 0;
+      drop_outstanding();
+      out_hold_at = -1;
+      #20.0;
+      sbrst_n = 1;
+      read_reg(top_address(REG_SWEEP_TIMING), entry);
+      wait_answer(entry);
+      response_cut_allowed = 0;
+
+      // the register state is kept, and the logs go on
+      read_reg(lane_address(1, REG_USER_WORD), entry);
+      wait_answer(entry);
+      wait_words(1, 600);
+      settle_records();
+      check_log_exact(1);
+      check_log_exact(2);
+      check_lane(2, 3);
+      wait_lclk(50);
+      expect_equal(outstanding.size(), 0, "responses outstanding");
+    endtask
+
+    // RECEIVE RESET
+    task test_reset_rx();
+      request_entry entry;
+      snapshot_t    result;
+      power_on();
+      calibrate(3);
+      loop_and_bring_up(8'h0F, mixed);
+      for (int n = 0; n < 4; n++)
+        sprinkle(n, 10, 12, 13);
+      wait_words(1, 200);
+      wait_lclk(40);
+
+      write(lane_address(1, REG_CONTROL), part_regs[1].control | 32'h2);
+      sync_host();
+      wait_lclk(10);
+      blank[1] = 1;
+      receive[1].reset_receive();
+      wait_lclk(10);
+      write(lane_address(1, REG_CONTROL), part_regs[1].control & ~32'h2);
+      write_reg(lane_address(1, REG_SNAPSHOT), 32'h4, -1, entry);
+      read_reg(lane_address(1, REG_SNAP_STATUS), entry);
+      quiet_end(1);
+      wait_lclk(20);
+      snapshot(1, 4, result);
+      expect_equal(result.bits, 0, "module 1 lane 4 bits just after the receive reset");
+
+      for (int n = 0; n < 4; n++)
+        sprinkle(n, 10, 12, 13);
+      wait_words(1, 220);
+      settle_records();
+      for (int n = 0; n < 4; n++)
+        check_log_exact(n);
+      check_lane(1, 9);
+      check_lane(0, 9);
+    endtask
+
+    // BOTH RESETS TOGETHER
+    // Each round starts both resets a number of LCLK cycles after a request word was taken, so that
+    // the reset falls in each cycle of its crossing, and after a record was formed.
+    task test_resets_all();
+      request_entry entry;
+      logic [31:0]  value;
+      power_on();
+      for (int round = 0; round < 8; round++) begin
+        remote_loopback(8'h01, 1);
+        quiet_begin(0);
+        set_lane(0, 0, PAT_PRBS15);
+        start_generators(0);
+        apply(0);
+        clear_counts(0);
+        quiet_end(0);
+        wait_lclk(20);
+        schedule_error(0, 4, 0, 16'h0100);
+        wait_words(0, 4 + round);
+        sync_host();
+        @(negedge sbclk);
+        send_word({OP_WRITE, next_tag, 8'h00, top_address(REG_SWEEP_TIMING)}, 1);
+        send_word(32'h0011_0022, 0);
+        sb_in_valid = 0;
+        next_tag++;
+        wait_lclk(round);
+        response_cut_allowed = 1;
+        lrst_n = 0;
+        sbrst_n = 0;
+        #16.0;
+        lrst_n = 1;
+        #4.0;
+        after_main_reset();
+        sbrst_n = 1;
+        read_reg(top_address(REG_SWEEP_TIMING), entry);
+        wait_answer(entry);
+        response_cut_allowed = 0;
+        read_value(top_address(REG_LOG_COUNT + 0), value);
+        expect_equal(value, 0, $sformatf("round %0d: LOG_COUNT after both resets", round));
+      end
+      calibrate(3);
+      loop_and_bring_up(8'h01, mixed);
+      sprinkle(0, 10, 12, 9);
+      wait_words(0, 150);
+      settle_records();
+      check_log_exact(0);
+      check_lane(0, 2);
+    endtask
+
+    // RCLK STOP
+    task one_point_sweep(input logic [7:0] modules, output logic [31:0] status);
+      write(top_address(REG_SWEEP_MODULES), {24'h0, modules});
+      write(top_address(REG_SWEEP_RANGE), {4'h0, 4'd3, 4'h0, 4'd3, 3'h0, 5'd1, 3'h0, 5'd1});
+      write(top_address(REG_SWEEP_TIMING), {16'(SWEEP_SETTLE), 16'(SWEEP_DWELL)});
+      write(top_address(REG_SWEEP_START), 32'h1);
+      do begin
+        wait_lclk(40);
+        read_value(top_address(REG_SWEEP_STATUS), status);
+      end while (status[0]);
+    endtask
+
+    task read_point(input int n, input int point, output logic [127:0] word);
+      request_entry entry;
+      entry = make_request(OP_MARGIN, {n[2:0], 9'(point), 3'h0, 9'd0}, $sformatf("margin %0d", n));
+      post(entry);
+      wait_answer(entry);
+      word = {entry.answer[4], entry.answer[3], entry.answer[2], entry.answer[1]};
+    endtask
+
+    task test_rclk_stop();
+      logic [31:0]  value;
+      logic [127:0] word;
+      snapshot_t    result;
+      request_entry entry;
+      power_on();
+      calibrate(3);
+      loop_and_bring_up(8'h1C, mixed);
+      sprinkle(2, 10, 8, 17);
+      sprinkle(3, 10, 8, 17);
+      sprinkle(4, 10, 8, 17);
+
+      // a first sweep writes 255 into module 3's map at point (1, 3)
+      point_kind[3][point_index(1, 3)] = POINT_CLOSED;
+      point_lanes[3][point_index(1, 3)] = 16'hFFFF;
+      wait_words(3, 200);
+      settle_records();
+      model_hold[2] = 1;
+      model_hold[3] = 1;
+      model_hold[4] = 1;
+      one_point_sweep(8'h18, value);
+      wait_lclk(SWEEP_SETTLE + 20);
+      model_hold[2] = 0;
+      model_hold[3] = 0;
+      model_hold[4] = 0;
+      point_kind[3][point_index(1, 3)] = POINT_CLEAN;
+      read_point(3, point_index(1, 3), word);
+      expect_equal(word[63:0], 64'hFFFF_FFFF_FFFF_FFFF, "module 3 map at the closed point");
+
+      // stop module 3's RCLK mid-traffic, just after some records
+      sprinkle(3, 5, 3, 7);
+      wait_words(3, 30);
+      wait_lclk(30);
+      rclk_run[3] = 0;
+      wait_lclk(60);
+      read_value(lane_address(3, REG_STATUS), value);
+      expect_equal(value[1], 1, "module 3 STATUS.RX_IDLE with RCLK stopped");
+      read_value(top_address(REG_TOP_STATUS), value);
+      expect_equal(value[7:0], 8'h08, "TOP_STATUS RX_IDLE with module 3 stopped");
+      write_reg(lane_address(3, REG_SNAPSHOT), 32'h2, STATUS_RX_UNAVAILABLE, entry);
+      write_reg(lane_address(3, REG_COMMAND), 32'h2, STATUS_RX_UNAVAILABLE, entry);
+      check_log_exact(2);
+      check_log_exact(3);
+
+      // a sweep skips module 3 and keeps its map word
+      model_hold[4] = 1;
+      one_point_sweep(8'h18, value);
+      expect_equal(value[15:8], 8'h08, "SWEEP_STATUS modules skipped");
+      wait_lclk(SWEEP_SETTLE + 20);
+      model_hold[4] = 0;
+      read_point(3, point_index(1, 3), word);
+      expect_equal(word[63:0], 64'hFFFF_FFFF_FFFF_FFFF, "module 3 map word kept while skipped");
+      read_point(4, point_index(1, 3), word);
+      expect_equal(word, 0, "module 4 map at the clean point");
+
+      // RCLK resumes with the words held in the PHY, and checking goes on
+      rclk_run[3] = 1;
+      wait_lclk(60);
+      read_value(lane_address(3, REG_STATUS), value);
+      expect_equal(value[1], 0, "module 3 STATUS.RX_IDLE after RCLK resumed");
+      check_lane(3, 5);
+      sprinkle(3, 10, 8, 17);
+      sprinkle(4, 10, 8, 17);
+      wait_words(3, 200);
+      settle_records();
+      check_log_exact(3);
+      check_log_exact(4);
+      check_lane(3, 11);
+    endtask
+
+    // SATURATION AND TIMESTAMP WRAP
+    localparam longint PRESET_VALUE = 64'h0000_FFFF_FFFF_FFFF - 16 * 150 - 5;
+
+    task test_saturation();
+      snapshot_t result;
+      longint    stamp;
+      power_on();
+      calibrate(3);
+      remote_loopback(8'h40, 1);
+      quiet_begin(6);
+      for (int lane = 0; lane < 16; lane++)
+        set_lane(6, lane, PAT_PRBS31);
+      start_generators(6);
+      apply(6);
+      write(lane_address(6, REG_PRESET_LO), PRESET_VALUE[31:0]);
+      write(lane_address(6, REG_PRESET_HI), {16'h0, PRESET_VALUE[47:32]});
+      write(lane_address(6, REG_COMMAND), 32'h6, STATUS_OK);
+      foreach (receive[6].lanes[lane])
+        receive[6].lanes[lane].preset_counts(PRESET_VALUE);
+      quiet_end(6);
+      clear_log(8'h40);
+      sync_host();
+      sprinkle(6, 10, 30, 9, 1);
+      wait_words(6, 60);
+      check_lane(6, 2);
+      wait_words(6, 200);
+      for (int lane = 0; lane < 16; lane += 5) begin
+        snapshot(6, lane, result);
+        expect_equal(result.overflow, 1, $sformatf("module 6 lane %0d OVERFLOW", lane));
+      end
+      settle_records();
+      check_log_exact(6);
+
+      // the timestamp wraps, and every log counts the wrap
+      write(top_address(REG_TS_LOAD_LO), 32'hFFFF_F830);
+      write(top_address(REG_TS_LOAD_HI), 32'h0000_00FF);
+      sync_host();
+      new_epoch();
+      wait_lclk(20);
+      calibrate(3);
+      sprinkle(6, 10, 40, 41, 1);
+      read_timestamp(stamp);
+      wait_lclk(int'(64'h100_0000_0000 - stamp) + 100);
+      foreach (logs[n])
+        logs[n].wraps++;
+      calibrate(2);
+      wait_words(6, 1000);
+      settle_records();
+      check_log_exact(6);
+      check_log_exact(0);
+    endtask
+
+    // LATENCY
+    task test_latency();
+      int          deskew [16];
+      longint      lowest;
+      longint      highest;
+      error_record record;
+      for (int lane = 0; lane < 16; lane++) begin
+        deskew[lane] = lane % 8;
+        lane_delay[0][lane] = (3 * lane) % 8;
+        lane_delay[7][lane] = (5 * lane + 1) % 8;
+      end
+      power_on();
+      calibrate(6);
+      remote_loopback(8'h81, 1);
+      bring_up(0, mixed, deskew);
+      bring_up(7, prbs31_all, deskew);
+      clear_log(8'h81);
+      wait_lclk(30);
+      sprinkle(0, 10, 48, 7, 1);
+      sprinkle(7, 10, 48, 7, 1);
+      calibrate(6);
+      wait_words(0, 360);
+      settle_records();
+      calibrate(4);
+      $display("BENCH NOTE timestamp offset bracket %0d to %0d", offset_low[epoch], offset_high[epoch]);
+      check_log_exact(0);
+      check_log_exact(7);
+
+      // The lag itself is fixed by the clock phases here, so stamp minus formed count is one value
+      // within the specification's range of four, whatever the deskew.
+      for (int n = 0; n < 8; n += 7) begin
+        lowest = 64'sd1 <<< 60;
+        highest = -(64'sd1 <<< 60);
+        for (int k = logs[n].first; k < receive[n].formed.size(); k++) begin
+          longint lag;
+          record = receive[n].formed[k];
+          lag = record.stamp - record.lclk_formed;
+          lowest = (lag < lowest) ? lag : lowest;
+          highest = (lag > highest) ? lag : highest;
+        end
+        expect_range(highest - lowest, 0, 3, $sformatf("module %0d spread of stamp lag over deskew", n));
+      end
+    endtask
+
+    // PATTERNS, LOOPBACK AND PACKET HANDLING
+    logic [3:0] unknown_opcodes [5] = '{4'h0, 4'h6, 4'h7, 4'h8, 4'hE};
+
+    task test_patterns();
+      int           pattern [16];
+      request_entry entry;
+      snapshot_t    result;
+      logic [31:0]  value;
+      power_on();
+      calibrate(3);
+      remote_loopback(8'h03, 1);
+
+      // every pattern code on module 0
+      quiet_begin(0);
+      write(lane_address(0, REG_USER_WORD), 32'h0000_A5C3);
+      for (int lane = 0; lane < 16; lane++)
+        set_lane(0, lane, lane % 8, 1, 0, lane / 8);
+      start_generators(0);
+      apply(0);
+      clear_counts(0);
+      quiet_end(0);
+
+      // bit slip on module 1: the PHY shifts lanes by bits and the checkers slip them back
+      for (int lane = 0; lane < 16; lane++)
+        bit_shift[1][lane] = (lane * 3) % 16;
+      dead_lanes[1] = 16'h8000;
+      quiet_begin(1);
+      write(lane_address(1, REG_USER_WORD), 32'h0000_A5C3);
+      for (int lane = 0; lane < 13; lane++)
+        set_lane(1, lane, (lane < 8) ? PAT_USER : lane % 6, 1, (lane == 7) ? 0 : (lane * 3) % 16);
+      set_lane(1, 13, PAT_WALK0);
+      set_lane(1, 14, PAT_WALK1);
+      set_lane(1, 15, PAT_PRBS23);
+      start_generators(1);
+      apply(1);
+      clear_counts(1);
+      quiet_end(1);
+
+      // the checkers of lanes 13 and 14 keep walking patterns while their generators send PRBS7
+      tx_settle[1] = 8;
+      set_lane(1, 13, PAT_PRBS7);
+      set_lane(1, 14, PAT_PRBS7);
+      clear_log(8'h03);
+      sync_host();
+      wait_lclk(60);
+
+      for (int lane = 0; lane < 16; lane++) begin
+        snapshot(0, lane, result);
+        expect_equal(result.locked, lane % 8 != PAT_OFF, $sformatf("module 0 lane %0d LOCKED", lane));
+      end
+      for (int lane = 0; lane < 16; lane++) begin
+        snapshot(1, lane, result);
+        expect_equal(result.locked, lane != 7 && lane < 13, $sformatf("module 1 lane %0d LOCKED", lane));
+      end
+
+      // INJECT on lanes 0, 1 and 9 at bit 7
+      inject_bit[0] = 7;
+      inject_expected[0][0] = 1;
+      inject_expected[0][1] = 1;
+      inject_expected[0][9] = 1;
+      write(lane_address(0, REG_INJECT), 32'h0007_0203);
+      sync_host();
+      sprinkle(0, 10, 10, 13, 3);
+      sprinkle(1, 10, 10, 13, 3);
+      wait_words(0, 200);
+      settle_records();
+      check_log_exact(0);
+      check_log_exact(1);
+      check_lane(0, 9);
+
+      // near-end loopback on module 4, with no PHY behind it
+      write(lane_address(4, REG_CONTROL), 32'h2);
+      write(lane_address(4, REG_CONTROL), 32'h6);
+      for (int lane = 0; lane < 16; lane++)
+        set_lane(4, lane, PAT_PRBS15);
+      sync_host();
+      receive[4].reset_receive();
+      near_end[4] = 1;
+      receive[4].near_switch = 1;
+      quiet_end(4);
+      for (int lane = 0; lane < 16; lane++)
+        tx_start_pending[4][lane] = 1;
+      write(lane_address(4, REG_CONTROL), 32'h5);
+      sync_host();
+      wait_lclk(40);
+      read_value(lane_address(4, REG_STATUS), value);
+      expect_equal(value[2], 1, "module 4 STATUS.LOOPBACK_ON");
+      expect_equal(value[0], 1, "module 4 STATUS.RX_ACTIVE");
+      clear_log(8'h10);
+      inject_bit[4] = 3;
+      inject_expected[4][6] = 1;
+      write(lane_address(4, REG_INJECT), 32'h0003_0040);
+      sync_host();
+      settle_records();
+      check_log_exact(4);
+      snapshot(4, 6, result, STATUS_OK, 8);
+      expect_equal(result.errs, 1, "module 4 lane 6 errors in near-end loopback");
+
+      // register access rules
+      read_reg(16'h9000, entry, STATUS_BAD_ADDRESS);
+      read_reg(16'h0102, entry, STATUS_BAD_ADDRESS);
+      read_reg(lane_address(2, 8'h0D), entry, STATUS_BAD_ADDRESS);
+      read_reg(top_address(8'h05), entry, STATUS_BAD_ADDRESS);
+      write(16'hF003, 32'h1, STATUS_BAD_ADDRESS);
+      write(top_address(REG_TS_LO), 32'h1234, STATUS_OK);
+      write(lane_address(0, REG_STATUS), 32'hFFFF_FFFF, STATUS_OK);
+      for (int k = 0; k < 16; k++)
+        read_reg(lane_address(0, 8'(k)), entry, part_regs[0].is_register(8'(k)) ? STATUS_OK : STATUS_BAD_ADDRESS);
+      read_reg(top_address(REG_TS_LOAD_HI), entry);
+      read_reg(top_address(REG_LOG_CLEAR), entry);
+      read_reg(top_address(REG_SWEEP_START), entry);
+      read_reg(top_address(REG_SWEEP_RANGE), entry);
+      read_reg(top_address(REG_SWEEP_TIMING), entry);
+      sync_host();
+
+      // unknown opcodes get an error packet
+      for (int k = 0; k < 5; k++) begin
+        logic [3:0] opcode;
+        opcode = unknown_opcodes[k];
+        entry = make_request(opcode, 24'h00_1234, $sformatf("opcode %h", opcode));
+        post(entry);
+      end
+      sync_host();
+
+      // a word without sop is dropped, and a new sop drops the request in progress
+      send_raw(32'h2000_8041, 0);
+      send_raw({OP_WRITE, 4'h5, 8'h00, lane_address(0, REG_USER_WORD)}, 1);
+      read_reg(lane_address(0, REG_USER_WORD), entry);
+      wait_answer(entry);
+      expect_equal(entry.answer[1], 32'h0000_A5C3, "USER_WORD after a write cut by a new sop");
+      wait_lclk(60);
+      expect_equal(outstanding.size(), 0, "responses outstanding");
+
+      // the partner die stops looping when asked
+      remote_loopback(8'h02, 0);
+      wait_lclk(60);
+      snapshot(1, 2, result, STATUS_OK, 0);
+    endtask
+
+    task run_test();
+      case (test_name)
+        "workload":     test_workload();
+        "rate_switch":  test_rate_switch();
+        "margin_sweep": test_margin_sweep();
+        "log_readback": test_log_readback();
+        "reset_lrst":   test_reset_lrst();
+        "reset_sbrst":  test_reset_sbrst();
+        "reset_rx":     test_reset_rx();
+        "resets_all":   test_resets_all();
+        "rclk_stop":    test_rclk_stop();
+        "saturation":   test_saturation();
+        "latency":      test_latency();
+        "patterns":     test_patterns();
+        default:        fail($sformatf("no test %s", test_name));
+      endcase
+    endtask

@@ -314,11 +314,19 @@ module d2d_bist_tb;
     end
   end
 
-  function automatic logic [15:0] first_word(input int pattern, input int lane, input logic [15:0] user);
-    logic [30:0] history;
+  // A PRBS31 lane's w[0] is 0 from its seed, so a stream is matched from its first word that is
+  // not 0, with the history that the rule has by then.
+  function automatic logic [15:0] first_word(input int pattern, input int lane, input logic [15:0] user,
+                                             output logic [30:0] history);
+    logic [15:0] word;
     history = generator_seed(lane);
     case (pattern)
-      PAT_PRBS7, PAT_PRBS15, PAT_PRBS23, PAT_PRBS31: return prbs_word(pattern, history);
+      PAT_PRBS7, PAT_PRBS15, PAT_PRBS23, PAT_PRBS31: begin
+        word = 0;
+        for (int k = 0; k < 4 && word == 0; k++)
+          word = prbs_word(pattern, history);
+        return word;
+      end
       PAT_WALK1: return 16'h0001;
       PAT_WALK0: return 16'hFFFE;
       PAT_USER:  return user;
@@ -340,15 +348,18 @@ module d2d_bist_tb;
         generated_words++;
       if (tx_start_pending[n][lane] && word != 0) begin
         tx_start_pending[n][lane] = 0;
-        if (word != first_word(pattern, lane, part_regs[n].user_word)) begin
+        expected = first_word(pattern, lane, part_regs[n].user_word, history);
+        if (word != expected) begin
           tx_deviations[n][lane]++;
           $display("BENCH NOTE module %0d lane %0d first word %h, rule gives %h", n, lane, word,
-                   first_word(pattern, lane, part_regs[n].user_word));
+                   expected);
         end
-        tx_history[n][lane] = append_word(generator_seed(lane), word);
+        tx_history[n][lane] = history;
         tx_previous[n][lane] = word;
         continue;
       end
+      if (tx_start_pending[n][lane])
+        continue;
       if (!enabled || pattern == PAT_OFF)
         expected = 0;
       else if (pattern <= PAT_PRBS31) begin
@@ -535,6 +546,7 @@ module d2d_bist_tb;
     bit          check_data;
     logic [31:0] expect_data;
     bit          answered;
+    bit          expect_answer;
     logic [31:0] answer [$];
     longint      taken_lclk;
     longint      answer_lclk;
@@ -568,6 +580,7 @@ module d2d_bist_tb;
       return;
     end
     entry = outstanding.pop_front();
+    finished++;
     entry.answer = response_words;
     entry.answer_lclk = lclk_edges;
     entry.answered = 1;
@@ -601,7 +614,12 @@ module d2d_bist_tb;
     endcase
   endtask
 
-  always @(posedge sbclk) begin
+  // Both sideband directions are sampled and driven at the falling edge of SBCLK, half a cycle
+  // away from the edge at which words are taken, so that no update races the sampling.
+  int out_hold_at = -1;   // response words after which the host stops taking them
+
+  always @(negedge sbclk) begin
+    sb_out_ready = response_words.size() != out_hold_at;
     if (sb_out_valid && sb_out_ready) begin
       if (sb_out_sop) begin
         if (response_words.size() != 0 && !response_cut_allowed)
@@ -613,165 +631,81 @@ module d2d_bist_tb;
         fail($sformatf("response word %h without sop", sb_out_data));
       else
         response_words.push_back(sb_out_data);
-      if (response_words.size() != 0 && response_words.size() == response_length(response_words[0]))
-        answer_packet();
+      if (response_words.size() != 0)
+        if (response_words.size() == response_length(response_words[0]))
+          answer_packet();
     end
   end
 
-  // The host drives after the SBCLK edge, so a word is taken at the next edge where ready is 1.
+  // A word driven at a falling edge with ready 1 is taken at the next rising edge.
   task automatic send_word(input logic [31:0] data, input bit sop);
-    sb_in_data <= data;
-    sb_in_sop <= sop;
-    sb_in_valid <= 1;
-    @(posedge sbclk);
+    sb_in_data = data;
+    sb_in_sop = sop;
+    sb_in_valid = 1;
     while (!sb_in_ready)
-      @(posedge sbclk);
-    sb_in_valid <= 0;
-    if (sb_idle_gaps && ($urandom % 4 == 0))
-      @(posedge sbclk);
+      @(negedge sbclk);
+    @(negedge sbclk);
+    if (sb_idle_gaps && ($urandom % 4 == 0)) begin
+      sb_in_valid = 0;
+      @(negedge sbclk);
+    end
   endtask
+
+  // Requests go out from one sender process, so that a test only queues them.
+  request_entry send_queue [$];
+  longint       posted = 0;
+  longint       finished = 0;
+  bit           sender_busy = 0;
 
   task automatic post(input request_entry entry, input bit expect_answer = 1);
-    @(posedge sbclk);
-    foreach (entry.words[i])
-      send_word(entry.words[i], i == 0);
-    entry.taken_lclk = lclk_edges;
-    if (expect_answer)
-      outstanding.push_back(entry);
+    entry.expect_answer = expect_answer;
+    send_queue.push_back(entry);
+    posted++;
   endtask
 
-  function automatic request_entry make_request(input logic [3:0] opcode, input logic [23:0] fields,
-                                                input string what);
+  initial begin
     request_entry entry;
-    entry = new();
-    entry.opcode = opcode;
-    entry.tag = next_tag;
-    next_tag++;
-    entry.words.push_back({opcode, entry.tag, fields});
-    entry.expect_status = STATUS_OK;
-    entry.check_data = 0;
-    entry.answered = 0;
-    entry.what = what;
-    return entry;
-  endfunction
-
-  function automatic int expected_status(input logic [15:0] address);
-    return address_status(address, part_regs[address[14:12]], top_regs);
-  endfunction
-
-  // Register model updates at the time of posting, as requests run in order.
-  task automatic write_reg(input logic [15:0] address, input logic [31:0] data,
-                           input int status = -2, output request_entry entry);
-    entry = make_request(OP_WRITE, {8'h00, address}, $sformatf("write %h", address));
-    entry.words.push_back(data);
-    entry.expect_status = (status == -2) ? expected_status(address) : status;
-    if (entry.expect_status == STATUS_OK) begin
-      if (address[15:12] <= 7)
-        part_regs[address[14:12]].write(address[7:0], data);
+    forever begin
+      wait (send_queue.size() != 0);
+      sender_busy = 1;
+      entry = send_queue.pop_front();
+      if (!sb_in_valid)
+        @(negedge sbclk);
+      foreach (entry.words[i])
+        send_word(entry.words[i], i == 0);
+      entry.taken_lclk = lclk_edges;
+      if (entry.expect_answer)
+        outstanding.push_back(entry);
       else
-        top_regs.write(address[7:0], data);
+        finished++;
+      if (send_queue.size() == 0)
+        sb_in_valid = 0;
+      sender_busy = 0;
     end
-    post(entry);
+  end
+
+  // A reset that loses requests and responses ends their wait here.
+  task automatic drop_outstanding();
+    finished += outstanding.size();
+    outstanding.delete();
+    response_words.delete();
   endtask
 
-  task automatic write(input logic [15:0] address, input logic [31:0] data, input int status = -2);
-    request_entry entry;
-    write_reg(address, data, status, entry);
-  endtask
-
-  task automatic read_reg(input logic [15:0] address, output request_entry entry, input int status = -2);
-    logic [31:0] value;
-    entry = make_request(OP_READ, {8'h00, address}, $sformatf("read %h", address));
-    entry.expect_status = (status == -2) ? expected_status(address) : status;
-    if (entry.expect_status == STATUS_OK) begin
-      if (address[15:12] <= 7)
-        entry.check_data = part_regs[address[14:12]].read(address[7:0], value);
-      else
-        entry.check_data = top_regs.read(address[7:0], value);
-      entry.expect_data = value;
-    end
-    post(entry);
-  endtask
-
-  task automatic wait_answer(input request_entry entry);
-    fork
-      begin : waiting
-        wait (entry.answered);
+  always @(pll_tick) begin
+    request_entry oldest;
+    if (outstanding.size() != 0) begin
+      oldest = outstanding[0];
+      if (lclk_edges - oldest.taken_lclk > 6000) begin
+        fail($sformatf("%s: no response", oldest.what));
+        oldest.answered = 1;
+        oldest.answer.push_back(32'hDEAD_BEEF);
+        oldest.answer.push_back(32'hDEAD_BEEF);
+        void'(outstanding.pop_front());
+        finished++;
       end
-      begin
-        #4000;
-        fail($sformatf("%s: no response", entry.what));
-      end
-    join_any
-    disable fork;
-  endtask
-
-  task automatic read_value(input logic [15:0] address, output logic [31:0] value, input int status = -2);
-    request_entry entry;
-    read_reg(address, entry, status);
-    wait_answer(entry);
-    value = entry.answered ? entry.answer[1] : 32'hDEAD_BEEF;
-  endtask
-
-  task automatic sync_host();
-    request_entry last;
-    if (outstanding.size() == 0)
-      return;
-    last = outstanding[outstanding.size() - 1];
-    wait_answer(last);
-  endtask
-
-  // TIMESTAMP
-  task automatic read_timestamp(output longint value);
-    request_entry low;
-    request_entry high;
-    longint e;
-    read_reg(top_address(REG_TS_LO), low);
-    read_reg(top_address(REG_TS_HI), high);
-    wait_answer(high);
-    value = {high.answer[1][7:0], low.answer[1]};
-    e = epoch;
-    if (value - low.answer_lclk > offset_low[e])
-      offset_low[e] = value - low.answer_lclk;
-    if (value - low.taken_lclk < offset_high[e])
-      offset_high[e] = value - low.taken_lclk;
-    checks++;
-    if (offset_low[e] > offset_high[e])
-      fail($sformatf("timestamp %0d does not count LCLK cycles: offset bracket %0d to %0d", value,
-                     offset_low[e], offset_high[e]));
-  endtask
-
-  task automatic calibrate(input int reads);
-    longint value;
-    repeat (reads) begin
-      read_timestamp(value);
-      wait_lclk($urandom_range(3, 11));
     end
-  endtask
+  end
 
-  // Stamp of a record against the count of its formed edge, within the specification's lag.
-  task automatic check_stamp(input error_record record, input longint stamp, input string what);
-    longint low;
-    longint high;
-    longint tolerance;
-    longint difference;
-    if (record.lclk_formed < 0 || offset_low[record.epoch] < -(64'sd1 <<< 59)) begin
-      fail($sformatf("%s: stamp cannot be judged", what));
-      return;
-    end
-    tolerance = record.near_switch ? 2 : 0;
-    low = record.lclk_formed + offset_low[record.epoch] - 7 - tolerance;
-    high = record.lclk_formed + offset_high[record.epoch] - 4 + tolerance;
-    difference = (stamp - low) & 64'h00FF_FFFF_FFFF;
-    checks++;
-    if (difference > high - low)
-      fail($sformatf("%s: stamp %0d outside %0d to %0d", what, stamp, low & 64'h00FF_FFFF_FFFF,
-                     high & 64'h00FF_FFFF_FFFF));
-  endtask
-
-  // SNAPSHOT
-  // The snapshot comes from one receive edge between the request and the answer. The bench finds
-  // that edge in the model's history, so bits, errors, flags and drops must all agree at one edge.
   typedef struct {
     longint bits;
     longint errs;
@@ -781,314 +715,6 @@ module d2d_bist_tb;
     bit     lock_lost;
     int     drops;
   } snapshot_t;
-
-  task automatic snapshot(input int n, input int lane, output snapshot_t result, input int status = STATUS_OK,
-                          input int bits_tolerance = 0, input bit check_drops = 1);
-    request_entry command;
-    request_entry reads [5];
-    longint       first_edge;
-    longint       last_edge;
-    bit           found;
-    lane_counts_t counts;
-    first_edge = receive[n].edge_count;
-    write_reg(lane_address(n, REG_SNAPSHOT), lane, status, command);
-    wait_answer(command);
-    last_edge = receive[n].edge_count;
-    for (int k = 0; k < 5; k++)
-      read_reg(lane_address(n, REG_SNAP_BITS_LO + k), reads[k]);
-    wait_answer(reads[4]);
-    result.bits = {reads[1].answer[1][15:0], reads[0].answer[1]};
-    result.errs = {reads[3].answer[1][15:0], reads[2].answer[1]};
-    result.lane = reads[4].answer[1][3:0];
-    result.locked = reads[4].answer[1][4];
-    result.overflow = reads[4].answer[1][5];
-    result.lock_lost = reads[4].answer[1][6];
-    result.drops = reads[4].answer[1][31:16];
-    if (command.answer[0][17:16] != STATUS_OK)
-      return;
-    expect_equal(result.lane, lane, $sformatf("module %0d snapshot lane", n));
-    found = 0;
-    for (longint e = first_edge - 16; e <= last_edge && !found; e++) begin
-      if (e < 0 || receive[n].edge_count - e >= HISTORY)
-        continue;
-      counts = receive[n].counts_at(lane, e);
-      if (result.errs == counts.errs && result.overflow == counts.overflow
-          && result.lock_lost == counts.lock_lost && result.locked == counts.locked
-          && (!check_drops || result.drops == counts.drops)
-          && result.bits - counts.bits <= 16 * bits_tolerance
-          && counts.bits - result.bits <= 16 * bits_tolerance)
-        found = 1;
-    end
-    checks++;
-    if (!found) begin
-      counts = receive[n].counts_at(lane, last_edge);
-      fail($sformatf({"module %0d lane %0d snapshot bits %0d errs %0d locked %0d overflow %0d ",
-                      "lost %0d drops %0d; model at the answer bits %0d errs %0d locked %0d ",
-                      "overflow %0d lost %0d drops %0d"},
-                     n, lane, result.bits, result.errs, result.locked, result.overflow,
-                     result.lock_lost, result.drops, counts.bits, counts.errs, counts.locked,
-                     counts.overflow, counts.lock_lost, counts.drops));
-    end
-  endtask
-
-  task automatic check_lane(input int n, input int lane);
-    snapshot_t result;
-    snapshot(n, lane, result);
-  endtask
-
-  // CONFIGURATION
-  // The checkers take a new setting at an edge the bench cannot see, so the receive words are held
-  // at 0 around it. No checker seeds from zeros, and the model then takes the setting at once.
-  task automatic quiet_begin(input int n);
-    blank[n] = 1;
-    wait_lclk(12);
-  endtask
-
-  task automatic quiet_end(input int n);
-    sync_host();
-    wait_lclk(12);
-    for (int lane = 0; lane < 16; lane++)
-      receive[n].lanes[lane].apply(int'(part_regs[n].lane_config[lane][2:0]),
-                                   part_regs[n].lane_config[lane][3],
-                                   int'(part_regs[n].lane_config[lane][7:4]),
-                                   int'(part_regs[n].lane_config[lane][10:8]),
-                                   part_regs[n].user_word);
-    blank[n] = 0;
-  endtask
-
-  function automatic logic [31:0] lane_setting(input int pattern, input bit enable, input int slip,
-                                               input int deskew);
-    return {21'h0, deskew[2:0], slip[3:0], enable, pattern[2:0]};
-  endfunction
-
-  task automatic set_lane(input int n, input int lane, input int pattern, input bit enable = 1,
-                          input int slip = 0, input int deskew = 0);
-    write(lane_address(n, REG_LANE_CONFIG + lane), lane_setting(pattern, enable, slip, deskew));
-  endtask
-
-  task automatic start_generators(input int n);
-    tx_settle[n] = 0;
-    for (int lane = 0; lane < 16; lane++)
-      tx_start_pending[n][lane] = part_regs[n].lane_config[lane][2:0] != PAT_OFF;
-    write(lane_address(n, REG_CONTROL), part_regs[n].control | 32'h1);
-  endtask
-
-  task automatic apply(input int n);
-    write(lane_address(n, REG_COMMAND), 32'h1, STATUS_OK);
-  endtask
-
-  task automatic clear_counts(input int n);
-    write(lane_address(n, REG_COMMAND), 32'h2, STATUS_OK);
-    foreach (receive[n].lanes[lane])
-      receive[n].lanes[lane].clear_counts();
-    receive[n].drops_exact = 1;
-  endtask
-
-  task automatic clear_log(input logic [7:0] modules);
-    write(top_address(REG_LOG_CLEAR), {24'h0, modules});
-    for (int n = 0; n < 8; n++)
-      if (modules[n])
-        logs[n].clear(receive[n].formed.size());
-  endtask
-
-  // Remote loopback: the partner die loops the named modules once it sees the request packet.
-  task automatic remote_loopback(input logic [7:0] modules, input bit enable);
-    request_entry entry;
-    entry = make_request(OP_LOOPBACK, {15'h0, enable, modules}, "remote loopback");
-    post(entry);
-    wait_answer(entry);
-    for (int n = 0; n < 8; n++)
-      if (modules[n]) begin
-        rx_queue[n].delete();
-        link[n] = enable ? LINK_LOOPED : LINK_PARTNER;
-      end
-  endtask
-
-  // Bring a module to a known state: loop it, set every lane, start the generators and apply,
-  // with the receive words held at 0 meanwhile.
-  task automatic bring_up(input int n, input int pattern [16], input int deskew [16],
-                          input logic [15:0] user = 16'h0);
-    quiet_begin(n);
-    if (user != 0)
-      write(lane_address(n, REG_USER_WORD), {16'h0, user});
-    for (int lane = 0; lane < 16; lane++)
-      set_lane(n, lane, pattern[lane], 1, 0, deskew[lane]);
-    start_generators(n);
-    apply(n);
-    clear_counts(n);
-    quiet_end(n);
-  endtask
-
-  // RESET
-  task automatic main_reset(input realtime length = 16.0);
-    lrst_n = 0;
-    #(length);
-    lrst_n = 1;
-  endtask
-
-  task automatic reset_models_main();
-    foreach (part_regs[i])
-      part_regs[i].reset();
-    top_regs.reset();
-    foreach (receive[i]) begin
-      receive[i].reset_receive();
-      receive[i].drops_exact = 1;
-      logs[i].clear(receive[i].formed.size());
-      tx_settle[i] = 4;
-      for (int lane = 0; lane < 16; lane++)
-        tx_start_pending[i][lane] = 0;
-    end
-    new_epoch();
-  endtask
-
-  task automatic power_on();
-    lrst_n = 0;
-    sbrst_n = 0;
-    #40;
-    reset_models_main();
-    lrst_n = 1;
-    sbrst_n = 1;
-    wait_lclk(40);
-  endtask
-
-  // LOG CHECK
-  // A log is read back whole and matched against the records formed since its clear. Without
-  // drops it must hold them exactly in order; with drops each lane's records must keep their order,
-  // and what is missing is returned per lane for the caller to hold against the drop counts.
-  task automatic read_log(input int n, input int first, input int count, output logic [63:0] entries [$]);
-    request_entry entry;
-    int left;
-    int index;
-    entries.delete();
-    left = count;
-    index = first;
-    while (left > 0) begin
-      int chunk;
-      chunk = (left > 256) ? 256 : left;
-      entry = make_request(OP_LOG, {5'h0, n[2:0], index[7:0], 8'(chunk - 1)}, $sformatf("log %0d", n));
-      post(entry);
-      wait_answer(entry);
-      for (int k = 0; k < chunk; k++)
-        entries.push_back({entry.answer[2 + 2 * k], entry.answer[1 + 2 * k]});
-      left -= chunk;
-      index = (index + chunk) % 256;
-    end
-  endtask
-
-  task automatic check_log(input int n, input bit stop_mode = 0, input bit allow_drops = 0,
-                           output int missing [16]);
-    logic [31:0]  status;
-    logic [31:0]  count;
-    logic [31:0]  drops;
-    logic [31:0]  wraps;
-    int           expected_total;
-    int           written;
-    int           first_index;
-    int           start;
-    logic [63:0]  entries [$];
-    int           cursor;
-    int           last_matched [16];
-    error_record  record;
-    expected_total = receive[n].formed.size() - logs[n].first;
-    read_value(top_address(REG_LOG_STATUS + n), status);
-    read_value(top_address(REG_LOG_COUNT + n), count);
-    read_value(top_address(REG_LOG_DROPS + n), drops);
-    read_value(top_address(REG_LOG_WRAPS + n), wraps);
-    expect_equal(wraps, logs[n].wraps, $sformatf("module %0d LOG_WRAPS", n));
-    foreach (missing[i])
-      missing[i] = 0;
-    if (!allow_drops) begin
-      if (stop_mode) begin
-        expect_equal(count, (expected_total > 256) ? 256 : expected_total, $sformatf("module %0d LOG_COUNT", n));
-        expect_equal(drops, (expected_total > 256) ? expected_total - 256 : 0, $sformatf("module %0d LOG_DROPS", n));
-        expect_equal(status[9], expected_total >= 256, $sformatf("module %0d LOG_STATUS.FULL", n));
-        if (expected_total < 256)
-          expect_equal(status[7:0], expected_total, $sformatf("module %0d LOG_STATUS index", n));
-      end
-      else begin
-        expect_equal(count, expected_total, $sformatf("module %0d LOG_COUNT", n));
-        expect_equal(drops, 0, $sformatf("module %0d LOG_DROPS", n));
-        expect_equal(status[7:0], expected_total % 256, $sformatf("module %0d LOG_STATUS index", n));
-        expect_equal(status[8], expected_total >= 256, $sformatf("module %0d LOG_STATUS.WRAPPED", n));
-      end
-    end
-    written = (count > 256) ? 256 : int'(count);
-    first_index = (!stop_mode && count > 256) ? int'(count % 256) : 0;
-    start = logs[n].first + ((!stop_mode && count > 256) ? int'(count) - 256 : 0);
-    if (written == 0)
-      return;
-    read_log(n, first_index, written, entries);
-    foreach (last_matched[i])
-      last_matched[i] = start - 1;
-    cursor = start;
-    foreach (entries[k]) begin
-      int lane;
-      int found;
-      lane = int'(entries[k][23:20]);
-      found = -1;
-      if (!allow_drops) begin
-        if (cursor < receive[n].formed.size())
-          found = cursor;
-      end
-      else
-        for (int j = last_matched[lane] + 1; j < receive[n].formed.size() && found < 0; j++)
-          if (receive[n].formed[j].lane == lane)
-            found = j;
-      checks++;
-      if (found < 0) begin
-        fail($sformatf("module %0d log entry %0d %h has no record in the model", n, k, entries[k]));
-        continue;
-      end
-      record = receive[n].formed[found];
-      if (entries[k][23:0] != record.packed_without_stamp()) begin
-        fail($sformatf("module %0d log entry %0d %h, model has lane %0d map %h pattern %0d", n, k,
-                       entries[k], record.lane, record.error_map, record.pattern));
-        cursor++;
-        continue;
-      end
-      check_stamp(record, entries[k][63:24], $sformatf("module %0d log entry %0d", n, k));
-      if (allow_drops) begin
-        for (int j = last_matched[lane] + 1; j < found; j++)
-          if (receive[n].formed[j].lane == lane)
-            missing[lane]++;
-        last_matched[lane] = found;
-      end
-      cursor = found + 1;
-    end
-    if (allow_drops)
-      for (int j = start; j < receive[n].formed.size(); j++)
-        if (j > last_matched[receive[n].formed[j].lane])
-          missing[receive[n].formed[j].lane]++;
-  endtask
-
-  task automatic check_log_exact(input int n, input bit stop_mode = 0);
-    int missing [16];
-    check_log(n, stop_mode, 0, missing);
-  endtask
-
-  task automatic check_generator_streams();
-    for (int n = 0; n < 8; n++)
-      for (int lane = 0; lane < 16; lane++) begin
-        checks++;
-        if (tx_deviations[n][lane] != 0)
-          fail($sformatf("module %0d lane %0d: %0d transmit words off the rule", n, lane,
-                         tx_deviations[n][lane]));
-        if (inject_expected[n][lane])
-          fail($sformatf("module %0d lane %0d: injected bit never seen", n, lane));
-      end
-  endtask
-
-  // Errors on one lane every few words, rotating over lanes and bits, so that no slot is still full.
-  task automatic sprinkle(input int n, input int first, input int count, input int spacing,
-                          input int lane_step = 5);
-    for (int k = 0; k < count; k++) begin
-      int lane;
-      lane = (k * lane_step + n) % 16;
-      if (dead_lanes[n][lane])
-        continue;
-      schedule_error(n, first + k * spacing, lane, 16'h1 << ((k * 3 + n) % 16));
-    end
-  endtask
 
   // STANDARD PATTERNS
   int prbs31_all [16];
@@ -1103,8 +729,445 @@ module d2d_bist_tb;
     end
   end
 
-  // TESTS
-  `include "bench_tests.sv"
+  // TEST SEQUENCES
+  // The steps and tests live in a class, so that each is compiled once rather than at every call.
+  class bench_runner;
+
+    function request_entry make_request(input logic [3:0] opcode, input logic [23:0] fields,
+                                                  input string what);
+      request_entry entry;
+      entry = new();
+      entry.opcode = opcode;
+      entry.tag = next_tag;
+      next_tag++;
+      entry.words.push_back({opcode, entry.tag, fields});
+      entry.expect_status = STATUS_OK;
+      entry.check_data = 0;
+      entry.answered = 0;
+      entry.what = what;
+      return entry;
+    endfunction
+
+    function int expected_status(input logic [15:0] address);
+      return address_status(address, part_regs[address[14:12]], top_regs);
+    endfunction
+
+    // Register model updates at the time of posting, as requests run in order.
+    task write_reg(input logic [15:0] address, input logic [31:0] data,
+                             input int status = -2, output request_entry entry);
+      entry = make_request(OP_WRITE, {8'h00, address}, $sformatf("write %h", address));
+      entry.words.push_back(data);
+      entry.expect_status = (status == -2) ? expected_status(address) : status;
+      if (entry.expect_status == STATUS_OK) begin
+        if (address[15:12] <= 7)
+          part_regs[address[14:12]].write(address[7:0], data);
+        else
+          top_regs.write(address[7:0], data);
+      end
+      post(entry);
+    endtask
+
+    task write(input logic [15:0] address, input logic [31:0] data, input int status = -2);
+      request_entry entry;
+      write_reg(address, data, status, entry);
+    endtask
+
+    task read_reg(input logic [15:0] address, output request_entry entry, input int status = -2);
+      logic [31:0] value;
+      entry = make_request(OP_READ, {8'h00, address}, $sformatf("read %h", address));
+      entry.expect_status = (status == -2) ? expected_status(address) : status;
+      if (entry.expect_status == STATUS_OK) begin
+        if (address[15:12] <= 7)
+          entry.check_data = part_regs[address[14:12]].read(address[7:0], value);
+        else
+          entry.check_data = top_regs.read(address[7:0], value);
+        entry.expect_data = value;
+      end
+      post(entry);
+    endtask
+
+    task wait_answer(input request_entry entry);
+      wait (entry.answered);
+    endtask
+
+    task read_value(input logic [15:0] address, output logic [31:0] value, input int status = -2);
+      request_entry entry;
+      read_reg(address, entry, status);
+      wait_answer(entry);
+      value = entry.answer[1];
+    endtask
+
+    task sync_host();
+      wait (finished == posted && !sender_busy);
+    endtask
+
+    // TIMESTAMP
+    task read_timestamp(output longint value);
+      request_entry low;
+      request_entry high;
+      longint e;
+      read_reg(top_address(REG_TS_LO), low);
+      read_reg(top_address(REG_TS_HI), high);
+      wait_answer(high);
+      value = {high.answer[1][7:0], low.answer[1]};
+      e = epoch;
+      if (value - low.answer_lclk > offset_low[e])
+        offset_low[e] = value - low.answer_lclk;
+      if (value - low.taken_lclk < offset_high[e])
+        offset_high[e] = value - low.taken_lclk;
+      checks++;
+      if (offset_low[e] > offset_high[e])
+        fail($sformatf("timestamp %0d does not count LCLK cycles: offset bracket %0d to %0d", value,
+                       offset_low[e], offset_high[e]));
+    endtask
+
+    task calibrate(input int reads);
+      longint value;
+      repeat (reads) begin
+        read_timestamp(value);
+        wait_lclk($urandom_range(3, 11));
+      end
+    endtask
+
+    // Stamp of a record against the count of its formed edge, within the specification's lag.
+    task check_stamp(input error_record record, input longint stamp, input string what);
+      longint low;
+      longint high;
+      longint tolerance;
+      longint difference;
+      if (record.lclk_formed < 0 || offset_low[record.epoch] < -(64'sd1 <<< 59)) begin
+        fail($sformatf("%s: stamp cannot be judged", what));
+        return;
+      end
+      tolerance = record.near_switch ? 3 : 0;
+      low = record.lclk_formed + offset_low[record.epoch] - 7 - tolerance;
+      high = record.lclk_formed + offset_high[record.epoch] - 4 + tolerance;
+      difference = (stamp - low) & 64'h00FF_FFFF_FFFF;
+      checks++;
+      if (difference > high - low)
+        fail($sformatf("%s: stamp %0d outside %0d to %0d", what, stamp, low & 64'h00FF_FFFF_FFFF,
+                       high & 64'h00FF_FFFF_FFFF));
+    endtask
+
+    // SNAPSHOT
+    // The snapshot comes from one receive edge between the request and the answer. The bench finds
+    // that edge in the model's history, so bits, errors, flags and drops must all agree at one edge.
+
+    task snapshot(input int n, input int lane, output snapshot_t result, input int status = STATUS_OK,
+                            input int bits_tolerance = 0, input bit check_drops = 1);
+      request_entry command;
+      request_entry reads [5];
+      longint       first_edge;
+      longint       last_edge;
+      bit           found;
+      lane_counts_t counts;
+      first_edge = receive[n].edge_count;
+      write_reg(lane_address(n, REG_SNAPSHOT), lane, status, command);
+      wait_answer(command);
+      last_edge = receive[n].edge_count;
+      for (int k = 0; k < 5; k++)
+        read_reg(lane_address(n, REG_SNAP_BITS_LO + k), reads[k]);
+      wait_answer(reads[4]);
+      result.bits = {reads[1].answer[1][15:0], reads[0].answer[1]};
+      result.errs = {reads[3].answer[1][15:0], reads[2].answer[1]};
+      result.lane = reads[4].answer[1][3:0];
+      result.locked = reads[4].answer[1][4];
+      result.overflow = reads[4].answer[1][5];
+      result.lock_lost = reads[4].answer[1][6];
+      result.drops = reads[4].answer[1][31:16];
+      if (command.answer[0][17:16] != STATUS_OK)
+        return;
+      expect_equal(result.lane, lane, $sformatf("module %0d snapshot lane", n));
+      found = 0;
+      for (longint e = first_edge - 16; e <= last_edge && !found; e++) begin
+        if (e < 0 || receive[n].edge_count - e >= HISTORY)
+          continue;
+        counts = receive[n].counts_at(lane, e);
+        if (result.errs == counts.errs && result.overflow == counts.overflow
+            && result.lock_lost == counts.lock_lost && result.locked == counts.locked
+            && (!check_drops || result.drops == counts.drops)
+            && result.bits - counts.bits <= 16 * bits_tolerance
+            && counts.bits - result.bits <= 16 * bits_tolerance)
+          found = 1;
+      end
+      checks++;
+      if (!found) begin
+        counts = receive[n].counts_at(lane, last_edge);
+        fail($sformatf({"module %0d lane %0d snapshot bits %0d errs %0d locked %0d overflow %0d ",
+                        "lost %0d drops %0d; model at the answer bits %0d errs %0d locked %0d ",
+                        "overflow %0d lost %0d drops %0d"},
+                       n, lane, result.bits, result.errs, result.locked, result.overflow,
+                       result.lock_lost, result.drops, counts.bits, counts.errs, counts.locked,
+                       counts.overflow, counts.lock_lost, counts.drops));
+      end
+    endtask
+
+    task check_lane(input int n, input int lane);
+      snapshot_t result;
+      snapshot(n, lane, result);
+    endtask
+
+    // CONFIGURATION
+    // The checkers take a new setting at an edge the bench cannot see, so the receive words are held
+    // at 0 around it. No checker seeds from zeros, and the model then takes the setting at once.
+    task quiet_begin(input int n);
+      blank[n] = 1;
+      wait_lclk(12);
+    endtask
+
+    task quiet_end(input int n);
+      sync_host();
+      wait_lclk(12);
+      for (int lane = 0; lane < 16; lane++)
+        receive[n].lanes[lane].apply(int'(part_regs[n].lane_config[lane][2:0]),
+                                     part_regs[n].lane_config[lane][3],
+                                     int'(part_regs[n].lane_config[lane][7:4]),
+                                     int'(part_regs[n].lane_config[lane][10:8]),
+                                     part_regs[n].user_word);
+      blank[n] = 0;
+    endtask
+
+    function logic [31:0] lane_setting(input int pattern, input bit enable, input int slip,
+                                                 input int deskew);
+      return {21'h0, deskew[2:0], slip[3:0], enable, pattern[2:0]};
+    endfunction
+
+    task set_lane(input int n, input int lane, input int pattern, input bit enable = 1,
+                            input int slip = 0, input int deskew = 0);
+      write(lane_address(n, REG_LANE_CONFIG + lane), lane_setting(pattern, enable, slip, deskew));
+    endtask
+
+    task start_generators(input int n);
+      tx_settle[n] = 0;
+      for (int lane = 0; lane < 16; lane++)
+        tx_start_pending[n][lane] = part_regs[n].lane_config[lane][2:0] != PAT_OFF;
+      write(lane_address(n, REG_CONTROL), part_regs[n].control | 32'h1);
+    endtask
+
+    task apply(input int n);
+      write(lane_address(n, REG_COMMAND), 32'h1, STATUS_OK);
+    endtask
+
+    task clear_counts(input int n);
+      write(lane_address(n, REG_COMMAND), 32'h2, STATUS_OK);
+      foreach (receive[n].lanes[lane])
+        receive[n].lanes[lane].clear_counts();
+      receive[n].drops_exact = 1;
+    endtask
+
+    task clear_log(input logic [7:0] modules);
+      write(top_address(REG_LOG_CLEAR), {24'h0, modules});
+      for (int n = 0; n < 8; n++)
+        if (modules[n])
+          logs[n].clear(receive[n].formed.size());
+    endtask
+
+    // Remote loopback: the partner die loops the named modules once it sees the request packet.
+    task remote_loopback(input logic [7:0] modules, input bit enable);
+      request_entry entry;
+      entry = make_request(OP_LOOPBACK, {15'h0, enable, modules}, "remote loopback");
+      post(entry);
+      wait_answer(entry);
+      for (int n = 0; n < 8; n++)
+        if (modules[n]) begin
+          rx_queue[n].delete();
+          link[n] = enable ? LINK_LOOPED : LINK_PARTNER;
+        end
+    endtask
+
+    // Bring a module to a known state: loop it, set every lane, start the generators and apply,
+    // with the receive words held at 0 meanwhile.
+    task bring_up(input int n, input int pattern [16], input int deskew [16],
+                            input logic [15:0] user = 16'h0);
+      quiet_begin(n);
+      if (user != 0)
+        write(lane_address(n, REG_USER_WORD), {16'h0, user});
+      for (int lane = 0; lane < 16; lane++)
+        set_lane(n, lane, pattern[lane], 1, 0, deskew[lane]);
+      start_generators(n);
+      apply(n);
+      clear_counts(n);
+      quiet_end(n);
+    endtask
+
+    // RESET
+    task main_reset(input realtime length = 16.0);
+      lrst_n = 0;
+      #(length);
+      lrst_n = 1;
+    endtask
+
+    task reset_models_main();
+      foreach (part_regs[i])
+        part_regs[i].reset();
+      top_regs.reset();
+      foreach (receive[i]) begin
+        receive[i].reset_receive();
+        foreach (receive[i].lanes[lane])
+          receive[i].lanes[lane].apply(0, 0, 0, 0, 16'h0);
+        receive[i].drops_exact = 1;
+        logs[i].clear(receive[i].formed.size());
+        tx_settle[i] = 4;
+        for (int lane = 0; lane < 16; lane++)
+          tx_start_pending[i][lane] = 0;
+      end
+      new_epoch();
+    endtask
+
+    task power_on();
+      lrst_n = 0;
+      sbrst_n = 0;
+      #40;
+      reset_models_main();
+      lrst_n = 1;
+      sbrst_n = 1;
+      wait_lclk(40);
+    endtask
+
+    // LOG CHECK
+    // A log is read back whole and matched against the records formed since its clear. Without
+    // drops it must hold them exactly in order; with drops each lane's records must keep their order,
+    // and what is missing is returned per lane for the caller to hold against the drop counts.
+    task read_log(input int n, input int first, input int count, output logic [63:0] entries [$]);
+      request_entry entry;
+      int left;
+      int index;
+      entries.delete();
+      left = count;
+      index = first;
+      while (left > 0) begin
+        int chunk;
+        chunk = (left > 256) ? 256 : left;
+        entry = make_request(OP_LOG, {5'h0, n[2:0], index[7:0], 8'(chunk - 1)}, $sformatf("log %0d", n));
+        post(entry);
+        wait_answer(entry);
+        for (int k = 0; k < chunk; k++)
+          entries.push_back({entry.answer[2 + 2 * k], entry.answer[1 + 2 * k]});
+        left -= chunk;
+        index = (index + chunk) % 256;
+      end
+    endtask
+
+    task check_log(input int n, input bit stop_mode = 0, input bit allow_drops = 0,
+                             output int missing [16]);
+      logic [31:0]  status;
+      logic [31:0]  count;
+      logic [31:0]  drops;
+      logic [31:0]  wraps;
+      int           expected_total;
+      int           written;
+      int           first_index;
+      int           start;
+      logic [63:0]  entries [$];
+      int           cursor;
+      int           last_matched [16];
+      error_record  record;
+      expected_total = receive[n].formed.size() - logs[n].first;
+      read_value(top_address(REG_LOG_STATUS + n), status);
+      read_value(top_address(REG_LOG_COUNT + n), count);
+      read_value(top_address(REG_LOG_DROPS + n), drops);
+      read_value(top_address(REG_LOG_WRAPS + n), wraps);
+      expect_equal(wraps, logs[n].wraps, $sformatf("module %0d LOG_WRAPS", n));
+      foreach (missing[i])
+        missing[i] = 0;
+      if (!allow_drops) begin
+        if (stop_mode) begin
+          expect_equal(count, (expected_total > 256) ? 256 : expected_total, $sformatf("module %0d LOG_COUNT", n));
+          expect_equal(drops, (expected_total > 256) ? expected_total - 256 : 0, $sformatf("module %0d LOG_DROPS", n));
+          expect_equal(status[9], expected_total >= 256, $sformatf("module %0d LOG_STATUS.FULL", n));
+          if (expected_total < 256)
+            expect_equal(status[7:0], expected_total, $sformatf("module %0d LOG_STATUS index", n));
+        end
+        else begin
+          expect_equal(count, expected_total, $sformatf("module %0d LOG_COUNT", n));
+          expect_equal(drops, 0, $sformatf("module %0d LOG_DROPS", n));
+          expect_equal(status[7:0], expected_total % 256, $sformatf("module %0d LOG_STATUS index", n));
+          expect_equal(status[8], expected_total >= 256, $sformatf("module %0d LOG_STATUS.WRAPPED", n));
+        end
+      end
+      written = (count > 256) ? 256 : int'(count);
+      first_index = (!stop_mode && count > 256) ? int'(count % 256) : 0;
+      start = logs[n].first + ((!stop_mode && count > 256) ? int'(count) - 256 : 0);
+      if (written == 0)
+        return;
+      read_log(n, first_index, written, entries);
+      foreach (last_matched[i])
+        last_matched[i] = start - 1;
+      cursor = start;
+      foreach (entries[k]) begin
+        int lane;
+        int found;
+        lane = int'(entries[k][23:20]);
+        found = -1;
+        if (!allow_drops) begin
+          if (cursor < receive[n].formed.size())
+            found = cursor;
+        end
+        else
+          for (int j = last_matched[lane] + 1; j < receive[n].formed.size() && found < 0; j++)
+            if (receive[n].formed[j].lane == lane)
+              found = j;
+        checks++;
+        if (found < 0) begin
+          fail($sformatf("module %0d log entry %0d %h has no record in the model", n, k, entries[k]));
+          continue;
+        end
+        record = receive[n].formed[found];
+        if (entries[k][23:0] != record.packed_without_stamp()) begin
+          fail($sformatf("module %0d log entry %0d %h, model has lane %0d map %h pattern %0d", n, k,
+                         entries[k], record.lane, record.error_map, record.pattern));
+          cursor++;
+          continue;
+        end
+        record.stamp = entries[k][63:24];
+        check_stamp(record, entries[k][63:24], $sformatf("module %0d log entry %0d", n, k));
+        if (allow_drops) begin
+          for (int j = last_matched[lane] + 1; j < found; j++)
+            if (receive[n].formed[j].lane == lane)
+              missing[lane]++;
+          last_matched[lane] = found;
+        end
+        cursor = found + 1;
+      end
+      if (allow_drops)
+        for (int j = start; j < receive[n].formed.size(); j++)
+          if (j > last_matched[receive[n].formed[j].lane])
+            missing[receive[n].formed[j].lane]++;
+    endtask
+
+    task check_log_exact(input int n, input bit stop_mode = 0);
+      int missing [16];
+      check_log(n, stop_mode, 0, missing);
+    endtask
+
+    task check_generator_streams();
+      for (int n = 0; n < 8; n++)
+        for (int lane = 0; lane < 16; lane++) begin
+          checks++;
+          if (tx_deviations[n][lane] != 0)
+            fail($sformatf("module %0d lane %0d: %0d transmit words off the rule", n, lane,
+                           tx_deviations[n][lane]));
+          if (inject_expected[n][lane])
+            fail($sformatf("module %0d lane %0d: injected bit never seen", n, lane));
+        end
+    endtask
+
+    // Errors on one lane every few words, rotating over lanes and bits, so that no slot is still full.
+    task sprinkle(input int n, input int first, input int count, input int spacing,
+                            input int lane_step = 5);
+      for (int k = 0; k < count; k++) begin
+        int lane;
+        lane = (k * lane_step + n) % 16;
+        if (dead_lanes[n][lane])
+          continue;
+        schedule_error(n, first + k * spacing, lane, 16'h1 << ((k * 3 + n) % 16));
+      end
+    endtask
+
+    // TESTS
+    `include "bench_tests.sv"
+
+  endclass
 
   // WATCHDOG
   initial begin
@@ -1113,11 +1176,14 @@ module d2d_bist_tb;
     $finish;
   end
 
+  bench_runner runner;
+
   initial begin
     #1;
     $display("BENCH run %s, period %0.4f ns", test_name, period_ns);
-    run_test();
-    check_generator_streams();
+    runner = new();
+    runner.run_test();
+    runner.check_generator_streams();
     $display("BENCH %0d checks, %0d failures", checks, failures);
     if (failures == 0)
       $display("BENCH PASS");

@@ -161,6 +161,7 @@ package d2d_model_pkg;
     longint      lclk_formed;   // bench LCLK count at the formed edge, -1 until that edge
     int          epoch;         // timestamp epoch: a reset or a load starts a new one
     bit          near_switch;   // formed while the bench could not count LCLK edges exactly
+    longint      stamp;         // as read back from the log
     bit          matched;
 
     function logic [63:0] packed_without_stamp();
@@ -442,7 +443,9 @@ package d2d_model_pkg;
       slot = int'(edge_count % HISTORY);
       lclk_at_edge[slot] = lclk_count;
       arbitrate(lclk_count);
-      while (awaiting.size() > 0 && awaiting[0].formed_edge <= edge_count) begin
+      while (awaiting.size() > 0) begin
+        if (awaiting[0].formed_edge > edge_count)
+          break;
         awaiting[0].lclk_formed = lclk_count;
         awaiting[0].near_switch |= near_switch;
         void'(awaiting.pop_front());
