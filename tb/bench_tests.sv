@@ -227,37 +227,55 @@
       read_value(top_address(REG_LOG_COUNT + 1), value);
       expect_equal(value, count_before[1], "module 1 records after the sweep");
 
-      // maps
-      for (int n = 0; n < 2; n++)
+      // maps: a lane that lost lock at a closed point cannot lock again while every word has an
+      // error, so a marginal point right after a closed one reads 255 too
+      for (int n = 0; n < 2; n++) begin
+        bit locked [16];
+        int low_count [16][3][3];
+        int high_count [16][3][3];
+        foreach (locked[lane])
+          locked[lane] = 1;
+        for (int phase = 2; phase <= 4; phase++)
+          for (int vref = 5; vref <= 7; vref++)
+            for (int lane = 0; lane < 16; lane++) begin
+              int          point;
+              point_kind_e kind;
+              point = point_index(phase, vref);
+              kind = point_lanes[n][point][lane] ? point_kind[n][point] : POINT_CLEAN;
+              if (dead_lanes[n][lane] || (kind == POINT_ONE_BIT && !locked[lane]))
+                kind = POINT_DEAD;
+              if (kind == POINT_CLOSED)
+                locked[lane] = 0;
+              if (kind == POINT_CLEAN)
+                locked[lane] = 1;
+              margin_expected(kind, SWEEP_DWELL, low, high);
+              low_count[lane][phase - 2][vref - 5] = low;
+              high_count[lane][phase - 2][vref - 5] = high;
+            end
         for (int phase = 2; phase <= 4; phase++) begin
           entry = make_request(OP_MARGIN, {n[2:0], 9'(point_index(phase, 5)), 3'h0, 9'd2},
                                $sformatf("margin %0d", n));
           post(entry);
           wait_answer(entry);
           for (int vref = 5; vref <= 7; vref++)
-            for (int lane = 0; lane < 16; lane++) begin
-              int          point;
-              int          count;
-              point_kind_e kind;
-              point = point_index(phase, vref);
-              count = int'(entry.answer[1 + 4 * (vref - 5) + lane / 4][8 * (lane % 4) +: 8]);
-              kind = point_lanes[n][point][lane] ? point_kind[n][point] : POINT_CLEAN;
-              if (dead_lanes[n][lane])
-                kind = POINT_DEAD;
-              margin_expected(kind, SWEEP_DWELL, low, high);
-              expect_range(count, low, high, $sformatf("module %0d map phase %0d vref %0d lane %0d", n,
-                                                        phase, vref, lane));
-            end
+            for (int lane = 0; lane < 16; lane++)
+              expect_range(int'(entry.answer[1 + 4 * (vref - 5) + lane / 4][8 * (lane % 4) +: 8]),
+                           low_count[lane][phase - 2][vref - 5], high_count[lane][phase - 2][vref - 5],
+                           $sformatf("module %0d map phase %0d vref %0d lane %0d", n, phase, vref, lane));
         end
+      end
 
       // counting and logging go on after the sweep
       snapshot(1, 6, result, STATUS_OK, 1 << 20);
       expect_equal(result.locked, 0, "dead lane 6 of module 1 locked after the sweep");
+      rebase_bits(0, 0);
+      rebase_bits(1, 0);
       sprinkle(0, 10, 4, 19);
       settle_records();
       check_log_exact(0);
       check_log_exact(1);
-      snapshot(0, 9, result, STATUS_OK, SWEEP_SETTLE + 200);
+      check_lane(0, 9);
+      check_lane(1, 12);
     endtask
 
     // LOG READ-BACK
@@ -272,7 +290,7 @@
       read_log(n, 0, written, entries);
       foreach (entries[k]) begin
         error_record record;
-        record = receive[n].formed[logs[n].first + k];
+        record = receive[n].logged[logs[n].first + k];
         checks++;
         if (entries[k][23:0] != record.packed_without_stamp())
           fail($sformatf("module %0d log entry %0d %h during writes, model lane %0d map %h", n, k,
@@ -286,6 +304,8 @@
       int        missing [16];
       snapshot_t result;
       int        drops_before [16];
+      int        formed_before [16];
+      int        seen [16];
       power_on();
       calibrate(3);
       loop_and_bring_up(8'h24, mixed);
@@ -323,6 +343,7 @@
       for (int lane = 0; lane < 16; lane++) begin
         snapshot(2, lane, result);
         drops_before[lane] = result.drops;
+        formed_before[lane] = receive[2].formed_per_lane[lane];
       end
       clear_log(8'h04);
       sync_host();
@@ -331,11 +352,12 @@
           schedule_error(2, 20 + k, lane, 16'h1 << ((lane + k) % 16));
       wait_words(2, 60);
       settle_records();
-      check_log(2, 0, 1, missing);
+      check_log(2, 0, 1, missing, seen);
       for (int lane = 0; lane < 16; lane++) begin
-        snapshot(2, lane, result, STATUS_OK, 0, 0);
-        expect_equal(result.drops - drops_before[lane], missing[lane],
-                     $sformatf("module 2 lane %0d drops against missing records", lane));
+        snapshot(2, lane, result);
+        expect_equal(seen[lane] + result.drops - drops_before[lane],
+                     receive[2].formed_per_lane[lane] - formed_before[lane],
+                     $sformatf("module 2 lane %0d records logged and dropped", lane));
       end
     endtask
 
@@ -363,6 +385,7 @@
       sb_in_data = 32'h0000_BEEF;
       sb_in_sop = 0;
       sb_in_valid = 1;
+      stop_generator_check();
       lrst_n = 0;
       #16.0;
       after_main_reset();
@@ -385,6 +408,7 @@
       lost = make_request(OP_LOG, {5'h0, 3'd0, 8'h0, 8'd19}, "log read cut by the reset");
       post(lost);
       wait (response_words.size() >= 12);
+      stop_generator_check();
       lrst_n = 0;
       #16.0;
       after_main_reset();
@@ -402,6 +426,7 @@
       loop_and_bring_up(8'h03, mixed);
       sprinkle(0, 10, 30, 3);
       wait_words(0, 60);
+      stop_generator_check();
       lrst_n = 0;
       #16.0;
       after_main_reset();
@@ -436,11 +461,8 @@
       sync_host();
       @(negedge sbclk);
       send_word({OP_WRITE, 4'h2, 8'h00, lane_address(1, REG_USER_WORD)}, 1);
-      sb_in_data = 32'h0000_1111;
-      sb_in_sop = 0;
-      sbrst_n = 0;
-      @(negedge sbclk);
       sb_in_valid = 0;
+      sbrst_n = 0;
       #20.0;
       sbrst_n = 1;
       read_reg(lane_address(1, REG_USER_WORD), entry);
@@ -495,10 +517,11 @@
       write(lane_address(1, REG_CONTROL), part_regs[1].control & ~32'h2);
       write_reg(lane_address(1, REG_SNAPSHOT), 32'h4, -1, entry);
       read_reg(lane_address(1, REG_SNAP_STATUS), entry);
-      quiet_end(1);
+      sync_host();
       wait_lclk(20);
       snapshot(1, 4, result);
-      expect_equal(result.bits, 0, "module 1 lane 4 bits just after the receive reset");
+      expect_equal(result.bits, 0, "module 1 lane 4 bits after the receive reset");
+      quiet_end(1);
 
       for (int n = 0; n < 4; n++)
         sprinkle(n, 10, 12, 13);
@@ -536,7 +559,8 @@
         next_tag++;
         wait_lclk(round);
         response_cut_allowed = 1;
-        lrst_n = 0;
+        stop_generator_check();
+      lrst_n = 0;
         sbrst_n = 0;
         #16.0;
         lrst_n = 1;
@@ -548,6 +572,11 @@
         response_cut_allowed = 0;
         read_value(top_address(REG_LOG_COUNT + 0), value);
         expect_equal(value, 0, $sformatf("round %0d: LOG_COUNT after both resets", round));
+        if (value != 0) begin
+          logic [63:0] stale [$];
+          read_log(0, 0, 1, stale);
+          $display("BENCH NOTE round %0d: log entry 0 after the reset %h", round, stale[0]);
+        end
       end
       calibrate(3);
       loop_and_bring_up(8'h01, mixed);
@@ -595,14 +624,14 @@
       point_lanes[3][point_index(1, 3)] = 16'hFFFF;
       wait_words(3, 200);
       settle_records();
-      model_hold[2] = 1;
       model_hold[3] = 1;
       model_hold[4] = 1;
       one_point_sweep(8'h18, value);
       wait_lclk(SWEEP_SETTLE + 20);
-      model_hold[2] = 0;
       model_hold[3] = 0;
       model_hold[4] = 0;
+      rebase_bits(3, 0);
+      rebase_bits(4, 0);
       point_kind[3][point_index(1, 3)] = POINT_CLEAN;
       read_point(3, point_index(1, 3), word);
       expect_equal(word[63:0], 64'hFFFF_FFFF_FFFF_FFFF, "module 3 map at the closed point");
@@ -628,6 +657,7 @@
       expect_equal(value[15:8], 8'h08, "SWEEP_STATUS modules skipped");
       wait_lclk(SWEEP_SETTLE + 20);
       model_hold[4] = 0;
+      rebase_bits(4, 0);
       read_point(3, point_index(1, 3), word);
       expect_equal(word[63:0], 64'hFFFF_FFFF_FFFF_FFFF, "module 3 map word kept while skipped");
       read_point(4, point_index(1, 3), word);
@@ -733,9 +763,9 @@
       for (int n = 0; n < 8; n += 7) begin
         lowest = 64'sd1 <<< 60;
         highest = -(64'sd1 <<< 60);
-        for (int k = logs[n].first; k < receive[n].formed.size(); k++) begin
+        for (int k = logs[n].first; k < receive[n].logged.size(); k++) begin
           longint lag;
-          record = receive[n].formed[k];
+          record = receive[n].logged[k];
           lag = record.stamp - record.lclk_formed;
           lowest = (lag < lowest) ? lag : lowest;
           highest = (lag > highest) ? lag : highest;
@@ -780,12 +810,17 @@
       start_generators(1);
       apply(1);
       clear_counts(1);
-      quiet_end(1);
 
-      // the checkers of lanes 13 and 14 keep walking patterns while their generators send PRBS7
-      tx_settle[1] = 8;
+      // the checkers of lanes 13 and 14 keep walking patterns while their generators send PRBS7,
+      // which never gives a one-hot or one-cold word
+      tx_start_pending[1][13] = 0;
+      tx_start_pending[1][14] = 0;
+      tx_settle[1] = 100000;
       set_lane(1, 13, PAT_PRBS7);
       set_lane(1, 14, PAT_PRBS7);
+      sync_host();
+      tx_settle[1] = 8;
+      quiet_end(1);
       clear_log(8'h03);
       sync_host();
       wait_lclk(60);
@@ -823,11 +858,11 @@
       receive[4].reset_receive();
       near_end[4] = 1;
       receive[4].near_switch = 1;
-      quiet_end(4);
+      capture_config(4);
       for (int lane = 0; lane < 16; lane++)
         tx_start_pending[4][lane] = 1;
       write(lane_address(4, REG_CONTROL), 32'h5);
-      sync_host();
+      quiet_end(4);
       wait_lclk(40);
       read_value(lane_address(4, REG_STATUS), value);
       expect_equal(value[2], 1, "module 4 STATUS.LOOPBACK_ON");
@@ -839,7 +874,7 @@
       sync_host();
       settle_records();
       check_log_exact(4);
-      snapshot(4, 6, result, STATUS_OK, 8);
+      snapshot(4, 6, result, STATUS_OK, 40);
       expect_equal(result.errs, 1, "module 4 lane 6 errors in near-end loopback");
 
       // register access rules

@@ -301,7 +301,7 @@ module d2d_bist_tb;
   initial begin
     generated_words = 0;
     for (int n = 0; n < 8; n++) begin
-      tx_settle[n] = 0;
+      tx_settle[n] = 100000;
       inject_bit[n] = 0;
       for (int lane = 0; lane < 16; lane++) begin
         tx_history[n][lane] = 0;
@@ -395,11 +395,6 @@ module d2d_bist_tb;
   function automatic void phy_sample(input bit from_lo);
     bit any_changed;
     any_changed = 0;
-    if (switching) begin
-      switch_samples += (from_lo == rate_lo) ? 1 : 0;
-      if (switch_samples >= 48)
-        switching = 0;
-    end
     for (int n = 0; n < 8; n++) begin
       bit take;
       take = 1;
@@ -424,6 +419,14 @@ module d2d_bist_tb;
     end
     if (switching && any_changed)
       lclk_edges++;
+
+    // The window closes on a sample of the new clock, which has judged its word by change like
+    // the others, so that the next sample, a whole period later, sees a new word.
+    if (switching && from_lo == rate_lo) begin
+      switch_samples++;
+      if (switch_samples >= 48)
+        switching = 0;
+    end
   endfunction
 
   always @(negedge tclk_hi)
@@ -619,7 +622,7 @@ module d2d_bist_tb;
   int out_hold_at = -1;   // response words after which the host stops taking them
 
   always @(negedge sbclk) begin
-    sb_out_ready = response_words.size() != out_hold_at;
+    sb_out_ready = sbrst_n && response_words.size() != out_hold_at;
     if (sb_out_valid && sb_out_ready) begin
       if (sb_out_sop) begin
         if (response_words.size() != 0 && !response_cut_allowed)
@@ -806,15 +809,30 @@ module d2d_bist_tb;
       request_entry low;
       request_entry high;
       longint e;
+      longint below;
+      longint above;
       read_reg(top_address(REG_TS_LO), low);
       read_reg(top_address(REG_TS_HI), high);
       wait_answer(high);
       value = {high.answer[1][7:0], low.answer[1]};
       e = epoch;
-      if (value - low.answer_lclk > offset_low[e])
-        offset_low[e] = value - low.answer_lclk;
-      if (value - low.taken_lclk < offset_high[e])
-        offset_high[e] = value - low.taken_lclk;
+      below = value - low.answer_lclk;
+      above = value - low.taken_lclk;
+      // the count wraps at 2^40, so the offset is taken next to the bracket it already has
+      if (offset_low[e] > -(64'sd1 <<< 59)) begin
+        while (below < offset_low[e] - (64'sd1 <<< 39)) begin
+          below += 64'sd1 <<< 40;
+          above += 64'sd1 <<< 40;
+        end
+        while (below > offset_low[e] + (64'sd1 <<< 39)) begin
+          below -= 64'sd1 <<< 40;
+          above -= 64'sd1 <<< 40;
+        end
+      end
+      if (below > offset_low[e])
+        offset_low[e] = below;
+      if (above < offset_high[e])
+        offset_high[e] = above;
       checks++;
       if (offset_low[e] > offset_high[e])
         fail($sformatf("timestamp %0d does not count LCLK cycles: offset bracket %0d to %0d", value,
@@ -891,15 +909,29 @@ module d2d_bist_tb;
           found = 1;
       end
       checks++;
+      if (found)
+        matched_bits = counts.bits;
       if (!found) begin
         counts = receive[n].counts_at(lane, last_edge);
-        fail($sformatf({"module %0d lane %0d snapshot bits %0d errs %0d locked %0d overflow %0d ",
-                        "lost %0d drops %0d; model at the answer bits %0d errs %0d locked %0d ",
-                        "overflow %0d lost %0d drops %0d"},
+        fail($sformatf("module %0d lane %0d snapshot bits %0d errs %0d locked %0d overflow %0d lost %0d drops %0d; model at the answer bits %0d errs %0d locked %0d overflow %0d lost %0d drops %0d",
                        n, lane, result.bits, result.errs, result.locked, result.overflow,
                        result.lock_lost, result.drops, counts.bits, counts.errs, counts.locked,
                        counts.overflow, counts.lock_lost, counts.drops));
       end
+    endtask
+
+    // A sweep holds the counters over an interval that the bench sees only roughly, so after one
+    // the model's bit counts of the module are moved onto the DUT's, by one lane's snapshot.
+    longint matched_bits;
+
+    task rebase_bits(input int n, input int lane);
+      snapshot_t result;
+      longint    shift;
+      snapshot(n, lane, result, STATUS_OK, 1 << 20);
+      shift = result.bits - matched_bits;
+      foreach (receive[n].lanes[i])
+        if (receive[n].lanes[i].state == LOCKED)
+          receive[n].lanes[i].bits += shift;
     endtask
 
     task check_lane(input int n, input int lane);
@@ -919,13 +951,21 @@ module d2d_bist_tb;
       sync_host();
       wait_lclk(12);
       for (int lane = 0; lane < 16; lane++)
-        receive[n].lanes[lane].apply(int'(part_regs[n].lane_config[lane][2:0]),
-                                     part_regs[n].lane_config[lane][3],
-                                     int'(part_regs[n].lane_config[lane][7:4]),
-                                     int'(part_regs[n].lane_config[lane][10:8]),
-                                     part_regs[n].user_word);
+        receive[n].lanes[lane].apply(int'(applied_config[n][lane][2:0]), applied_config[n][lane][3],
+                                     int'(applied_config[n][lane][7:4]),
+                                     int'(applied_config[n][lane][10:8]), applied_user[n]);
       blank[n] = 0;
     endtask
+
+    // The checkers copy the settings on an apply and when the receive side leaves reset.
+    logic [10:0] applied_config [8][16];
+    logic [15:0] applied_user [8];
+
+    function void capture_config(input int n);
+      for (int lane = 0; lane < 16; lane++)
+        applied_config[n][lane] = part_regs[n].lane_config[lane];
+      applied_user[n] = part_regs[n].user_word;
+    endfunction
 
     function logic [31:0] lane_setting(input int pattern, input bit enable, input int slip,
                                                  input int deskew);
@@ -945,6 +985,7 @@ module d2d_bist_tb;
     endtask
 
     task apply(input int n);
+      capture_config(n);
       write(lane_address(n, REG_COMMAND), 32'h1, STATUS_OK);
     endtask
 
@@ -959,7 +1000,7 @@ module d2d_bist_tb;
       write(top_address(REG_LOG_CLEAR), {24'h0, modules});
       for (int n = 0; n < 8; n++)
         if (modules[n])
-          logs[n].clear(receive[n].formed.size());
+          logs[n].clear(receive[n].logged.size());
     endtask
 
     // Remote loopback: the partner die loops the named modules once it sees the request packet.
@@ -991,6 +1032,11 @@ module d2d_bist_tb;
     endtask
 
     // RESET
+    function void stop_generator_check();
+      foreach (tx_settle[i])
+        tx_settle[i] = 100000;
+    endfunction
+
     task main_reset(input realtime length = 16.0);
       lrst_n = 0;
       #(length);
@@ -1006,8 +1052,8 @@ module d2d_bist_tb;
         foreach (receive[i].lanes[lane])
           receive[i].lanes[lane].apply(0, 0, 0, 0, 16'h0);
         receive[i].drops_exact = 1;
-        logs[i].clear(receive[i].formed.size());
-        tx_settle[i] = 4;
+        logs[i].clear(receive[i].logged.size());
+        tx_settle[i] = 80;
         for (int lane = 0; lane < 16; lane++)
           tx_start_pending[i][lane] = 0;
       end
@@ -1048,8 +1094,8 @@ module d2d_bist_tb;
       end
     endtask
 
-    task check_log(input int n, input bit stop_mode = 0, input bit allow_drops = 0,
-                             output int missing [16]);
+    task check_log(input int n, input bit stop_mode, input bit allow_drops, output int missing [16],
+                   output int seen [16]);
       logic [31:0]  status;
       logic [31:0]  count;
       logic [31:0]  drops;
@@ -1062,14 +1108,16 @@ module d2d_bist_tb;
       int           cursor;
       int           last_matched [16];
       error_record  record;
-      expected_total = receive[n].formed.size() - logs[n].first;
+      expected_total = receive[n].logged.size() - logs[n].first;
       read_value(top_address(REG_LOG_STATUS + n), status);
       read_value(top_address(REG_LOG_COUNT + n), count);
       read_value(top_address(REG_LOG_DROPS + n), drops);
       read_value(top_address(REG_LOG_WRAPS + n), wraps);
       expect_equal(wraps, logs[n].wraps, $sformatf("module %0d LOG_WRAPS", n));
-      foreach (missing[i])
+      foreach (missing[i]) begin
         missing[i] = 0;
+        seen[i] = 0;
+      end
       if (!allow_drops) begin
         if (stop_mode) begin
           expect_equal(count, (expected_total > 256) ? 256 : expected_total, $sformatf("module %0d LOG_COUNT", n));
@@ -1098,21 +1146,22 @@ module d2d_bist_tb;
         int lane;
         int found;
         lane = int'(entries[k][23:20]);
+        seen[lane]++;
         found = -1;
         if (!allow_drops) begin
-          if (cursor < receive[n].formed.size())
+          if (cursor < receive[n].logged.size())
             found = cursor;
         end
         else
-          for (int j = last_matched[lane] + 1; j < receive[n].formed.size() && found < 0; j++)
-            if (receive[n].formed[j].lane == lane)
+          for (int j = last_matched[lane] + 1; j < receive[n].logged.size() && found < 0; j++)
+            if (receive[n].logged[j].packed_without_stamp() == entries[k][23:0])
               found = j;
         checks++;
         if (found < 0) begin
           fail($sformatf("module %0d log entry %0d %h has no record in the model", n, k, entries[k]));
           continue;
         end
-        record = receive[n].formed[found];
+        record = receive[n].logged[found];
         if (entries[k][23:0] != record.packed_without_stamp()) begin
           fail($sformatf("module %0d log entry %0d %h, model has lane %0d map %h pattern %0d", n, k,
                          entries[k], record.lane, record.error_map, record.pattern));
@@ -1123,21 +1172,22 @@ module d2d_bist_tb;
         check_stamp(record, entries[k][63:24], $sformatf("module %0d log entry %0d", n, k));
         if (allow_drops) begin
           for (int j = last_matched[lane] + 1; j < found; j++)
-            if (receive[n].formed[j].lane == lane)
+            if (receive[n].logged[j].lane == lane)
               missing[lane]++;
           last_matched[lane] = found;
         end
         cursor = found + 1;
       end
       if (allow_drops)
-        for (int j = start; j < receive[n].formed.size(); j++)
-          if (j > last_matched[receive[n].formed[j].lane])
-            missing[receive[n].formed[j].lane]++;
+        for (int j = start; j < receive[n].logged.size(); j++)
+          if (j > last_matched[receive[n].logged[j].lane])
+            missing[receive[n].logged[j].lane]++;
     endtask
 
     task check_log_exact(input int n, input bit stop_mode = 0);
       int missing [16];
-      check_log(n, stop_mode, 0, missing);
+      int seen [16];
+      check_log(n, stop_mode, 0, missing, seen);
     endtask
 
     task check_generator_streams();

@@ -391,8 +391,10 @@ package d2d_model_pkg;
     longint            lclk_at_edge [HISTORY];
     lane_counts_t      counts_at_edge [16][HISTORY];
     error_record       formed [$];           // every record formed, in order
+    error_record       logged [$];           // records in the order they enter the record FIFO
     int                formed_per_lane [16];
     bit                pending [16];
+    error_record       slot_record [16];
     int                arbiter_last;
     bit                drops_exact;          // no lane has had records closer than the arbiter can take
     error_record       awaiting [$];         // records whose formed edge is still to come
@@ -435,6 +437,7 @@ package d2d_model_pkg;
       if (grant >= 0) begin
         pending[grant] = 0;
         arbiter_last = grant;
+        logged.push_back(slot_record[grant]);
       end
     endfunction
 
@@ -472,7 +475,10 @@ package d2d_model_pkg;
             lanes[i].drops = (lanes[i].drops == 16'hFFFF) ? lanes[i].drops : lanes[i].drops + 1;
             drops_exact = 0;
           end
-          pending[i] = 1;
+          else begin
+            pending[i] = 1;
+            slot_record[i] = record;
+          end
         end
         counts_at_edge[i][slot].bits = lanes[i].bits;
         counts_at_edge[i][slot].errs = lanes[i].errs;
