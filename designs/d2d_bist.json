@@ -111,8 +111,6 @@
   "bench": {
     "top": "d2d_bist_tb",
     "files": [
-      "tb/models/fakeram_256x64.sv",
-      "tb/models/fakeram_256x128.sv",
       "tb/d2d_model_pkg.sv",
       "tb/d2d_bist_tb.sv"
     ],

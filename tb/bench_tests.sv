@@ -88,7 +88,11 @@
       wait (rx_sent[n] >= target);
     endtask
 
+    // Records are judged once every scheduled error has gone out and had time to reach the log.
     task settle_records();
+      for (int n = 0; n < 8; n++)
+        while (rclk_run[n] && error_at[n].size() != 0)
+          wait_lclk(10);
       wait_lclk(80);
     endtask
 

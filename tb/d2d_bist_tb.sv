@@ -271,7 +271,7 @@ module d2d_bist_tb;
       tx_last[i] = 0;
       tx_same[i] = 0;
       rclk_phase[i] = 0.04 + 0.05 * i;
-      foreach (delay_line[i][k])
+      for (int k = 0; k < 8; k++)
         delay_line[i][k] = 0;
       for (int lane = 0; lane < 16; lane++) begin
         lane_delay[i][lane] = 0;
@@ -557,6 +557,10 @@ module d2d_bist_tb;
   endclass
 
   request_entry outstanding [$];
+  request_entry send_queue [$];
+  longint       posted = 0;
+  longint       finished = 0;
+  bit           sender_busy = 0;
   logic [31:0]  response_words [$];
   logic [3:0]   next_tag = 0;
   int           responses_seen = 0;
@@ -655,10 +659,6 @@ module d2d_bist_tb;
   endtask
 
   // Requests go out from one sender process, so that a test only queues them.
-  request_entry send_queue [$];
-  longint       posted = 0;
-  longint       finished = 0;
-  bit           sender_busy = 0;
 
   task automatic post(input request_entry entry, input bit expect_answer = 1);
     entry.expect_answer = expect_answer;
