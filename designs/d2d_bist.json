@@ -139,7 +139,8 @@
   "model": "tb/d2d_model_pkg.sv",
   "macros": [
     "fakeram_256x64",
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "lane_partition"
   ],
   "platform": "asap7",
   "flow": null,

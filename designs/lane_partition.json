@@ -54,8 +54,6 @@
       "rtl/top/sram_256x64.sv",
       "rtl/top/test_clock_mux.sv",
       "rtl/top/timestamp_counter.sv",
-      "tb/models/fakeram_256x64.sv",
-      "tb/models/fakeram_256x128.sv",
       "tb/d2d_model_pkg.sv",
       "tb/d2d_bist_tb.sv"
     ],
