@@ -4,8 +4,10 @@
 build/lane_partition/4_place.md5: flow/lane_partition/scan_stitch.tcl flow/scan_chains.tcl
 build/d2d_bist/4_place.md5: flow/d2d_bist/scan_stitch.tcl flow/scan_chains.tcl
 
-.PHONY: cts
+.PHONY: cts route final
 cts: build/lane_partition/5_cts.odb build/d2d_bist/5_cts.odb
+route: build/lane_partition/7_route.odb build/d2d_bist/7_route.odb
+final: build/lane_partition/8_final.gds build/d2d_bist/8_final.gds
 
 # FAST CORNER
 # The top reads the partition's fast view beside its slow one.
@@ -24,8 +26,40 @@ backend_env = $(call stage_env,$(1)) LIBS_FAST="$(LIBS_FF)" MACRO_LIBS_FAST="$($
 SCENE_SCRIPTS := flow/libraries.tcl flow/corners.tcl flow/modes.tcl flow/report_scenes.tcl
 
 build/%/5_cts.md5: build/%/4_place.odb flow/cts.tcl $(SCENE_SCRIPTS) $(COMMON) FORCE ; $(call stamp,$*)
+build/%/6_grt.md5: build/%/5_cts.odb flow/global_route.tcl $(SCENE_SCRIPTS) $(COMMON) FORCE ; $(call stamp,$*)
+build/%/7_route.md5: build/%/6_grt.odb flow/route.tcl $(SCENE_SCRIPTS) $(COMMON) FORCE ; $(call stamp,$*)
+build/%/8_final.md5: build/%/7_route.odb flow/finish.tcl $(SCENE_SCRIPTS) $(COMMON) FORCE ; $(call stamp,$*)
 build/d2d_bist/5_cts.md5: $(VIEWS)/lane_partition_ff.lib
 
 build/%/5_cts.odb: build/%/5_cts.md5
 	@echo "$*: clock tree"
 	@export $(call backend_env,$*); $(call run_pnr,$*,5_cts,flow/cts.tcl)
+
+build/%/6_grt.odb: build/%/6_grt.md5
+	@echo "$*: global route"
+	@export $(call backend_env,$*); $(call run_pnr,$*,6_grt,flow/global_route.tcl)
+
+build/%/7_route.odb: build/%/7_route.md5
+	@echo "$*: detailed route"
+	@export $(call backend_env,$*); $(call run_pnr,$*,7_route,flow/route.tcl)
+
+build/%/8_final.odb build/%/8_final.def build/%/8_final.v: build/%/8_final.md5
+	@echo "$*: fill and final database"
+	@export $(call backend_env,$*); $(call run_pnr,$*,8_final,flow/finish.tcl)
+
+# GDS
+# The cells' layouts merged into the routed DEF. The SRAMs have no layout in
+# the kit and stay black boxes; the partition's pins are drawn as metal, so
+# that the top's wires meet them.
+lane_partition_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds \
+	$(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
+d2d_bist_GDS = $(lane_partition_GDS) build/lane_partition/8_final.gds
+lane_partition_GDS_OPTIONS = --pins-to-metal
+d2d_bist_GDS_OPTIONS = --allow-empty 'fakeram.*'
+
+build/%/8_final.gds: build/%/8_final.def flow/gds.py
+	@echo "$*: GDS"
+	@$(PYTHON_EXE) flow/gds.py --def $< --top $* --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lefs $(TECH_LEF) $(SC_LEFS) $($*_MACRO_LEFS) --gds $($*_GDS) $($*_GDS_OPTIONS) --out $@ \
+	  > build/$*/logs/8_gds.log 2>&1 || { tail -5 build/$*/logs/8_gds.log; exit 1; }
+build/d2d_bist/8_final.gds: build/lane_partition/8_final.gds

@@ -3,9 +3,37 @@
 # loaded takes the slow clock-to-output at every corner.
 source flow/libraries.tcl
 read_db $::env(BUILD_DIR)/$::env(VIEW_SOURCE).odb
+set block [ord::get_db_block]
+
+# Behind the tree the port budgets count from the registers' mean clock
+# arrival and the model carries the tree's insertion. A placed netlist
+# still drives thousands of clock pins from one net.
+set widest 0
+set routed 0
+foreach net [$block getNets] {
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] == "CLOCK"} {
+      incr sinks
+    }
+  }
+  set widest [expr {max($widest, $sinks)}]
+  if {[$net getWire] != "NULL"} {
+    set routed 1
+  }
+}
+set ::clock_tree_built [expr {$widest <= 64}]
+
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+if {$routed} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
 
 set views $::env(BUILD_DIR)/views
 set corner [string tolower $::env(VIEW_CORNER)]

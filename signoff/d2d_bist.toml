@@ -4,14 +4,14 @@ patience = 3
 
 [files]
 synth = "build/d2d_bist/1_synth.v"
-def = "build/d2d_bist/6_final.def"
-gds = "build/d2d_bist/6_final.gds"
+def = "build/d2d_bist/8_final.def"
+gds = "build/d2d_bist/8_final.gds"
 
 # HARDENED PARTITION
 [[macro]]
 name = "lane_partition"
 lef = "build/lane_partition/views/lane_partition.lef"
-gds = "build/lane_partition/6_final.gds"
+gds = "build/lane_partition/8_final.gds"
 lib = { slow = "build/lane_partition/views/lane_partition_ss.lib", typical = "build/lane_partition/views/lane_partition_tt.lib", fast = "build/lane_partition/views/lane_partition_ff.lib" }
 
 # SRAMS
