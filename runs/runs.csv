@@ -18,3 +18,9 @@ partition-place-7,lane_partition,placement,25.9,0.0,17.5,,,7489.1,75.0
 top-place-8,d2d_bist,placement,-31.0,-89.3,22.5,,,6040.8,66.6
 partition-place-rtlfix,lane_partition,placement,28.3,0.0,17.4,,,7450.2,74.6
 top-place-rtlfix,d2d_bist,placement,33.3,0.0,22.5,,,6171.0,66.5
+partition-cts-1,lane_partition,clock tree,-180.0,-11845.7,-216.9,,,7843.3,78.5
+partition-cts-2,lane_partition,clock tree,-103.6,-11464.4,-243.2,,,,
+partition-cts-3,lane_partition,clock tree,-95.5,-11189.1,-1.0,,,7842.0,78.4
+partition-grt-1,lane_partition,global route (stopped on overflow),,,,32737 gcell edges,,7842.0,78.4
+partition-trial168,lane_partition,final (trial outline 168 x 63 um),-93.2,-11005.1,6.7,0,0,7764.7,77.1
+top-cts-1,d2d_bist,clock tree,-344.0,-11244.4,-258.8,,,7562.0,67.2
