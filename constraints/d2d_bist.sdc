@@ -15,6 +15,7 @@ set lo_period 1000.0
 set sbclk_period 1250.0
 set shclk_period 10000.0
 set link_period [dict get [dict create HI $hi_period LO $lo_period SHIFT $shclk_period] $mode]
+set periods [dict create LCLK $link_period SBCLK $sbclk_period]
 
 # CLOCKS
 if {$mode eq "SHIFT"} {
@@ -95,13 +96,10 @@ proc port_delay {direction clock outside ports} {
 # A scan port is timed on the clock of the register at its end of the chain.
 # Before the chains are stitched it drives nothing and takes LCLK.
 proc chain_clock {port clocks fallback} {
-  if {[info commands all_fanout] eq ""} {
-    return $fallback
-  }
   if {[get_property $port direction] eq "input"} {
-    set pins [all_fanout -from $port -endpoints_only -flat]
+    set pins [get_fanout -from $port -endpoints_only -flat]
   } else {
-    set pins [all_fanin -to $port -startpoints_only -flat]
+    set pins [get_fanin -to $port -startpoints_only -flat]
   }
   foreach clock $clocks {
     set registers [all_registers -clock $clock -cells]
@@ -145,7 +143,8 @@ if {$mode eq "SHIFT"} {
   port_delay input LCLK [expr {0.50 * $link_period}] [get_ports {test_mode scan_en}]
   foreach port [get_ports {scan_in* scan_out*}] {
     set direction [expr {[get_property $port direction] eq "input" ? "input" : "output"}]
-    port_delay $direction [chain_clock $port {SBCLK} LCLK] [expr {0.50 * $link_period}] $port
+    set clock [chain_clock $port {SBCLK} LCLK]
+    port_delay $direction $clock [expr {0.50 * [dict get $periods $clock]}] $port
   }
 }
 
@@ -192,21 +191,14 @@ if {$mode ne "SHIFT"} {
   set_max_delay $sbclk_period -ignore_clock_latency -from [get_clocks LCLK] -to [get_ports {sb_out_data* sb_out_sop}]
 
   # PARTITION BOUNDARY
-  # win_counts leaves each partition's receive registers straight to its pins
-  # and is held from before win_done rises until the next window. The
-  # partition's view times it from its rclk pin, through its own RCLK
-  # insertion, so the bound is one HI period plus the 380 ps insertion limit.
-  set counts_bound [expr {$hi_period + 380}]
+  # Each partition's view launches win_counts from its rclk pin, counting the
+  # partition's RCLK insertion as data, so these are bounded by one HI period
+  # plus the 380 ps insertion limit. A view made after the tree also checks
+  # phy_rx against lclk, for the loopback root, where the checkers take the
+  # generator words instead; that bound covers those paths too.
+  set boundary_bound [expr {$hi_period + 380}]
   for {set module 0} {$module < 8} {incr module} {
-    set counts [get_pins u_module$module/win_counts*]
-    set_max_delay $counts_bound -ignore_clock_latency -from [get_clocks RCLK$module] -through $counts -to [get_clocks LCLK]
-    set_false_path -hold -from [get_clocks RCLK$module] -through $counts -to [get_clocks LCLK]
-
-    # A view made after the tree also checks phy_rx against lclk, for the
-    # loopback root, where the checkers take the generator words instead.
-    # Those paths start on RCLKn and are bounded as crossings.
-    set receive [get_pins u_module$module/phy_rx*]
-    set_max_delay $hi_period -ignore_clock_latency -from [get_clocks RCLK$module] -through $receive -to [get_clocks LCLK]
-    set_false_path -hold -from [get_clocks RCLK$module] -through $receive -to [get_clocks LCLK]
+    set_max_delay $boundary_bound -ignore_clock_latency -from [get_clocks RCLK$module] -to [get_clocks LCLK]
+    set_false_path -hold -from [get_clocks RCLK$module] -to [get_clocks LCLK]
   }
 }

@@ -84,13 +84,10 @@ proc port_delay {direction clock outside ports} {
 # A scan port is timed on the clock of the register at its end of the chain.
 # Before the chains are stitched it drives nothing and takes LCLK.
 proc chain_clock {port clocks fallback} {
-  if {[info commands all_fanout] eq ""} {
-    return $fallback
-  }
   if {[get_property $port direction] eq "input"} {
-    set pins [all_fanout -from $port -endpoints_only -flat]
+    set pins [get_fanout -from $port -endpoints_only -flat]
   } else {
-    set pins [all_fanin -to $port -startpoints_only -flat]
+    set pins [get_fanin -to $port -startpoints_only -flat]
   }
   foreach clock $clocks {
     set registers [all_registers -clock $clock -cells]

@@ -138,12 +138,10 @@ by the same pair of commands from its port.
    * - ``win_counts``, receive registers to the partition pins
      - partition
      - 666.7 ps, less the 65% output delay
-   * - ``win_counts``, ``rclkN`` through the partition's view to LCLK
+   * - ``rclkN`` through the partition's view to LCLK (``win_counts``, and
+       ``phy_rx`` against ``lclk``)
      - top
      - 666.7 + 380 = 1046.7 ps
-   * - ``phy_rx``, ``rclkN`` to the partition view's ``lclk`` check
-     - top
-     - 666.7 ps, less the 60% input delay
    * - outbound sideband words to ``sb_out_data`` and ``sb_out_sop``
      - top
      - 1250 ps, less the 45% output delay
@@ -169,8 +167,9 @@ ordinary LCLK paths at the top.
 A partition view made after the tree also checks ``phy_rx`` against
 ``lclk``, because the receive root carries LCLK in loopback. In loopback the
 checkers take the generator words, so these paths from ``rclkN`` carry no
-data that is used. The top bounds them as crossings, which leaves the
-block the same 40% as the paths that the view checks against ``rclk``.
+data that is used. The same bound from ``rclkN`` to LCLK covers them, since
+at the top every path that starts on ``rclkN`` and ends on LCLK passes a
+partition's view.
 
 The outbound sideband word reaches the port from the FIFO's LCLK storage
 through the SBCLK read mux. It is written at least two SBCLK cycles before
@@ -260,9 +259,9 @@ both kinds of arc.
      - PARTIAL, no failed item
      - pass in all modes
 
-The early run notes that the top's bounds through the partition pins match
-no path yet. It does not trace through a partition view, and the layout
-tool shows them taking the paths from ``rclkN``.
+Without a partition view the early run cannot trace the top's bounds from
+``rclkN`` to LCLK, and notes so. With the views of the placed partition it
+finds them on the partitions' ``win_counts`` paths.
 
 ``check_setup`` in the layout tool finds no unconstrained endpoint and no
 unclocked register on the partition. On the placed top with the
@@ -287,7 +286,7 @@ latter on the first views of the placed partition.
 What is not yet checked:
 
 * scan ports on stitched chains, which take the clock of the register at
-  their end of the chain, found by a query that has only seen unstitched
-  chains so far;
+  their end of the chain, found by a query that has been tried on a small
+  case but not yet on stitched chains;
 * the top in SHIFT with a view written after the tree, in a whole run;
 * every slack figure after the tree, which only a whole sign-off run judges.
