@@ -104,7 +104,9 @@ foreach root $scan_roots {
       lappend keyed [list {*}[scan_location_key $inst $band_height] $inst]
     }
   }
-  foreach entry [lsort -integer -index 1 [lsort -integer -index 0 $keyed]] {
+  # the sort is stable, so sorting along the bands and then by band keeps
+  # the snake
+  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
     set inst [lindex $entry 2]
     lappend order $inst
     lappend order_roots $root
@@ -114,8 +116,6 @@ foreach root $scan_roots {
     }
   }
 }
-# The sort is stable, so sorting along each band and then by band keeps
-# the snake.
 set total [llength $order]
 
 # OUTPUT NET OF A FLOP OR LATCH
