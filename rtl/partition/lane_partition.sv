@@ -39,7 +39,7 @@ module lane_partition #(
 
   // LCLK RESET FAN-OUT
   logic       lrst_retimed;
-  logic [3:0] lrst_tree;                  // registers, generators 0-7 and 8-15, FIFO read side
+  logic [3:0] lrst_tree;                  // registers, generators 0-7 and 8-15, window and activity
 
   always_ff @(posedge lclk) begin
     lrst_retimed <= lrst_n;
@@ -268,6 +268,9 @@ module lane_partition #(
     .fifo_ready     (fifo_ready)
   );
 
+  // The read side takes lrst_n at the pin, at the same edges as the top's log
+  // writer. Behind the tree it would still offer a record formed while LCLK was
+  // stopped for two cycles after the log writer had left reset.
   record_fifo u_record_fifo (
     .rx_clk    (rx_clk),
     .rx_rst_n  (rx_rst_tree[2]),
@@ -275,7 +278,7 @@ module lane_partition #(
     .w_data    (fifo_data),
     .w_ready   (fifo_ready),
     .lclk      (lclk),
-    .lrst_n    (lrst_tree[3]),
+    .lrst_n    (lrst_n),
     .rec_valid (rec_valid),
     .rec_data  (rec_data),
     .rec_ready (rec_ready),
