@@ -15,7 +15,6 @@ set lo_period 1000.0
 set sbclk_period 1250.0
 set shclk_period 10000.0
 set link_period [dict get [dict create HI $hi_period LO $lo_period SHIFT $shclk_period] $mode]
-set periods [dict create LCLK $link_period SBCLK $sbclk_period]
 
 # CLOCKS
 if {$mode eq "SHIFT"} {
@@ -93,25 +92,6 @@ proc port_delay {direction clock outside ports} {
   set_${direction}_delay {*}$reference -min 0 $ports
 }
 
-# A scan port is timed on the clock of the register at its end of the chain.
-# Before the chains are stitched it drives nothing and takes LCLK.
-proc chain_clock {port clocks fallback} {
-  if {[get_property $port direction] eq "input"} {
-    set pins [get_fanout -from $port -endpoints_only -flat]
-  } else {
-    set pins [get_fanin -to $port -startpoints_only -flat]
-  }
-  foreach clock $clocks {
-    set registers [all_registers -clock $clock -cells]
-    foreach pin $pins {
-      if {[lsearch -exact $registers [get_cells -of_objects $pin]] >= 0} {
-        return $clock
-      }
-    }
-  }
-  return $fallback
-}
-
 set async_inputs [get_ports {rate_lo lrst_n sbrst_n}]
 
 if {$mode eq "SHIFT"} {
@@ -139,13 +119,15 @@ if {$mode eq "SHIFT"} {
   port_delay input SBCLK [expr {0.45 * $sbclk_period}] [get_ports {sb_in_data* sb_in_sop sb_in_valid sb_out_ready}]
   port_delay output SBCLK [expr {0.45 * $sbclk_period}] [get_ports {sb_in_ready sb_out_data* sb_out_sop sb_out_valid}]
 
-  # Test ports, static in these modes
+  # Test ports
+  # scan_en is held at 0 here, so the scan ports are still and their chains
+  # may start and end on any root. They are bounded from and to the pins
+  # instead of being timed on one clock.
   port_delay input LCLK [expr {0.50 * $link_period}] [get_ports {test_mode scan_en}]
-  foreach port [get_ports {scan_in* scan_out*}] {
-    set direction [expr {[get_property $port direction] eq "input" ? "input" : "output"}]
-    set clock [chain_clock $port {SBCLK} LCLK]
-    port_delay $direction $clock [expr {0.50 * [dict get $periods $clock]}] $port
-  }
+  set_max_delay [expr {0.50 * $link_period}] -ignore_clock_latency -from [get_ports scan_in*]
+  set_false_path -hold -from [get_ports scan_in*]
+  set_max_delay [expr {0.50 * $link_period}] -ignore_clock_latency -to [get_ports scan_out*]
+  set_false_path -hold -to [get_ports scan_out*]
 }
 
 # ASYNCHRONOUS INPUTS

@@ -81,25 +81,6 @@ proc port_delay {direction clock outside ports} {
   set_${direction}_delay {*}$reference -min 0 $ports
 }
 
-# A scan port is timed on the clock of the register at its end of the chain.
-# Before the chains are stitched it drives nothing and takes LCLK.
-proc chain_clock {port clocks fallback} {
-  if {[get_property $port direction] eq "input"} {
-    set pins [get_fanout -from $port -endpoints_only -flat]
-  } else {
-    set pins [get_fanin -to $port -startpoints_only -flat]
-  }
-  foreach clock $clocks {
-    set registers [all_registers -clock $clock -cells]
-    foreach pin $pins {
-      if {[lsearch -exact $registers [get_cells -of_objects $pin]] >= 0} {
-        return $clock
-      }
-    }
-  }
-  return $fallback
-}
-
 if {$mode eq "SHIFT"} {
   set shift_inputs [all_inputs -no_clocks]
   set shift_inputs [lsearch -all -inline -not -exact $shift_inputs [get_ports rclk]]
@@ -119,12 +100,15 @@ if {$mode eq "SHIFT"} {
   port_delay input LCLK [expr {0.65 * $link_period}] $top_inputs
   port_delay output LCLK [expr {0.65 * $link_period}] $top_outputs
 
-  # Test ports, static in these modes
+  # Test ports
+  # scan_en is held at 0 here, so the scan ports are still and their chains
+  # may start and end on any root. They are bounded from and to the pins
+  # instead of being timed on one clock.
   port_delay input LCLK [expr {0.50 * $link_period}] [get_ports {test_mode scan_en}]
-  foreach port [get_ports {scan_in* scan_out*}] {
-    set direction [expr {[get_property $port direction] eq "input" ? "input" : "output"}]
-    port_delay $direction [chain_clock $port {RCLK_RX} LCLK] [expr {0.50 * $link_period}] $port
-  }
+  set_max_delay [expr {0.50 * $link_period}] -ignore_clock_latency -from [get_ports scan_in*]
+  set_false_path -hold -from [get_ports scan_in*]
+  set_max_delay [expr {0.50 * $link_period}] -ignore_clock_latency -to [get_ports scan_out*]
+  set_false_path -hold -to [get_ports scan_out*]
 }
 
 # CROSSINGS

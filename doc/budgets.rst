@@ -66,7 +66,7 @@ the top 7% (47 ps) there.
      - 65%
      - 35% (233 ps)
      - input and output 65%
-   * - ``scan_*``, ``test_mode`` (SHIFT), every port in SHIFT
+   * - every port in SHIFT
      - 50%
      -
      - 50%
@@ -84,6 +84,12 @@ top therefore keeps 65% (433 ps), and that read path stays an RTL risk even
 so. The partition's 35% covers a pin buffer and the 116 um run of ``ctl_*``
 down to its south-edge registers, and its register read data took 148 ps of
 it in the same placement.
+
+In HI and LO ``scan_en`` and ``test_mode`` are held at 0, so the scan ports
+are still, and a chain may start or end on either root. ``scan_in`` and
+``scan_out`` are then bounded by half the period from and to the pins, with
+hold cut, instead of being timed on one clock. In SHIFT every port is timed
+on SHCLK.
 
 Every port has a BUFx4 driver and a 5 fF load at both levels, and every
 ``-min`` delay is 0. The partition's budgets are listed for sign-off as
@@ -235,7 +241,8 @@ Checks run
 ----------
 
 We ran ``signoff run signoff/LEVEL.toml --early`` on each level's
-synthesized netlist from the flow, and on its placed layout, and the
+synthesized netlist from the flow and on its placed layout, on the
+partition after its clock tree with the scan chains stitched, and the
 crossings check on the placed layouts. The top was also run with a
 partition view written after the tree, which gives the receive registers
 both kinds of arc.
@@ -264,10 +271,11 @@ Without a partition view the early run cannot trace the top's bounds from
 finds them on the partitions' ``win_counts`` paths.
 
 ``check_setup`` in the layout tool finds no unconstrained endpoint and no
-unclocked register on the partition. On the placed top with the
+unclocked register on the partition, also after the tree. On the placed top with the
 partition's views, the only unconstrained endpoints are the scan inputs of
 chains that are not stitched yet and the scan outputs. It lists
-``rate_lo``, ``lrst_n`` and ``sbrst_n`` without input delay, as intended,
+``rate_lo``, ``lrst_n``, ``sbrst_n`` and the scan ports without a port
+delay, as intended,
 and after the tree it lists the partition's receive registers under two
 clocks, RCLK_RX and LCLK_RX.
 
@@ -285,8 +293,5 @@ latter on the first views of the placed partition.
 
 What is not yet checked:
 
-* scan ports on stitched chains, which take the clock of the register at
-  their end of the chain, found by a query that has been tried on a small
-  case but not yet on stitched chains;
 * the top in SHIFT with a view written after the tree, in a whole run;
 * every slack figure after the tree, which only a whole sign-off run judges.
