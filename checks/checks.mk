@@ -144,3 +144,123 @@ check-cells-cases:
 	@mkdir -p $(CHECK_DIR)/cases
 	@$(call expect_case,lane_partition.cells.slvt,cells_slvt,FAIL,\
 	  $(call run_cells,lane_partition,$(call placed_db,lane_partition),tests/cases/cells_slvt.tcl))
+
+# FINAL NETLISTS
+# Each level's netlist, parasitics and scan chains, written from its final
+# layout (the DEF that signoff/LEVEL.toml names) or, until the flow gets
+# there, from its latest database. Once a whole sign-off run is newer than
+# that layout, its own netlist and extracted parasitics replace them.
+NETLISTS := $(CHECK_DIR)/netlists
+final_db = $(firstword $(wildcard build/$(1)/6_final.def) $(call placed_db,$(1)))
+signoff_out = build/signoff/$(1)
+
+run_netlist = $(call stage_env,$(1)) CHECK_DB=$(2) CHECK_OUT=$(NETLISTS) \
+	$(LAYPNR) -exit -no_splash -threads $(THREADS) checks/netlist.tcl
+
+# $(1) level; a level without a database leaves no source file, so every
+# check that reads it fails.
+write_netlist = rm -f $(NETLISTS)/$(1).*; \
+	if [ -z "$(call final_db,$(1))" ]; then \
+	  echo "$(1): no database in build/$(1)" > $(NETLISTS)/$(1).log; \
+	elif $(call run_netlist,$(1),$(call final_db,$(1))) > $(NETLISTS)/$(1).log 2>&1; then \
+	  if [ -f $(call signoff_out,$(1))/layout/final.v -a -f $(call signoff_out,$(1))/parasitics/SS.spef \
+	       -a -f $(call signoff_out,$(1))/parasitics/FF.spef \
+	       -a $(call signoff_out,$(1))/layout/final.v -nt $(call final_db,$(1)) ]; then \
+	    cp $(call signoff_out,$(1))/layout/final.v $(NETLISTS)/$(1).v; \
+	    for corner in SS FF; do \
+	      ln -sfn $(abspath $(call signoff_out,$(1)))/parasitics/$$corner.spef $(NETLISTS)/$(1).$$corner.spef; \
+	    done; \
+	    echo "$(call signoff_out,$(1)), the last whole sign-off run, parasitics extracted" > $(NETLISTS)/$(1).source; \
+	  fi; \
+	else \
+	  rm -f $(NETLISTS)/$(1).source; \
+	fi; \
+	echo "$(1): $$(cat $(NETLISTS)/$(1).source 2>/dev/null || echo 'no netlist, see $(NETLISTS)/$(1).log')"
+
+# A level's files are written again when its layout, a sign-off run's
+# netlist or the script is newer, and after a failed attempt. The layout is
+# no prerequisite, so that no check starts the flow.
+netlist_current = [ -f $(NETLISTS)/$(1).source -a $(NETLISTS)/$(1).source -nt checks/netlist.tcl ] && \
+	[ -n "$(call final_db,$(1))" ] && [ $(NETLISTS)/$(1).source -nt "$(call final_db,$(1))" ] && \
+	[ ! -f $(call signoff_out,$(1))/layout/final.v -o $(NETLISTS)/$(1).source -nt $(call signoff_out,$(1))/layout/final.v ]
+
+$(NETLISTS)/%.source: FORCE
+	@mkdir -p $(NETLISTS)
+	@$(call netlist_current,$*) || { $(call write_netlist,$*); }
+NETLIST_SOURCES := $(foreach level,$(CHECK_LEVELS),$(NETLISTS)/$(level).source)
+
+# FLAT TIMING
+# The top linked with the eight partitions' netlists, in each mode at both
+# corners, with the top's constraints.
+FLAT_SCENES := HI.SS HI.FF LO.SS LO.FF SHIFT.SS SHIFT.FF
+scene_mode = $(word 1,$(subst ., ,$(1)))
+scene_corner = $(word 2,$(subst ., ,$(1)))
+
+# $(1) scene, $(2) script, $(3) edit of a test case or nothing
+run_flat = SIGNOFF_MODE=$(call scene_mode,$(1)) CHECK_CORNER=$(call scene_corner,$(1)) \
+	LIBS="$(LIBS_$(call scene_corner,$(1)))" SRAM_LIBS="$(SRAM_LIBS)" SDC_FILE=$(d2d_bist_SDC) \
+	CHECK_NETLISTS=$(NETLISTS) CHECK_EDIT=$(3) THREADS=$(THREADS) \
+	$(LAYPNR) -exit -no_splash -threads $(THREADS) $(2)
+
+.PHONY: flat-timing
+flat-timing: $(foreach scene,$(FLAT_SCENES),$(CHECK_DIR)/flat_timing.$(scene).log)
+	tclsh checks/pending.tcl $(PENDING) '*.flat_timing.*' $^
+
+$(CHECK_DIR)/flat_timing.%.log: $(NETLIST_SOURCES) FORCE
+	@$(call run_flat,$*,checks/flat_timing.tcl,) > $@ 2>&1; grep -E '^(PASS|FAIL|source)' $@ || true
+
+# PHY PIN TIMING
+# The PHY ports against the clock pins' edges rather than the mean arrival
+.PHONY: check-phy-pins
+PHY_PIN_SCENES := HI.SS HI.FF LO.SS LO.FF
+check-phy-pins: $(foreach scene,$(PHY_PIN_SCENES),$(CHECK_DIR)/phy_pins.$(scene).log)
+	tclsh checks/pending.tcl $(PENDING) '*.phy_pins.*' $^
+
+$(CHECK_DIR)/phy_pins.%.log: $(NETLIST_SOURCES) FORCE
+	@$(call run_flat,$*,checks/phy_pins.tcl,) > $@ 2>&1; grep -E '^(PASS|FAIL|source)' $@ || true
+
+# CLOCK SWITCH
+# Setup and hold at lclk_switch's two clock gate enables, on the top with
+# the partitions' views
+SWITCH_SCENES := HI.SS HI.FF LO.SS LO.FF
+
+# $(1) scene, $(2) edit of a test case or nothing
+run_switch = SIGNOFF_MODE=$(call scene_mode,$(1)) CHECK_CORNER=$(call scene_corner,$(1)) \
+	LIBS="$(LIBS_$(call scene_corner,$(1)))" SDC_FILE=$(d2d_bist_SDC) CHECK_NETLISTS=$(NETLISTS) CHECK_EDIT=$(2) \
+	MACRO_LIBS="$(SRAM_LIBS) $(VIEWS)/lane_partition_$(subst SS,ss,$(subst FF,ff,$(call scene_corner,$(1)))).lib" \
+	$(LAYPNR) -exit -no_splash -threads $(THREADS) checks/switch.tcl
+
+.PHONY: check-switch
+check-switch: $(foreach scene,$(SWITCH_SCENES),$(CHECK_DIR)/switch.$(scene).log)
+	tclsh checks/pending.tcl $(PENDING) '*.switch.*' $^
+
+$(CHECK_DIR)/switch.%.log: $(NETLISTS)/d2d_bist.source FORCE
+	@$(call run_switch,$*,) > $@ 2>&1; grep -E '^(PASS|FAIL|source)' $@ || true
+
+# SCAN SHIFT
+# A known pattern through every chain of each level's final netlist, the
+# top's through the partitions' chains. The kit's models serve the RVT
+# cells, and checks/models/ the rest.
+include tools/scan_sim.mk
+SCAN_DIR := $(CHECK_DIR)/scan
+KIT_MODELS := $(foreach group,AO OA INVBUF SIMPLE,$(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_$(group)_RVT_TT_201020.v)
+scan_files_lane_partition = $(NETLISTS)/lane_partition.v
+scan_files_d2d_bist = tb/models/fakeram_256x64.sv tb/models/fakeram_256x128.sv $(NETLISTS)/lane_partition.v $(NETLISTS)/d2d_bist.v
+
+# $(1) level, $(2) folder, $(3) netlist files
+scan_run = mkdir -p $(2); \
+	if tclsh checks/scan_setup.tcl $(1) $(NETLISTS) $(2) > $(2)/setup.log 2>&1; then \
+	  printf '%s\n' $(KIT_MODELS) checks/models/cells.sv $(3) +incdir+$(2) checks/scan_shift_tb.sv > $(2)/files.f; \
+	  $(call run_scan_sim,scan_shift_tb,$(2)/files.f,$(2)/run.log); \
+	  cat $(2)/setup.log $(2)/run.log > $(2)/scan_shift.log; \
+	else \
+	  cp $(2)/setup.log $(2)/scan_shift.log; \
+	fi; \
+	grep -E '^(PASS|FAIL)' $(2)/scan_shift.log || true
+
+.PHONY: scan-shift
+scan-shift: $(foreach level,$(CHECK_LEVELS),$(SCAN_DIR)/$(level)/scan_shift.log)
+	tclsh checks/pending.tcl $(PENDING) '*.scan_shift.*' $^
+
+$(SCAN_DIR)/%/scan_shift.log: $(NETLIST_SOURCES) FORCE
+	@$(call scan_run,$*,$(SCAN_DIR)/$*,$(scan_files_$*))
