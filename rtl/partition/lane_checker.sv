@@ -99,8 +99,8 @@ module lane_checker
 
   always_comb begin
     case (pattern)
-      PATTERN_WALK_ONES: seed_good = $onehot(checked_word);
-      PATTERN_WALK_ZEROS: seed_good = $onehot(~checked_word);
+      PATTERN_WALK_ONES: seed_good = $countones(checked_word) == 1;
+      PATTERN_WALK_ZEROS: seed_good = $countones(~checked_word) == 1;
       PATTERN_USER: seed_good = checked_word == user_word;
       default: seed_good = !prbs_history_dead(received_history, pattern[1:0]);
     endcase
