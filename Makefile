@@ -149,3 +149,28 @@ early:
 
 include checks/checks.mk
 include flow/backend.mk
+
+# SIGN-OFF
+# Both levels rebuilt from nothing to GDS, the sign-off command on each
+# level whole, partition first, then the project's own checks. Every step
+# runs whatever failed before it, and the target fails at the end if any
+# step did. An ECO's make target joins SIGNOFF_BUILD once eco/ holds one.
+SIGNOFF_BUILD := final views $(if $(wildcard eco/*.mk),eco)
+SIGNOFF_LEVELS := lane_partition d2d_bist
+SIGNOFF_CHECKS := check-floorplan equivalence xcheck check-clocks check-cells flat-timing check-switch check-phy-pins scan-shift
+
+.PHONY: signoff
+signoff:
+	@failed=""; \
+	$(MAKE) clean; \
+	for target in $(SIGNOFF_BUILD); do \
+	  $(MAKE) $$target || failed="$$failed $$target"; \
+	done; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml || failed="$$failed signoff:$$level"; \
+	done; \
+	for target in $(SIGNOFF_CHECKS); do \
+	  $(MAKE) $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed"
