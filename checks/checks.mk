@@ -151,7 +151,8 @@ check-cells-cases:
 # there, from its latest database. Once a whole sign-off run is newer than
 # that layout, its own netlist and extracted parasitics replace them.
 NETLISTS := $(CHECK_DIR)/netlists
-final_db = $(firstword $(wildcard build/$(1)/6_final.def) $(call placed_db,$(1)))
+files_def = $(shell sed -n 's/^def *= *"\(.*\)"/\1/p' signoff/$(1).toml)
+final_db = $(firstword $(wildcard $(call files_def,$(1))) $(call placed_db,$(1)))
 signoff_out = build/signoff/$(1)
 
 run_netlist = $(call stage_env,$(1)) CHECK_DB=$(2) CHECK_OUT=$(NETLISTS) \
@@ -264,3 +265,46 @@ scan-shift: $(foreach level,$(CHECK_LEVELS),$(SCAN_DIR)/$(level)/scan_shift.log)
 
 $(SCAN_DIR)/%/scan_shift.log: $(NETLIST_SOURCES) FORCE
 	@$(call scan_run,$*,$(SCAN_DIR)/$*,$(scan_files_$*))
+
+# BAD INPUTS OF THE LAYOUT CHECKS
+# Each case edits the design in the check's own session: a partition
+# clocked late must fail a crossing, slow receive buffers the receive
+# budget, and a slow enable the clock switch's setup.
+check-cases: check-flat-cases
+.PHONY: check-flat-cases
+check-flat-cases: $(NETLIST_SOURCES)
+	@mkdir -p $(CHECK_DIR)/cases
+	@$(call expect_case,d2d_bist.flat_timing.hi.ff.reg.hold,flat_partition_late,FAIL,\
+	  $(call run_flat,HI.FF,checks/flat_timing.tcl,tests/cases/flat_partition_late.tcl))
+	@$(call expect_case,d2d_bist.phy_pins.hi.ss.rx_m2.setup,phy_pins_rx_slow,FAIL,\
+	  $(call run_flat,HI.SS,checks/phy_pins.tcl,tests/cases/phy_pins_rx_slow.tcl))
+	@$(call expect_case,d2d_bist.switch.hi.ss.gate_hi.setup,switch_enable_slow,FAIL,\
+	  $(call run_switch,HI.SS,tests/cases/switch_enable_slow.tcl))
+
+# A copy of the partition's netlist with one SI pin tied low must fail
+# the simulation of one chain.
+SCAN_CASE_DIR := $(CHECK_DIR)/cases/scan_shift_si_tied
+check-cases: check-scan-cases
+.PHONY: check-scan-cases
+check-scan-cases: $(NETLIST_SOURCES)
+	@mkdir -p $(SCAN_CASE_DIR)
+	@sed -f tests/cases/scan_shift_si_tied.sed $(NETLISTS)/lane_partition.v > $(SCAN_CASE_DIR)/lane_partition.v
+	@$(call expect_case,lane_partition.scan_shift.chain_[0-9]*,scan_shift_si_tied,FAIL,\
+	  $(call scan_run,lane_partition,$(SCAN_CASE_DIR),$(SCAN_CASE_DIR)/lane_partition.v))
+
+# FLOW RESULTS
+# Holds the latest stage of each level to legal placement, connected
+# supplies, routed nets, router DRC and slack in every scene.
+latest_db = $(lastword $(sort $(wildcard build/$(1)/[5-9]_*.odb)))
+
+check-flow: $(foreach level,$(CHECK_LEVELS),$(CHECK_DIR)/flow_$(level).log)
+	tclsh checks/pending.tcl $(PENDING) '*.flow.*' $^
+
+$(CHECK_DIR)/flow_%.log: FORCE
+	@mkdir -p $(CHECK_DIR)
+	@if [ -z "$(call latest_db,$*)" ]; then \
+	  echo "FAIL $*.flow.database  no database after the clock tree in build/$*" > $@; \
+	else \
+	  LEVEL=$* CHECK_DB=$(call latest_db,$*) CHECK_EDIT= $(LAYPNR) -exit -no_splash checks/flow.tcl > $@ 2>&1; \
+	fi; \
+	grep -E '^(PASS|FAIL)' $@ || true

@@ -196,3 +196,6 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   puts "scan stitch: chain $chain, scan_in\[$port\] to scan_out\[$port\], [expr {$last - $first + 1}] flops"
 }
 puts "scan stitch: $total flops in $chain_count chains, [dict size $second_stage] synchronizer pairs, $latches lockup latches"
+
+# the lockup latches came after the grid, so join their supply pins
+global_connect
