@@ -308,3 +308,12 @@ $(CHECK_DIR)/flow_%.log: FORCE
 	  LEVEL=$* CHECK_DB=$(call latest_db,$*) CHECK_EDIT= $(LAYPNR) -exit -no_splash checks/flow.tcl > $@ 2>&1; \
 	fi; \
 	grep -E '^(PASS|FAIL)' $@ || true
+
+check-cases: check-flow-cases
+check-flow-cases:
+	@mkdir -p $(CHECK_DIR)
+	@LEVEL=lane_partition CHECK_DB=$(call latest_db,lane_partition) CHECK_EDIT=tests/cases/flow_supply_open.tcl \
+	  $(LAYPNR) -exit -no_splash checks/flow.tcl > $(CHECK_DIR)/case_flow_supply_open.log 2>&1 || true
+	@grep -q '^FAIL lane_partition.flow.supplies' $(CHECK_DIR)/case_flow_supply_open.log \
+	  && echo "case flow_supply_open: FAIL supplies, as expected" \
+	  || { echo "case flow_supply_open: the check did not fail on an open supply pin"; exit 1; }
