@@ -101,13 +101,21 @@ if {$mode eq "SHIFT"} {
   port_delay output LCLK [expr {0.65 * $link_period}] $top_outputs
 
   # Test ports
-  # scan_en is held at 0 here, so the scan ports are still and their chains
-  # may start and end on any root. They are bounded from and to the pins
-  # instead of being timed on one clock.
   port_delay input LCLK [expr {0.50 * $link_period}] [get_ports {test_mode scan_en}]
-  set_max_delay [expr {0.50 * $link_period}] -ignore_clock_latency -from [get_ports scan_in*]
+
+  # scan_en is held at 0 here, so the scan ports are still, and a chain may
+  # start or end on either root. Their paths are bounded by one period with
+  # the port delay, and not held, instead of being timed on one clock. The
+  # delays count from the clock edge, as a mean arrival would add the tree's
+  # latency to the bound.
+  set scan_delay [expr {0.50 * $link_period}]
+  set_input_delay -clock LCLK -max $scan_delay [get_ports scan_in*]
+  set_input_delay -clock LCLK -min 0 [get_ports scan_in*]
+  set_output_delay -clock LCLK -max $scan_delay [get_ports scan_out*]
+  set_output_delay -clock LCLK -min 0 [get_ports scan_out*]
+  set_max_delay $link_period -ignore_clock_latency -from [get_ports scan_in*]
   set_false_path -hold -from [get_ports scan_in*]
-  set_max_delay [expr {0.50 * $link_period}] -ignore_clock_latency -to [get_ports scan_out*]
+  set_max_delay $link_period -ignore_clock_latency -to [get_ports scan_out*]
   set_false_path -hold -to [get_ports scan_out*]
 }
 

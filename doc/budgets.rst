@@ -87,9 +87,11 @@ it in the same placement.
 
 In HI and LO ``scan_en`` and ``test_mode`` are held at 0, so the scan ports
 are still, and a chain may start or end on either root. ``scan_in`` and
-``scan_out`` are then bounded by half the period from and to the pins, with
-hold cut, instead of being timed on one clock. In SHIFT every port is timed
-on SHCLK.
+``scan_out`` then keep a port delay of half the period against the LCLK edge
+and are bounded by one period with that delay, with hold cut, instead of
+being timed on one clock. Their delays count from the clock edge, not from
+the mean arrival, because a reference pin would add the tree's latency to
+the bound. In SHIFT every port is timed on SHCLK.
 
 Every port has a BUFx4 driver and a 5 fF load at both levels, and every
 ``-min`` delay is 0. The partition's budgets are listed for sign-off as
@@ -241,11 +243,10 @@ Checks run
 ----------
 
 We ran ``signoff run signoff/LEVEL.toml --early`` on each level's
-synthesized netlist from the flow and on its placed layout, on the
-partition after its clock tree with the scan chains stitched, and the
-crossings check on the placed layouts. The top was also run with a
-partition view written after the tree, which gives the receive registers
-both kinds of arc.
+synthesized netlist from the flow, on its placed layout and on its layout
+after the clock tree with the scan chains stitched, and the crossings check
+on the placed layouts. The top's later runs took the partition's views from
+its clock tree stage, which give the receive registers both kinds of arc.
 
 .. list-table::
    :header-rows: 1
@@ -271,25 +272,28 @@ Without a partition view the early run cannot trace the top's bounds from
 finds them on the partitions' ``win_counts`` paths.
 
 ``check_setup`` in the layout tool finds no unconstrained endpoint and no
-unclocked register on the partition, also after the tree. On the placed top with the
-partition's views, the only unconstrained endpoints are the scan inputs of
-chains that are not stitched yet and the scan outputs. It lists
-``rate_lo``, ``lrst_n``, ``sbrst_n`` and the scan ports without a port
-delay, as intended,
+unclocked register on the partition, before and after its tree, nor on the
+top in HI and LO after its tree with the partition's views. It lists
+``rate_lo``, ``lrst_n`` and ``sbrst_n`` without input delay, as intended,
 and after the tree it lists the partition's receive registers under two
-clocks, RCLK_RX and LCLK_RX.
+clocks, RCLK_RX and LCLK_RX. In SHIFT at the top it also lists the
+partitions' ``rclk`` pins as unclocked and their ``phy_rx`` pins as
+unconstrained. The view was made in HI and also checks ``phy_rx`` against
+``rclk``, which SHIFT holds at 0; the same pins' checks against ``lclk`` are
+timed on SHCLK. The sign-off run accepts this.
 
 Partition views
 ---------------
 
-The top sees each partition through the timing view that the flow writes.
-That view must be written from the partition's constraints with
-``clock_tree_built`` set to 1, so that LCLK_RX exists and the receive
-registers get arcs from ``lclk`` as well as from ``rclk``. A view from before
-the tree has ``rclk`` arcs only. The top then times loopback paths from the
-wrong clock, and in SHIFT, where ``rclkN`` is held at 0, it leaves the
-partitions' ``phy_rx`` and ``win_counts`` pins unconstrained. We saw the
-latter on the first views of the placed partition.
+The top sees each partition through the timing view that the flow writes
+from the partition's clock tree stage. The view must be written from the
+partition's constraints with ``clock_tree_built`` set to 1, so that LCLK_RX
+exists and the receive registers get arcs from ``lclk`` as well as from
+``rclk``. A view from before the tree has ``rclk`` arcs only. The top then
+times loopback paths from the wrong clock, and in SHIFT, where ``rclkN`` is
+held at 0, it leaves the partitions' ``phy_rx`` and ``win_counts`` pins
+unconstrained. We saw the latter on the first views, written from the
+placed partition.
 
 What is not yet checked:
 
