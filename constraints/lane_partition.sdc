@@ -113,10 +113,15 @@ if {$mode eq "SHIFT"} {
   set_input_delay -clock LCLK -min 0 [get_ports scan_in*]
   set_output_delay -clock LCLK -max $scan_delay [get_ports scan_out*]
   set_output_delay -clock LCLK -min 0 [get_ports scan_out*]
-  set_max_delay $link_period -ignore_clock_latency -from [get_ports scan_in*]
-  set_false_path -hold -from [get_ports scan_in*]
-  set_max_delay $link_period -ignore_clock_latency -to [get_ports scan_out*]
-  set_false_path -hold -to [get_ports scan_out*]
+
+  # A netlist from before the scan swap has no chains, and there the bounds
+  # would match no path.
+  if {[llength [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*"]]} {
+    set_max_delay $link_period -ignore_clock_latency -from [get_ports scan_in*]
+    set_false_path -hold -from [get_ports scan_in*]
+    set_max_delay $link_period -ignore_clock_latency -to [get_ports scan_out*]
+    set_false_path -hold -to [get_ports scan_out*]
+  }
 }
 
 # CROSSINGS

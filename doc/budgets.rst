@@ -91,7 +91,9 @@ are still, and a chain may start or end on either root. ``scan_in`` and
 and are bounded by one period with that delay, with hold cut, instead of
 being timed on one clock. Their delays count from the clock edge, not from
 the mean arrival, because a reference pin would add the tree's latency to
-the bound. In SHIFT every port is timed on SHCLK.
+the bound. The bounds are made only once the netlist has scan flip-flops,
+since before the scan swap the ports drive nothing. In SHIFT every port is
+timed on SHCLK.
 
 Every port has a BUFx4 driver and a 5 fF load at both levels, and every
 ``-min`` delay is 0. The partition's budgets are listed for sign-off as
