@@ -213,9 +213,18 @@ module lane_checker
   // PIPELINE DEPTH
   // A record leaves S4 + D exactly 4 + D edges after the newer of its two
   // input words was loaded into S0. Adding or removing a stage fails this.
+  // The check starts two edges after the first receive reset, once the
+  // record stage holds values made from reset. Until then the pipeline and
+  // lock state run from their power-up values, so the flag starts at 0.
+  logic [1:0] reset_seen = 2'b00;
+
+  always_ff @(posedge clk) begin
+    reset_seen <= {reset_seen[0], reset_seen[0] | !rst_n};
+  end
+
   for (genvar depth = 0; depth < 8; depth++) begin : g_depth
     property record_depth;
-      @(posedge clk) disable iff (!rst_n)
+      @(posedge clk) disable iff (!rst_n || !reset_seen[1])
         record_valid && deskew == depth && $past(deskew, 4 + depth) == depth && $past(slip, 4 + depth) == slip
         |-> record_map == ($past(slip_window, 4 + depth) ^ $past(predicted, 2));
     endproperty
