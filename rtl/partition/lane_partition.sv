@@ -74,6 +74,25 @@ module lane_partition #(
     rx_arst_n_q <= lrst_n & ~rx_reset;
   end
 
+  // ROOT SELECT IN RESET
+  // The constraints disable the gating checks on the receive root mux, as
+  // its select may only move while the receive reset is asserted.
+  // The check starts once lrst_n has been seen, since the flops run from
+  // their power-up values until then.
+  logic loopback_on_last;
+  logic lrst_seen = 1'b0;
+
+  always_ff @(posedge lclk) begin
+    loopback_on_last <= loopback_on;
+    lrst_seen <= lrst_seen | !lrst_n;
+  end
+
+  property select_in_reset;
+    @(posedge lclk) disable iff (!lrst_n || !lrst_seen)
+      loopback_on != loopback_on_last |-> !rx_arst_n_q;
+  endproperty
+  assert property (select_in_reset);
+
   reset_sync u_rx_reset_sync (
     .clk       (rx_clk),
     .arst_n    (rx_arst_n_q),
