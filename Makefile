@@ -157,7 +157,8 @@ include flow/backend.mk
 # step did. An ECO's make target joins SIGNOFF_BUILD once eco/ holds one.
 SIGNOFF_BUILD := final views $(if $(wildcard eco/*.mk),eco)
 SIGNOFF_LEVELS := lane_partition d2d_bist
-SIGNOFF_CHECKS := check-floorplan equivalence xcheck check-clocks check-cells flat-timing check-switch check-phy-pins scan-shift
+SIGNOFF_CHECKS := check-floorplan equivalence xcheck check-clocks check-cells check-flow flat-timing check-switch \
+	check-phy-pins scan-shift
 
 .PHONY: signoff
 signoff:
