@@ -45,8 +45,8 @@
       power_on();
       calibrate(3);
       remote_loopback(8'hFF, 1);
-      for (int n = 0; n < 8; n++)
-        bring_up(n, (n < 4) ? prbs31_all : mixed, no_deskew);
+      bring_up_modules(8'h0F, prbs31_all);
+      bring_up_modules(8'hF0, mixed);
       clear_log(8'hFF);
       wait_lclk(40);
       start_cycle = lclk_edges;
@@ -91,18 +91,140 @@
     // Records are judged once every scheduled error has gone out and had time to reach the log.
     task settle_records();
       for (int n = 0; n < 8; n++)
-        while (rclk_run[n] && error_at[n].size() != 0)
+        while (rclk_run[n] && (error_at[n].size() != 0 || burst_words[n] != 0))
           wait_lclk(10);
       wait_lclk(80);
     endtask
 
-    task loop_and_bring_up(input logic [7:0] modules, input int pattern [16]);
-      remote_loopback(modules, 1);
+    // bring_up on several modules at once, with one quiet interval for all
+    task bring_up_modules(input logic [7:0] modules, input int pattern [16]);
+      for (int n = 0; n < 8; n++)
+        blank[n] |= modules[n];
+      wait_lclk(12);
+      for (int n = 0; n < 8; n++)
+        if (modules[n]) begin
+          for (int lane = 0; lane < 16; lane++)
+            set_lane(n, lane, pattern[lane]);
+          start_generators(n);
+          apply(n);
+          clear_counts(n);
+        end
+      sync_host();
       for (int n = 0; n < 8; n++)
         if (modules[n])
-          bring_up(n, pattern, no_deskew);
+          quiet_end(n);
+    endtask
+
+    task loop_and_bring_up(input logic [7:0] modules, input int pattern [16]);
+      remote_loopback(modules, 1);
+      bring_up_modules(modules, pattern);
       clear_log(modules);
       wait_lclk(30);
+    endtask
+
+    // New lane settings on a running module go in under a receive reset, so that no checker is
+    // LOCKED while the bench's model and the DUT take them at different edges.
+    task restart_module(input int n, input int pattern [16]);
+      write(lane_address(n, REG_CONTROL), part_regs[n].control | 32'h2);
+      sync_host();
+      wait_lclk(10);
+      blank[n] = 1;
+      receive[n].reset_receive();
+      tx_settle[n] = 100000;
+      write(lane_address(n, REG_CONTROL), part_regs[n].control & ~32'h1);
+      for (int lane = 0; lane < 16; lane++)
+        set_lane(n, lane, pattern[lane]);
+      sync_host();
+      wait_lclk(4);
+      start_generators(n);
+      capture_config(n);
+      write(lane_address(n, REG_CONTROL), part_regs[n].control & ~32'h2);
+      quiet_end(n);
+    endtask
+
+    // INJECT on every lane of each module, at a bit that differs from module to module
+    task inject_all(input logic [7:0] modules, input int turn);
+      for (int n = 0; n < 8; n++)
+        if (modules[n]) begin
+          inject_bit[n] = (3 * n + 5 * turn) % 16;
+          for (int lane = 0; lane < 16; lane++)
+            inject_expected[n][lane] = part_regs[n].lane_config[lane][2:0] != PAT_OFF;
+          write(lane_address(n, REG_INJECT), {12'h0, 4'(inject_bit[n]), 16'hFFFF});
+        end
+      sync_host();
+    endtask
+
+    // Both walking patterns on every lane of each module, one turn each, with INJECT and errors.
+    task walking_turns(input logic [7:0] modules);
+      int pattern [16];
+      for (int turn = 0; turn < 2; turn++) begin
+        for (int n = 0; n < 8; n++)
+          if (modules[n]) begin
+            for (int lane = 0; lane < 16; lane++)
+              pattern[lane] = ((lane + n + turn) % 2 == 0) ? PAT_WALK0 : PAT_WALK1;
+            restart_module(n, pattern);
+          end
+        clear_log(modules);
+        sync_host();
+        wait_lclk(40);
+        inject_all(modules, turn);
+        settle_records();
+        for (int n = 0; n < 8; n++)
+          if (modules[n])
+            sprinkle(n, 10, 12, 11);
+        settle_records();
+        for (int n = 0; n < 8; n++)
+          if (modules[n]) begin
+            check_log_exact(n);
+            check_lane(n, (n + 7 * turn) % 16);
+          end
+      end
+    endtask
+
+    // A clear after traffic: the errors counted so far must go, on every module. The bit counts
+    // are judged loosely, since the model clears at the request and the DUT a little later.
+    task clear_after_traffic(input logic [7:0] modules);
+      int lane_with_errors [8];
+      for (int n = 0; n < 8; n++) begin
+        lane_with_errors[n] = 0;
+        for (int lane = 15; lane >= 0; lane--)
+          if (receive[n].lanes[lane].errs != 0)
+            lane_with_errors[n] = lane;
+        if (modules[n])
+          clear_counts(n);
+      end
+      sync_host();
+      wait_lclk(20);
+      for (int n = 0; n < 8; n++)
+        if (modules[n]) begin
+          snapshot_t result;
+          snapshot(n, lane_with_errors[n], result, STATUS_OK, 1 << 20);
+        end
+    endtask
+
+    // Drop counts and flags of every lane of each module, once the records have settled, so that
+    // they no longer change and the snapshots can go back to back.
+    task check_drops(input logic [7:0] modules);
+      request_entry command [8][16];
+      request_entry status [8][16];
+      for (int lane = 0; lane < 16; lane++)
+        for (int n = 0; n < 8; n++)
+          if (modules[n]) begin
+            write_reg(lane_address(n, REG_SNAPSHOT), lane, STATUS_OK, command[n][lane]);
+            read_reg(lane_address(n, REG_SNAP_STATUS), status[n][lane]);
+          end
+      sync_host();
+      for (int n = 0; n < 8; n++)
+        if (modules[n])
+          for (int lane = 0; lane < 16; lane++) begin
+            logic [31:0] value;
+            value = status[n][lane].answer[1];
+            expect_equal(value[31:16], receive[n].lanes[lane].drops,
+                         $sformatf("module %0d lane %0d drop count", n, lane));
+            expect_equal(value[6:4], {receive[n].lanes[lane].lock_lost, receive[n].lanes[lane].overflow,
+                                      receive[n].lanes[lane].state == LOCKED},
+                         $sformatf("module %0d lane %0d SNAP_STATUS flags", n, lane));
+          end
     endtask
 
     task send_raw(input logic [31:0] data, input bit sop);
@@ -118,6 +240,13 @@
     task test_rate_switch();
       snapshot_t result;
       power_on();
+
+      // stamps above 2^32 on every module
+      write(top_address(REG_TS_LOAD_LO), 32'h3C96_0000);
+      write(top_address(REG_TS_LOAD_HI), 32'h0000_00A5);
+      sync_host();
+      new_epoch();
+      wait_lclk(20);
       calibrate(3);
       loop_and_bring_up(8'hFF, mixed);
       for (int n = 0; n < 8; n++)
@@ -136,6 +265,9 @@
         check_log_exact(n);
         check_lane(n, (5 * n + 2) % 16);
       end
+
+      clear_after_traffic(8'hFF);
+      walking_turns(8'hFF);
     endtask
 
     // MARGIN SWEEP
@@ -149,9 +281,11 @@
     task watch_sweep(input int n, input logic [8:0] operating, output longint start_edge);
       wait ({ctl_phase[n], ctl_vref[n]} != operating);
       start_edge = lclk_edges;
-      model_hold[0] = 1;
-      model_hold[1] = 1;
+      foreach (model_hold[i])
+        model_hold[i] = 1;
     endtask
+
+    localparam logic [7:0] BURST_MODULES = 8'h5A;
 
     task test_margin_sweep();
       logic [8:0]   operating;
@@ -167,11 +301,11 @@
       power_on();
       calibrate(3);
       dead_lanes[1] = 16'h0040;
-      loop_and_bring_up(8'h03, prbs31_all);
+      loop_and_bring_up(8'hFF, prbs31_all);
       operating = {5'd20, 4'd9};
       write(top_address(REG_OPERATING_POINT + 0), 32'h0000_0914);
       write(top_address(REG_OPERATING_POINT + 1), 32'h0000_0914);
-      write(top_address(REG_SWEEP_MODULES), 32'h03);
+      write(top_address(REG_SWEEP_MODULES), 32'hFF);
       write(top_address(REG_SWEEP_RANGE), {4'h0, 4'd7, 4'h0, 4'd5, 3'h0, 5'd4, 3'h0, 5'd2});
       write(top_address(REG_SWEEP_TIMING), {16'(SWEEP_SETTLE), 16'(SWEEP_DWELL)});
       sync_host();
@@ -187,6 +321,12 @@
       point_lanes[1][point_index(2, 7)] = 16'hFF00;
       point_kind[1][point_index(3, 5)] = POINT_ONE_BIT;
       point_lanes[1][point_index(3, 5)] = 16'hFFFF;
+      for (int n = 2; n < 8; n++) begin
+        point_kind[n][point_index(2 + n % 3, 5 + n % 2)] = POINT_CLOSED;
+        point_lanes[n][point_index(2 + n % 3, 5 + n % 2)] = 16'h0F0F << (n % 4);
+        point_kind[n][point_index(4 - n % 3, 7)] = POINT_ONE_BIT;
+        point_lanes[n][point_index(4 - n % 3, 7)] = 16'hFFFF;
+      end
 
       sprinkle(0, 5, 6, 23);
       sprinkle(1, 5, 6, 23);
@@ -224,8 +364,8 @@
       expect_equal(value[15:8], 0, "SWEEP_STATUS modules skipped");
       expect_equal({ctl_phase[0], ctl_vref[0]}, operating, "module 0 phy_ctl after the sweep");
       expect_equal({ctl_phase[1], ctl_vref[1]}, operating, "module 1 phy_ctl after the sweep");
-      model_hold[0] = 0;
-      model_hold[1] = 0;
+      foreach (model_hold[i])
+        model_hold[i] = 0;
       read_value(top_address(REG_LOG_COUNT + 0), value);
       expect_equal(value, count_before[0], "module 0 records after the sweep");
       read_value(top_address(REG_LOG_COUNT + 1), value);
@@ -233,7 +373,7 @@
 
       // maps: a lane that lost lock at a closed point cannot lock again while every word has an
       // error, so a marginal point right after a closed one reads 255 too
-      for (int n = 0; n < 2; n++) begin
+      for (int n = 0; n < 8; n++) begin
         bit locked [16];
         int low_count [16][3][3];
         int high_count [16][3][3];
@@ -274,12 +414,31 @@
       expect_equal(result.locked, 0, "dead lane 6 of module 1 locked after the sweep");
       rebase_bits(0, 0);
       rebase_bits(1, 0);
+      rebase_bits(4, 0);
       sprinkle(0, 10, 4, 19);
       settle_records();
       check_log_exact(0);
       check_log_exact(1);
       check_lane(0, 9);
       check_lane(1, 12);
+
+      // a burst on every lane of every module: the arbiter takes one record a cycle and drops the
+      // rest, so that each lane's drop count passes 1024
+      clear_log(8'hFF);
+      sync_host();
+      for (int n = 1; n < 8; n++)
+        if (BURST_MODULES[n])
+          burst_words[n] = 1200;
+      settle_records();
+      for (int n = 0; n < 8; n++) begin
+        logic [31:0] value;
+        if (!BURST_MODULES[n])
+          continue;
+        read_value(top_address(REG_LOG_COUNT + n), value);
+        expect_equal(value, receive[n].logged.size() - logs[n].first, $sformatf("module %0d LOG_COUNT after the burst", n));
+      end
+      check_drops(BURST_MODULES);
+      check_lane(4, 5);
     endtask
 
     // LOG READ-BACK

@@ -255,12 +255,14 @@ module d2d_bist_tb;
   logic [15:0]  point_lanes [8][512];
   logic [255:0] tx_last [8];
   int           tx_same [8];
+  int           burst_words [8];
   real          rclk_phase [8];
 
   initial begin
     foreach (link[i]) begin
       link[i] = LINK_PARTNER;
       rclk_run[i] = 1;
+      burst_words[i] = 0;
       blank[i] = 0;
       near_end[i] = 0;
       model_hold[i] = 0;
@@ -495,6 +497,12 @@ module d2d_bist_tb;
     if (error_at[n].exists(rx_sent[n])) begin
       word ^= error_at[n][rx_sent[n]];
       error_at[n].delete(rx_sent[n]);
+    end
+    // a burst puts one wrong bit on every lane of each word
+    if (burst_words[n] > 0) begin
+      for (int lane = 0; lane < 16; lane++)
+        word[16 * lane + int'((rx_sent[n] + lane) % 16)] ^= 1'b1;
+      burst_words[n]--;
     end
     for (int lane = 0; lane < 16; lane++)
       if (dead_lanes[n][lane] || blank[n])

@@ -422,6 +422,7 @@ package d2d_model_pkg;
         lanes[i].clear_counts();
         pending[i] = 0;
       end
+      arbiter_last = 15;
     endfunction
 
     // Records enter a one-deep slot per lane, and one slot a cycle moves on in round-robin order.
