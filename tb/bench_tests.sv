@@ -202,15 +202,19 @@
         end
     endtask
 
-    // Drop counts and flags of every lane of each module, once the records have settled, so that
-    // they no longer change and the snapshots can go back to back.
-    task check_drops(input logic [7:0] modules);
+    // Counts, flags and drops of every lane of each module, once they no longer change, so that the
+    // snapshots can go back to back. With counts the low word of the bit count is read too.
+    task check_settled(input logic [7:0] modules, input bit counts = 0);
       request_entry command [8][16];
+      request_entry bits [8][16];
       request_entry status [8][16];
       for (int lane = 0; lane < 16; lane++)
         for (int n = 0; n < 8; n++)
           if (modules[n]) begin
             write_reg(lane_address(n, REG_SNAPSHOT), lane, STATUS_OK, command[n][lane]);
+            if (counts) begin
+              read_reg(lane_address(n, REG_SNAP_BITS_LO), bits[n][lane]);
+            end
             read_reg(lane_address(n, REG_SNAP_STATUS), status[n][lane]);
           end
       sync_host();
@@ -224,6 +228,10 @@
             expect_equal(value[6:4], {receive[n].lanes[lane].lock_lost, receive[n].lanes[lane].overflow,
                                       receive[n].lanes[lane].state == LOCKED},
                          $sformatf("module %0d lane %0d SNAP_STATUS flags", n, lane));
+            if (counts) begin
+              expect_equal(bits[n][lane].answer[1], receive[n].lanes[lane].bits & 32'hFFFF_FFFF,
+                           $sformatf("module %0d lane %0d SNAP_BITS_LO", n, lane));
+            end
           end
     endtask
 
@@ -437,7 +445,7 @@
         read_value(top_address(REG_LOG_COUNT + n), value);
         expect_equal(value, receive[n].logged.size() - logs[n].first, $sformatf("module %0d LOG_COUNT after the burst", n));
       end
-      check_drops(BURST_MODULES);
+      check_settled(BURST_MODULES);
       check_lane(4, 5);
     endtask
 
@@ -839,40 +847,59 @@
       check_log_exact(3);
       check_log_exact(4);
       check_lane(3, 11);
+
+      // every module's RCLK stops, and each module shows idle until it runs again
+      foreach (rclk_run[n])
+        rclk_run[n] = 0;
+      wait_lclk(60);
+      read_value(top_address(REG_TOP_STATUS), value);
+      expect_equal(value[7:0], 8'hFF, "TOP_STATUS RX_IDLE with every RCLK stopped");
+      foreach (rclk_run[n])
+        rclk_run[n] = 1;
+      wait_lclk(60);
+      read_value(top_address(REG_TOP_STATUS), value);
+      expect_equal(value[7:0], 8'h00, "TOP_STATUS RX_IDLE with every RCLK running");
     endtask
 
     // SATURATION AND TIMESTAMP WRAP
     localparam longint PRESET_VALUE = 64'h0000_FFFF_FFFF_FFFF - 16 * 150 - 5;
+
+    localparam logic [7:0] OVERFLOW_MODULES = 8'h51;
 
     task test_saturation();
       snapshot_t result;
       longint    stamp;
       power_on();
       calibrate(3);
-      remote_loopback(8'h40, 1);
-      quiet_begin(6);
-      for (int lane = 0; lane < 16; lane++)
-        set_lane(6, lane, PAT_PRBS31);
-      start_generators(6);
-      apply(6);
-      write(lane_address(6, REG_PRESET_LO), PRESET_VALUE[31:0]);
-      write(lane_address(6, REG_PRESET_HI), {16'h0, PRESET_VALUE[47:32]});
-      write(lane_address(6, REG_COMMAND), 32'h6, STATUS_OK);
-      foreach (receive[6].lanes[lane])
-        receive[6].lanes[lane].preset_counts(PRESET_VALUE);
-      quiet_end(6);
-      clear_log(8'h40);
+      remote_loopback(OVERFLOW_MODULES, 1);
+      for (int n = 0; n < 8; n++)
+        blank[n] |= OVERFLOW_MODULES[n];
+      wait_lclk(12);
+      for (int n = 0; n < 8; n++)
+        if (OVERFLOW_MODULES[n]) begin
+          for (int lane = 0; lane < 16; lane++)
+            set_lane(n, lane, PAT_PRBS31);
+          start_generators(n);
+          apply(n);
+          write(lane_address(n, REG_PRESET_LO), PRESET_VALUE[31:0]);
+          write(lane_address(n, REG_PRESET_HI), {16'h0, PRESET_VALUE[47:32]});
+          write(lane_address(n, REG_COMMAND), 32'h6, STATUS_OK);
+          foreach (receive[n].lanes[lane])
+            receive[n].lanes[lane].preset_counts(PRESET_VALUE);
+        end
+      sync_host();
+      for (int n = 0; n < 8; n++)
+        if (OVERFLOW_MODULES[n])
+          quiet_end(n);
+      clear_log(OVERFLOW_MODULES);
       sync_host();
       sprinkle(6, 10, 30, 9, 1);
       wait_words(6, 60);
       check_lane(6, 2);
       wait_words(6, 200);
-      for (int lane = 0; lane < 16; lane += 5) begin
-        snapshot(6, lane, result);
-        expect_equal(result.overflow, 1, $sformatf("module 6 lane %0d OVERFLOW", lane));
-      end
       settle_records();
       check_log_exact(6);
+      check_settled(OVERFLOW_MODULES, 1);
 
       // the timestamp wraps, and every log counts the wrap
       write(top_address(REG_TS_LOAD_LO), 32'hFFFF_F830);
@@ -882,6 +909,7 @@
       wait_lclk(20);
       calibrate(3);
       sprinkle(6, 10, 40, 41, 1);
+      sprinkle(0, 10, 40, 41, 1);
       read_timestamp(stamp);
       wait_lclk(int'(64'h100_0000_0000 - stamp) + 100);
       foreach (logs[n])
@@ -947,6 +975,21 @@
       logic [31:0]  value;
       power_on();
       calibrate(3);
+
+      // each RW register reads back twice, with other data on the bus in between, on every module
+      for (int n = 0; n < 8; n++) begin
+        write(lane_address(n, REG_USER_WORD), 32'h0000_3C00 | n);
+        write(lane_address(n, REG_PRESET_LO), 32'hC3A5_0000 | n);
+        write(lane_address(n, REG_PRESET_HI), 32'h0000_5A00 | n);
+      end
+      for (int k = 0; k < 2; k++)
+        for (int n = 0; n < 8; n++) begin
+          read_reg(lane_address(n, REG_USER_WORD), entry);
+          read_reg(lane_address(n, REG_PRESET_LO), entry);
+          read_reg(lane_address(n, REG_PRESET_HI), entry);
+          read_reg(lane_address(n, REG_CONTROL), entry);
+        end
+      sync_host();
       remote_loopback(8'h03, 1);
 
       // every pattern code on module 0
@@ -1012,33 +1055,55 @@
       check_log_exact(1);
       check_lane(0, 9);
 
-      // near-end loopback on module 4, with no PHY behind it
-      write(lane_address(4, REG_CONTROL), 32'h2);
-      write(lane_address(4, REG_CONTROL), 32'h6);
-      for (int lane = 0; lane < 16; lane++)
-        set_lane(4, lane, PAT_PRBS15);
+      // LOOPBACK without RX_RESET must not reach the receive clock root
+      for (int n = 2; n < 8; n++)
+        write(lane_address(n, REG_CONTROL), 32'h4);
       sync_host();
-      receive[4].reset_receive();
-      near_end[4] = 1;
-      receive[4].near_switch = 1;
-      capture_config(4);
-      for (int lane = 0; lane < 16; lane++)
-        tx_start_pending[4][lane] = 1;
-      write(lane_address(4, REG_CONTROL), 32'h5);
+      wait_lclk(10);
+      for (int n = 2; n < 8; n++) begin
+        read_value(lane_address(n, REG_STATUS), value);
+        expect_equal(value[2], 0, $sformatf("module %0d STATUS.LOOPBACK_ON without RX_RESET", n));
+        write(lane_address(n, REG_CONTROL), 32'h0);
+      end
+
+      // near-end loopback on modules 2 and 4, with no PHY behind them
+      for (int n = 2; n <= 4; n += 2) begin
+        write(lane_address(n, REG_CONTROL), 32'h2);
+        write(lane_address(n, REG_CONTROL), 32'h6);
+        for (int lane = 0; lane < 16; lane++)
+          set_lane(n, lane, PAT_PRBS15);
+      end
+      sync_host();
+      for (int n = 2; n <= 4; n += 2) begin
+        receive[n].reset_receive();
+        near_end[n] = 1;
+        receive[n].near_switch = 1;
+        capture_config(n);
+        for (int lane = 0; lane < 16; lane++)
+          tx_start_pending[n][lane] = 1;
+        write(lane_address(n, REG_CONTROL), 32'h5);
+      end
+      quiet_end(2);
       quiet_end(4);
       wait_lclk(40);
-      read_value(lane_address(4, REG_STATUS), value);
-      expect_equal(value[2], 1, "module 4 STATUS.LOOPBACK_ON");
-      expect_equal(value[0], 1, "module 4 STATUS.RX_ACTIVE");
-      clear_log(8'h10);
-      inject_bit[4] = 3;
-      inject_expected[4][6] = 1;
-      write(lane_address(4, REG_INJECT), 32'h0003_0040);
+      for (int n = 2; n <= 4; n += 2) begin
+        read_value(lane_address(n, REG_STATUS), value);
+        expect_equal(value[2], 1, $sformatf("module %0d STATUS.LOOPBACK_ON", n));
+        expect_equal(value[0], 1, $sformatf("module %0d STATUS.RX_ACTIVE", n));
+      end
+      clear_log(8'h14);
+      for (int n = 2; n <= 4; n += 2) begin
+        inject_bit[n] = n - 1;
+        inject_expected[n][n + 2] = 1;
+        write(lane_address(n, REG_INJECT), {12'h0, 4'(n - 1), 16'h1 << (n + 2)});
+      end
       sync_host();
       settle_records();
-      check_log_exact(4);
-      snapshot(4, 6, result, STATUS_OK, 40);
-      expect_equal(result.errs, 1, "module 4 lane 6 errors in near-end loopback");
+      for (int n = 2; n <= 4; n += 2) begin
+        check_log_exact(n);
+        snapshot(n, n + 2, result, STATUS_OK, 40);
+        expect_equal(result.errs, 1, $sformatf("module %0d lane %0d errors in near-end loopback", n, n + 2));
+      end
 
       // register access rules
       read_reg(16'h9000, entry, STATUS_BAD_ADDRESS);
