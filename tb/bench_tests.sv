@@ -176,6 +176,7 @@
         for (int n = 0; n < 8; n++)
           if (modules[n]) begin
             check_log_exact(n);
+            lag_spread(n);
             check_lane(n, (n + 7 * turn) % 16);
           end
       end
@@ -921,18 +922,39 @@
       check_log_exact(0);
     endtask
 
+    // At one rate the lag is fixed by the clock phases, so stamp minus formed count is one value
+    // within the specification's range of four, whatever the deskew. A spread of one cycle is
+    // allowed for the synchronizer, and a low stamp bit that depends on a high one shows as two.
+    task lag_spread(input int n);
+      longint lowest;
+      longint highest;
+      lowest = 64'sd1 <<< 60;
+      highest = -(64'sd1 <<< 60);
+      for (int k = logs[n].first; k < receive[n].logged.size(); k++) begin
+        longint lag;
+        lag = receive[n].logged[k].stamp - receive[n].logged[k].lclk_formed;
+        lowest = (lag < lowest) ? lag : lowest;
+        highest = (lag > highest) ? lag : highest;
+      end
+      expect_range(highest - lowest, 0, 1, $sformatf("module %0d spread of stamp lag", n));
+    endtask
+
     // LATENCY
     task test_latency();
       int          deskew [16];
-      longint      lowest;
-      longint      highest;
-      error_record record;
       for (int lane = 0; lane < 16; lane++) begin
         deskew[lane] = lane % 8;
         lane_delay[0][lane] = (3 * lane) % 8;
         lane_delay[7][lane] = (5 * lane + 1) % 8;
       end
       power_on();
+
+      // stamps above 2^32, with both values of every low bit
+      write(top_address(REG_TS_LOAD_LO), 32'h0F0F_0000);
+      write(top_address(REG_TS_LOAD_HI), 32'h0000_005B);
+      sync_host();
+      new_epoch();
+      wait_lclk(20);
       calibrate(6);
       remote_loopback(8'h81, 1);
       bring_up(0, mixed, deskew);
@@ -949,20 +971,8 @@
       check_log_exact(0);
       check_log_exact(7);
 
-      // The lag itself is fixed by the clock phases here, so stamp minus formed count is one value
-      // within the specification's range of four, whatever the deskew.
-      for (int n = 0; n < 8; n += 7) begin
-        lowest = 64'sd1 <<< 60;
-        highest = -(64'sd1 <<< 60);
-        for (int k = logs[n].first; k < receive[n].logged.size(); k++) begin
-          longint lag;
-          record = receive[n].logged[k];
-          lag = record.stamp - record.lclk_formed;
-          lowest = (lag < lowest) ? lag : lowest;
-          highest = (lag > highest) ? lag : highest;
-        end
-        expect_range(highest - lowest, 0, 3, $sformatf("module %0d spread of stamp lag over deskew", n));
-      end
+      lag_spread(0);
+      lag_spread(7);
     endtask
 
     // PATTERNS, LOOPBACK AND PACKET HANDLING
