@@ -92,7 +92,7 @@
     },
     {
       "port": "shclk",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     }
   ],

@@ -672,6 +672,7 @@
     task test_reset_rx();
       request_entry entry;
       snapshot_t    result;
+      logic [31:0]  value;
       power_on();
       calibrate(3);
       loop_and_bring_up(8'h0F, mixed);
@@ -703,6 +704,41 @@
         check_log_exact(n);
       check_lane(1, 9);
       check_lane(0, 9);
+
+      // TEST MODE
+      // SHCLK drives every clock root and the resets are held off, so a receive reset or a reset
+      // pin asserted in test mode leaves every receive side running and the registers as written.
+      // The mode is entered with SHCLK low, so that no root sees a short pulse.
+      stop_generator_check();
+      shclk_run = 1;
+      sync_host();
+      @(negedge shclk);
+      #1.0;
+      test_mode = 1;
+      repeat (4)
+        @(negedge shclk);
+      for (int n = 0; n < 8; n++)
+        write(lane_address(n, REG_CONTROL), part_regs[n].control | 32'h2);
+      sync_host();
+      repeat (8)
+        @(negedge shclk);
+      read_value(top_address(REG_TOP_STATUS), value);
+      expect_equal(value[15:0], 16'hFF00, "TOP_STATUS RX_ACTIVE and RX_IDLE after RX_RESET in test mode");
+      write_reg(lane_address(4, REG_SNAPSHOT), 32'h3, STATUS_OK, entry);
+      sync_host();
+      lrst_n = 0;
+      sbrst_n = 0;
+      repeat (4)
+        @(negedge shclk);
+      lrst_n = 1;
+      sbrst_n = 1;
+      repeat (4)
+        @(negedge shclk);
+      read_reg(lane_address(1, REG_CONTROL), entry);
+      read_reg(lane_address(6, REG_CONTROL), entry);
+      read_reg(top_address(REG_SWEEP_TIMING), entry);
+      read_value(top_address(REG_TOP_STATUS), value);
+      expect_equal(value[15:0], 16'hFF00, "TOP_STATUS RX_ACTIVE and RX_IDLE after lrst_n in test mode");
     endtask
 
     // BOTH RESETS TOGETHER

@@ -24,8 +24,10 @@ module d2d_bist_tb;
   // CLOCKS
   logic       tclk_hi = 0;
   logic       tclk_lo = 0;
-  logic       sbclk = 0;
+  logic       sbclk_pll = 0;
+  logic       sbclk;
   logic       shclk = 0;
+  bit         shclk_run = 0;
   logic [7:0] rclk = 0;
   logic       rate_lo = 0;
 
@@ -46,8 +48,14 @@ module d2d_bist_tb;
 
   initial begin
     #0.097;
-    forever #(sb_half) sbclk = ~sbclk;
+    forever #(sb_half) sbclk_pll = ~sbclk_pll;
   end
+
+  initial
+    forever begin
+      #5.0;
+      shclk = shclk_run ? ~shclk : 1'b0;
+    end
 
   function automatic realtime current_period();
     return rate_lo ? 2.0 * lo_half : 2.0 * hi_half;
@@ -57,6 +65,9 @@ module d2d_bist_tb;
   logic        lrst_n = 0;
   logic        sbrst_n = 0;
   logic        test_mode = 0;
+
+  // In test mode SHCLK is the sideband clock root, so the host runs on it too.
+  assign sbclk = test_mode ? shclk : sbclk_pll;
   logic        scan_en = 0;
   logic [39:0] scan_in = '0;
   logic [39:0] scan_out;
