@@ -29,7 +29,7 @@ build/%/5_cts.md5: build/%/4_place.odb flow/cts.tcl $(SCENE_SCRIPTS) $(COMMON) F
 build/%/6_grt.md5: build/%/5_cts.odb flow/global_route.tcl $(SCENE_SCRIPTS) $(COMMON) FORCE ; $(call stamp,$*)
 build/%/7_route.md5: build/%/6_grt.odb flow/route.tcl $(SCENE_SCRIPTS) $(COMMON) FORCE ; $(call stamp,$*)
 build/%/8_final.md5: build/%/7_route.odb flow/finish.tcl $(SCENE_SCRIPTS) $(COMMON) FORCE ; $(call stamp,$*)
-build/d2d_bist/5_cts.md5: $(VIEWS)/lane_partition_ff.lib
+build/d2d_bist/5_cts.md5: $(VIEWS)/lane_partition_ff.lib flow/d2d_bist/clock_trunk.tcl
 
 build/%/5_cts.odb: build/%/5_cts.md5
 	@echo "$*: clock tree"

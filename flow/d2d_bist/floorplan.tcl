@@ -178,6 +178,28 @@ foreach name {tclk_hi rate_lo tclk_lo} offset {-1 0 1} {
     -force_to_die_boundary
 }
 
+# LCLK ROOT
+# The clock switch and the test mux stand in the port strip at the PLL
+# clock pins, and LCLK runs up the channel between u_module3 and u_module4
+# to the trunk. Left free, the placer pulls them to the north band after the
+# registers, and the PLL clock then runs the die's height up and LCLK back
+# down, about 100 ps of insertion.
+set root_region [odb::dbRegion_create $block lclk_root]
+$root_region setRegionType INCLUSIVE
+set root_half_width 12.0
+odb::dbBox_create $root_region \
+  [ord::microns_to_dbu [expr {$clock_x - $root_half_width}]] [ord::microns_to_dbu $core_margin_y] \
+  [ord::microns_to_dbu [expr {$clock_x + $root_half_width}]] [ord::microns_to_dbu [expr {$core_margin_y + $strip_height}]]
+set root_group [odb::dbGroup_create $root_region lclk_root]
+set root_cells 0
+foreach inst [$block getInsts] {
+  if {[regexp {^(u_lclk_switch|u_test_mux_lclk)\.} [$inst getName]]} {
+    $root_group addInst $inst
+    incr root_cells
+  }
+}
+puts "lclk root: $root_cells cells in the port strip at x $clock_x"
+
 # The sideband, the top's own scan chains, test clock and reset pins at the
 # north centre, above the shared logic.
 set north_names {}
