@@ -103,8 +103,12 @@ $(VIEWS)/lane_partition.lef $(VIEWS)/lane_partition_ss.lib &: build/lane_partiti
 	@$(call view,TT)
 
 # PICTURES
-# The picture is cut to 16 colours to stay small in the repository.
-doc/images/%.png: build/%/4_place.def flow/image.tcl
+# The picture shows the routed layout once there is one, else the placed
+# one, cut to 16 colours to stay small in the repository.
+picture_def = $(firstword $(wildcard build/$(1)/8_final.def) build/$(1)/4_place.def)
+
+.SECONDEXPANSION:
+doc/images/%.png: $$(call picture_def,$$*) flow/image.tcl
 	@echo "$*: picture"
 	@$(call stage_env,$*) DEF_FILE=$< IMAGE_FILE=build/$*/$*.png QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_splash -exit flow/image.tcl > build/$*/logs/image.log 2>&1
