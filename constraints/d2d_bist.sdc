@@ -108,8 +108,34 @@ if {$mode eq "SHIFT"} {
   port_delay output LCLK [expr {0.65 * $link_period}] [get_ports phy_tx_m*]
 
   # PHY receive
+  # RCLKn clocks no register of the top, so its mean arrival would fall back
+  # to the rclkN pin edge, and every phy_rx input would miss hold by the
+  # partition's own RCLK insertion. Behind the tree the delays count from
+  # the receive registers instead, midway between the shortest and longest
+  # latency to them, the partition's insertion from its view included. Where
+  # the flow has loaded both corners of the mode, the slow one is taken, so
+  # that setup is not judged against a latency that mixes the corners.
+  proc receive_arrival {clock mode} {
+    if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+      return 0.0
+    }
+    set_propagated_clock [get_clocks $clock]
+    set scenes {}
+    if {[info commands ::sta::scenes] ne "" && "${mode}_SS" in [lmap scene [sta::scenes] {$scene name}]} {
+      set scenes [list -scenes ${mode}_SS]
+    }
+    sta::with_output_to_variable text {
+      report_clock_latency -clock [get_clocks $clock] -include_internal_latency -digits 3 {*}$scenes
+    }
+    if {![regexp -line {^\s*(-?[0-9.]+)\s+(-?[0-9.]+) latency$} $text -> early late]} {
+      error "receive_arrival: no latency reported for $clock"
+    }
+    return [expr {($early + $late) / 2}]
+  }
   for {set module 0} {$module < 8} {incr module} {
-    port_delay input RCLK$module [expr {0.60 * $link_period}] [get_ports phy_rx_m$module*]
+    set reference [receive_arrival RCLK$module $mode]
+    set_input_delay -clock RCLK$module -max [expr {0.60 * $link_period + $reference}] [get_ports phy_rx_m$module*]
+    set_input_delay -clock RCLK$module -min $reference [get_ports phy_rx_m$module*]
   }
 
   # Phase and Vref
@@ -134,11 +160,13 @@ if {$mode eq "SHIFT"} {
   set_output_delay -clock LCLK -min 0 [get_ports scan_out*]
 
   # A netlist from before the scan swap has no chains, and there the bounds
-  # would match no path.
+  # would match no path. A partition's chain leaves its view from the lclk
+  # pin with the partition's insertion counted as data, so the outputs get
+  # the 380 ps insertion limit on top of the period.
   if {[llength [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*"]]} {
     set_max_delay $link_period -ignore_clock_latency -from [get_ports scan_in*]
     set_false_path -hold -from [get_ports scan_in*]
-    set_max_delay $link_period -ignore_clock_latency -to [get_ports scan_out*]
+    set_max_delay [expr {$link_period + 380}] -ignore_clock_latency -to [get_ports scan_out*]
     set_false_path -hold -to [get_ports scan_out*]
   }
 }

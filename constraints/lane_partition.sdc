@@ -154,5 +154,5 @@ if {$mode ne "SHIFT"} {
   # The margin counts leave their receive registers straight to the pins and
   # are held from before win_done rises until the next window. The bound
   # less the output delay leaves them the budget of any top-facing output.
-  set_max_delay $hi_period -ignore_clock_latency -from [get_clocks RCLK_RX] -to [get_ports win_counts*]
+  set_max_delay $link_period -ignore_clock_latency -from [get_clocks RCLK_RX] -to [get_ports win_counts*]
 }
