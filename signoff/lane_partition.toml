@@ -21,3 +21,9 @@ model = ["tb/models/fakeram_256x64.sv"]
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
+
+# SCAN
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a lockup latch stands where a scan chain passes from one clock root to the next"
