@@ -15,9 +15,11 @@ d2d_bist_MACRO_LIBS_FF = $(SRAM_LIBS) $(VIEWS)/lane_partition_ff.lib
 $(VIEWS)/lane_partition_ff.lib $(VIEWS)/lane_partition_tt.lib: $(VIEWS)/lane_partition.lef ;
 
 # Tree targets by level: the skew the builder may spend, and the slew it
-# aims for at clock pins at SS, which leaves the 60 ps limit at TT.
+# aims for at clock pins at SS, which leaves the 60 ps limit at TT. The top's
+# column trees keep to 30 ps, because the spread of an SRAM's launching
+# registers bounds how close its clock pin can come to them.
 lane_partition_CTS = CTS_MAX_SKEW=40 CTS_MAX_SLEW=70
-d2d_bist_CTS = CTS_MAX_SKEW=60 CTS_MAX_SLEW=70
+d2d_bist_CTS = CTS_MAX_SKEW=30 CTS_MAX_SLEW=70
 
 # The partition keeps 8 ps of hold in hand for its wires at the top.
 backend_env = $(call stage_env,$(1)) LIBS_FAST="$(LIBS_FF)" MACRO_LIBS_FAST="$($(1)_MACRO_LIBS_FF)" \

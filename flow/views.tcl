@@ -29,8 +29,11 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
+# Extracted wires reach the timer only with -for_timing. Without it the
+# routed partition's views carried no wire delay, and its LCLK insertion read
+# 159 ps against 204 ps with its wires.
 if {$routed} {
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 } else {
   estimate_parasitics -placement
 }
