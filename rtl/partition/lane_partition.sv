@@ -76,20 +76,20 @@ module lane_partition #(
 
   // ROOT SELECT IN RESET
   // The constraints disable the gating checks on the receive root mux, as
-  // its select may only move while the receive reset is asserted.
-  // The check starts once lrst_n has been seen, since the flops run from
-  // their power-up values until then.
-  logic loopback_on_last;
-  logic lrst_seen = 1'b0;
+  // its select may only move while the receive side is held in reset. The
+  // check starts a cycle after the select itself was first reset, since the
+  // flops run from their power-up values until then.
+  logic       loopback_on_last;
+  logic [1:0] select_reset_seen = 2'b00;
 
   always_ff @(posedge lclk) begin
     loopback_on_last <= loopback_on;
-    lrst_seen <= lrst_seen | !lrst_n;
+    select_reset_seen <= {select_reset_seen[0], select_reset_seen[0] | !lrst_tree[0]};
   end
 
   property select_in_reset;
-    @(posedge lclk) disable iff (!lrst_n || !lrst_seen)
-      loopback_on != loopback_on_last |-> !rx_arst_n_q;
+    @(posedge lclk) disable iff (!select_reset_seen[1] || test_mode)
+      loopback_on != loopback_on_last |-> !rx_rst_sync;
   endproperty
   assert property (select_in_reset);
 
