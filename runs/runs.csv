@@ -25,3 +25,4 @@ partition-grt-1,lane_partition,global route (stopped on overflow),,,,32737 gcell
 partition-trial168,lane_partition,final (trial outline 168 x 63 um),-93.2,-11005.1,6.7,0,0,7764.7,77.1
 top-cts-1,d2d_bist,clock tree,-344.0,-11244.4,-258.8,,,7562.0,67.2
 partition-route-2,lane_partition,final (GDS),-11.1,-130.1,0.4,1 track on 1 edge,0,7720,76.8
+partition-signoff-1,lane_partition,sign-off (whole),-91.2,,8.6,0,0,7764.4,77.2
