@@ -175,7 +175,7 @@ signoff:
 	  $(SIGNOFF) run signoff/$$level.toml || failed="$$failed signoff:$$level"; \
 	done; \
 	for target in $(SIGNOFF_CHECKS); do \
-	  $(MAKE) $$target || failed="$$failed $$target"; \
+	  PENDING_STRICT=1 $(MAKE) $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"

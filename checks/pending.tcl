@@ -57,10 +57,18 @@ foreach key $failed {
     incr faults
   }
 }
+# A row under which nothing fails is stale. make signoff sets
+# PENDING_STRICT and fails on it; elsewhere, where a flow run may land a
+# few picoseconds apart from the one the row was written on, it is a note.
+set strict [expr {[info exists ::env(PENDING_STRICT)] && $::env(PENDING_STRICT) == 1}]
 foreach {row reason} $rows {
   if {[lsearch -exact $used $row] < 0} {
-    puts "FAIL $pending_file lists $row, under which nothing fails"
-    incr faults
+    if {$strict} {
+      puts "FAIL $pending_file lists $row, under which nothing fails"
+      incr faults
+    } else {
+      puts "note: $pending_file lists $row, under which nothing fails; remove the row"
+    }
   }
 }
 
