@@ -4,15 +4,44 @@ Design review
 The plan was reviewed twice before design work, against the requirements
 and the plan alone. Every finding was shown with a concrete failing case.
 Findings R1 to R12 come from the first review and C1 to C5 from the second,
-which took the plan with its fixes. No requirement was eased. A finding
-stays open until the test or run that covers it passes. Bench runs are
-named by their ``+test=`` argument and sign-off checks by their names in the
-sign-off command. No covering test or
-run has passed yet, so every row is open.
+which took the plan with its fixes. Row D1 was added during the design, for
+a timing exception that neither review covered. No requirement was eased.
+A finding stays open until the test or run that covers it passes. Bench
+runs are named by their ``+test=`` argument and sign-off checks by their
+names in the sign-off command. Run records are named as in ``runs/``.
+
+Where the table names the bench, it means the sign-off ``bench`` check on
+the RTL, which passes 26 of 26 items with all twelve runs at ``17e79d9``
+and later. Mutants and coverage were run at the top's configuration on the
+bench of ``ed0de40``:
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 32 9 30 16 8
+
+   * - check
+     - default draw
+     - ``--seed 2``
+   * - mutants caught, all
+     - 29 of 30
+     - 27 of 30
+   * - mutants caught, control logic
+     - 20 of 20
+     - 14 of 20
+   * - line coverage
+     - 98.2%
+     -
+   * - branch coverage
+     - 95.4%
+     -
+
+The partition's own draw, before the bench was widened to every module,
+caught 24 of 30 and 13 of 20 (``partition-signoff-1``). No whole sign-off
+run of the top exists yet, so every row that needs the top's layout is
+still open there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 28 20 8
 
    * - id
      - failing case
@@ -31,9 +60,18 @@ run has passed yet, so every row is open.
        ``alive`` and ``ack`` handshake. Valid and ready stay 0 until both
        sides are joined. The review also asked that a stopped RCLK hold its
        side in reset, which C3 replaced.
-     - ``reset_lrst``, ``reset_sbrst``, ``reset_rx``, ``resets_all``,
-       sign-off ``crossings``
-     - not yet run
+
+       The bench then found a fault of its own on ``lrst_n``. The record
+       FIFO's read side was reset two LCLK edges after its log writer, so
+       records formed while LCLK was stopped still reached the log, and
+       ``LOG_COUNT`` read 1 right after the reset. The read side now takes
+       its reset from the partition's ``lrst_n`` pin at the same edges as
+       the log writer (``7b7a1b8``).
+     - ``reset_lrst``, ``reset_sbrst``, ``reset_rx``, ``resets_all``; the
+       FIFO unit bench, 8 seeds; sign-off ``crossings`` 16 of 16 at the
+       partition (``partition-signoff-1``)
+     - passed on the RTL and at the partition; the top's ``crossings`` in
+       early runs only
    * - R2
      - One module's RCLK stops and a counter read waits for an answer
        forever. The register bus, decoder and sideband stall, and only
@@ -43,8 +81,8 @@ run has passed yet, so every row is open.
        exit and on ``APPLY``. ``COMMAND`` and ``SNAPSHOT`` complete with
        ``RX_UNAVAILABLE`` in reset, with RCLK idle, or after 256 LCLK
        cycles. The sequencer skips an idle module.
-     - ``rclk_stop``
-     - not yet run
+     - ``rclk_stop``, with every RCLK stopped in turn (``c5a2ee0``)
+     - passed on the RTL
    * - R3
      - ``phy_tx`` gets 213 ps from the top's LCLK mean, which leaves out the
        partitions' registers, so a partition clocked 60 ps late passes alone
@@ -57,9 +95,13 @@ run has passed yet, so every row is open.
        every PHY port, and a pending row starting with ``tool:`` where the
        sign-off command cannot judge a budget across the boundary. C5 is
        still open on the same ports.
-     - flat timing script (SS and FF, HI and LO), sign-off ``slack`` at
-       the top
-     - not yet run
+     - ``flat-timing`` (SS and FF, HI, LO and SHIFT) on the routed
+       partition and the top's first tree; sign-off ``slack`` at the
+       partition (``partition-signoff-1``)
+     - open. Flat timing misses ``phy_tx`` setup by 16.4 ps (HI, SS),
+       ``phy_tx`` hold by 52.6 ps and ``phy_ctl`` hold by 30.1 ps (FF), and
+       ``phy_rx`` hold by 24.3 ps (SHIFT, FF), all listed in
+       ``signoff/pending``. The top's ``slack`` is not run.
    * - R4
      - At FF an SRAM input needs (28 + s) / 15 hold buffers, with s the
        SRAM clock's lateness against its wrapper registers. Over the 120 ps
@@ -67,9 +109,15 @@ run has passed yet, so every row is open.
        inputs.
      - serious
      - SRAM clock pins hang on their wrapper registers' branch, within
-       15 ps. Three buffers per input are budgeted in the top's area.
-     - SRAM clock skew script, hold-buffer count in the run record
-     - not yet run
+       15 ps. Three buffers per input are budgeted in the top's area. Each
+       SRAM clock pin now has a leaf buffer of its own, sized for the
+       least offset (``8dd943f``).
+     - ``check-clocks`` item ``sram_offset``; hold-buffer count in the run
+       record
+     - open. The offset was 72.7 ps on the first tree (``top-cts``) and is
+       15.2 ps on the trunk tree of ``8dd943f`` with placement estimates,
+       against 15 ps. No run record gives a hold-buffer count on the trunk
+       tree yet.
    * - R5
      - M5 and M7 both run vertically, so M5 straps over the SRAMs never
        meet M7 and the SRAMs' M4 supply pins are off the grid. Fed from M6
@@ -77,18 +125,26 @@ run has passed yet, so every row is open.
      - serious
      - Horizontal M6 straps at 8 um pitch or less over the SRAM columns and
        the top's logic, with M6-to-M7 vias at the deck's cut pitch.
-     - sign-off ``grid`` and ``ir`` at the top, CI check for unconnected
-       supplies
-     - not yet run
+     - sign-off ``grid`` and ``ir``; ``check-flow`` for unconnected
+       supplies, seen failing on a cell whose VDD pin was taken off its
+       net (``a8f97b2``)
+     - open at the top, where ``grid`` and ``ir`` have not run. At the
+       partition ``grid`` passes 7 of 7 and ``ir`` 2 of 2
+       (``partition-signoff-1``).
    * - R6
      - With 8 checkers the second pass writes all 512 map words again and
        erases lanes 0 to 7, since the SRAMs have no write mask.
      - serious if ``CHECKERS`` < 16
      - The sequencer reads each point back and replaces only the current
-       pass's lanes.
-     - ``margin_sweep`` at the chosen ``CHECKERS``, and a partition run at
-       8 if 16 is not chosen
-     - not yet run
+       pass's lanes. The branch exists in ``margin_sequencer`` and is built
+       only below 16 checkers.
+     - ``CHECKERS`` is 16 (``sizing``). The partition unit bench also runs
+       at 8 checkers on pass 1 (``8ab2b29``). No bench of the top at 8
+       checkers is committed, since ``tests/unit/top`` holds only the
+       ``lclk_switch`` bench.
+     - not applicable at 16 checkers. The read-modify-write is not
+       simulated, and its read states are among the lines that coverage
+       leaves uncovered.
    * - R7
      - The timer has no data-path-only max delay and stops on it. A bound
        of one HI period plus capture skew lets a synchronizer see two Gray
@@ -96,17 +152,26 @@ run has passed yet, so every row is open.
      - moderate
      - ``set_max_delay -ignore_clock_latency`` with ``set_false_path
        -hold``, Gray buses bounded by half the HI period less the capture
-       skew, shared between the levels.
-     - sign-off ``crossings`` and ``constrained``, the early run in CI
-     - not yet run
+       skew, shared between the levels. The bounds (273.3 ps in the
+       partition, 213.3 ps for the sideband FIFOs) are derived in *Timing
+       budgets*, section Crossing bounds.
+     - sign-off ``crossings`` and ``constrained``; the early runs
+       (*Timing budgets*, section Checks run)
+     - passed in the early runs of both levels and at the partition in
+       ``partition-signoff-1`` (``crossings`` 16 of 16, ``constrained``
+       26 of 26). The top's whole run is not done.
    * - R8
      - A top chain shifting from an SBCLK-root flip-flop into an LCLK-root
        one misses hold by hundreds of ps in SHIFT at FF.
      - moderate
      - Chains are ordered by clock root with a lockup latch at each change
-       of root.
-     - sign-off ``slack`` in SHIFT at FF, scan shift simulation
-     - not yet run
+       of root. The stitch script (``flow/scan_chains.tcl``) does so by
+       location after global placement.
+     - ``scan-shift`` at both levels; sign-off ``slack`` in SHIFT at FF
+     - passed at the partition, where SHIFT hold at FF meets in
+       ``partition-signoff-1``. The scan shift simulation passes at both
+       levels (*Project checks*, section Layout checks on the current
+       databases). The top's ``slack`` is not signed off.
    * - R9
      - The bit count wraps after 3.3 h at HI while the error count does
        not, the timestamp wraps every 12 minutes, and a split carry lets a
@@ -115,8 +180,9 @@ run has passed yet, so every row is open.
      - A lane's two counts saturate together with a sticky ``OVERFLOW``, a
        snapshot takes both halves from one cycle, and each log counts
        timestamp wraps.
-     - ``saturation``
-     - not yet run
+     - ``saturation``, with overflow checked on every lane of three
+       modules
+     - passed on the RTL
    * - R10
      - A design that stamps at stage 8 passes a bench check of "within 6",
        because the synchronized stamp is already 2 to 3 cycles stale.
@@ -124,23 +190,29 @@ run has passed yet, so every row is open.
      - The specification states the stamp's lag range, an assertion in
        ``lane_checker`` holds the stage count, and the bench checks every
        stamp against the range.
-     - ``latency``, and the assertion in every run that logs records
-     - not yet run
+     - the ``record_depth`` assertion in ``lane_checker``, in every run,
+       which an added pipeline stage fails (``adb76a1``); ``latency``, which
+       also judges the spread of stamp lag from a timestamp above 2^32
+       (``f4ca25e``)
+     - passed on the RTL
    * - R11
      - At a closed-eye point every lane errs in every cycle, and a 256-entry
        log is overwritten in 171 ns.
      - moderate
      - No records and held counters during a sweep (see C2).
-     - ``margin_sweep``
-     - not yet run
+     - ``margin_sweep``, on all eight modules
+     - passed on the RTL
    * - R12
      - A repair buffer placed in a 6 um channel lands in a row with no tap
        cell and fails placement.
      - moderate
      - Hard placement blockages over every channel, clock-pin buffers in
        the south strip, clock nets across the partitions on M7.
-     - floorplan check script, sign-off ``placement``
-     - not yet run
+     - ``check-floorplan`` items ``keepouts`` and ``channels``, seen failing
+       in the case ``floorplan_channel_cell``; sign-off ``placement``
+     - passed in the floorplan check (*Project checks*). Sign-off
+       ``placement`` passes 4 of 4 at the partition
+       (``partition-signoff-1``) and has not run at the top.
    * - C1
      - A dead lane (stuck at 0 under PRBS31) seeds an all-zero state, locks
        with no errors and reads as the best margin point.
@@ -148,7 +220,7 @@ run has passed yet, so every row is open.
      - An all-zero PRBS seed is refused, and a lane not LOCKED in every
        cycle of a window stores 255.
      - ``margin_sweep``, ``patterns``
-     - not yet run
+     - passed on the RTL
    * - C2
      - Records from settling at bad points between windows flood the logs
        during a sweep.
@@ -157,7 +229,7 @@ run has passed yet, so every row is open.
        phase or Vref change until the operating points are restored and
        settled. The window gates only the margin counts.
      - ``margin_sweep``
-     - not yet run
+     - passed on the RTL
    * - C3
      - RCLK pauses at a rate change, the activity detector resets the
        receive side, and counters and pending records are lost.
@@ -166,7 +238,7 @@ run has passed yet, so every row is open.
        ``SNAPSHOT`` and makes the sequencer skip the module. Only
        ``lrst_n`` and ``RX_RESET`` reset the receive side.
      - ``rclk_stop``, ``rate_switch``
-     - not yet run
+     - passed on the RTL
    * - C4
      - Resetting one domain in the middle of a packet misframes every later
        word of the stream.
@@ -175,7 +247,7 @@ run has passed yet, so every row is open.
        reset of either domain the LCLK side drops the partial request or
        response and then drops words until a ``sop``.
      - ``reset_lrst``, ``reset_sbrst``
-     - not yet run
+     - passed on the RTL
    * - C5
      - The PHY ports are signed off against clock arrivals that the PHY
        does not see. ``phy_rx`` is referred through a measured insertion
@@ -185,5 +257,36 @@ run has passed yet, so every row is open.
      - Not fixed in this version. The suggested fix is to time ``phy_rx``
        from the ``rclkN`` pin edge with the real insertion, and to forward
        LCLK beside each module's ``phy_tx`` and ``phy_ctl``.
-     - the constraints and the flat timing script will show the figures
-     - open
+     - ``check-phy-pins`` on the routed partition and the top's first tree
+       (*Project checks*, section PHY pin timing)
+     - open. ``phy_tx`` words change 617 to 767 ps after the pin edge at
+       SS against 233.3 ps (HI), and ``phy_rx`` misses hold by 158.3 ps at
+       SS. Both are listed in ``signoff/pending``.
+   * - D1
+     - The timer infers clock-gating checks on the receive root mux
+       select. Launched on the LCLK rising edge, the select misses the
+       LCLK gating hold by about 240 ps.
+     - moderate
+     - The select ``loopback_on`` moves only while the receive reset is
+       asserted, so the constraints disable those checks (``43d5587``).
+     - the ``select_in_reset`` assertion in ``lane_partition``, judged
+       against the synchronized receive reset (``17e79d9``) in every run;
+       seen failing on a copy whose select moves outside ``RX_RESET``
+     - passed on the RTL
+
+Open from the mutant runs
+-------------------------
+
+Every survivor needs a better test, and none is closed yet. The default
+draw leaves one, a changed state bit in the late snapshot handshake of
+``partition_regs``. The draw with ``--seed 2`` leaves these:
+
+* the receive reset flag ``rx_reset_seen`` of ``rx_clock_select`` stuck at
+  0 (row D1),
+* the rejoin term ``~w_alive`` of ``async_fifo`` stuck at 1 (row R1),
+* three faults in the snapshot capture and late handshake of
+  ``partition_regs`` (row R2),
+* the preset guard on a checker's counter clear,
+* the map write block and the word select strobe of ``readback``,
+* a constant of the generator's pattern test and a deskew line address,
+  which may prove equivalent.
