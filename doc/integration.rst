@@ -1,8 +1,9 @@
 Integration notes
 =================
 
-``d2d_bist`` is one hard block of about 714 x 240 um that sits at the
-die-to-die beachfront with its PHY side to the south. It contains eight
+``d2d_bist`` is one hard block of 716.2 x 248.4 um (``top-place``) that sits
+at the die-to-die beachfront with its PHY side to the south. The height
+follows the cell area, so a later build can move it by a row pair or so. It contains eight
 copies of the hardened ``lane_partition``, one per module, and 24 SRAMs.
 These notes give what the chip must provide and what it gets back. The ports
 themselves are specified in *Interface*.
@@ -66,10 +67,11 @@ Resets
    * - ``lrst_n``
      - 16 ns (16 TCLK_LO cycles)
      - asynchronous, active low, resets the LCLK, PLL clock and receive
-       domains and empties both sideband FIFOs. Both PLL clocks must run
-       during the reset. The forwarded clocks
-       need not, since the receive sides take the reset on their first
-       edges.
+       domains and empties both sideband FIFOs. LCLK stops while it is
+       low, and both PLL clocks must run when it rises, because the LCLK
+       registers take their reset at LCLK's first edges. The forwarded
+       clocks need not run, since the receive sides take the reset on
+       their first edges.
    * - ``sbrst_n``
      - 20 ns (16 SBCLK cycles)
      - asynchronous, active low, resets the SBCLK side of the sideband.
@@ -77,8 +79,10 @@ Resets
 
 Either reset can be applied alone and at any time. After a reset of either
 domain the host must start again with a new packet header (``sop``), since a
-partial request or response is dropped. The SRAM contents survive both
-resets.
+partial request or response is dropped. While either side of a sideband
+FIFO is in reset, ``sb_in_ready`` and ``sb_out_valid`` are 0. The SRAM
+contents survive both resets, and ``sbrst_n`` alone keeps the register
+state.
 
 Test
 ----
@@ -86,9 +90,13 @@ Test
 ``test_mode`` is static. It is 0 in functional use, with ``scan_en`` at 0
 and ``scan_in`` at any value. With ``test_mode`` at 1, SHCLK drives every
 clock root and the synchronized resets are held inactive. The 40 scan chains
-are on ``scan_in[39:0]`` and ``scan_out[39:0]``, 4 per partition and 8 of the
-top's own. Every chain stage is a QN flip-flop, so data inverts at each
-stage and a chain's parity follows its length, which the netlist gives.
+are on ``scan_in[39:0]`` and ``scan_out[39:0]``, 4 per partition
+(``scan_in[4N+3:4N]`` for module ``N``) and 8 of the top's own
+(``scan_in[39:32]``). Every chain stage is a QN flip-flop, so data inverts
+at each stage and a chain's parity follows its length, which the netlist
+gives. In the current netlists a partition chain holds 2,744 flops and a
+top chain 1,211 to 1,215, and the scan shift simulation passes through all
+40 (*Project checks*, section Layout checks on the current databases).
 
 Pins and power
 --------------
@@ -106,8 +114,11 @@ Pins and power
    * - south, between modules 3 and 4
      - ``tclk_hi``, ``tclk_lo``, ``rate_lo``
    * - north
-     - ``sb_*``, ``sbclk``, ``sbrst_n``, ``lrst_n``, ``scan_*``,
-       ``test_mode``, ``shclk``
+     - ``sb_*``, ``sbclk``, ``sbrst_n``, ``lrst_n``, ``scan_en``,
+       ``test_mode``, ``shclk``, and the top's own ``scan_in[39:32]`` and
+       ``scan_out[39:32]`` at the centre
+   * - north, above module ``N``
+     - ``scan_in[4N+3:4N]`` and ``scan_out[4N+3:4N]``
 
 Signal pins are on M5 at the south and north edges. The block routes on M1
 to M7, so the chip can route over it from M8 upwards. VDD and VSS are the
@@ -123,8 +134,9 @@ between the pin and any logic, so the chip sees one cell on every pin.
 Hand-off views
 --------------
 
-The Makefile builds every view from a clean checkout and the installed
-tools. None of them is kept in the repository.
+``make final views`` builds every view from a clean checkout and the
+installed tools, as ``make signoff`` does before its sign-off runs. None of
+them is kept in the repository.
 
 .. list-table::
    :header-rows: 1
@@ -133,37 +145,73 @@ tools. None of them is kept in the repository.
      - levels
      - notes
    * - GDS
-     - top, with the partitions and SRAMs merged in
-     -
+     - top and partition
+     - The top's GDS has the partition's GDS and the cells merged in. The
+       kit has no layout for the SRAMs, so they stay empty cells in the
+       top's GDS.
    * - LEF
-     - top and partition
-     - abstracts with pins and obstructions
+     - partition
+     - abstract with pins and obstructions, written from the routed
+       partition. No abstract of the top is written yet.
    * - Liberty
-     - top and partition
-     - SS, FF and TT. Paths through the SRAMs rest on the SRAMs' typical
-       view and are estimates.
+     - partition
+     - SS, FF and TT, written from the routed partition with its extracted
+       wires. No timing model of the top is written yet. Paths through the
+       SRAMs rest on the SRAMs' typical view and are estimates.
    * - Verilog netlist
      - top and partition
      - final routed netlists
    * - SPEF
      - top and partition
-     - extracted parasitics of the routed layouts
+     - extracted parasitics of the routed layouts, one file for SS and FF,
+       since the kit has one set of extraction rules
    * - SDC
      - top and partition
-     - one for each of HI, LO and SHIFT
+     - one file per level in ``constraints/``, which takes HI, LO or SHIFT
+       from ``SIGNOFF_MODE``. No file is written for each mode.
+
+No run record yet covers the top past its first clock tree, so its GDS,
+netlist and SPEF have not been inspected in a recorded run.
 
 What is not signed off
 ----------------------
 
-The README's table of targets against measured results shows each target's
-state, and ``signoff/pending`` lists every miss with its figure and cause.
-Until a full sign-off run passes at both levels in all three modes, the
-views are from the best routed database and are not signed off.
+The design is not signed off. The README's table of targets against
+measured results shows each target's state, and ``signoff/pending`` lists
+every miss of the project's own checks with its figure and cause. The
+views are from the best routed database until a full sign-off run passes
+at both levels in all three modes.
 
-One known gap stays open in this version. The PHY port budgets are signed
-off against clock references that the PHY does not see. ``phy_rx`` is
-referred through each partition's measured RCLK insertion rather than from
-the ``rclkN`` pin edge, and ``phy_tx`` and ``phy_ctl`` are timed against
-LCLK, which no port gives the PHY. The chip must close these interfaces
-with its own PHY timing model, and the block's constraints and flat timing
-report give the figures to start from.
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - state
+     - run
+   * - ``lane_partition``
+     - routed to GDS. The first whole sign-off run passed 23 checks and
+       failed ``structure``, ``slack``, ``mutants`` and ``record``. It has
+       not been run whole again since the fixes.
+     - ``partition-route-2``, ``partition-signoff-1``
+   * - ``d2d_bist``
+     - placed, with the trunk clock tree built on placement estimates. No
+       routed run and no whole sign-off run are recorded, so its timing
+       with extracted parasitics, grid, static drop, DRC and LVS are not
+       judged.
+     - ``top-place``, ``top-cts``, ``8dd943f``
+
+The pending list also holds the top's clock items (the SRAM clock offset is
+15.2 ps against 15 ps on the trunk tree), the partition's utilization of
+78.4% against the 78% bound after its tree, and the flat timing misses on
+the PHY ports measured on the top's first tree.
+
+One known gap stays open in this version (design review C5). The PHY port
+budgets are signed off against clock references that the PHY does not see.
+``phy_rx`` is referred through each partition's measured RCLK insertion
+rather than from the ``rclkN`` pin edge, and ``phy_tx`` and ``phy_ctl`` are
+timed against LCLK, which no port gives the PHY. Timed from the pins, the
+``phy_tx`` words change 617 to 767 ps after the PLL clock's edge at SS,
+against 233.3 ps in HI, and ``phy_rx`` misses hold by 158.3 ps at SS and
+117.6 ps at FF. The chip must close these interfaces with its own PHY
+timing model, and the block's constraints and the PHY pin check give the
+figures to start from.
