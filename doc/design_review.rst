@@ -288,5 +288,5 @@ draw leaves one, a changed state bit in the late snapshot handshake of
   ``partition_regs`` (row R2),
 * the preset guard on a checker's counter clear,
 * the map write block and the word select strobe of ``readback``,
-* a constant of the generator's pattern test and a deskew line address,
-  which may prove equivalent.
+* a constant of the generator's pattern test and an address bit of a
+  checker's deskew line.
