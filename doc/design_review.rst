@@ -67,11 +67,11 @@ still open there.
        ``LOG_COUNT`` read 1 right after the reset. The read side now takes
        its reset from the partition's ``lrst_n`` pin at the same edges as
        the log writer (``7b7a1b8``).
-     - ``reset_lrst``, ``reset_sbrst``, ``reset_rx``, ``resets_all``; the
-       FIFO unit bench, 8 seeds; sign-off ``crossings`` 16 of 16 at the
-       partition (``partition-signoff-1``)
-     - passed on the RTL and at the partition; the top's ``crossings`` in
-       early runs only
+     - ``reset_lrst``, ``reset_sbrst``, ``reset_rx``, ``resets_all``, the
+       FIFO unit bench on 8 seeds, and sign-off ``crossings``, 16 of 16 at
+       the partition (``partition-signoff-1``)
+     - passed on the RTL and at the partition. The top's ``crossings``
+       has run in early runs only.
    * - R2
      - One module's RCLK stops and a counter read waits for an answer
        forever. The register bus, decoder and sideband stall, and only
@@ -96,7 +96,7 @@ still open there.
        sign-off command cannot judge a budget across the boundary. C5 is
        still open on the same ports.
      - ``flat-timing`` (SS and FF, HI, LO and SHIFT) on the routed
-       partition and the top's first tree; sign-off ``slack`` at the
+       partition and the top's first tree, and sign-off ``slack`` at the
        partition (``partition-signoff-1``)
      - open. Flat timing misses ``phy_tx`` setup by 16.4 ps (HI, SS),
        ``phy_tx`` hold by 52.6 ps and ``phy_ctl`` hold by 30.1 ps (FF), and
@@ -112,7 +112,7 @@ still open there.
        15 ps. Three buffers per input are budgeted in the top's area. Each
        SRAM clock pin now has a leaf buffer of its own, sized for the
        least offset (``8dd943f``).
-     - ``check-clocks`` item ``sram_offset``; hold-buffer count in the run
+     - ``check-clocks`` item ``sram_offset``, and the hold-buffer count in the run
        record
      - open. The offset was 72.7 ps on the first tree (``top-cts``) and is
        15.2 ps on the trunk tree of ``8dd943f`` with placement estimates,
@@ -125,7 +125,7 @@ still open there.
      - serious
      - Horizontal M6 straps at 8 um pitch or less over the SRAM columns and
        the top's logic, with M6-to-M7 vias at the deck's cut pitch.
-     - sign-off ``grid`` and ``ir``; ``check-flow`` for unconnected
+     - sign-off ``grid`` and ``ir``, and ``check-flow`` for unconnected
        supplies, seen failing on a cell whose VDD pin was taken off its
        net (``a8f97b2``)
      - open at the top, where ``grid`` and ``ir`` have not run. At the
@@ -155,7 +155,7 @@ still open there.
        skew, shared between the levels. The bounds (273.3 ps in the
        partition, 213.3 ps for the sideband FIFOs) are derived in *Timing
        budgets*, section Crossing bounds.
-     - sign-off ``crossings`` and ``constrained``; the early runs
+     - sign-off ``crossings`` and ``constrained``, and the early runs
        (*Timing budgets*, section Checks run)
      - passed in the early runs of both levels and at the partition in
        ``partition-signoff-1`` (``crossings`` 16 of 16, ``constrained``
@@ -167,7 +167,7 @@ still open there.
      - Chains are ordered by clock root with a lockup latch at each change
        of root. The stitch script (``flow/scan_chains.tcl``) does so by
        location after global placement.
-     - ``scan-shift`` at both levels; sign-off ``slack`` in SHIFT at FF
+     - ``scan-shift`` at both levels and sign-off ``slack`` in SHIFT at FF
      - passed at the partition, where SHIFT hold at FF meets in
        ``partition-signoff-1``. The scan shift simulation passes at both
        levels (*Project checks*, section Layout checks on the current
@@ -191,7 +191,7 @@ still open there.
        ``lane_checker`` holds the stage count, and the bench checks every
        stamp against the range.
      - the ``record_depth`` assertion in ``lane_checker``, in every run,
-       which an added pipeline stage fails (``adb76a1``); ``latency``, which
+       which an added pipeline stage fails (``adb76a1``), and ``latency``, which
        also judges the spread of stamp lag from a timestamp above 2^32
        (``f4ca25e``)
      - passed on the RTL
@@ -209,7 +209,7 @@ still open there.
      - Hard placement blockages over every channel, clock-pin buffers in
        the south strip, clock nets across the partitions on M7.
      - ``check-floorplan`` items ``keepouts`` and ``channels``, seen failing
-       in the case ``floorplan_channel_cell``; sign-off ``placement``
+       in the case ``floorplan_channel_cell``, and sign-off ``placement``
      - passed in the floorplan check (*Project checks*). Sign-off
        ``placement`` passes 4 of 4 at the partition
        (``partition-signoff-1``) and has not run at the top.
@@ -270,7 +270,7 @@ still open there.
      - The select ``loopback_on`` moves only while the receive reset is
        asserted, so the constraints disable those checks (``43d5587``).
      - the ``select_in_reset`` assertion in ``lane_partition``, judged
-       against the synchronized receive reset (``17e79d9``) in every run;
+       against the synchronized receive reset (``17e79d9``) in every run and
        seen failing on a copy whose select moves outside ``RX_RESET``
      - passed on the RTL
 
