@@ -1,6 +1,7 @@
 # Unit benches of the partition RTL, run in Verilator with a few seeds each.
 ROOT := $(abspath ../../..)
 BUILD ?= $(ROOT)/build/part_unit
+$(shell mkdir -p $(BUILD))
 SEEDS ?= 1 2 3 4 5 6 7 8
 VERILATOR ?= verilator
 VFLAGS := --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style
