@@ -99,11 +99,22 @@ Every port has a BUFx4 driver and a 5 fF load at both levels, and every
 ``-min`` delay is 0. The partition's budgets are listed for sign-off as
 ``[[timing.port]]`` entries.
 
-``phy_rx`` at the top is referred to ``RCLKn``. The top has no register on
-RCLK, so its mean arrival falls back to the ``rclkN`` pin edge, and the
-partition's view adds its own RCLK insertion. The design review's case C5,
-on the clock references of the PHY ports, is still open, and flat timing of
-the PHY paths stands in for a judgement across the boundary.
+``phy_rx`` at the top is referred to ``RCLKn`` at the partition's receive
+registers. The top has no register on RCLK, so the mean arrival would fall
+back to the ``rclkN`` pin edge, and every input would miss hold by the
+partition's RCLK insertion. Behind the tree both delays therefore add the
+middle of the shortest and longest latency to those registers, the
+partition's insertion from its view included (about 228 ps at SS). Where
+the flow loads both corners of a mode, the slow corner's latency is taken.
+The design review's case C5, on the clock references of the PHY ports, is
+still open, and flat timing of the PHY paths stands in for a judgement
+across the boundary.
+
+The scan outputs of HI and LO are bounded by the period plus the 380 ps
+insertion limit, because a partition's chain leaves its view from the
+``lclk`` pin with the partition's insertion counted as data. The
+partition's ``win_counts`` are bounded by the mode's own period, so that in
+LO they keep the 35% that the output delay leaves.
 
 Crossing bounds
 ---------------
