@@ -245,11 +245,12 @@ proc balance_columns {} {
 # hold into LCLK by that much, and hold buffers cannot close it, because the
 # same pointers must reach their synchronizers within the Gray bound in HI
 # and LO. Delay buffers go after the sideband mux until SBCLK's registers
-# meet LCLK's in SHIFT, as late at SS as they are early at FF, because the
-# chain of cells speeds up more at FF than the trunk with its long wires.
+# meet LCLK's in SHIFT, as late at SS as they are early at FF. They are LVT
+# like the tree: a chain of RVT buffers ran 115 ps late at SS and still
+# 14 ps early at FF, as RVT slows down far more at SS.
 # SBCLK's insertion in HI and LO grows by the same, which its port budgets
 # follow and its crossings ignore.
-set shift_delay_cell BUFx2_ASAP7_75t_R
+set shift_delay_cell BUFx2_ASAP7_75t_L
 
 proc shift_arrival {pin scene} {
   sta::with_output_to_variable text {
