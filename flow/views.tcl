@@ -29,11 +29,14 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
-# Extracted wires reach the timer only with -for_timing. Without it the
-# routed partition's views carried no wire delay, and its LCLK insertion read
-# 159 ps against 204 ps with its wires.
+# The router's extraction reaches the timer only once it is written and read
+# back as SPEF. Without that the routed partition's views carried no wire
+# delay, and its LCLK insertion read 159 ps against 204 ps with its wires.
 if {$routed} {
-  extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  set spef $::env(BUILD_DIR)/$::env(VIEW_SOURCE)_views.spef
+  write_spef $spef
+  read_spef $spef
 } else {
   estimate_parasitics -placement
 }
