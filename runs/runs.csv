@@ -26,3 +26,13 @@ partition-trial168,lane_partition,final (trial outline 168 x 63 um),-93.2,-11005
 top-cts-1,d2d_bist,clock tree,-344.0,-11244.4,-258.8,,,7562.0,67.2
 partition-route-2,lane_partition,final (GDS),-11.1,-130.1,0.4,1 track on 1 edge,0,7720,76.8
 partition-signoff-1,lane_partition,sign-off (whole),-91.2,,8.6,0,0,7764.4,77.2
+top-place-9,d2d_bist,placement,-17.9,-17.9,29.2,,,6131.1,66.3
+top-cts-2,d2d_bist,clock tree,0.3,0.0,-30.0,,,6452.2,66.5
+top-grt-2,d2d_bist,global route,-22.9,-990.3,-47.1,0 gcell edges short,,7738.7,67.2
+top-final-2,d2d_bist,final,-16.6,-3193.4,-42.1,,0,7738.7,67.2
+top-cts-3,d2d_bist,clock tree,0.4,0.0,-71.5,,,6378.1,66.4
+top-grt-3,d2d_bist,global route,-40.9,-1121.3,-48.4,0 gcell edges short,,7886.1,67.3
+top-final-3,d2d_bist,final,-39.6,-111.0,-88.7,,0,7886.1,67.3
+top-cts-4,d2d_bist,clock tree,0.1,0.0,-13.2,,,6908.0,66.7
+top-grt-4,d2d_bist,global route,-106.9,-32409.0,-34.2,0 gcell edges short,,7933.1,67.3
+top-final-4,d2d_bist,final,-53.4,-28961.1,-11.3,,0,7933.1,67.3

@@ -1,4 +1,4 @@
-Top placement, runs 1 to 8
+Top placement, runs 1 to 9
 ==========================
 
 The top ``d2d_bist`` was placed with the eight partitions as macros, timed
@@ -134,6 +134,12 @@ constraints as committed. The same rebuild then ends at -4.9 ps.
      - -89
      - 39,784
      - 6.7%
+   * - 9
+     - chains in band order, clock root fenced
+     - -17.9
+     - -18
+     - 39,840
+     - 4.1%
 
 Run 7: scan pins above their partitions
 ---------------------------------------
@@ -179,3 +185,15 @@ Notes:
 * Hold is reported with ideal clocks: +22.6 ps.
 * The overflow and DRC columns of the table stay empty until routing.
 * The scan chains are not stitched yet, so every SI pin is open.
+
+Run 9: chains along their bands, the clock root at its pins
+-----------------------------------------------------------
+
+Run 9 places the top with the scan chains ordered along their bands, so
+that each chain snakes through its region instead of running column by
+column, and with ``lclk_switch`` and the LCLK test mux fenced into the port
+strip above the PLL clock pins. Left free, the placer had put them in the
+north band, so that ``tclk_hi`` ran the die's height up to the switch and
+LCLK came back down to the trunk. One end misses, by 17.9 ps, and
+the tree that this placement feeds is described in the top's clock tree
+record.
