@@ -84,8 +84,12 @@ set margin_below 0.02
 set margin_above 0.06
 set cell_area 0.0
 set macro_area 0.0
+# Fill and decap cells of the finished layout take no part in it.
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[regexp {^(FILLER|DECAP)} [$master getName]]} {
+    continue
+  }
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
