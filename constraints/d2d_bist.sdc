@@ -120,8 +120,17 @@ if {$mode eq "SHIFT"} {
       return 0.0
     }
     set_propagated_clock [get_clocks $clock]
+    set names {}
+    if {[info commands ::sta::scenes] ne ""} {
+      foreach scene [sta::scenes] {
+        if {[catch {$scene name} name]} {
+          set name $scene
+        }
+        lappend names $name
+      }
+    }
     set scenes {}
-    if {[info commands ::sta::scenes] ne "" && "${mode}_SS" in [lmap scene [sta::scenes] {$scene name}]} {
+    if {"${mode}_SS" in $names} {
       set scenes [list -scenes ${mode}_SS]
     }
     sta::with_output_to_variable text {
