@@ -133,9 +133,8 @@ if {$mode eq "SHIFT"} {
     if {"${mode}_SS" in $names} {
       set scenes [list -scenes ${mode}_SS]
     }
-    sta::with_output_to_variable text {
-      report_clock_latency -clock [get_clocks $clock] -include_internal_latency -digits 3 {*}$scenes
-    }
+    sta::with_output_to_variable text \
+      [list report_clock_latency -clock [get_clocks $clock] -include_internal_latency -digits 3 {*}$scenes]
     if {![regexp -line {^\s*(-?[0-9.]+)\s+(-?[0-9.]+) latency$} $text -> early late]} {
       error "receive_arrival: no latency reported for $clock"
     }
