@@ -432,12 +432,13 @@
       check_lane(1, 12);
 
       // a burst on every lane of every module: the arbiter takes one record a cycle and drops the
-      // rest, so that each lane's drop count passes 1024
+      // rest, so that each lane's drop count passes 1024 on modules 1 and 4 and lies between 512
+      // and 1023 on modules 3 and 6
       clear_log(8'hFF);
       sync_host();
       for (int n = 1; n < 8; n++)
         if (BURST_MODULES[n])
-          burst_words[n] = 1200;
+          burst_words[n] = (n % 3 == 0) ? 700 : 1200;
       settle_records();
       for (int n = 0; n < 8; n++) begin
         logic [31:0] value;
@@ -815,7 +816,15 @@
       word = {entry.answer[4], entry.answer[3], entry.answer[2], entry.answer[1]};
     endtask
 
+    function logic [15:0] locked_lanes(input int n);
+      logic [15:0] lanes;
+      for (int lane = 0; lane < 16; lane++)
+        lanes[lane] = receive[n].lanes[lane].state == LOCKED;
+      return lanes;
+    endfunction
+
     task test_rclk_stop();
+      longint       posted_at;
       logic [31:0]  value;
       logic [127:0] word;
       snapshot_t    result;
@@ -848,7 +857,14 @@
       sprinkle(3, 5, 3, 7);
       wait_words(3, 30);
       wait_lclk(30);
+
+      // A snapshot that lands before RX_IDLE rises gets no answer from the receive side, so it
+      // times out. The acknowledge that comes once RCLK runs again must not disturb the next one.
       rclk_run[3] = 0;
+      posted_at = lclk_edges;
+      write_reg(lane_address(3, REG_SNAPSHOT), 32'h2, STATUS_RX_UNAVAILABLE, entry);
+      wait_answer(entry);
+      expect_range(lclk_edges - posted_at, 256, 600, "LCLK cycles to the answer of a snapshot that timed out");
       wait_lclk(60);
       read_value(lane_address(3, REG_STATUS), value);
       expect_equal(value[1], 1, "module 3 STATUS.RX_IDLE with RCLK stopped");
@@ -877,6 +893,8 @@
       read_value(lane_address(3, REG_STATUS), value);
       expect_equal(value[1], 0, "module 3 STATUS.RX_IDLE after RCLK resumed");
       check_lane(3, 5);
+      read_value(lane_address(3, REG_STATUS), value);
+      expect_equal(value[31:16], locked_lanes(3), "module 3 STATUS lanes LOCKED after the snapshot");
       sprinkle(3, 10, 8, 17);
       sprinkle(4, 10, 8, 17);
       wait_words(3, 200);
@@ -975,14 +993,127 @@
       expect_range(highest - lowest, 0, 1, $sformatf("module %0d spread of stamp lag", n));
     endtask
 
+    // ROTATED LANE SETTINGS
+    // Modules 1 to 6 rotate each lane's pattern and deskew from module to module, so that a lane's
+    // generator and checker meet most patterns and every delay tap somewhere.
+    localparam logic [7:0] ROTATED_MODULES = 8'h7E;
+
+    int rotated_pattern [8][16];
+    int rotated_deskew [8][16];
+
+    function logic [15:0] rotated_user(input int n);
+      return 16'hA5C3 ^ 16'(n << 8);
+    endfunction
+
+    function void rotate_settings();
+      for (int n = 1; n < 7; n++)
+        for (int lane = 0; lane < 16; lane++) begin
+          rotated_pattern[n][lane] = (lane + 3 * n) % 8;
+          rotated_deskew[n][lane] = (lane + n + 5) % 8;
+        end
+      for (int n = 1; n < 7; n += 2)
+        rotated_pattern[n][9] = PAT_USER;
+      for (int n = 2; n < 7; n += 2) begin
+        rotated_pattern[n][12] = PAT_PRBS7;
+        rotated_pattern[n][1] = PAT_WALK1;
+      end
+    endfunction
+
+    task bring_up_rotated();
+      for (int n = 1; n < 7; n++)
+        blank[n] = 1;
+      wait_lclk(12);
+      for (int n = 1; n < 7; n++) begin
+        write(lane_address(n, REG_USER_WORD), {16'h0, rotated_user(n)});
+        for (int lane = 0; lane < 16; lane++)
+          set_lane(n, lane, rotated_pattern[n][lane], 1, 0, rotated_deskew[n][lane]);
+        start_generators(n);
+        apply(n);
+        clear_counts(n);
+      end
+      sync_host();
+      for (int n = 1; n < 7; n++)
+        quiet_end(n);
+    endtask
+
+    // A generator setting that changes while its checker keeps the applied one. The transmit check
+    // pauses over the write, since the bench cannot see the edge at which it lands.
+    task send_instead(input int n, input int lane, input int pattern);
+      tx_settle[n] = 100000;
+      tx_start_pending[n][lane] = 0;
+      set_lane(n, lane, pattern, 1, 0, rotated_deskew[n][lane]);
+      sync_host();
+      tx_settle[n] = 8;
+    endtask
+
+    task send_user_word(input int n, input logic [15:0] word);
+      tx_settle[n] = 100000;
+      write(lane_address(n, REG_USER_WORD), {16'h0, word});
+      sync_host();
+      tx_settle[n] = 8;
+    endtask
+
+    // Lock is taken again from words that differ from the checker's seed rule, and from a walk that
+    // starts after zeros. The counts then stop with every lane unlocked, so the cycle at which each
+    // lane locked shows in its exact bit count.
+    task relock_rotated();
+      for (int n = 1; n < 7; n += 2)
+        for (int round = 0; round < 2; round++) begin
+          send_user_word(n, ~rotated_user(n));
+          wait_lclk(20 + round);
+          send_user_word(n, rotated_user(n));
+          wait_lclk(30);
+        end
+
+      // lane 1 walks again under a blank of the module's receive words, so that its first one-hot
+      // word moves over the bits from one round and module to the next
+      for (int round = 0; round < 4; round++)
+        for (int k = 0; k < 4; k++) begin
+          int n;
+          n = (k == 0) ? 1 : 2 * k;
+          send_instead(n, 1, PAT_WALK0);
+          wait_lclk(10);
+          blank[n] = 1;
+          send_instead(n, 1, PAT_WALK1);
+          wait_lclk(12 + 4 * round + k);
+          blank[n] = 0;
+          wait_lclk(30);
+        end
+
+      // stop every lane: heavy errors unlock each checker, and a PRBS7 checker that saw a
+      // constant word before the zeros must refuse them as a seed
+      stop_generator_check();
+      for (int n = 1; n < 7; n++)
+        for (int lane = 0; lane < 16; lane++)
+          case (rotated_pattern[n][lane])
+            PAT_WALK1: set_lane(n, lane, PAT_WALK0, 1, 0, rotated_deskew[n][lane]);
+            PAT_PRBS7: set_lane(n, lane, PAT_USER, 1, 0, rotated_deskew[n][lane]);
+            default:   set_lane(n, lane, PAT_OFF, 1, 0, rotated_deskew[n][lane]);
+          endcase
+      sync_host();
+      wait_lclk(30);
+      for (int n = 1; n < 7; n++) begin
+        for (int lane = 0; lane < 16; lane++)
+          if (rotated_pattern[n][lane] == PAT_PRBS7)
+            set_lane(n, lane, PAT_OFF, 1, 0, rotated_deskew[n][lane]);
+        sync_host();
+        wait_lclk(n);
+      end
+      wait_lclk(60);
+      check_settled(ROTATED_MODULES, 1);
+    endtask
+
     // LATENCY
     task test_latency();
       int          deskew [16];
+      int          skewed [16];
       for (int lane = 0; lane < 16; lane++) begin
         deskew[lane] = lane % 8;
+        skewed[lane] = (lane + 4) % 8;
         lane_delay[0][lane] = (3 * lane) % 8;
         lane_delay[7][lane] = (5 * lane + 1) % 8;
       end
+      rotate_settings();
       power_on();
 
       // stamps above 2^32, with both values of every low bit
@@ -992,23 +1123,26 @@
       new_epoch();
       wait_lclk(20);
       calibrate(6);
-      remote_loopback(8'h81, 1);
+      remote_loopback(8'hFF, 1);
       bring_up(0, mixed, deskew);
-      bring_up(7, prbs31_all, deskew);
-      clear_log(8'h81);
+      bring_up(7, prbs31_all, skewed);
+      bring_up_rotated();
+      clear_log(8'hFF);
       wait_lclk(30);
       sprinkle(0, 10, 48, 7, 1);
       sprinkle(7, 10, 48, 7, 1);
+      for (int n = 1; n < 7; n++)
+        sprinkle(n, 10, 16, 7, 1);
       calibrate(6);
       wait_words(0, 360);
       settle_records();
       calibrate(4);
       $display("BENCH NOTE timestamp offset bracket %0d to %0d", offset_low[epoch], offset_high[epoch]);
-      check_log_exact(0);
-      check_log_exact(7);
-
-      lag_spread(0);
-      lag_spread(7);
+      for (int n = 0; n < 8; n++)
+        check_log_exact(n);
+      for (int n = 0; n < 8; n++)
+        lag_spread(n);
+      relock_rotated();
     endtask
 
     // PATTERNS, LOOPBACK AND PACKET HANDLING
@@ -1109,6 +1243,30 @@
       for (int n = 2; n < 8; n++) begin
         read_value(lane_address(n, REG_STATUS), value);
         expect_equal(value[2], 0, $sformatf("module %0d STATUS.LOOPBACK_ON without RX_RESET", n));
+        write(lane_address(n, REG_CONTROL), 32'h0);
+      end
+
+      // LOOPBACK and RX_RESET cleared in one write leave the root on LCLK
+      for (int n = 5; n < 8; n++) begin
+        write(lane_address(n, REG_CONTROL), 32'h2);
+        write(lane_address(n, REG_CONTROL), 32'h6);
+      end
+      sync_host();
+      wait_lclk(10);
+      for (int n = 5; n < 8; n++)
+        write(lane_address(n, REG_CONTROL), 32'h0);
+      sync_host();
+      wait_lclk(10);
+      for (int n = 5; n < 8; n++) begin
+        read_value(lane_address(n, REG_STATUS), value);
+        expect_equal(value[2], 1, $sformatf("module %0d STATUS.LOOPBACK_ON after both bits cleared together", n));
+        write(lane_address(n, REG_CONTROL), 32'h2);
+      end
+      sync_host();
+      wait_lclk(10);
+      for (int n = 5; n < 8; n++) begin
+        read_value(lane_address(n, REG_STATUS), value);
+        expect_equal(value[2], 0, $sformatf("module %0d STATUS.LOOPBACK_ON under RX_RESET alone", n));
         write(lane_address(n, REG_CONTROL), 32'h0);
       end
 
