@@ -37,3 +37,4 @@ top-cts-4,d2d_bist,clock tree,0.1,0.0,-13.2,,,6908.0,66.7
 top-grt-4,d2d_bist,global route,-106.9,-32409.0,-34.2,0 gcell edges short,,7933.1,67.3
 top-final-4,d2d_bist,final,-53.4,-28961.1,-11.3,,0,7933.1,67.3
 partition-signoff-2,lane_partition,sign-off (whole),2.0,0,6.0,0,0,7697,76.6
+partition-signoff-3,lane_partition,sign-off (whole): SIGNOFF PASS,2.0,0,6.0,0,0,7697,76.6
