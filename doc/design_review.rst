@@ -277,16 +277,23 @@ still open there.
 Open from the mutant runs
 -------------------------
 
-Every survivor needs a better test, and none is closed yet. The default
-draw leaves one, a changed state bit in the late snapshot handshake of
-``partition_regs``. The draw with ``--seed 2`` leaves these:
+Every survivor needs a better test. Both mutant bars pass now, at the top
+(29 of 30 and 20 of 20, default draw) and at the partition (29 of 30 and 16
+of 20, ``partition-signoff-3``), but these survivors have no test that
+catches them yet:
 
-* the receive reset flag ``rx_reset_seen`` of ``rx_clock_select`` stuck at
-  0 (row D1),
-* the rejoin term ``~w_alive`` of ``async_fifo`` stuck at 1 (row R1),
-* three faults in the snapshot capture and late handshake of
-  ``partition_regs`` (row R2),
-* the preset guard on a checker's counter clear,
-* the map write block and the word select strobe of ``readback``,
-* a constant of the generator's pattern test and an address bit of a
+* the record FIFO's rejoin after ``lrst_n``: the read side's reset term of
+  its round counter, and its ping compare (``async_fifo``, row R1). Both
+  only let the LCLK side rejoin a few cycles earlier, before any checker
+  can lock, so nothing the specification bounds changes at the ports;
+* the late snapshot handshake of ``partition_regs`` (row R2), which shows
+  only when RCLK stops within a few receive edges of a capture and the
+  request then times out;
+* the record FIFO's registered output (``record_fifo``), which holds one
+  record fewer while the log writer is stalled; the model does not follow
+  the FIFO backing up;
+* with ``--seed 2`` at the top, the receive reset flag of
+  ``rx_clock_select`` (row D1), the preset guard on a checker's counter
+  clear, the map write block and word select strobe of ``readback``, a
+  constant of the generator's pattern test and an address bit of a
   checker's deskew line.
