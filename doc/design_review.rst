@@ -292,7 +292,7 @@ catches them yet:
 * the record FIFO's registered output (``record_fifo``), which holds one
   record fewer while the log writer is stalled; the model does not follow
   the FIFO backing up;
-* with ``--seed 2`` at the top, the receive reset flag of
+* with ``--seed 2`` at the top, on the bench before ``459953b``, the receive reset flag of
   ``rx_clock_select`` (row D1), the preset guard on a checker's counter
   clear, the map write block and word select strobe of ``readback``, a
   constant of the generator's pattern test and an address bit of a

@@ -160,11 +160,47 @@ and read back as SPEF: on run 2 it reads 448.4 ps of insertion, against
      - 53.6 ps
      - 60 ps at TT
 
+Sign-off timing
+---------------
+
+Sign-off's slack, electrical and clock checks on run 4, with the routed
+partition's views, took 31 minutes on a shared machine. Electrical passes
+(19 of 19). Slack passes 59 of 63 items:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - worst (ps)
+     - ends that miss
+     - worst end
+   * - setup/HI/SS
+     - -67.4
+     - 1,980 of 25,081
+     - ``phy_rx_m2[152]`` into ``u_module2``
+   * - hold/SHIFT/FF
+     - -16.3
+     - 1,148
+     - ``phy_rx_m5[100]`` into ``u_module5``
+   * - hold/SHIFT/SS
+     - -7.3
+     - 5
+     - ``u_sb_out_fifo`` write pointer into its synchronizer
+   * - hold/SHIFT/TT
+     - -0.4
+     - 1
+     - ``phy_rx_m5[100]``
+
+Setup at SS in HI also lists ``u_register_bus`` response data (-50.1 ps)
+and the top's scan inputs (-11.9 ps) among its misses. LO meets setup at SS
+(+4.3 ps), and hold passes in HI and LO at every corner (+8.2 ps at FF).
+CLOCKS_LINE
+
 What is open
 ------------
 
-Run 4 is the flow as committed, and the one that goes to sign-off. Its
-misses on the extracted layout:
+Run 4 is the flow as committed, and the one that went to sign-off. Its
+misses, as the flow's own extracted report gives them:
 
 * Setup at SS in HI, -53.4 ps and -28,961 ps of TNS, almost all on
   ``phy_rx`` (1,946 ends). The inputs now have the budget that the design
