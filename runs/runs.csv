@@ -38,3 +38,4 @@ top-grt-4,d2d_bist,global route,-106.9,-32409.0,-34.2,0 gcell edges short,,7933.
 top-final-4,d2d_bist,final,-53.4,-28961.1,-11.3,,0,7933.1,67.3
 partition-signoff-2,lane_partition,sign-off (whole),2.0,0,6.0,0,0,7697,76.6
 partition-signoff-3,lane_partition,sign-off (whole): SIGNOFF PASS,2.0,0,6.0,0,0,7697,76.6
+top-signoff-timing-4,d2d_bist,sign-off (slack and electrical),-67.4,-40220.0,-16.3,,0,7933.1,67.3

@@ -163,7 +163,7 @@ and read back as SPEF: on run 2 it reads 448.4 ps of insertion, against
 Sign-off timing
 ---------------
 
-Sign-off's slack, electrical and clock checks on run 4, with the routed
+Sign-off's slack and electrical checks on run 4, with the routed
 partition's views, took 31 minutes on a shared machine. Electrical passes
 (19 of 19). Slack passes 59 of 63 items:
 
@@ -194,7 +194,8 @@ partition's views, took 31 minutes on a shared machine. Electrical passes
 Setup at SS in HI also lists ``u_register_bus`` response data (-50.1 ps)
 and the top's scan inputs (-11.9 ps) among its misses. LO meets setup at SS
 (+4.3 ps), and hold passes in HI and LO at every corner (+8.2 ps at FF).
-CLOCKS_LINE
+The clock check had not ended when the run reached its 40 minute limit,
+so it counts as failed there, and it is run again on its own.
 
 What is open
 ------------
