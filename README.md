@@ -26,8 +26,8 @@ been routed with no router DRC marker but has had no whole sign-off run; its rou
 | bench | every run passes | 12 of 12 runs; coverage 98.2% lines, 95.4% branches | sign-off `bench`, `coverage` (17e79d9) |
 | mutants | 85% of 30, 70% of 20 in control | top draw 29 of 30, 20 of 20; partition draw 29 of 30, 16 of 20 | `make test` (a576056); `partition-signoff-3` (459953b) |
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks; setup +2.0 ps, hold +6.0 ps | `partition-signoff-3` |
-| top setup HI at SS | slack at least 0 | -53.4 ps (flow's timer, extracted), on `phy_rx` | `runs/top-route.rst` run 4 (fc087e0) |
-| top hold SHIFT | slack at least 0 | -11.3 ps at SS, -3.6 ps at FF (flow's timer) | `runs/top-route.rst` run 4 |
+| top setup HI at SS | slack at least 0 | -67.4 ps on `phy_rx` (sign-off's timing, `--only`; slack 59 of 63 items, electrical passes) | `runs/top-route.rst` (4328af3) |
+| top hold SHIFT | slack at least 0 | -16.3 ps (sign-off's timing, `--only`) | `runs/top-route.rst` (4328af3) |
 | LCLK insertion | at most 650 ps | 590.2 ps (top, extracted); partition's own 272.8 ps | `runs/top-route.rst`, `partition-cts-3` |
 | RCLK insertion | at most 380 ps | 255.2 ps | `runs/top-route.rst` |
 | skew | 60 ps in a partition, 120 ps for LCLK | 58.0 ps (LCLK), 49.5 ps (RCLK); 113.0 ps across the block | `partition-cts-3`, `runs/top-route.rst` |
