@@ -194,8 +194,11 @@ partition's views, took 31 minutes on a shared machine. Electrical passes
 Setup at SS in HI also lists ``u_register_bus`` response data (-50.1 ps)
 and the top's scan inputs (-11.9 ps) among its misses. LO meets setup at SS
 (+4.3 ps), and hold passes in HI and LO at every corner (+8.2 ps at FF).
-The clock check had not ended when the run reached its 40 minute limit,
-so it counts as failed there, and it is run again on its own.
+The clock check did not finish. In the combined run it was still auditing
+HI at SS when the run reached its 40 minute limit, and run alone it spent
+30 minutes on the timing sessions and more than 10 minutes on the same
+audit before we stopped it. It therefore stands as failed; the clock
+figures above, taken with the extracted wires, are our own.
 
 What is open
 ------------
