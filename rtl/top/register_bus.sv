@@ -72,6 +72,9 @@ module register_bus #(
   logic        partition_hit;
   logic [31:0] partition_rdata;
   logic [1:0]  partition_status;
+  logic        gather_valid_q;
+  logic [31:0] gather_rdata_q;
+  logic [1:0]  gather_status_q;
 
   logic        read_valid_q;
   logic        read_bad_q;
@@ -128,7 +131,7 @@ module register_bus #(
 
   assign top_write = valid_q & to_top & top_known & write_q;
   assign top_read = valid_q & to_top & top_known & ~write_q;
-  assign busy = valid_q | read_valid_q | waiting_q;
+  assign busy = valid_q | read_valid_q | waiting_q | gather_valid_q;
 
   // PARTITION ACCESS
   // A partition answers in 1 to 300 cycles; the decoder sends nothing new until then.
@@ -188,6 +191,22 @@ module register_bus #(
   end
 
   assign partition_hit = waiting_q && answer_q != 8'd0;
+
+  // The gathered answer is registered once more before the response, so the
+  // OR across the eight partitions' columns and the response select get a
+  // cycle each.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      gather_valid_q <= 1'b0;
+    else
+      gather_valid_q <= partition_hit;
+  end
+
+  // The captured answers are zero outside a hit, so no enable is needed.
+  always_ff @(posedge clk) begin
+    gather_rdata_q <= partition_rdata;
+    gather_status_q <= partition_status;
+  end
 
   // TOP REGISTER WRITES
   always_ff @(posedge clk) begin
@@ -309,10 +328,10 @@ module register_bus #(
         response_valid <= 1'b1;
         response_status <= read_bad_q ? STATUS_BAD_ADDRESS : STATUS_OK;
         response_rdata <= read_bad_q ? 32'd0 : read_value;
-      end else if (partition_hit) begin
+      end else if (gather_valid_q) begin
         response_valid <= 1'b1;
-        response_status <= partition_status;
-        response_rdata <= partition_rdata;
+        response_status <= gather_status_q;
+        response_rdata <= gather_rdata_q;
       end
     end
   end
