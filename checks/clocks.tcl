@@ -59,7 +59,13 @@ foreach net [$block getNets] {
   }
 }
 if {$routed} {
+  # The extraction reaches the timer only through a SPEF, so it is written
+  # and read back; without that, a routed layout is timed without its wires.
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  close [file tempfile spef clocks.spef]
+  write_spef $spef
+  read_spef $spef
+  file delete $spef
 } else {
   estimate_parasitics -placement
 }
