@@ -92,10 +92,33 @@ module d2d_bist_tb;
     foreach (phy_rx[i])
       phy_rx[i] = '0;
 
+  // CONTROL INPUT COPIES
+  // Logic whose only changing inputs are written by class methods is not
+  // re-evaluated in the sign-off simulator: on the gate-level netlist,
+  // where lrst_n and sbrst_n meet in a gate ahead of an asynchronous reset,
+  // the gate's output kept its first value and the sideband side never left
+  // reset. The control inputs therefore reach the block through copies that
+  // a module process refreshes every 25 ps.
+  logic rate_lo_pin = 0;
+  logic lrst_n_pin = 0;
+  logic sbrst_n_pin = 0;
+  logic test_mode_pin = 0;
+  logic scan_en_pin = 0;
+
+  initial
+    forever begin
+      rate_lo_pin = rate_lo;
+      lrst_n_pin = lrst_n;
+      sbrst_n_pin = sbrst_n;
+      test_mode_pin = test_mode;
+      scan_en_pin = scan_en;
+      #0.025;
+    end
+
   d2d_bist dut (
     .tclk_hi          (tclk_hi),
     .tclk_lo          (tclk_lo),
-    .rate_lo          (rate_lo),
+    .rate_lo          (rate_lo_pin),
     .rclk0            (rclk[0]),
     .rclk1            (rclk[1]),
     .rclk2            (rclk[2]),
@@ -106,8 +129,8 @@ module d2d_bist_tb;
     .rclk7            (rclk[7]),
     .sbclk            (sbclk),
     .shclk            (shclk),
-    .lrst_n           (lrst_n),
-    .sbrst_n          (sbrst_n),
+    .lrst_n           (lrst_n_pin),
+    .sbrst_n          (sbrst_n_pin),
     .phy_tx_m0        (phy_tx[0]),
     .phy_tx_m1        (phy_tx[1]),
     .phy_tx_m2        (phy_tx[2]),
@@ -148,8 +171,8 @@ module d2d_bist_tb;
     .sb_out_sop       (sb_out_sop),
     .sb_out_valid     (sb_out_valid),
     .sb_out_ready     (sb_out_ready),
-    .test_mode        (test_mode),
-    .scan_en          (scan_en),
+    .test_mode        (test_mode_pin),
+    .scan_en          (scan_en_pin),
     .scan_in          (scan_in),
     .scan_out         (scan_out)
   );
