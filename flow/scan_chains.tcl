@@ -155,25 +155,74 @@ proc scan_remove_unloaded {net} {
   }
 }
 
+# CHAIN ENDS
+# A chain's last flop drives its scan_out port, which is timed against the
+# last root's clock. It must be of that root, and neither stage of a
+# synchronizer nor a flop whose name matches scan_no_end (the level's
+# crossing sources), or the port becomes a second load across a crossing.
+# Where the snake ends on such a flop, the nearest free flop of the chain
+# on the last root moves to the end. A level that sets no scan_no_end
+# keeps its snake as it is.
+proc scan_free_end {inst root} {
+  if {![info exists ::scan_no_end]} {
+    return 1
+  }
+  if {$root != [lindex $::scan_roots end]} {
+    return 0
+  }
+  set name [$inst getName]
+  if {[dict exists $::second_stage $name] || [dict exists $::seconds $name]} {
+    return 0
+  }
+  foreach pattern $::scan_no_end {
+    if {[string match $pattern $name]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # STITCH
 set chain_count [llength $scan_ports]
 set length [expr {($total + $chain_count - 1) / $chain_count}]
 set latches 0
+set moved_ends 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set port [lindex $scan_ports $chain]
   set net [[$block findBTerm "scan_in\[$port\]"] getNet]
   set first [expr {$chain * $length}]
   set last [expr {min($total, ($chain + 1) * $length) - 1}]
+  set members [lrange $order $first $last]
+  set member_roots [lrange $order_roots $first $last]
+  if {![scan_free_end [lindex $members end] [lindex $member_roots end]]} {
+    set found -1
+    for {set j [expr {[llength $members] - 2}]} {$j >= 0} {incr j -1} {
+      if {[scan_free_end [lindex $members $j] [lindex $member_roots $j]]} {
+        set found $j
+        break
+      }
+    }
+    if {$found < 0} {
+      error "scan stitch: chain $chain has no flop of the last root that may end it"
+    }
+    lappend members [lindex $members $found]
+    lappend member_roots [lindex $member_roots $found]
+    set members [lreplace $members $found $found]
+    set member_roots [lreplace $member_roots $found $found]
+    incr moved_ends
+  }
   set previous_root ""
-  for {set index $first} {$index <= $last} {incr index} {
-    set inst [lindex $order $index]
-    set root [lindex $order_roots $index]
+  foreach inst $members root $member_roots {
 
     # A latch open while the previous root's clock is low holds the last
     # bit of that root for half a cycle, across the skew to the next root.
     if {$previous_root != "" && $root != $previous_root} {
-      set latch [odb::dbInst_create $block $latch_master "scan_lockup_$chain"]
-      $latch setLocation {*}[[lindex $order [expr {$index - 1}]] getLocation]
+      set latch_name scan_lockup_$chain
+      if {[$block findInst $latch_name] != "NULL"} {
+        set latch_name scan_lockup_${chain}_$latches
+      }
+      set latch [odb::dbInst_create $block $latch_master $latch_name]
+      $latch setLocation {*}[$previous_inst getLocation]
       $latch setPlacementStatus PLACED
       odb::dbITerm_connect [$latch findITerm CLK] [dict get $root_nets $previous_root]
       odb::dbITerm_connect [$latch findITerm D] $net
@@ -184,6 +233,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     odb::dbITerm_connect [$inst findITerm SI] $net
     set net [scan_output_net $inst QN]
     set previous_root $root
+    set previous_inst $inst
   }
 
   set out [$block findBTerm "scan_out\[$port\]"]
@@ -193,9 +243,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   if {$tied != "NULL"} {
     scan_remove_unloaded $tied
   }
-  puts "scan stitch: chain $chain, scan_in\[$port\] to scan_out\[$port\], [expr {$last - $first + 1}] flops"
+  puts "scan stitch: chain $chain, scan_in\[$port\] to scan_out\[$port\], [llength $members] flops, ending on [[lindex $members end] getName]"
 }
-puts "scan stitch: $total flops in $chain_count chains, [dict size $second_stage] synchronizer pairs, $latches lockup latches"
+puts "scan stitch: $total flops in $chain_count chains, [dict size $second_stage] synchronizer pairs, $latches lockup latches, $moved_ends chain ends moved"
 
 # the lockup latches came after the grid, so join their supply pins
 global_connect
