@@ -312,3 +312,76 @@ proc balance_shift_clocks {} {
     }
   }
 }
+
+# PHY RECEIVE INPUTS
+# Each phy_rx input reaches its partition's pin through its port buffer
+# alone. In HI at SS that path has about 30 ps to spare, and in SHIFT at FF
+# the same inputs miss hold by about 30 ps, because in SHIFT the partitions'
+# receive registers take SHCLK through their receive clock select, about
+# 40 ps after the top's mean arrival. Hold buffers there cost the path three
+# times as much at SS as they gain at FF: the last run put two on each and
+# missed setup in HI by 67 ps. The nets from the port to the partition's pin
+# are therefore kept as placed, so that HI meets setup, and the SHIFT hold
+# misses on phy_rx stand as listed misses. In SHIFT scan_en holds every scan
+# flip-flop on its scan input, so the phy_rx words are not captured there.
+proc keep_receive_inputs {} {
+  set block [ord::get_db_block]
+  set kept 0
+  foreach bterm [$block getBTerms] {
+    if {![string match phy_rx_m* [$bterm getName]]} {
+      continue
+    }
+    set net [$bterm getNet]
+    while {$net != "NULL"} {
+      set_dont_touch [get_nets [$net getName]]
+      incr kept
+      set next "NULL"
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+          foreach output [[$iterm getInst] getITerms] {
+            if {[$output isOutputSignal]} {
+              set next [$output getNet]
+            }
+          }
+        }
+      }
+      set net $next
+    }
+  }
+  return $kept
+}
+puts "phy_rx: [keep_receive_inputs] nets kept as placed"
+
+# PORT BUFFERS
+# Setup repair at placement may fold an input's port buffer into its loads:
+# on the fifth routing lrst_n met its reset synchronizers and a gate with no
+# buffer between. Each input other than the clocks that drives anything but
+# a single buffer gets a port buffer again here, kept from later repair.
+proc restore_port_buffers {} {
+  set block [ord::get_db_block]
+  set restored 0
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getIoType] != "INPUT" || [regexp {^(tclk_hi|tclk_lo|sbclk|shclk|rclk[0-7])$} $name]} {
+      continue
+    }
+    set net [$bterm getNet]
+    if {$net == "NULL"} {
+      continue
+    }
+    set loads [$net getITerms]
+    if {[llength $loads] == 1 && [regexp {^BUF} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+      continue
+    }
+    set buffer_name [string map {[ _ ] _} port_buffer_$name]
+    insert_buffer -net [$net getName] -buffer_cell $::env(PORT_BUFFER) -buffer_name $buffer_name -net_name ${buffer_name}_net
+    foreach inst [$block getInsts] {
+      if {[string match ${buffer_name}* [$inst getName]]} {
+        set_dont_touch [get_cells [$inst getName]]
+      }
+    }
+    incr restored
+  }
+  return $restored
+}
+puts "port buffers: [restore_port_buffers] inputs buffered again"
