@@ -36,8 +36,10 @@ if {$mode eq "SHIFT"} {
   # clock that the mode selects.
   set lclk_root [get_pins u_lclk_switch.u_or.u_or/Y]
   if {$mode eq "HI"} {
+    # In HI, LCLK is TCLK_HI through its gate and the OR.
     create_generated_clock -name LCLK -source [get_ports tclk_hi] -master_clock TCLK_HI -divide_by 1 -combinational $lclk_root
   } else {
+    # In LO, LCLK is TCLK_LO through its gate and the OR.
     create_generated_clock -name LCLK -source [get_ports tclk_lo] -master_clock TCLK_LO -divide_by 1 -combinational $lclk_root
   }
   set_clock_uncertainty -setup [expr {0.03 * $link_period}] [get_clocks LCLK]
@@ -62,6 +64,7 @@ if {$mode eq "SHIFT"} {
 } else {
   # The functional modes run with scan test off.
   set_case_analysis 0 [get_ports test_mode]
+  # Scan shift is off, so every scan flip-flop takes its D input.
   set_case_analysis 0 [get_ports scan_en]
   # SHCLK is stopped outside scan test.
   set_case_analysis 0 [get_ports shclk]
@@ -170,11 +173,19 @@ if {$mode eq "SHIFT"} {
   # A netlist from before the scan swap has no chains, and there the bounds
   # would match no path. A partition's chain leaves its view from the lclk
   # pin with the partition's insertion counted as data, so the outputs get
-  # the 380 ps insertion limit on top of the period.
+  # the 380 ps insertion limit on top of the period. The inputs get two
+  # periods: each scan_in reaches only the SI pin of its chain's first
+  # flip-flop, whose SE is scan_en, held at 0 in this mode, so SI is never
+  # captured here. SHIFT times the same paths for setup and hold, and its
+  # hold buffers then need not fit into one HI period.
   if {[llength [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*"]]} {
-    set_max_delay $link_period -ignore_clock_latency -from [get_ports scan_in*]
+    # Scan inputs bounded by two periods, as above.
+    set_max_delay [expr {2 * $link_period}] -ignore_clock_latency -from [get_ports scan_in*]
+    # Their hold is not timed while scan_en is 0.
     set_false_path -hold -from [get_ports scan_in*]
+    # Scan outputs bounded by a period and the insertion limit, as above.
     set_max_delay [expr {$link_period + 380}] -ignore_clock_latency -to [get_ports scan_out*]
+    # Their hold is not timed while scan_en is 0.
     set_false_path -hold -to [get_ports scan_out*]
   }
 }
@@ -183,6 +194,7 @@ if {$mode eq "SHIFT"} {
 # rate_lo, lrst_n and sbrst_n have no clock. Each reaches only two-flop
 # synchronizers or reset synchronizers, so it is bounded, not timed.
 set_max_delay $hi_period -ignore_clock_latency -from $async_inputs
+# No clock launches them, so their hold is not timed.
 set_false_path -hold -from $async_inputs
 
 # CROSSINGS
@@ -195,25 +207,31 @@ if {$mode ne "SHIFT"} {
   # TCLK_HI and TCLK_LO
   # Each branch of lclk_switch synchronizes the other branch's enable.
   set_max_delay $hi_period -ignore_clock_latency -from [get_clocks TCLK_HI] -to [get_clocks TCLK_LO]
+  # Hold is not timed across the crossing.
   set_false_path -hold -from [get_clocks TCLK_HI] -to [get_clocks TCLK_LO]
   # The same in the other direction.
   set_max_delay $hi_period -ignore_clock_latency -from [get_clocks TCLK_LO] -to [get_clocks TCLK_HI]
+  # Hold is not timed across the crossing.
   set_false_path -hold -from [get_clocks TCLK_LO] -to [get_clocks TCLK_HI]
 
   # SBCLK and LCLK
   # The sideband FIFOs: pointers, alive and ack levels, and words held until
   # their pointer has crossed.
   set_max_delay $hi_period -ignore_clock_latency -from [get_clocks SBCLK] -to [get_clocks LCLK]
+  # Hold is not timed across the crossing.
   set_false_path -hold -from [get_clocks SBCLK] -to [get_clocks LCLK]
   # The same in the other direction.
   set_max_delay $hi_period -ignore_clock_latency -from [get_clocks LCLK] -to [get_clocks SBCLK]
+  # Hold is not timed across the crossing.
   set_false_path -hold -from [get_clocks LCLK] -to [get_clocks SBCLK]
 
   # Gray write pointers into LCLK and SBCLK.
   set_max_delay $gray_bound -ignore_clock_latency -from [get_clocks SBCLK] -to [get_pins u_sb_in_fifo.u_fifo.u_sync_wptr.meta*/D]
+  # The outbound FIFO's write pointer, from LCLK into SBCLK.
   set_max_delay $gray_bound -ignore_clock_latency -from [get_clocks LCLK] -to [get_pins u_sb_out_fifo.u_fifo.u_sync_wptr.meta*/D]
   # Gray read pointers back into the write sides.
   set_max_delay $gray_bound -ignore_clock_latency -from [get_clocks LCLK] -to [get_pins u_sb_in_fifo.u_fifo.u_sync_rptr.meta*/D]
+  # The outbound FIFO's read pointer, from SBCLK back into LCLK.
   set_max_delay $gray_bound -ignore_clock_latency -from [get_clocks SBCLK] -to [get_pins u_sb_out_fifo.u_fifo.u_sync_rptr.meta*/D]
 
   # The response word leaves the outbound FIFO's LCLK storage straight to the
@@ -229,7 +247,9 @@ if {$mode ne "SHIFT"} {
   # generator words instead; that bound covers those paths too.
   set boundary_bound [expr {$hi_period + 380}]
   for {set module 0} {$module < 8} {incr module} {
+    # Each partition's RCLK into LCLK, bounded as above.
     set_max_delay $boundary_bound -ignore_clock_latency -from [get_clocks RCLK$module] -to [get_clocks LCLK]
+    # Hold is not timed across the crossing.
     set_false_path -hold -from [get_clocks RCLK$module] -to [get_clocks LCLK]
   }
 }
