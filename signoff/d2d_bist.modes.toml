@@ -53,5 +53,6 @@ reason = "margin counts, held in each partition's receive registers from before 
 
 [[crossing]]
 scheme = "static"
-from = ["u_module*.scan_out"]
-reason = "partition scan outputs: still in HI and LO, where scan_en is 0, and shifted on SHCLK in SHIFT"
+from = ["scan_in"]
+to = ["u_module*.scan_in"]
+reason = "scan inputs into the partitions' chains: the tester holds them in HI and LO, where scan_en is 0, and shifts them on SHCLK in SHIFT only"
