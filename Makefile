@@ -118,7 +118,8 @@ clean:
 	rm -rf build/lane_partition build/d2d_bist
 # TESTS
 # The README's test command: unit benches, the four-state reset simulation,
-# and the sign-off command's lock, design, bench and mutant checks on the RTL.
+# and the sign-off command's lock, design, bench, coverage and mutant checks
+# on the RTL of each level (coverage is on from RTL freeze).
 SIGNOFF ?= signoff
 VERILATOR ?= verilator
 .PHONY: test unit unit-partition unit-top bench flow early
@@ -139,8 +140,10 @@ unit-top:
 	@grep lclk_switch: build/unit_top/lclk_switch.log
 	@! grep -q '%Error' build/unit_top/lclk_switch.log
 
+BENCH_CHECKS := lock,design,bench,coverage,mutants
 bench:
-	$(SIGNOFF) run signoff/d2d_bist.toml --only lock,design,bench,mutants --out build/signoff_bench
+	$(SIGNOFF) run signoff/d2d_bist.toml --only $(BENCH_CHECKS) --out build/signoff_bench
+	$(SIGNOFF) run signoff/lane_partition.toml --only $(BENCH_CHECKS) --out build/signoff_bench_partition
 
 # FLOW AND EARLY SIGN-OFF
 # CI takes the flow as far as it goes, then holds each level's constraints
