@@ -672,7 +672,8 @@ foreach inst [$block getInsts] {
 
 # The next stop of a chain from a net: an SI pin, a partition's scan_in
 # pin or a scan_out port, found directly on the net or behind buffers,
-# inverters and lockup latches. Returns {kind object} or an empty list.
+# inverters and lockup latches, up to 64 deep (repair put 18 buffers on one
+# SI wire of the sixth top routing). Returns {kind object} or an empty list.
 proc chain_stop {net depth} {
   foreach bterm [$net getBTerms] {
     if {[string match {scan_out\[*} [$bterm getName]]} {
@@ -692,7 +693,7 @@ proc chain_stop {net depth} {
       return [list partition $iterm]
     }
   }
-  if {$depth >= 16} {
+  if {$depth >= 64} {
     return {}
   }
   foreach iterm [$net getITerms] {

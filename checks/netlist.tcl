@@ -64,7 +64,7 @@ proc chain_next {net depth} {
       return [list partition $iterm 0]
     }
   }
-  if {$depth >= 16} {
+  if {$depth >= 64} {
     return {}
   }
   foreach iterm [$net getITerms] {
