@@ -162,7 +162,7 @@ include flow/backend.mk
 # level whole, partition first, then the project's own checks. Every step
 # runs whatever failed before it, and the target fails at the end if any
 # step did. An ECO's make target joins SIGNOFF_BUILD once eco/ holds one.
-SIGNOFF_BUILD := final views $(if $(wildcard eco/*.mk),eco)
+SIGNOFF_BUILD := final views handoff $(if $(wildcard eco/*.mk),eco)
 SIGNOFF_LEVELS := lane_partition d2d_bist
 SIGNOFF_CHECKS := check-floorplan equivalence xcheck check-clocks check-cells check-flow flat-timing check-switch \
 	check-phy-pins scan-shift

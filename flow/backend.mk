@@ -21,16 +21,25 @@ $(VIEWS)/lane_partition_ff.lib $(VIEWS)/lane_partition_tt.lib: $(VIEWS)/lane_par
 lane_partition_CTS = CTS_MAX_SKEW=40 CTS_MAX_SLEW=70
 d2d_bist_CTS = CTS_MAX_SKEW=30 CTS_MAX_SLEW=70
 
-# The partition keeps 8 ps of hold in hand for its wires at the top.
+# The partition keeps 8 ps of hold in hand for its wires at the top. Both
+# levels repair setup to 10 ps: a top margin of 30 ps (seventh top routing)
+# ended 3 ps worse at SS in HI, with 20 times the TNS, and worse SHIFT hold.
+lane_partition_SETUP_MARGIN = 10
+d2d_bist_SETUP_MARGIN = 10
 backend_env = $(call stage_env,$(1)) LIBS_FAST="$(LIBS_FF)" MACRO_LIBS_FAST="$($(1)_MACRO_LIBS_FF)" \
-	$($(1)_CTS) SETUP_MARGIN=10 HOLD_MARGIN=8
+	$($(1)_CTS) SETUP_MARGIN=$($(1)_SETUP_MARGIN) HOLD_MARGIN=8
 
 SCENE_SCRIPTS := flow/libraries.tcl flow/corners.tcl flow/modes.tcl flow/report_scenes.tcl
 
-build/%/5_cts.md5: build/%/4_place.odb flow/cts.tcl $(SCENE_SCRIPTS) $(COMMON) FORCE ; $(call stamp,$*)
-build/%/6_grt.md5: build/%/5_cts.odb flow/global_route.tcl $(SCENE_SCRIPTS) $(COMMON) FORCE ; $(call stamp,$*)
-build/%/7_route.md5: build/%/6_grt.odb flow/route.tcl $(SCENE_SCRIPTS) $(COMMON) FORCE ; $(call stamp,$*)
-build/%/8_final.md5: build/%/7_route.odb flow/finish.tcl $(SCENE_SCRIPTS) $(COMMON) FORCE ; $(call stamp,$*)
+# The back end's stamps hold its settings too, margins and tree targets.
+backend_stamp = @mkdir -p build/$(1)/logs build/$(1)/reports; \
+	{ md5sum $(filter-out FORCE,$^); echo '$(call backend_env,$(1))'; } | md5sum > $@.new; \
+	cmp -s $@.new $@ && rm -f $@.new || mv -f $@.new $@
+
+build/%/5_cts.md5: build/%/4_place.odb flow/cts.tcl $(SCENE_SCRIPTS) $(COMMON) FORCE ; $(call backend_stamp,$*)
+build/%/6_grt.md5: build/%/5_cts.odb flow/global_route.tcl $(SCENE_SCRIPTS) $(COMMON) FORCE ; $(call backend_stamp,$*)
+build/%/7_route.md5: build/%/6_grt.odb flow/route.tcl $(SCENE_SCRIPTS) $(COMMON) FORCE ; $(call backend_stamp,$*)
+build/%/8_final.md5: build/%/7_route.odb flow/finish.tcl $(SCENE_SCRIPTS) $(COMMON) FORCE ; $(call backend_stamp,$*)
 build/d2d_bist/5_cts.md5: $(VIEWS)/lane_partition_ff.lib flow/d2d_bist/clock_trunk.tcl
 
 build/%/5_cts.odb: build/%/5_cts.md5
@@ -65,3 +74,20 @@ build/%/8_final.gds: build/%/8_final.def flow/gds.py
 	  --lefs $(TECH_LEF) $(SC_LEFS) $($*_MACRO_LEFS) --gds $($*_GDS) $($*_GDS_OPTIONS) --out $@ \
 	  > build/$*/logs/8_gds.log 2>&1 || { tail -5 build/$*/logs/8_gds.log; exit 1; }
 build/d2d_bist/8_final.gds: build/lane_partition/8_final.gds
+
+# HAND-OFF VIEWS
+# Each level's GDS, netlist, extracted SPEF and constraints, and the
+# partition's LEF and Liberty at SS, TT and FF, gathered in build/handoff.
+HANDOFF := build/handoff
+.PHONY: handoff
+handoff: final views
+	@mkdir -p $(HANDOFF)/lane_partition $(HANDOFF)/d2d_bist
+	@for level in lane_partition d2d_bist; do \
+	  cp build/$$level/8_final.gds $(HANDOFF)/$$level/$$level.gds; \
+	  cp build/$$level/8_final.v $(HANDOFF)/$$level/$$level.v; \
+	  cp build/$$level/8_final.spef $(HANDOFF)/$$level/$$level.spef; \
+	  cp constraints/$$level.sdc $(HANDOFF)/$$level/$$level.sdc; \
+	done
+	@cp $(VIEWS)/lane_partition.lef $(VIEWS)/lane_partition_ss.lib $(VIEWS)/lane_partition_tt.lib \
+	  $(VIEWS)/lane_partition_ff.lib $(HANDOFF)/lane_partition/
+	@ls $(HANDOFF)/*
