@@ -35,9 +35,8 @@ bench of ``ed0de40``:
      -
 
 The partition's own draw, before the bench was widened to every module,
-caught 24 of 30 and 13 of 20 (``partition-signoff-1``). No whole sign-off
-run of the top exists yet, so every row that needs the top's layout is
-still open there.
+caught 24 of 30 and 13 of 20 (``partition-signoff-1``). The top's first
+whole sign-off run is that of its sixth routing (``top-signoff-1``).
 
 .. list-table::
    :header-rows: 1
@@ -96,12 +95,13 @@ still open there.
        sign-off command cannot judge a budget across the boundary. C5 is
        still open on the same ports.
      - ``flat-timing`` (SS and FF, HI, LO and SHIFT) on the routed
-       partition and the top's first tree, and sign-off ``slack`` at the
-       partition (``partition-signoff-1``)
-     - open. Flat timing misses ``phy_tx`` setup by 16.4 ps (HI, SS),
-       ``phy_tx`` hold by 52.6 ps and ``phy_ctl`` hold by 30.1 ps (FF), and
-       ``phy_rx`` hold by 24.3 ps (SHIFT, FF), all listed in
-       ``signoff/pending``. The top's ``slack`` is not run.
+       partition and the top's sixth routing, and sign-off ``slack`` at both
+       levels (``partition-signoff-4``, ``top-signoff-1``)
+     - open. On the sixth routing ``phy_tx`` and ``phy_ctl`` meet setup and
+       hold in flat timing; ``phy_rx`` misses hold in SHIFT (-23.8 ps at
+       FF), as in sign-off's ``slack`` (-38.2 ps at FF), because the
+       receive registers take SHCLK about 40 ps after the top's mean there.
+       All listed in ``signoff/pending``.
    * - R4
      - At FF an SRAM input needs (28 + s) / 15 hold buffers, with s the
        SRAM clock's lateness against its wrapper registers. Over the 120 ps
@@ -114,10 +114,11 @@ still open there.
        least offset (``8dd943f``).
      - ``check-clocks`` item ``sram_offset``, and the hold-buffer count in the run
        record
-     - open. The offset was 72.7 ps on the first tree (``top-cts``) and is
-       15.2 ps on the trunk tree of ``8dd943f`` with placement estimates,
-       against 15 ps. No run record gives a hold-buffer count on the trunk
-       tree yet.
+     - open. The offset was 72.7 ps on the first tree (``top-cts``), and
+       on the sixth routing, extracted, is -23.4 ps at ``u_log_sram6``
+       against 15 ps: the leaf buffers are sized on placement estimates,
+       and repair and routing move the registers afterwards. No run record
+       gives a hold-buffer count on the trunk tree yet.
    * - R5
      - M5 and M7 both run vertically, so M5 straps over the SRAMs never
        meet M7 and the SRAMs' M4 supply pins are off the grid. Fed from M6
@@ -128,9 +129,8 @@ still open there.
      - sign-off ``grid`` and ``ir``, and ``check-flow`` for unconnected
        supplies, seen failing on a cell whose VDD pin was taken off its
        net (``a8f97b2``)
-     - open at the top, where ``grid`` and ``ir`` have not run. At the
-       partition ``grid`` passes 7 of 7 and ``ir`` 2 of 2
-       (``partition-signoff-1``).
+     - passed. ``grid`` passes 7 of 7 and ``ir`` 2 of 2 at both levels
+       (``partition-signoff-4``, ``top-signoff-1``).
    * - R6
      - With 8 checkers the second pass writes all 512 map words again and
        erases lanes 0 to 7, since the SRAMs have no write mask.
@@ -168,10 +168,15 @@ still open there.
        of root. The stitch script (``flow/scan_chains.tcl``) does so by
        location after global placement.
      - ``scan-shift`` at both levels and sign-off ``slack`` in SHIFT at FF
-     - passed at the partition, where SHIFT hold at FF meets in
-       ``partition-signoff-1``. The scan shift simulation passes at both
-       levels (*Project checks*, section Layout checks on the current
-       databases). The top's ``slack`` is not signed off.
+     - passed. SHIFT hold at FF meets at the partition
+       (``partition-signoff-4``) and on every scan path of the top
+       (``top-signoff-1``, whose SHIFT hold misses are the ``phy_rx``
+       inputs and six sideband FIFO pointers into their synchronizers, by
+       3.3 ps at most). The
+       top's chains now take SBCLK first and end on a free LCLK flop, and
+       the scan shift simulation passes through all eight top chains and
+       the 32 partition chains (*Project checks*, section Layout checks on
+       the current databases).
    * - R9
      - The bit count wraps after 3.3 h at HI while the error count does
        not, the timestamp wraps every 12 minutes, and a split carry lets a
@@ -257,10 +262,10 @@ still open there.
      - Not fixed in this version. The suggested fix is to time ``phy_rx``
        from the ``rclkN`` pin edge with the real insertion, and to forward
        LCLK beside each module's ``phy_tx`` and ``phy_ctl``.
-     - ``check-phy-pins`` on the routed partition and the top's first tree
-       (*Project checks*, section PHY pin timing)
-     - open. ``phy_tx`` words change 617 to 767 ps after the pin edge at
-       SS against 233.3 ps (HI), and ``phy_rx`` misses hold by 158.3 ps at
+     - ``check-phy-pins`` on the routed partition and the top's sixth
+       routing (*Project checks*, section PHY pin timing)
+     - open. ``phy_tx`` words change 694 to 701 ps after the pin edge at
+       SS against 233.3 ps (HI), and ``phy_rx`` misses hold by 163.1 ps at
        SS. Both are listed in ``signoff/pending``.
    * - D1
      - The timer infers clock-gating checks on the receive root mux
@@ -278,9 +283,9 @@ Open from the mutant runs
 -------------------------
 
 Every survivor needs a better test. Both mutant bars pass now, at the top
-(29 of 30 and 20 of 20, default draw) and at the partition (29 of 30 and 16
-of 20, ``partition-signoff-3``), but these survivors have no test that
-catches them yet:
+(default draw, ``top-signoff-1``) and at the partition (29 of 30 and 15 of
+20 with 4 proved equivalent, ``partition-signoff-4``), but these survivors
+have no test that catches them yet:
 
 * the record FIFO's rejoin after ``lrst_n``: the read side's reset term of
   its round counter, and its ping compare (``async_fifo``, row R1). Both
@@ -292,6 +297,11 @@ catches them yet:
 * the record FIFO's registered output (``record_fifo``), which holds one
   record fewer while the log writer is stalled; the model does not follow
   the FIFO backing up;
+* the PRBS7 case of the refused-seed test (``lane_pattern_pkg``, line 61,
+  inverted), which survived in ``partition-signoff-4`` after the bench's
+  control inputs moved to module copies (``ef12845``) and was caught in
+  ``partition-signoff-3``; the bench's stuck lanes run PRBS31 and PRBS23,
+  and none runs PRBS7;
 * with ``--seed 2`` at the top, on the bench before ``459953b``, the receive reset flag of
   ``rx_clock_select`` (row D1), the preset guard on a checker's counter
   clear, the map write block and word select strobe of ``readback``, a
