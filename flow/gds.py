@@ -73,5 +73,9 @@ if args.pins_to_metal:
         copied += region.count()
     print(f"gds: {copied} pin shapes copied to metal")
 
-merged.write(args.out)
+# No timestamps, so that a rebuilt layout gives the same bytes and the
+# sign-off run of the partition still matches the GDS that the top reads.
+options = db.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+merged.write(args.out, options)
 print(f"gds: wrote {args.out}")
