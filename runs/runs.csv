@@ -39,3 +39,12 @@ top-final-4,d2d_bist,final,-53.4,-28961.1,-11.3,,0,7933.1,67.3
 partition-signoff-2,lane_partition,sign-off (whole),2.0,0,6.0,0,0,7697,76.6
 partition-signoff-3,lane_partition,sign-off (whole): SIGNOFF PASS,2.0,0,6.0,0,0,7697,76.6
 top-signoff-timing-4,d2d_bist,sign-off (slack and electrical),-67.4,-40220.0,-16.3,,0,7933.1,67.3
+top-final-5,d2d_bist,final,-3.0,-9.5,-33.7,,0,,
+top-signoff-timing-5,d2d_bist,sign-off (slack and electrical),2.3,0,-36.5,,0,,
+top-grt-6,d2d_bist,global route,-95.4,-2760.8,-47.6,0 gcell edges short,,,
+top-final-6,d2d_bist,final,-11.3,-177.9,-42.4,,0,7635.0,67
+top-grt-7,d2d_bist,global route,-22.2,-9171.5,-57.3,0 gcell edges short,,,
+top-final-7,d2d_bist,final,-14.6,-3807.4,-50.2,,0,,
+top-final-8,d2d_bist,final (run 6 rebuilt; identical DEF),-11.3,-177.9,-42.4,,0,7635.0,67
+top-signoff-1,d2d_bist,sign-off (whole): SIGNOFF FAIL,-14.8,-28.6,-38.2,0,0,7635,67
+partition-signoff-4,lane_partition,sign-off (whole): SIGNOFF PASS,2.0,0,6.0,0,0,7697,76.6

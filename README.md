@@ -8,6 +8,8 @@ top `d2d_bist` with the eight partitions and 24 SRAMs.
 
 ![lane partition, routed](doc/images/lane_partition.png)
 
+![top, routed: the eight partitions along the south edge, the SRAM columns above them and the shared logic in the north band](doc/images/d2d_bist.png)
+
 The specification is in `doc/` (reStructuredText): the plan with floorplan and clocking (`doc/plan.rst`), the ports,
 registers and packets (`doc/interface.rst`), the port budgets (`doc/budgets.rst`), the design review table
 (`doc/design_review.rst`) and the integration notes (`doc/integration.rst`). Run records are in `runs/`, with the table
@@ -15,38 +17,47 @@ of runs in `runs/runs.csv`.
 
 ## Status
 
-The design is **not signed off**. The partition `lane_partition` gives **SIGNOFF PASS** in its third whole sign-off run
-(`runs/partition-signoff-3.rst`, layout of 13:52, bench of 459953b): 26 checks pass in HI, LO and SHIFT. The top has
-been routed with no router DRC marker but has had no whole sign-off run; its routed layout misses setup in HI on the
-`phy_rx` inputs and hold in SHIFT. Every open item stands in `signoff/pending` with its figure and cause.
+The design is **not signed off**. The RTL is frozen at `af974ab` (`runs/rtl-freeze.rst`, with each level's measured
+area and outline). Figures below come from the layouts that commit `df26c9d` builds (a clean clone rebuilds both
+levels byte-identical: final DEF md5 `f53e67d5` and `f45855de`), unless a row names another run.
+
+- `lane_partition` gives **SIGNOFF PASS** with the current bench (`runs/partition-signoff-4.rst`, 26 checks).
+- `d2d_bist` gives **SIGNOFF FAIL** in its first whole sign-off run (`runs/top-signoff-1.rst`): 26 checks pass, and
+  it misses setup at SS in HI on two timestamp bits into `u_module7` (-14.8 ps), hold in SHIFT on the `phy_rx` inputs
+  (-38.2 ps at FF), the `phy_rx` input delays as the sdc check reads them (a `tool:` row), and the levels and record
+  checks of that checkout. Every miss stands in `signoff/pending` with its figure and cause.
 
 | target | limit | measured | run (commit) |
 |---|---|---|---|
-| throughput | 2,048 bits per cycle each way | 2,048 generated, 2,048 compared | bench `workload` (17e79d9) |
-| bench | every run passes | 12 of 12 runs; coverage 98.2% lines, 95.4% branches | sign-off `bench`, `coverage` (17e79d9) |
-| mutants | 85% of 30, 70% of 20 in control | top draw 29 of 30, 20 of 20; partition draw 29 of 30, 16 of 20 | `make test` (a576056); `partition-signoff-3` (459953b) |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks; setup +2.0 ps, hold +6.0 ps | `partition-signoff-3` |
-| top setup HI at SS | slack at least 0 | -67.4 ps on `phy_rx` (sign-off's timing, `--only`; slack 59 of 63 items, electrical passes) | `runs/top-route.rst` (4328af3) |
-| top hold SHIFT | slack at least 0 | -16.3 ps (sign-off's timing, `--only`) | `runs/top-route.rst` (4328af3) |
-| LCLK insertion | at most 650 ps | 590.2 ps (top, extracted); partition's own 272.8 ps | `runs/top-route.rst`, `partition-cts-3` |
-| RCLK insertion | at most 380 ps | 255.2 ps | `runs/top-route.rst` |
-| skew | 60 ps in a partition, 120 ps for LCLK | 58.0 ps (LCLK), 49.5 ps (RCLK); 113.0 ps across the block | `partition-cts-3`, `runs/top-route.rst` |
-| SRAM clock against its registers | within 15 ps | +14.2 ps | `runs/top-route.rst` |
-| partition port registers against the top's LCLK mean | within 15 ps | +11.8 ps at FF | `runs/top-route.rst` |
-| utilization | partition 72%, top 66% (start) | 72% and 66.5% at the floorplan; 76.6% partition after routing | `partition-signoff-3`, `top-place-rtlfix` |
-| SLVT share | at most 28% | 6.7% partition, 6.7% top | `make check-cells` |
-| static IR drop | 1% partition, 2% top | partition within 1%; top not judged | `partition-signoff-3` |
-| router DRC | none | 0 at both levels | `partition-route-2`, `runs/top-route.rst` |
-| cells | about 36,000 per partition, 28,000 top | 43,045 synthesized per partition, 31,442 top | `partition-signoff-3`, `runs/sizing.rst` |
-| clock-switch select, gating setup and hold | met in HI and LO at SS and FF | met (+28.6 ps setup at SS) on the first top tree | `make check-switch` (checks/README.rst) |
-| PHY ports against the pin clock | review case C5 | open: `phy_tx` settles 617 to 767 ps after the pin edge at SS | `make check-phy-pins` |
+| throughput | 2,048 bits per cycle each way | 2,048 generated, 2,048 compared | bench `workload` (ef12845) |
+| bench | every run passes | 12 of 12 runs, on the RTL and (gatesim) on both netlists of each level | `top-signoff-1`, `partition-signoff-4` |
+| coverage | sign-off's coverage check | top 98.2% lines, 95.6% branches; partition 100% and 97.1%; in `make test` and CI from RTL freeze | `top-signoff-1`, `partition-signoff-4` |
+| mutants | 85% of 30, 70% of 20 in control | top 29 of 30 and 20 of 20; partition 29 of 30 and 15 of 20 | `top-signoff-1`, `partition-signoff-4` |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS; setup +2.0 ps, hold +6.0 ps | `partition-signoff-4` |
+| top setup, every mode and corner | slack at least 0 | -14.8 ps at SS in HI (`ts_gray[38]` into `u_module7`, 2 ends); +2.3 ps on the fifth routing | `top-signoff-1`, `runs/top-route-2.rst` |
+| top hold, every mode and corner | slack at least 0 | met in HI and LO; SHIFT misses on `phy_rx` (-15.5 ps SS, -30.6 ps TT, -38.2 ps FF) and six sideband pointers (-3.3 ps FF) | `top-signoff-1` |
+| LCLK insertion | at most 650 ps | 590.5 ps from `tclk_lo` (top, extracted); partition's own 266.2 ps | `make check-clocks` on the sixth routing |
+| RCLK insertion | at most 380 ps | 255.2 ps from `rclk0` | `make check-clocks` |
+| skew | 60 ps in a partition, 120 ps for LCLK | 54.8 ps (LCLK), 49.7 ps (RCLK) in the partition; 112.2 ps across the block | `make check-clocks` |
+| SRAM clock against its registers | within 15 ps | -23.4 ps at `u_log_sram6` (open) | `make check-clocks` |
+| utilization | partition 72%, top 66% (start) | 72% and 66% at the floorplan; 76.6% partition after routing | `runs/rtl-freeze.rst` |
+| SLVT share | at most 28% | 6.6% partition, 14.3% top | `make check-cells` |
+| static IR drop | 1% partition, 2% top | both pass sign-off's ir check; top 1.07% VDD, 1.16% VSS | `partition-signoff-4`, `top-signoff-1` |
+| router DRC and sign-off drc | none | 0 router markers; sign-off's drc and lvs pass at both levels | `partition-signoff-4`, `top-signoff-1` |
+| power | no limit; SRAMs taken at 6 and 9 mW for IR drop | 325.4 mW at TT in HI on the workload; partition 41.6 mW | `top-signoff-1`, `partition-signoff-4` |
+| cells | about 36,000 per partition, 28,000 top | 43,045 synthesized per partition; 32,077 top cells at synthesis, 54,310 routed | `runs/rtl-freeze.rst`, `make check-cells` |
+| flat timing across the levels | met at SS and FF in every mode | misses: register bus (-19.9 ps) and timestamp (-14.6 ps) into `u_module7` at SS in HI; `phy_rx` hold in SHIFT (-23.8 ps FF) | `make flat-timing` |
+| clock-switch select, gating setup and hold | met in HI and LO at SS and FF | met (+458.9 ps setup, +60.0 ps hold at FF) | `make check-switch` |
+| scan shift through every chain | every chain shifts | 8 top chains and 4 per partition | `make scan-shift` |
+| PHY ports against the pin clock | review case C5 | open: `phy_tx` settles 694 to 701 ps after the pin edge at SS | `make check-phy-pins` |
 
 ## Use
 
-    make test        # unit benches, four-state reset simulation, sign-off lock, design, bench and mutant checks
+    make test        # unit benches, four-state reset simulation, sign-off lock, design, bench, coverage and mutant checks
     make place       # synthesis, floorplan, power grid and placement of both levels
     make final       # clock trees, routing, fill, extraction and GDS of both levels
     make views       # the partition's LEF and Liberty at SS, TT and FF
+    make handoff     # each level's GDS, netlist, SPEF and SDC, and the partition's views, in build/handoff
     make check-flow check-floorplan equivalence check-clocks check-cells xcheck flat-timing check-switch \
          check-phy-pins scan-shift
     make signoff     # a clean rebuild to GDS, a whole sign-off run of each level, then every project check
@@ -57,6 +68,6 @@ early sign-off of each placed level, equivalence and the floorplan check. The pr
 
 ## Tools
 
-The project needs the sign-off command `signoff`, OpenROAD, KLayout, Verilator and the team's synthesis, layout,
+The project needs the sign-off command `signoff` (only its SIGNOFF PASS signs a level off), OpenROAD, KLayout, Verilator and the team's synthesis, layout,
 simulation and equivalence tools on PATH. `tools/README.rst` names those four, their versions and which step each
 runs; everything that names them stands in `tools/`.
