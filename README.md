@@ -21,7 +21,7 @@ The design is **not signed off**. The RTL is frozen at `af974ab` (`runs/rtl-free
 area and outline). Figures below come from the layouts that commit `df26c9d` builds (a clean clone rebuilds both
 levels byte-identical: final DEF md5 `f53e67d5` and `f45855de`), unless a row names another run.
 
-- `lane_partition` gives **SIGNOFF PASS** with the current bench (`runs/partition-signoff-4.rst`, 26 checks).
+- `lane_partition` gives **SIGNOFF PASS** with the current bench and GDS (`runs/partition-signoff-5.rst`, 27 checks).
 - `d2d_bist` gives **SIGNOFF FAIL** in its first whole sign-off run (`runs/top-signoff-1.rst`): 26 checks pass, and
   it misses setup at SS in HI on two timestamp bits into `u_module7` (-14.8 ps), hold in SHIFT on the `phy_rx` inputs
   (-38.2 ps at FF), the `phy_rx` input delays as the sdc check reads them (a `tool:` row), and the levels and record
