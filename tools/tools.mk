@@ -18,6 +18,9 @@ export PRE_REPAIR_TIMING_TCL := tools/hooks/repair_timing.tcl
 export POST_REPAIR_TIMING_TCL := tools/hooks/switch_enables_lift.tcl
 TOOL_HOOKS := $(PRE_GLOBAL_PLACE_TCL) $(PRE_REPAIR_TIMING_TCL) $(POST_REPAIR_TIMING_TCL)
 
+# The project's checks open layouts in the router's shell by this name.
+PNR_SHELL = $(LAYPNR)
+
 # $(1) level, $(2) stage, $(3) flow script
 run_pnr = start=$$(date +%s); \
 	$(LAYPNR) -exit -no_splash -threads $(THREADS) -log build/$(1)/logs/$(2).log $(3) > /dev/null 2>&1 \
