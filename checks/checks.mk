@@ -15,7 +15,7 @@ check-floorplan: $(foreach level,$(CHECK_LEVELS),$(CHECK_DIR)/floorplan_$(level)
 
 # $(1) level, $(2) database, $(3) edit of a test case or nothing
 run_floorplan = LEVEL=$(1) CHECK_DB=$(2) CHECK_EDIT=$(3) PLACE_DENSITY=$($(1)_PLACE_DENSITY) \
-	$(LAYPNR) -exit -no_splash checks/floorplan.tcl
+	$(PNR_SHELL) -exit -no_splash checks/floorplan.tcl
 
 # $(1) level, $(2) check, $(3) log, $(4) command; a level without a placed
 # database fails.
@@ -99,7 +99,7 @@ CLOCK_MODES := HI LO
 
 # $(1) level, $(2) mode, $(3) database, $(4) edit of a test case or nothing
 run_clocks = $(call stage_env,$(1)) SIGNOFF_MODE=$(2) CHECK_DB=$(3) CHECK_EDIT=$(4) \
-	$(LAYPNR) -exit -no_splash checks/clocks.tcl
+	$(PNR_SHELL) -exit -no_splash checks/clocks.tcl
 
 .PHONY: check-clocks
 check-clocks: $(foreach level,$(CHECK_LEVELS),$(foreach mode,$(CLOCK_MODES),$(CHECK_DIR)/clocks.$(level).$(mode).log))
@@ -128,7 +128,7 @@ check-clocks-sram-case:
 	  $(call run_clocks,d2d_bist,HI,$(call placed_db,d2d_bist),tests/cases/clocks_sram_late.tcl))
 
 # CELL MIX
-run_cells = LEVEL=$(1) CHECK_DB=$(2) CHECK_EDIT=$(3) $(LAYPNR) -exit -no_splash checks/cells.tcl
+run_cells = LEVEL=$(1) CHECK_DB=$(2) CHECK_EDIT=$(3) $(PNR_SHELL) -exit -no_splash checks/cells.tcl
 
 .PHONY: check-cells check-cells-cases
 check-cells: $(foreach level,$(CHECK_LEVELS),$(CHECK_DIR)/cells.$(level).log)
@@ -156,7 +156,7 @@ final_db = $(firstword $(wildcard $(call files_def,$(1))) $(call placed_db,$(1))
 signoff_out = build/signoff/$(1)
 
 run_netlist = $(call stage_env,$(1)) CHECK_DB=$(2) CHECK_OUT=$(NETLISTS) \
-	$(LAYPNR) -exit -no_splash -threads $(THREADS) checks/netlist.tcl
+	$(PNR_SHELL) -exit -no_splash -threads $(THREADS) checks/netlist.tcl
 
 # $(1) level; a level without a database leaves no source file, so every
 # check that reads it fails.
@@ -201,7 +201,7 @@ scene_corner = $(word 2,$(subst ., ,$(1)))
 run_flat = SIGNOFF_MODE=$(call scene_mode,$(1)) CHECK_CORNER=$(call scene_corner,$(1)) \
 	LIBS="$(LIBS_$(call scene_corner,$(1)))" SRAM_LIBS="$(SRAM_LIBS)" SDC_FILE=$(d2d_bist_SDC) \
 	CHECK_NETLISTS=$(NETLISTS) CHECK_EDIT=$(3) THREADS=$(THREADS) \
-	$(LAYPNR) -exit -no_splash -threads $(THREADS) $(2)
+	$(PNR_SHELL) -exit -no_splash -threads $(THREADS) $(2)
 
 .PHONY: flat-timing
 flat-timing: $(foreach scene,$(FLAT_SCENES),$(CHECK_DIR)/flat_timing.$(scene).log)
@@ -229,7 +229,7 @@ SWITCH_SCENES := HI.SS HI.FF LO.SS LO.FF
 run_switch = SIGNOFF_MODE=$(call scene_mode,$(1)) CHECK_CORNER=$(call scene_corner,$(1)) \
 	LIBS="$(LIBS_$(call scene_corner,$(1)))" SDC_FILE=$(d2d_bist_SDC) CHECK_NETLISTS=$(NETLISTS) CHECK_EDIT=$(2) \
 	MACRO_LIBS="$(SRAM_LIBS) $(VIEWS)/lane_partition_$(subst SS,ss,$(subst FF,ff,$(call scene_corner,$(1)))).lib" \
-	$(LAYPNR) -exit -no_splash -threads $(THREADS) checks/switch.tcl
+	$(PNR_SHELL) -exit -no_splash -threads $(THREADS) checks/switch.tcl
 
 .PHONY: check-switch
 check-switch: $(foreach scene,$(SWITCH_SCENES),$(CHECK_DIR)/switch.$(scene).log)
@@ -305,7 +305,7 @@ $(CHECK_DIR)/flow_%.log: FORCE
 	@if [ -z "$(call latest_db,$*)" ]; then \
 	  echo "FAIL $*.flow.database  no database after the clock tree in build/$*" > $@; \
 	else \
-	  LEVEL=$* CHECK_DB=$(call latest_db,$*) CHECK_EDIT= $(LAYPNR) -exit -no_splash checks/flow.tcl > $@ 2>&1; \
+	  LEVEL=$* CHECK_DB=$(call latest_db,$*) CHECK_EDIT= $(PNR_SHELL) -exit -no_splash checks/flow.tcl > $@ 2>&1; \
 	fi; \
 	grep -E '^(PASS|FAIL)' $@ || true
 
@@ -313,7 +313,7 @@ check-cases: check-flow-cases
 check-flow-cases:
 	@mkdir -p $(CHECK_DIR)
 	@LEVEL=lane_partition CHECK_DB=$(call latest_db,lane_partition) CHECK_EDIT=tests/cases/flow_supply_open.tcl \
-	  $(LAYPNR) -exit -no_splash checks/flow.tcl > $(CHECK_DIR)/case_flow_supply_open.log 2>&1 || true
+	  $(PNR_SHELL) -exit -no_splash checks/flow.tcl > $(CHECK_DIR)/case_flow_supply_open.log 2>&1 || true
 	@grep -q '^FAIL lane_partition.flow.supplies' $(CHECK_DIR)/case_flow_supply_open.log \
 	  && echo "case flow_supply_open: FAIL supplies, as expected" \
 	  || { echo "case flow_supply_open: the check did not fail on an open supply pin"; exit 1; }
