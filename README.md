@@ -18,8 +18,9 @@ of runs in `runs/runs.csv`.
 ## Status
 
 The design is **not signed off**. The RTL is frozen at `af974ab` (`runs/rtl-freeze.rst`, with each level's measured
-area and outline). Figures below come from the layouts that commit `df26c9d` builds (a clean clone rebuilds both
-levels byte-identical: final DEF md5 `f53e67d5` and `f45855de`), unless a row names another run.
+area and outline). Figures below come from the layouts that commit `ce622d4` builds, unless a row names another run:
+a clean clone rebuilds both levels byte-identical (final DEF md5 `f53e67d5` and `f45855de`, GDS md5 `bd839e05` and
+`fbd9210b`), and its `.ci/run` passes all five steps in about 45 minutes.
 
 - `lane_partition` gives **SIGNOFF PASS** with the current bench and GDS (`runs/partition-signoff-5.rst`, 27 checks).
 - `d2d_bist` gives **SIGNOFF FAIL** in its first whole sign-off run (`runs/top-signoff-1.rst`): 26 checks pass, and
