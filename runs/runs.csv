@@ -49,3 +49,4 @@ top-final-8,d2d_bist,final (run 6 rebuilt; identical DEF),-11.3,-177.9,-42.4,,0,
 top-signoff-1,d2d_bist,sign-off (whole): SIGNOFF FAIL,-14.8,-28.6,-38.2,0,0,7635,67
 partition-signoff-4,lane_partition,sign-off (whole): SIGNOFF PASS,2.0,0,6.0,0,0,7697,76.6
 partition-signoff-5,lane_partition,sign-off (whole): SIGNOFF PASS,2.0,0,6.0,0,0,7697,76.6
+top-signoff-2,d2d_bist,sign-off (whole): SIGNOFF OPEN,-14.8,-28.6,-38.2,0,0,7635,67

@@ -23,10 +23,11 @@ a clean clone rebuilds both levels byte-identical (final DEF md5 `f53e67d5` and 
 `fbd9210b`), and its `.ci/run` passes all five steps in about 45 minutes.
 
 - `lane_partition` gives **SIGNOFF PASS** with the current bench and GDS (`runs/partition-signoff-5.rst`, 27 checks).
-- `d2d_bist` gives **SIGNOFF FAIL** in its first whole sign-off run (`runs/top-signoff-1.rst`): 26 checks pass, and
-  it misses setup at SS in HI on two timestamp bits into `u_module7` (-14.8 ps), hold in SHIFT on the `phy_rx` inputs
-  (-38.2 ps at FF), the `phy_rx` input delays as the sdc check reads them (a `tool:` row), and the levels and record
-  checks of that checkout. Every miss stands in `signoff/pending` with its figure and cause.
+- `d2d_bist` gives **SIGNOFF OPEN** in its second whole sign-off run (`runs/top-signoff-2.rst`): 27 checks pass, and
+  what fails is all on the pending list: setup at SS in HI on two timestamp bits into `u_module7` (-14.8 ps), hold in
+  SHIFT on the `phy_rx` inputs (-38.2 ps at FF) and six sideband pointers, and the `phy_rx` input delays as the sdc
+  check reads them (a `tool:` row). Every miss stands in `signoff/pending` with its figure and cause; the first run
+  (`runs/top-signoff-1.rst`) also failed levels and record, from its checkout.
 
 | target | limit | measured | run (commit) |
 |---|---|---|---|
@@ -45,7 +46,7 @@ a clean clone rebuilds both levels byte-identical (final DEF md5 `f53e67d5` and 
 | SLVT share | at most 28% | 6.6% partition, 14.3% top | `make check-cells` |
 | static IR drop | 1% partition, 2% top | both pass sign-off's ir check; top 1.07% VDD, 1.16% VSS | `partition-signoff-4`, `top-signoff-1` |
 | router DRC and sign-off drc | none | 0 router markers; sign-off's drc and lvs pass at both levels | `partition-signoff-4`, `top-signoff-1` |
-| power | no limit; SRAMs taken at 6 and 9 mW for IR drop | 325.4 mW at TT in HI on the workload; partition 41.6 mW | `top-signoff-1`, `partition-signoff-4` |
+| power | no limit; SRAMs taken at 6 and 9 mW for IR drop | 658.2 mW at TT in HI on the workload: the top's own 325.4 mW and eight partitions at 41.6 mW | `top-signoff-2`, `partition-signoff-5` |
 | cells | about 36,000 per partition, 28,000 top | 43,045 synthesized per partition; 32,077 top cells at synthesis, 54,310 routed | `runs/rtl-freeze.rst`, `make check-cells` |
 | flat timing across the levels | met at SS and FF in every mode | misses: register bus (-19.9 ps) and timestamp (-14.6 ps) into `u_module7` at SS in HI; `phy_rx` hold in SHIFT (-23.8 ps FF) | `make flat-timing` |
 | clock-switch select, gating setup and hold | met in HI and LO at SS and FF | met (+458.9 ps setup, +60.0 ps hold at FF) | `make check-switch` |
