@@ -52,20 +52,25 @@ period_ns = 10.0
 uncertainty_ns = [0.008, 0.3]
 
 # Port budgets: the delay outside the block, as a share of the port's clock period
+# The PHY sees its pins: transmit data and controls against the forwarded clock
+# at its pin, receive data against the rclkN pin
 [[timing.port]]
 name = ["phy_tx_*"]
 modes = ["HI", "LO"]
 output_pct = [0, 65]
+against = "pin"
 
 [[timing.port]]
 name = ["phy_rx_*"]
 modes = ["HI", "LO"]
 input_pct = [0, 60]
+against = "pin"
 
 [[timing.port]]
 name = ["phy_ctl_*"]
 modes = ["HI", "LO"]
 output_pct = [0, 50]
+against = "pin"
 
 [[timing.port]]
 name = ["sb_*"]
@@ -94,3 +99,8 @@ min = 2048
 [[goal]]
 figure = "bench_compared_bits_per_cycle"
 min = 2048
+
+# Outline at RTL freeze: 66% of the core, counting the top's cells, the SRAMs and the partitions
+[[goal]]
+figure = "die_area_um2"
+max = 178300

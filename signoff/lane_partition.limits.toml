@@ -29,3 +29,8 @@ name = ["*"]
 modes = ["SHIFT"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.3]
+
+# Outline at RTL freeze: 72% of the core
+[[goal]]
+figure = "die_area_um2"
+max = 10350
