@@ -2,6 +2,7 @@
   "top": "d2d_bist",
   "files": [
     "rtl/common/async_fifo.sv",
+    "rtl/common/clock_buffer.sv",
     "rtl/common/clock_gate.sv",
     "rtl/common/clock_mux.sv",
     "rtl/common/clock_or.sv",

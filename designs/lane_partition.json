@@ -3,6 +3,7 @@
   "files": [
     "rtl/partition/lane_pattern_pkg.sv",
     "rtl/common/async_fifo.sv",
+    "rtl/common/clock_buffer.sv",
     "rtl/common/clock_mux.sv",
     "rtl/common/reset_sync.sv",
     "rtl/common/sync_2ff.sv",

@@ -5,6 +5,7 @@ module lane_partition #(
   input  logic          lclk,
   input  logic          rclk,
   input  logic          lrst_n,
+  output logic          phy_txclk,
   output logic [255:0]  phy_tx,
   input  logic [255:0]  phy_rx,
   input  logic [4:0]    ctl_phase,
@@ -172,6 +173,14 @@ module lane_partition #(
     .locked         (locked),
     .drop_count     (drop_count),
     .checker_lane   (checker_lane)
+  );
+
+  // FORWARDED TRANSMIT CLOCK
+  // The flow hangs this buffer on the LCLK tree beside the transmit
+  // registers, so that the PHY captures phy_tx on the forwarded edge.
+  clock_buffer u_txclk_buffer (
+    .clk_in  (lclk),
+    .clk_out (phy_txclk)
   );
 
   // PHY CONTROL

@@ -15,6 +15,14 @@ module d2d_bist (
   input  logic         shclk,
   input  logic         lrst_n,
   input  logic         sbrst_n,
+  output logic         phy_txclk_m0,
+  output logic         phy_txclk_m1,
+  output logic         phy_txclk_m2,
+  output logic         phy_txclk_m3,
+  output logic         phy_txclk_m4,
+  output logic         phy_txclk_m5,
+  output logic         phy_txclk_m6,
+  output logic         phy_txclk_m7,
   output logic [255:0] phy_tx_m0,
   output logic [255:0] phy_tx_m1,
   output logic [255:0] phy_tx_m2,
@@ -110,6 +118,11 @@ module d2d_bist (
   logic [39:0]        ts_load_value;
   logic [39:0]        ts_count;
   logic [39:0]        ts_gray;
+  logic [7:0][39:0]   module_ts_gray;
+  logic [7:0]         module_reg_valid;
+  logic [7:0]         module_reg_write;
+  logic [7:0][7:0]    module_reg_addr;
+  logic [7:0][31:0]   module_reg_wdata;
   logic               ts_wrap;
 
   // LOGS
@@ -351,7 +364,9 @@ module d2d_bist (
     .pass_lanes      (pass_lanes)
   );
 
-  timestamp_counter u_timestamp_counter (
+  timestamp_counter #(
+    .LEAD (1)
+  ) u_timestamp_counter (
     .clk        (lclk),
     .rst_n      (core_rst_n),
     .load       (ts_load),
@@ -451,22 +466,43 @@ module d2d_bist (
     );
   end
 
+  // BROADCAST STAGES
+  // The timestamp and the register requests take two cycles to cross the
+  // row: each module gets a register stage of its own, the same for every
+  // module, and the counter leads by that stage.
+  for (genvar n = 0; n < 8; n++) begin : g_broadcast
+    always_ff @(posedge lclk) begin
+      if (!core_rst_n)
+        module_reg_valid[n] <= 1'b0;
+      else
+        module_reg_valid[n] <= reg_valid[n];
+    end
+
+    always_ff @(posedge lclk) begin
+      module_ts_gray[n] <= ts_gray;
+      module_reg_write[n] <= reg_write;
+      module_reg_addr[n] <= reg_addr;
+      module_reg_wdata[n] <= reg_wdata;
+    end
+  end
+
   // LANE PARTITIONS
   lane_partition u_module0 (
     .lclk          (lclk),
     .rclk          (rclk0),
     .lrst_n        (lclk_rst_n[0]),
+    .phy_txclk     (phy_txclk_m0),
     .phy_tx        (phy_tx_m0),
     .phy_rx        (phy_rx_m0),
     .ctl_phase     (ctl_phase[0]),
     .ctl_vref      (ctl_vref[0]),
     .phy_ctl_phase (phy_ctl_m0_phase),
     .phy_ctl_vref  (phy_ctl_m0_vref),
-    .ts_gray       (ts_gray),
-    .reg_valid     (reg_valid[0]),
-    .reg_write     (reg_write),
-    .reg_addr      (reg_addr),
-    .reg_wdata     (reg_wdata),
+    .ts_gray       (module_ts_gray[0]),
+    .reg_valid     (module_reg_valid[0]),
+    .reg_write     (module_reg_write[0]),
+    .reg_addr      (module_reg_addr[0]),
+    .reg_wdata     (module_reg_wdata[0]),
     .reg_rvalid    (reg_rvalid[0]),
     .reg_rdata     (reg_rdata[0]),
     .reg_status    (reg_status[0]),
@@ -489,17 +525,18 @@ module d2d_bist (
     .lclk          (lclk),
     .rclk          (rclk1),
     .lrst_n        (lclk_rst_n[1]),
+    .phy_txclk     (phy_txclk_m1),
     .phy_tx        (phy_tx_m1),
     .phy_rx        (phy_rx_m1),
     .ctl_phase     (ctl_phase[1]),
     .ctl_vref      (ctl_vref[1]),
     .phy_ctl_phase (phy_ctl_m1_phase),
     .phy_ctl_vref  (phy_ctl_m1_vref),
-    .ts_gray       (ts_gray),
-    .reg_valid     (reg_valid[1]),
-    .reg_write     (reg_write),
-    .reg_addr      (reg_addr),
-    .reg_wdata     (reg_wdata),
+    .ts_gray       (module_ts_gray[1]),
+    .reg_valid     (module_reg_valid[1]),
+    .reg_write     (module_reg_write[1]),
+    .reg_addr      (module_reg_addr[1]),
+    .reg_wdata     (module_reg_wdata[1]),
     .reg_rvalid    (reg_rvalid[1]),
     .reg_rdata     (reg_rdata[1]),
     .reg_status    (reg_status[1]),
@@ -522,17 +559,18 @@ module d2d_bist (
     .lclk          (lclk),
     .rclk          (rclk2),
     .lrst_n        (lclk_rst_n[2]),
+    .phy_txclk     (phy_txclk_m2),
     .phy_tx        (phy_tx_m2),
     .phy_rx        (phy_rx_m2),
     .ctl_phase     (ctl_phase[2]),
     .ctl_vref      (ctl_vref[2]),
     .phy_ctl_phase (phy_ctl_m2_phase),
     .phy_ctl_vref  (phy_ctl_m2_vref),
-    .ts_gray       (ts_gray),
-    .reg_valid     (reg_valid[2]),
-    .reg_write     (reg_write),
-    .reg_addr      (reg_addr),
-    .reg_wdata     (reg_wdata),
+    .ts_gray       (module_ts_gray[2]),
+    .reg_valid     (module_reg_valid[2]),
+    .reg_write     (module_reg_write[2]),
+    .reg_addr      (module_reg_addr[2]),
+    .reg_wdata     (module_reg_wdata[2]),
     .reg_rvalid    (reg_rvalid[2]),
     .reg_rdata     (reg_rdata[2]),
     .reg_status    (reg_status[2]),
@@ -555,17 +593,18 @@ module d2d_bist (
     .lclk          (lclk),
     .rclk          (rclk3),
     .lrst_n        (lclk_rst_n[3]),
+    .phy_txclk     (phy_txclk_m3),
     .phy_tx        (phy_tx_m3),
     .phy_rx        (phy_rx_m3),
     .ctl_phase     (ctl_phase[3]),
     .ctl_vref      (ctl_vref[3]),
     .phy_ctl_phase (phy_ctl_m3_phase),
     .phy_ctl_vref  (phy_ctl_m3_vref),
-    .ts_gray       (ts_gray),
-    .reg_valid     (reg_valid[3]),
-    .reg_write     (reg_write),
-    .reg_addr      (reg_addr),
-    .reg_wdata     (reg_wdata),
+    .ts_gray       (module_ts_gray[3]),
+    .reg_valid     (module_reg_valid[3]),
+    .reg_write     (module_reg_write[3]),
+    .reg_addr      (module_reg_addr[3]),
+    .reg_wdata     (module_reg_wdata[3]),
     .reg_rvalid    (reg_rvalid[3]),
     .reg_rdata     (reg_rdata[3]),
     .reg_status    (reg_status[3]),
@@ -588,17 +627,18 @@ module d2d_bist (
     .lclk          (lclk),
     .rclk          (rclk4),
     .lrst_n        (lclk_rst_n[4]),
+    .phy_txclk     (phy_txclk_m4),
     .phy_tx        (phy_tx_m4),
     .phy_rx        (phy_rx_m4),
     .ctl_phase     (ctl_phase[4]),
     .ctl_vref      (ctl_vref[4]),
     .phy_ctl_phase (phy_ctl_m4_phase),
     .phy_ctl_vref  (phy_ctl_m4_vref),
-    .ts_gray       (ts_gray),
-    .reg_valid     (reg_valid[4]),
-    .reg_write     (reg_write),
-    .reg_addr      (reg_addr),
-    .reg_wdata     (reg_wdata),
+    .ts_gray       (module_ts_gray[4]),
+    .reg_valid     (module_reg_valid[4]),
+    .reg_write     (module_reg_write[4]),
+    .reg_addr      (module_reg_addr[4]),
+    .reg_wdata     (module_reg_wdata[4]),
     .reg_rvalid    (reg_rvalid[4]),
     .reg_rdata     (reg_rdata[4]),
     .reg_status    (reg_status[4]),
@@ -621,17 +661,18 @@ module d2d_bist (
     .lclk          (lclk),
     .rclk          (rclk5),
     .lrst_n        (lclk_rst_n[5]),
+    .phy_txclk     (phy_txclk_m5),
     .phy_tx        (phy_tx_m5),
     .phy_rx        (phy_rx_m5),
     .ctl_phase     (ctl_phase[5]),
     .ctl_vref      (ctl_vref[5]),
     .phy_ctl_phase (phy_ctl_m5_phase),
     .phy_ctl_vref  (phy_ctl_m5_vref),
-    .ts_gray       (ts_gray),
-    .reg_valid     (reg_valid[5]),
-    .reg_write     (reg_write),
-    .reg_addr      (reg_addr),
-    .reg_wdata     (reg_wdata),
+    .ts_gray       (module_ts_gray[5]),
+    .reg_valid     (module_reg_valid[5]),
+    .reg_write     (module_reg_write[5]),
+    .reg_addr      (module_reg_addr[5]),
+    .reg_wdata     (module_reg_wdata[5]),
     .reg_rvalid    (reg_rvalid[5]),
     .reg_rdata     (reg_rdata[5]),
     .reg_status    (reg_status[5]),
@@ -654,17 +695,18 @@ module d2d_bist (
     .lclk          (lclk),
     .rclk          (rclk6),
     .lrst_n        (lclk_rst_n[6]),
+    .phy_txclk     (phy_txclk_m6),
     .phy_tx        (phy_tx_m6),
     .phy_rx        (phy_rx_m6),
     .ctl_phase     (ctl_phase[6]),
     .ctl_vref      (ctl_vref[6]),
     .phy_ctl_phase (phy_ctl_m6_phase),
     .phy_ctl_vref  (phy_ctl_m6_vref),
-    .ts_gray       (ts_gray),
-    .reg_valid     (reg_valid[6]),
-    .reg_write     (reg_write),
-    .reg_addr      (reg_addr),
-    .reg_wdata     (reg_wdata),
+    .ts_gray       (module_ts_gray[6]),
+    .reg_valid     (module_reg_valid[6]),
+    .reg_write     (module_reg_write[6]),
+    .reg_addr      (module_reg_addr[6]),
+    .reg_wdata     (module_reg_wdata[6]),
     .reg_rvalid    (reg_rvalid[6]),
     .reg_rdata     (reg_rdata[6]),
     .reg_status    (reg_status[6]),
@@ -687,17 +729,18 @@ module d2d_bist (
     .lclk          (lclk),
     .rclk          (rclk7),
     .lrst_n        (lclk_rst_n[7]),
+    .phy_txclk     (phy_txclk_m7),
     .phy_tx        (phy_tx_m7),
     .phy_rx        (phy_rx_m7),
     .ctl_phase     (ctl_phase[7]),
     .ctl_vref      (ctl_vref[7]),
     .phy_ctl_phase (phy_ctl_m7_phase),
     .phy_ctl_vref  (phy_ctl_m7_vref),
-    .ts_gray       (ts_gray),
-    .reg_valid     (reg_valid[7]),
-    .reg_write     (reg_write),
-    .reg_addr      (reg_addr),
-    .reg_wdata     (reg_wdata),
+    .ts_gray       (module_ts_gray[7]),
+    .reg_valid     (module_reg_valid[7]),
+    .reg_write     (module_reg_write[7]),
+    .reg_addr      (module_reg_addr[7]),
+    .reg_wdata     (module_reg_wdata[7]),
     .reg_rvalid    (reg_rvalid[7]),
     .reg_rdata     (reg_rdata[7]),
     .reg_status    (reg_status[7]),
