@@ -83,6 +83,7 @@ module d2d_bist_tb;
   logic        sb_out_ready = 1;
 
   // PHY PORTS
+  logic [7:0]   phy_txclk;
   logic [255:0] phy_tx [8];
   logic [255:0] phy_rx [8];
   logic [4:0]   ctl_phase [8];
@@ -131,6 +132,14 @@ module d2d_bist_tb;
     .shclk            (shclk),
     .lrst_n           (lrst_n_pin),
     .sbrst_n          (sbrst_n_pin),
+    .phy_txclk_m0     (phy_txclk[0]),
+    .phy_txclk_m1     (phy_txclk[1]),
+    .phy_txclk_m2     (phy_txclk[2]),
+    .phy_txclk_m3     (phy_txclk[3]),
+    .phy_txclk_m4     (phy_txclk[4]),
+    .phy_txclk_m5     (phy_txclk[5]),
+    .phy_txclk_m6     (phy_txclk[6]),
+    .phy_txclk_m7     (phy_txclk[7]),
     .phy_tx_m0        (phy_tx[0]),
     .phy_tx_m1        (phy_tx[1]),
     .phy_tx_m2        (phy_tx[2]),
@@ -472,6 +481,48 @@ module d2d_bist_tb;
   always @(negedge tclk_lo)
     if (rate_lo || switching)
       phy_sample(1);
+
+  // FORWARDED TRANSMIT CLOCK
+  // Each phy_txclk_mN runs with LCLK: one rising edge in every period of the selected PLL clock
+  // once LCLK has run for 8 periods outside a rate change, and no phase shorter than half an HI
+  // period, across a rate change too.
+  int      txclk_rises [8];
+  int      txclk_seen [8];
+  realtime txclk_last_edge [8];
+  int      txclk_settled = 0;
+
+  for (genvar n = 0; n < 8; n++) begin : g_txclk
+    always @(phy_txclk[n]) begin
+      if (txclk_last_edge[n] > 0 && $realtime - txclk_last_edge[n] < hi_half - 0.002)
+        fail($sformatf("phy_txclk_m%0d: a phase of %0.3f ns", n, $realtime - txclk_last_edge[n]));
+      txclk_last_edge[n] = $realtime;
+      if (phy_txclk[n] === 1'b1)
+        txclk_rises[n]++;
+    end
+  end
+
+  task automatic check_txclk(input bit from_lo);
+    if (switching || from_lo != rate_lo || !lrst_n_pin || test_mode_pin) begin
+      txclk_settled = 0;
+      return;
+    end
+    for (int n = 0; n < 8; n++) begin
+      if (txclk_settled >= 8) begin
+        checks++;
+        if (txclk_rises[n] - txclk_seen[n] != 1)
+          fail($sformatf("phy_txclk_m%0d: %0d rising edges in one LCLK period at %s", n,
+                         txclk_rises[n] - txclk_seen[n], rate_lo ? "LO" : "HI"));
+      end
+      txclk_seen[n] = txclk_rises[n];
+    end
+    txclk_settled++;
+  endtask
+
+  always @(negedge tclk_hi)
+    check_txclk(0);
+
+  always @(negedge tclk_lo)
+    check_txclk(1);
 
   task automatic switch_rate(input bit to_lo);
     foreach (receive[i])

@@ -47,3 +47,12 @@ module OR2x2_ASAP7_75t_L (
   assign Y = A | B;
 
 endmodule
+
+module BUFx4_ASAP7_75t_L (
+  input  logic A,
+  output logic Y
+);
+
+  assign Y = A;
+
+endmodule

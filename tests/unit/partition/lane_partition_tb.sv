@@ -13,6 +13,7 @@ module lane_partition_tb #(
   logic         lclk = 1'b0;
   logic         rclk = 1'b0;
   logic         lrst_n = 1'b0;
+  logic         phy_txclk;
   logic [255:0] phy_tx;
   logic [255:0] phy_rx = '0;
   logic [4:0]   ctl_phase = '0;
@@ -49,6 +50,15 @@ module lane_partition_tb #(
 
   // CLOCKS
   always #(LCLK_PERIOD / 2) lclk = ~lclk;
+
+  // The forwarded transmit clock follows LCLK edge for edge.
+  always @(lclk) begin
+    #1;
+    if (phy_txclk !== lclk) begin
+      $error("phy_txclk is %b while lclk is %b", phy_txclk, lclk);
+      errors++;
+    end
+  end
 
   initial begin
     #($urandom_range(0, 600));
