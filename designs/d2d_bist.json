@@ -5,6 +5,7 @@
     "rtl/common/clock_buffer.sv",
     "rtl/common/clock_gate.sv",
     "rtl/common/clock_mux.sv",
+    "rtl/common/delay_line.sv",
     "rtl/common/clock_or.sv",
     "rtl/common/reset_sync.sv",
     "rtl/common/sync_2ff.sv",

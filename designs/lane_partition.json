@@ -5,6 +5,7 @@
     "rtl/common/async_fifo.sv",
     "rtl/common/clock_buffer.sv",
     "rtl/common/clock_mux.sv",
+    "rtl/common/delay_line.sv",
     "rtl/common/reset_sync.sv",
     "rtl/common/sync_2ff.sv",
     "rtl/partition/checker_select.sv",

@@ -175,6 +175,19 @@ module lane_partition #(
     .checker_lane   (checker_lane)
   );
 
+  // RECEIVE DELAY
+  // Each phy_rx word is captured on the RCLK edge after the one that
+  // launched it at the PHY, so every bit passes delay cells that follow the
+  // receive registers' RCLK insertion across corners.
+  logic [255:0] rx_delayed;
+
+  for (genvar rx_bit = 0; rx_bit < 256; rx_bit++) begin : g_rx_delay
+    delay_line #(.STAGES(13)) u_delay (
+      .data_in  (phy_rx[rx_bit]),
+      .data_out (rx_delayed[rx_bit])
+    );
+  end
+
   // FORWARDED TRANSMIT CLOCK
   // The flow hangs this buffer on the LCLK tree beside the transmit
   // registers, so that the PHY captures phy_tx on the forwarded edge.
@@ -228,7 +241,7 @@ module lane_partition #(
 
   checker_select #(.CHECKERS(CHECKERS)) u_checker_select (
     .clk            (rx_clk),
-    .rx_lanes       (phy_rx),
+    .rx_lanes       (rx_delayed),
     .tx_lanes       (phy_tx),
     .loopback       (rx_loopback),
     .pass           (rx_pass),

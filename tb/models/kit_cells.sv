@@ -56,3 +56,12 @@ module BUFx4_ASAP7_75t_L (
   assign Y = A;
 
 endmodule
+
+module BUFx4_ASAP7_75t_SL (
+  input  logic A,
+  output logic Y
+);
+
+  assign Y = A;
+
+endmodule

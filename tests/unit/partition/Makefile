@@ -11,7 +11,7 @@ BENCHES := async_fifo lane_partition lane_partition_8
 PARTITION := $(addprefix $(ROOT)/rtl/partition/, lane_pattern_pkg.sv lane_generator.sv lane_checker.sv \
   checker_select.sv record_arbiter.sv record_fifo.sv timestamp_sync.sv margin_window.sv \
   partition_regs.sv rx_clock_select.sv rx_activity_monitor.sv lane_partition.sv)
-COMMON := $(addprefix $(ROOT)/rtl/common/, sync_2ff.sv reset_sync.sv clock_mux.sv clock_buffer.sv async_fifo.sv)
+COMMON := $(addprefix $(ROOT)/rtl/common/, sync_2ff.sv reset_sync.sv clock_mux.sv clock_buffer.sv delay_line.sv async_fifo.sv)
 
 .PHONY: all $(BENCHES)
 all: $(BENCHES)
