@@ -91,7 +91,7 @@ VIEW_SOURCE := 8_final
 build/lane_partition/views.md5: build/lane_partition/$(VIEW_SOURCE).odb $(lane_partition_SDC) flow/views.tcl $(COMMON) FORCE
 	$(call stamp,lane_partition)
 
-view = export $(call stage_env,lane_partition) LIBS="$(LIBS_$(1))" SDC_FILE=$(VIEWS)/lane_partition.sdc \
+view = export $(call stage_env,lane_partition) LIBS="$(LIBS_$(1))" SDC_FILE=$(VIEWS)/lane_partition.sdc PARTITION_MODEL=1 \
 	VIEW_SOURCE=$(VIEW_SOURCE) VIEW_CORNER=$(1); $(call run_pnr,lane_partition,views_$(1),flow/views.tcl)
 
 $(VIEWS)/lane_partition.lef $(VIEWS)/lane_partition_ss.lib &: build/lane_partition/views.md5
@@ -165,7 +165,7 @@ include flow/backend.mk
 SIGNOFF_BUILD := final views handoff $(if $(wildcard eco/*.mk),eco)
 SIGNOFF_LEVELS := lane_partition d2d_bist
 SIGNOFF_CHECKS := check-floorplan equivalence xcheck check-clocks check-cells check-flow flat-timing check-switch \
-	check-phy-pins scan-shift
+	scan-shift
 
 .PHONY: signoff
 signoff:

@@ -210,16 +210,6 @@ flat-timing: $(foreach scene,$(FLAT_SCENES),$(CHECK_DIR)/flat_timing.$(scene).lo
 $(CHECK_DIR)/flat_timing.%.log: $(NETLIST_SOURCES) FORCE
 	@$(call run_flat,$*,checks/flat_timing.tcl,) > $@ 2>&1; grep -E '^(PASS|FAIL|source)' $@ || true
 
-# PHY PIN TIMING
-# The PHY ports against the clock pins' edges rather than the mean arrival
-.PHONY: check-phy-pins
-PHY_PIN_SCENES := HI.SS HI.FF LO.SS LO.FF
-check-phy-pins: $(foreach scene,$(PHY_PIN_SCENES),$(CHECK_DIR)/phy_pins.$(scene).log)
-	tclsh checks/pending.tcl $(PENDING) '*.phy_pins.*' $^
-
-$(CHECK_DIR)/phy_pins.%.log: $(NETLIST_SOURCES) FORCE
-	@$(call run_flat,$*,checks/phy_pins.tcl,) > $@ 2>&1; grep -E '^(PASS|FAIL|source)' $@ || true
-
 # CLOCK SWITCH
 # Setup and hold at lclk_switch's two clock gate enables, on the top with
 # the partitions' views
@@ -268,16 +258,14 @@ $(SCAN_DIR)/%/scan_shift.log: $(NETLIST_SOURCES) FORCE
 
 # BAD INPUTS OF THE LAYOUT CHECKS
 # Each case edits the design in the check's own session: a partition
-# clocked late must fail a crossing, slow receive buffers the receive
-# budget, and a slow enable the clock switch's setup.
+# clocked late must fail a crossing, and a slow enable the clock switch's
+# setup.
 check-cases: check-flat-cases
 .PHONY: check-flat-cases
 check-flat-cases: $(NETLIST_SOURCES)
 	@mkdir -p $(CHECK_DIR)/cases
 	@$(call expect_case,d2d_bist.flat_timing.hi.ff.reg.hold,flat_partition_late,FAIL,\
 	  $(call run_flat,HI.FF,checks/flat_timing.tcl,tests/cases/flat_partition_late.tcl))
-	@$(call expect_case,d2d_bist.phy_pins.hi.ss.rx_m2.setup,phy_pins_rx_slow,FAIL,\
-	  $(call run_flat,HI.SS,checks/phy_pins.tcl,tests/cases/phy_pins_rx_slow.tcl))
 	@$(call expect_case,d2d_bist.switch.hi.ss.gate_hi.setup,switch_enable_slow,FAIL,\
 	  $(call run_switch,HI.SS,tests/cases/switch_enable_slow.tcl))
 

@@ -440,7 +440,7 @@ if {$level == "lane_partition"} {
   item pins_phy [expr {[llength $faults] == 0}] \
     [expr {[llength $faults] ? [short_list $faults] : "16 lanes of 32 pins on the south edge, lane 0 west, each lane together"}]
 
-  set south_names [concat rclk [bits phy_ctl_phase 0 4] [bits phy_ctl_vref 0 3]]
+  set south_names [concat rclk phy_txclk [bits phy_ctl_phase 0 4] [bits phy_ctl_vref 0 3]]
   foreach {label names} $groups {
     set south_names [concat $south_names $names]
   }
@@ -465,7 +465,7 @@ if {$level == "lane_partition"} {
   set south_names {}
   set outside {}
   for {set module 0} {$module < 8} {incr module} {
-    set module_names [concat rclk$module [bits phy_ctl_m${module}_phase 0 4] [bits phy_ctl_m${module}_vref 0 3]]
+    set module_names [concat rclk$module phy_txclk_m$module [bits phy_ctl_m${module}_phase 0 4] [bits phy_ctl_m${module}_vref 0 3]]
     for {set lane 0} {$lane < 16} {incr lane} {
       set first [expr {16 * $lane}]
       set last [expr {$first + 15}]

@@ -51,6 +51,26 @@ if {$mode eq "SHIFT"} {
     create_clock -name RCLK$module -period $link_period [get_ports rclk$module]
     set_clock_uncertainty -setup [expr {0.03 * $link_period}] [get_clocks RCLK$module]
   }
+
+  # Each module forwards its LCLK to the PHY on phy_txclk_mN. The partition's
+  # model has a clock-to-output arc from lclk to phy_txclk, so the clock is
+  # generated from the lclk pin through that arc, without -combinational.
+  # Where the partitions are linked in as netlists, as in flat timing, the
+  # clock is traced through their cells from the LCLK root instead.
+  for {set module 0} {$module < 8} {incr module} {
+    if {[llength [get_cells -quiet u_module$module/*]] > 0} {
+      create_generated_clock -name TXCLK$module -source $lclk_root -master_clock LCLK -divide_by 1 -combinational \
+        [get_ports phy_txclk_m$module]
+    } else {
+      create_generated_clock -name TXCLK$module -source [get_pins u_module$module/lclk] -master_clock LCLK -divide_by 1 \
+        [get_ports phy_txclk_m$module]
+      # The model also has an arc from the falling lclk edge, whose negative
+      # rise delay would make the forwarded rising edge early; the forwarded
+      # clock keeps its sense.
+      set_sense -type clock -positive [get_pins u_module$module/phy_txclk]
+    }
+    set_clock_uncertainty -setup [expr {0.03 * $link_period}] [get_clocks TXCLK$module]
+  }
 }
 set_clock_uncertainty -hold 8 [all_clocks]
 
@@ -107,50 +127,24 @@ if {$mode eq "SHIFT"} {
   port_delay input SHCLK [expr {0.50 * $shclk_period}] $shift_inputs
   port_delay output SHCLK [expr {0.50 * $shclk_period}] [all_outputs]
 } else {
-  # PHY transmit
-  port_delay output LCLK [expr {0.65 * $link_period}] [get_ports phy_tx_m*]
-
-  # PHY receive
-  # RCLKn clocks no register of the top, so its mean arrival would fall back
-  # to the rclkN pin edge, and every phy_rx input would miss hold by the
-  # partition's own RCLK insertion. Behind the tree the delays count from
-  # the receive registers instead, midway between the shortest and longest
-  # latency to them, the partition's insertion from its view included. Where
-  # the flow has loaded both corners of the mode, the slow one is taken, so
-  # that setup is not judged against a latency that mixes the corners.
-  proc receive_arrival {clock mode} {
-    if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
-      return 0.0
-    }
-    set_propagated_clock [get_clocks $clock]
-    set names {}
-    if {[info commands ::sta::scenes] ne ""} {
-      foreach scene [sta::scenes] {
-        if {[catch {$scene name} name]} {
-          set name $scene
-        }
-        lappend names $name
-      }
-    }
-    set scenes {}
-    if {"${mode}_SS" in $names} {
-      set scenes [list -scenes ${mode}_SS]
-    }
-    sta::with_output_to_variable text \
-      [list report_clock_latency -clock [get_clocks $clock] -include_internal_latency -digits 3 {*}$scenes]
-    if {![regexp -line {^\s*(-?[0-9.]+)\s+(-?[0-9.]+) latency$} $text -> early late]} {
-      error "receive_arrival: no latency reported for $clock"
-    }
-    return [expr {($early + $late) / 2}]
-  }
+  # PHY PORTS
+  # The PHY times its ports at its pins: transmit data and controls against
+  # the forwarded clock, receive data against the rclkN pin.
   for {set module 0} {$module < 8} {incr module} {
-    set reference [receive_arrival RCLK$module $mode]
-    set_input_delay -clock RCLK$module -max [expr {0.60 * $link_period + $reference}] [get_ports phy_rx_m$module*]
-    set_input_delay -clock RCLK$module -min $reference [get_ports phy_rx_m$module*]
+    set transmit [get_ports phy_tx_m$module*]
+    set controls [get_ports phy_ctl_m$module*]
+    set receive [get_ports phy_rx_m$module*]
+    set_output_delay -clock TXCLK$module -max [expr {0.65 * $link_period}] $transmit
+    set_output_delay -clock TXCLK$module -min 0 $transmit
+    set_output_delay -clock TXCLK$module -max [expr {0.50 * $link_period}] $controls
+    set_output_delay -clock TXCLK$module -min 0 $controls
+    set_input_delay -clock RCLK$module -max [expr {0.60 * $link_period}] $receive
+    set_input_delay -clock RCLK$module -min 0 $receive
   }
 
-  # Phase and Vref
-  port_delay output LCLK [expr {0.50 * $link_period}] [get_ports phy_ctl_m*]
+  # The forwarded clock ports carry no data, so this delay times no path; it
+  # keeps them from standing as unconstrained endpoints.
+  port_delay output LCLK [expr {0.50 * $link_period}] [get_ports phy_txclk_m*]
 
   # Sideband
   port_delay input SBCLK [expr {0.45 * $sbclk_period}] [get_ports {sb_in_data* sb_in_sop sb_in_valid sb_out_ready}]

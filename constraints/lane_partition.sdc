@@ -36,6 +36,14 @@ if {$mode eq "SHIFT"} {
     # One mux output carries one clock at a time.
     set_clock_groups -physically_exclusive -group RCLK_RX -group LCLK_RX
   }
+
+  # phy_txclk forwards LCLK to the PHY. The timing model is written without
+  # this clock, because the model writer turns a generated clock on an output
+  # into an arc from that output to itself; the top makes the clock again
+  # from the model's lclk to phy_txclk arc.
+  if {![info exists ::env(PARTITION_MODEL)]} {
+    create_generated_clock -name TXCLK -source [get_ports lclk] -master_clock LCLK -divide_by 1 -combinational [get_ports phy_txclk]
+  }
   set_clock_uncertainty -setup [expr {0.03 * $link_period}] [all_clocks]
 }
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -87,17 +95,39 @@ if {$mode eq "SHIFT"} {
   port_delay input SHCLK [expr {0.50 * $shclk_period}] $shift_inputs
   port_delay output SHCLK [expr {0.50 * $shclk_period}] [all_outputs]
 } else {
-  # PHY transmit and PHY controls, registered at the south edge
-  port_delay output LCLK [expr {0.77 * $link_period}] [get_ports phy_tx*]
-  port_delay output LCLK [expr {0.62 * $link_period}] [get_ports {phy_ctl_phase* phy_ctl_vref*}]
+  # PHY PORTS
+  # The PHY times its ports at its pins: phy_tx and the controls against the
+  # forwarded clock, phy_rx against the rclk pin. The top's port buffers and
+  # wires on a data pin and on its clock pin differ by at most top_skew.
+  set top_skew 5.0
+  set phy_tx_ports [get_ports {phy_tx[*]}]
+  set phy_ctl_ports [get_ports {phy_ctl_phase[*] phy_ctl_vref[*]}]
+  set phy_rx_ports [get_ports {phy_rx[*]}]
+  if {[info exists ::env(PARTITION_MODEL)]} {
+    port_delay output LCLK [expr {0.65 * $link_period}] [concat $phy_tx_ports $phy_ctl_ports]
+  } else {
+    set_output_delay -clock TXCLK -max [expr {0.65 * $link_period + $top_skew}] $phy_tx_ports
+    set_output_delay -clock TXCLK -min [expr {-$top_skew}] $phy_tx_ports
+    set_output_delay -clock TXCLK -max [expr {0.50 * $link_period + $top_skew}] $phy_ctl_ports
+    set_output_delay -clock TXCLK -min [expr {-$top_skew}] $phy_ctl_ports
+  }
+  set_input_delay -clock RCLK -max [expr {0.60 * $link_period + $top_skew}] $phy_rx_ports
+  set_input_delay -clock RCLK -min [expr {-$top_skew}] $phy_rx_ports
 
-  # PHY receive, to the receive root
-  port_delay input RCLK_RX [expr {0.67 * $link_period}] [get_ports phy_rx*]
+  # The forwarded clock port carries no data, so this delay times no path;
+  # it keeps the port from standing as an unconstrained endpoint.
+  port_delay output LCLK [expr {0.50 * $link_period}] [get_ports phy_txclk]
 
-  # Top-facing ports
+  # TOP-FACING PORTS
+  # The top launches each input from a register of its own, clocked at most
+  # 15 ps ahead of the partition's port registers, and its clock-to-output
+  # at FF is over 25 ps, which the minimum delay takes.
   set top_inputs [get_ports {lrst_n ctl_phase* ctl_vref* ts_gray* reg_valid reg_write reg_addr* reg_wdata* rec_ready win_sweep win_open}]
   set top_outputs [get_ports {reg_rvalid reg_rdata* reg_status* rec_valid rec_data* win_done win_counts* rx_active rx_idle}]
-  port_delay input LCLK [expr {0.65 * $link_period}] $top_inputs
+  set top_launch_min 25.0
+  set reference [at_mean_arrival LCLK]
+  set_input_delay {*}$reference -max [expr {0.65 * $link_period}] $top_inputs
+  set_input_delay {*}$reference -min $top_launch_min $top_inputs
   port_delay output LCLK [expr {0.65 * $link_period}] $top_outputs
 
   # Test ports
@@ -130,6 +160,17 @@ if {$mode ne "SHIFT"} {
   # buses are bounded by half the HI period less the 60 ps skew of the
   # capturing tree, so that no synchronizer can take two steps at once.
   set gray_bound [expr {$hi_period / 2 - 60}]
+
+  # PHY RECEIVE IN LOOPBACK
+  # In near-end loopback the receive root runs on LCLK and the checkers take
+  # the generator words, so no phy_rx bit is captured on LCLK_RX. The path
+  # is still a crossing, so it keeps a bound. The bound counts the input
+  # delay and the receive delay cells, so it is two periods.
+  if {[llength [get_clocks -quiet LCLK_RX]]} {
+    set_max_delay [expr {2 * $link_period}] -ignore_clock_latency -from [get_clocks RCLK] -to [get_clocks LCLK_RX]
+    # Hold is not timed across the crossing.
+    set_false_path -hold -from [get_clocks RCLK] -to [get_clocks LCLK_RX]
+  }
 
   # LCLK INTO THE RECEIVE ROOT
   # Configuration copies, handshakes, resets and window levels into the

@@ -31,46 +31,86 @@ clock path. We sized these from the kit's SS Liberty:
 * the top's part of the LCLK path is about 350 ps of the 650 ps insertion,
   so 5% OCV on it is about 18 ps.
 
-That is 73 ps for a south-edge output. We round it up to 12% of the period
-(80 ps), which leaves a little for the derate on the buffer itself. An input
-from the PHY passes the top's buffer and wire too (about 40 ps), and the
-top's part of the RCLK path is short (about 100 ps, so 5 ps of OCV). We give
-the top 7% (47 ps) there.
+That is 73 ps for a south-edge output that counts from the mean, which is
+how the top-facing ports are budgeted.
+
+The PHY ports are timed at the pins (*Design plan*, section PHY interface at
+the pins), so their budgets hold no clock insertion. ``phy_tx`` and the PHY
+controls count from the forwarded clock at the partition's ``phy_txclk``
+pin, and ``phy_rx`` from the partition's ``rclk`` pin. At the top, a data pin
+and its clock pin each pass one BUFx4 port buffer and a wire of a few um
+straight to the south edge, so what the top adds to the data and to its
+clock differs by at most 5 ps at SS, OCV included (``top_skew`` in the
+partition's constraints). The partition takes the top's budgets less that difference, at
+both ends of the window, and its own timing then carries the OCV of the
+forwarded clock's path through the partition.
 
 .. list-table::
    :header-rows: 1
 
    * - partition ports
+     - clock
      - top's budget
-     - top keeps
-     - partition budget
-     - partition port delay
+     - partition port delay, max
+     - partition port delay, min
    * - ``phy_tx``
-     - 35%
-     - 12%
-     - 23% (153 ps)
-     - output 77%
+     - TXCLK at ``phy_txclk``
+     - output 65%, 0
+     - 65% + 5 ps
+     - -5 ps
    * - ``phy_ctl_phase``, ``phy_ctl_vref``
-     - 50%
-     - 12%
-     - 38% (253 ps)
-     - output 62%
-   * - ``phy_rx``, to RCLK on the receive root
-     - 40%
-     - 7%
-     - 33% (220 ps)
-     - input 67%
-   * - top-facing: ``lrst_n``, ``ctl_*``, ``ts_gray``, ``reg_*``,
-       ``rec_*``, ``win_*``, ``rx_*``
+     - TXCLK at ``phy_txclk``
+     - output 50%, 0
+     - 50% + 5 ps
+     - -5 ps
+   * - ``phy_rx``
+     - RCLK at ``rclk``
+     - input 60%, 0
+     - 60% + 5 ps
+     - -5 ps
+   * - top-facing inputs: ``lrst_n``, ``ctl_*``, ``ts_gray``, ``reg_*``,
+       ``rec_ready``, ``win_*``
+     - LCLK, mean
      - one period, register to register
      - 65%
-     - 35% (233 ps)
-     - input and output 65%
+     - 25 ps
+   * - top-facing outputs: ``reg_*``, ``rec_*``, ``win_*``, ``rx_*``
+     - LCLK, mean
+     - one period, register to register
+     - 65%
+     - 0
    * - every port in SHIFT
+     - SHCLK, mean
      - 50%
-     -
      - 50%
-     - 50%
+     - 0
+
+The forwarded clock leaves the LCLK tree inside the partition. The clock tree
+stage hangs its buffer on the tree net and in the size that puts the
+transmit data closest to 95 ps behind the forwarded edge at the pins at SS.
+That centres the data in the HI window, which runs from 5 + 8 ps (the
+top's difference and the hold uncertainty) to 213 - 5 ps after the setup
+uncertainty, with about 30 ps of OCV at SS on the unshared 270 ps of tree
+and data path taken from each end.
+
+The receive registers see RCLK about 200 ps after the ``rclk`` pin at SS
+and 147 ps at FF, so each receive word must reach them after that edge and
+before the next: at SS in HI the delay from the pin may be at most about
+410 ps, and at FF it must be at least about 175 ps, hold margin included.
+The tree's delay changes by a factor of 1.38 between the corners, since
+much of it is wire, while a chain of cells changes by 2 or more, so the
+window leaves little room. Each ``phy_rx`` bit passes 13 SLVT BUFx4 delay
+cells (``delay_line``) ahead of its input register, about 330 ps at SS and
+165 ps at FF with the rest of the path. SLVT chains changed least between
+the corners among the cells tried (runs/partition-phy-pins.rst). Hold
+repair adds what a single bit still lacks.
+
+A top-facing input is launched by a register of the top clocked at most
+15 ps ahead of the partition's port registers (*Design plan*, section Clock
+trees). An SDFH's clock-to-output at FF is 27 ps into the smallest load and
+an inverter follows it, so the top guarantees 25 ps, which is the minimum
+input delay. The top's own hold check against the partition's timing model
+holds it to that.
 
 The top-facing pins sit at the north edge of each partition, and the
 logic that drives or takes them is in the north band or in the module's
@@ -95,20 +135,8 @@ the bound. The bounds are made only once the netlist has scan flip-flops,
 since before the scan swap the ports drive nothing. In SHIFT every port is
 timed on SHCLK.
 
-Every port has a BUFx4 driver and a 5 fF load at both levels, and every
-``-min`` delay is 0. The partition's budgets are listed for sign-off as
-``[[timing.port]]`` entries.
-
-``phy_rx`` at the top is referred to ``RCLKn`` at the partition's receive
-registers. The top has no register on RCLK, so the mean arrival would fall
-back to the ``rclkN`` pin edge, and every input would miss hold by the
-partition's RCLK insertion. Behind the tree both delays therefore add the
-middle of the shortest and longest latency to those registers, the
-partition's insertion from its view included (about 228 ps at SS). Where
-the flow loads both corners of a mode, the slow corner's latency is taken.
-The design review's case C5, on the clock references of the PHY ports, is
-still open, and flat timing of the PHY paths stands in for a judgement
-across the boundary.
+Every port has a BUFx4 driver and a 5 fF load at both levels. The
+partition's budgets are listed for sign-off as ``[[timing.port]]`` entries.
 
 The scan outputs of HI and LO are bounded by the period plus the 380 ps
 insertion limit, because a partition's chain leaves its view from the

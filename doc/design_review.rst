@@ -278,6 +278,60 @@ whole sign-off run is that of its sixth routing (``top-signoff-1``).
        against the synchronized receive reset (``17e79d9``) in every run and
        seen failing on a copy whose select moves outside ``RX_RESET``
      - passed on the RTL
+   * - P1
+     - The plan change for C5 was reviewed the same way (P1 to P4). Sign-off
+       times the top with each partition as its timing model, which has no
+       combinational arc from a clock pin, so a ``-combinational`` forwarded
+       clock finds no path from LCLK, TXCLKn has no insertion, and
+       ``phy_tx`` settles 694 to 701 ps after its edge at SS.
+     - serious
+     - TXCLKn is generated without ``-combinational`` from each
+       partition's ``lclk`` pin, through the model's ``lclk`` to
+       ``phy_txclk`` arc. The model also has an arc from the falling edge
+       with a negative delay, so the constraints keep the forwarded clock's
+       sense. The model is written without the partition's own TXCLK, since
+       the writer turns a generated clock on an output into a self arc. The
+       30 ps of OCV on the unshared tree is budgeted in the lag of the data
+       behind the forwarded edge.
+     - sign-off ``slack`` on ``phy_tx_*`` and ``phy_ctl_*`` in HI and LO at
+       SS and FF, and flat timing on the same paths
+     - open until the closing run
+   * - P2
+     - In near-end loopback ``phy_rx`` reaches registers on the LCLK copy of
+       the receive root. A full false path would remove the bound that
+       sign-off asks of every crossing.
+     - serious
+     - The path keeps ``set_max_delay -ignore_clock_latency`` with
+       ``set_false_path -hold`` and the loopback reason, at both levels.
+     - sign-off ``constrained`` and ``crossings`` at both levels
+     - open until the closing run
+   * - P3
+     - ``phy_tx_*`` does not match ``phy_txclk_m0``, so the catch-all binds
+       the new ports, and an output port with no output delay is an
+       unconstrained endpoint. At the partition ``phy_tx*`` also matches
+       ``phy_txclk``.
+     - moderate
+     - Each forwarded clock port gets the catch-all's output delay, with
+       the reason that it times no path, and the partition's data pattern
+       is ``phy_tx[*]``, with an entry of its own for ``phy_txclk`` ahead of
+       ``phy_tx*`` in its sign-off modes. The router's timer does time the
+       port against its own clock, where OpenSTA finds no path, so the flow
+       cuts that path in a hook of its own.
+     - the flow check's unconstrained endpoints in CI, and sign-off
+       ``sdc`` and ``constrained``
+     - open until the closing run
+   * - P4
+     - The specification puts a record's stamp between T-7 and T-4. One
+       extra LCLK stage on the branch into ``u_module7`` alone makes that
+       module's range T-8 to T-5, so the same error on modules 0 and 7 is
+       logged one count apart.
+     - moderate
+     - Every module takes ``ts_gray`` and the register requests from a
+       register stage of its own, and ``timestamp_counter`` sends the Gray
+       code of its count plus that one stage.
+     - the bench's stamp check on every module in ``latency`` and
+       ``workload``, and the lane checker's latency assertion
+     - passed on the RTL (sign-off ``bench``, 26 of 26, at ``79e6808``)
 
 Open from the mutant runs
 -------------------------

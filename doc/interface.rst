@@ -70,10 +70,15 @@ Ports of ``d2d_bist``
      - 1
      - async
      - reset of the SBCLK domain
+   * - ``phy_txclk_m0`` to ``phy_txclk_m7``
+     - out
+     - 1
+     -
+     - LCLK forwarded to the PHY with the module's transmit words and controls
    * - ``phy_tx_m0`` to ``phy_tx_m7``
      - out
      - 256
-     - LCLK
+     - TXCLKn
      - transmit words, 16 lanes
    * - ``phy_rx_m0`` to ``phy_rx_m7``
      - in
@@ -83,12 +88,12 @@ Ports of ``d2d_bist``
    * - ``phy_ctl_m0_phase`` to ``phy_ctl_m7_phase``
      - out
      - 5
-     - LCLK
+     - TXCLKn
      - receive sampling phase of the module, 0 to 31
    * - ``phy_ctl_m0_vref`` to ``phy_ctl_m7_vref``
      - out
      - 4
-     - LCLK
+     - TXCLKn
      - receive reference voltage step of the module, 0 to 15
    * - ``sb_in_data``
      - in
@@ -141,6 +146,54 @@ Ports of ``d2d_bist``
 the word and ``sop`` stay unchanged until taken. ``sb_in_ready`` and
 ``sb_out_valid`` are 0 while either side of the FIFO behind them is in reset.
 
+PHY timing at the pins
+----------------------
+
+The PHY sees only its own pins. Each module forwards LCLK on
+``phy_txclk_mN`` (the clock TXCLKn), and the PHY captures ``phy_tx_mN`` and
+the module's controls on the rising edge of ``phy_txclk_mN`` that follows the
+one that launched them. It launches ``phy_rx_mN`` on a rising edge of
+``rclkN``, and the block captures each word on the next rising edge of
+``rclkN``, through a delay matched to its RCLK tree. In SHIFT the PHY ports
+are timed on SHCLK like every other port.
+
+The windows below are at the pins, after the clock edge at the pin (``T`` is
+the LCLK period, 666.7 ps in HI and 1,000 ps in LO). A transmit output
+changes inside its window and holds its value outside it, and a receive input
+must be stable outside its window.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock at the pin
+     - capture edge
+     - changes after the edge
+     - HI
+     - LO
+   * - ``phy_tx_mN``
+     - ``phy_txclk_mN``, rising
+     - next rising edge of ``phy_txclk_mN``, at the PHY
+     - 0 to 0.35 T
+     - 0 to 233 ps
+     - 0 to 350 ps
+   * - ``phy_ctl_mN_phase``, ``phy_ctl_mN_vref``
+     - ``phy_txclk_mN``, rising
+     - next rising edge of ``phy_txclk_mN``, at the PHY
+     - 0 to 0.50 T
+     - 0 to 333 ps
+     - 0 to 500 ps
+   * - ``phy_rx_mN``
+     - ``rclkN``, rising
+     - next rising edge of ``rclkN``, in the block
+     - 0 to 0.60 T (driven by the PHY)
+     - 0 to 400 ps
+     - 0 to 600 ps
+
+``phy_txclk_mN`` runs whenever LCLK runs, at the selected rate, and passes
+the rate switch without a pulse shorter than half an HI period. It stops
+while ``lrst_n`` is low, as LCLK does.
+
 Ports of ``lane_partition``
 ---------------------------
 
@@ -165,10 +218,15 @@ root (RCLK, or LCLK in loopback and in test mode), everything else on LCLK.
      - 1
      - LCLK
      - synchronous reset of the partition, active low
+   * - ``phy_txclk``
+     - out
+     - 1
+     -
+     - LCLK, forwarded from the branch of the transmit registers
    * - ``phy_tx``, ``phy_rx``
      - out, in
      - 256
-     - LCLK, RCLK
+     - TXCLK, RCLK
      - lane words
    * - ``ctl_phase``, ``ctl_vref``
      - in

@@ -41,6 +41,11 @@ build/%/6_grt.md5: build/%/5_cts.odb flow/global_route.tcl $(SCENE_SCRIPTS) $(CO
 build/%/7_route.md5: build/%/6_grt.odb flow/route.tcl $(SCENE_SCRIPTS) $(COMMON) FORCE ; $(call backend_stamp,$*)
 build/%/8_final.md5: build/%/7_route.odb flow/finish.tcl $(SCENE_SCRIPTS) $(COMMON) FORCE ; $(call backend_stamp,$*)
 build/d2d_bist/5_cts.md5: $(VIEWS)/lane_partition_ff.lib flow/d2d_bist/clock_trunk.tcl
+build/lane_partition/5_cts.md5: flow/lane_partition/forwarded_clock.tcl
+
+# Every stage from placement on reads its level's constraints.
+$(foreach stage,4_place 5_cts 6_grt 7_route 8_final,build/lane_partition/$(stage).md5): $(lane_partition_SDC)
+$(foreach stage,4_place 5_cts 6_grt 7_route 8_final,build/d2d_bist/$(stage).md5): $(d2d_bist_SDC)
 
 build/%/5_cts.odb: build/%/5_cts.md5
 	@echo "$*: clock tree"

@@ -30,5 +30,7 @@ export SRAM_LIBS := $(foreach m,$(SRAMS),$(LIB_DIR)/$(m).lib)
 # The platform bars the weak xp cells and the scan and clock-gate cells.
 # DFFHQx4 has no scan twin, so only DFFHQN flops are mapped and swapped.
 export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+# Delay cells, freed for hold repair only
+export HOLD_CELLS := HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 export TAP_CELL := TAPCELL_ASAP7_75t_L
 export THREADS ?= 4

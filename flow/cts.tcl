@@ -9,6 +9,9 @@ set reports $::env(BUILD_DIR)/reports
 # The tree is built in HI at the slow corner.
 set ::SIGNOFF_MODE HI
 read_sdc $::env(SDC_FILE)
+if {[info exists ::env(POST_READ_SDC_TCL)]} {
+  source $::env(POST_READ_SDC_TCL)
+}
 
 # CLOCK WIRES
 # Clock nets are routed on M4 to M6 (M7 at the top), so they are estimated
@@ -29,6 +32,15 @@ foreach inst [$block getInsts] {
   }
 }
 
+# FORWARDED CLOCKS
+# A level that forwards a clock takes its buffer off the root here and
+# hangs it on the built tree.
+set forwarded flow/$::env(LEVEL)/forwarded_clock.tcl
+if {[file exists $forwarded]} {
+  source $forwarded
+  set forward_buffer_inst [forward_detach]
+}
+
 # TREE
 # A level with a trunk script of its own builds its trunk first, and the
 # tree builder then grows only the nets that the script names.
@@ -46,6 +58,11 @@ if {[file exists $trunk]} {
   }
 } else {
   clock_tree_synthesis {*}$tree_options
+}
+if {[file exists $forwarded]} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  forward_attach $forward_buffer_inst
 }
 
 # Each SRAM's clock gets a leaf buffer of its own beside its clock pin, a
@@ -232,7 +249,11 @@ if {[info procs balance_shift_clocks] != ""} {
 # Setup at both corners in every mode, and hold with a margin for the
 # top's wires and flat timing.
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+# Hold repair may take the kit's delay cells, which the platform bars with
+# the other weak cells. The receive inputs need several hundred ps of them.
+unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+set_dont_use $::env(HOLD_CELLS)
 
 # DETAILED PLACEMENT
 detailed_placement

@@ -18,7 +18,9 @@ estimate_parasitics -global_routing
 report_scenes grt_before_repair $scenes
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+set_dont_use $::env(HOLD_CELLS)
 detailed_placement
 check_placement -verbose
 global_route -congestion_iterations 100 -congestion_report_file $reports/grt_congestion.rpt -verbose

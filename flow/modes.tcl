@@ -15,5 +15,8 @@ foreach mode {HI LO SHIFT} {
   define_scene ${mode}_FF -mode $mode -liberty $fast_libs
   lappend scenes ${mode}_SS ${mode}_FF
   read_sdc $::env(SDC_FILE)
+  if {[info exists ::env(POST_READ_SDC_TCL)]} {
+    source $::env(POST_READ_SDC_TCL)
+  }
   set_propagated_clock [all_clocks]
 }

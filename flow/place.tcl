@@ -1,8 +1,17 @@
 source flow/libraries.tcl
 read_db $::env(BUILD_DIR)/3_pdn.odb
 read_sdc $::env(SDC_FILE)
+if {[info exists ::env(POST_READ_SDC_TCL)]} {
+  source $::env(POST_READ_SDC_TCL)
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
+
+# Delay cells that the RTL instantiates stay as they are through repair.
+set delay_cells [get_cells -quiet -hierarchical *u_delay_cell]
+if {[llength $delay_cells] > 0} {
+  set_dont_touch $delay_cells
+}
 
 # GLOBAL PLACEMENT
 if {[info exists ::env(PRE_GLOBAL_PLACE_TCL)]} {

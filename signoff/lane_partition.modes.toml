@@ -13,26 +13,35 @@ name = "SHIFT"
 sdc = ["constraints/lane_partition.sdc"]
 
 # Port budgets: the delay outside the partition as a share of the period,
-# derived from the top's budgets in the budget notes
+# derived from the top's budgets in the budget notes. The PHY ports are timed
+# at the pins, phy_tx and phy_ctl against the forwarded clock.
+[[timing.port]]
+name = ["phy_txclk"]
+modes = ["HI", "LO"]
+output_pct = [0, 50]
+
 [[timing.port]]
 name = ["phy_tx*"]
 modes = ["HI", "LO"]
-output_pct = [0, 77]
+output_pct = [0, 65]
+against = "pin"
 
 [[timing.port]]
 name = ["phy_ctl_*"]
 modes = ["HI", "LO"]
-output_pct = [0, 62]
+output_pct = [0, 50]
+against = "pin"
 
 [[timing.port]]
 name = ["phy_rx*"]
 modes = ["HI", "LO"]
-input_pct = [0, 67]
+input_pct = [0, 60]
+against = "pin"
 
 [[timing.port]]
 name = ["lrst_n", "ctl_*", "ts_gray*", "reg_*", "rec_*", "win_*", "rx_*"]
 modes = ["HI", "LO"]
-input_pct = [0, 65]
+input_pct = [3.75, 65]
 output_pct = [0, 65]
 
 [[timing.port]]

@@ -313,45 +313,6 @@ proc balance_shift_clocks {} {
   }
 }
 
-# PHY RECEIVE INPUTS
-# Each phy_rx input reaches its partition's pin through its port buffer
-# alone. In HI at SS that path has about 30 ps to spare, and in SHIFT at FF
-# the same inputs miss hold by about 30 ps, because in SHIFT the partitions'
-# receive registers take SHCLK through their receive clock select, about
-# 40 ps after the top's mean arrival. Hold buffers there cost the path three
-# times as much at SS as they gain at FF: the last run put two on each and
-# missed setup in HI by 67 ps. The nets from the port to the partition's pin
-# are therefore kept as placed, so that HI meets setup, and the SHIFT hold
-# misses on phy_rx stand as listed misses. In SHIFT scan_en holds every scan
-# flip-flop on its scan input, so the phy_rx words are not captured there.
-proc keep_receive_inputs {} {
-  set block [ord::get_db_block]
-  set kept 0
-  foreach bterm [$block getBTerms] {
-    if {![string match phy_rx_m* [$bterm getName]]} {
-      continue
-    }
-    set net [$bterm getNet]
-    while {$net != "NULL"} {
-      set_dont_touch [get_nets [$net getName]]
-      incr kept
-      set next "NULL"
-      foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
-          foreach output [[$iterm getInst] getITerms] {
-            if {[$output isOutputSignal]} {
-              set next [$output getNet]
-            }
-          }
-        }
-      }
-      set net $next
-    }
-  }
-  return $kept
-}
-puts "phy_rx: [keep_receive_inputs] nets kept as placed"
-
 # PORT BUFFERS
 # Setup repair at placement may fold an input's port buffer into its loads:
 # on the fifth routing lrst_n met its reset synchronizers and a gate with no

@@ -60,8 +60,8 @@ proc bus_bits {name width} {
 # On the south edge each lane's transmit then receive bits lie in a slice
 # of their own, lane 0 at the west. A gap at the centre holds the receive
 # clock, which enters beside the receive input registers and is reachable
-# straight from the top's south strip, with the PHY controls on either side
-# of it.
+# straight from the top's south strip, with the forwarded transmit clock
+# beside it and the PHY controls on either side.
 set centre_gap 3.0
 set lane_slice [expr {($core_width - $centre_gap) / 16}]
 set lane_span [expr {32 * $pin_pitch}]
@@ -80,6 +80,7 @@ for {set lane 0} {$lane < 16} {incr lane} {
 
 set centre [expr {$die_width / 2}]
 place_pin_row [bus_bits phy_ctl_phase 5] [expr {$centre - 6 * $pin_pitch}] 0
+place_pin_row [list phy_txclk] [expr {$centre - $pin_pitch}] 0
 place_pin_row [list rclk] $centre 0
 place_pin_row [bus_bits phy_ctl_vref 4] [expr {$centre + 2 * $pin_pitch}] 0
 
