@@ -16,7 +16,8 @@ run_synth = start=$$(date +%s); \
 export PRE_GLOBAL_PLACE_TCL := tools/hooks/switch_enables.tcl
 export PRE_REPAIR_TIMING_TCL := tools/hooks/repair_timing.tcl
 export POST_REPAIR_TIMING_TCL := tools/hooks/switch_enables_lift.tcl
-TOOL_HOOKS := $(PRE_GLOBAL_PLACE_TCL) $(PRE_REPAIR_TIMING_TCL) $(POST_REPAIR_TIMING_TCL)
+export POST_READ_SDC_TCL := tools/hooks/forwarded_clocks.tcl
+TOOL_HOOKS := $(PRE_GLOBAL_PLACE_TCL) $(PRE_REPAIR_TIMING_TCL) $(POST_REPAIR_TIMING_TCL) $(POST_READ_SDC_TCL)
 
 # The project's checks open layouts in the router's shell by this name.
 PNR_SHELL = $(LAYPNR)
