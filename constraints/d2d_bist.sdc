@@ -52,25 +52,29 @@ if {$mode eq "SHIFT"} {
     set_clock_uncertainty -setup [expr {0.03 * $link_period}] [get_clocks RCLK$module]
   }
 
-  # Each module forwards its LCLK to the PHY on phy_txclk_mN. The partition's
-  # model has a clock-to-output arc from lclk to phy_txclk, so the clock is
-  # generated from the lclk pin through that arc, without -combinational.
-  # Where the partitions are linked in as netlists, as in flat timing, the
-  # clock is traced through their cells from the LCLK root instead.
-  for {set module 0} {$module < 8} {incr module} {
-    if {[llength [get_cells -quiet u_module$module/*]] > 0} {
-      create_generated_clock -name TXCLK$module -source $lclk_root -master_clock LCLK -divide_by 1 -combinational \
-        [get_ports phy_txclk_m$module]
-    } else {
-      create_generated_clock -name TXCLK$module -source [get_pins u_module$module/lclk] -master_clock LCLK -divide_by 1 \
-        [get_ports phy_txclk_m$module]
-      # The model also has an arc from the falling lclk edge, whose negative
-      # rise delay would make the forwarded rising edge early; the forwarded
-      # clock keeps its sense.
-      set_sense -type clock -positive [get_pins u_module$module/phy_txclk]
-    }
-    set_clock_uncertainty -setup [expr {0.03 * $link_period}] [get_clocks TXCLK$module]
+}
+# Each module forwards its clock to the PHY on phy_txclk_mN, LCLK in HI and
+# LO and SHCLK in SHIFT, where the port would otherwise time it as data.
+# The partition's model carries an arc from lclk to phy_txclk, so the clock
+# is generated from the lclk pin through it. Where the partitions are linked
+# in as netlists, as in flat timing, it is traced through their cells from
+# the root of its master instead.
+if {$mode eq "SHIFT"} {
+  set forward_master SHCLK
+  set forward_root [get_ports shclk]
+} else {
+  set forward_master LCLK
+  set forward_root $lclk_root
+}
+for {set module 0} {$module < 8} {incr module} {
+  if {[llength [get_cells -quiet u_module$module/*]] > 0} {
+    create_generated_clock -name TXCLK$module -source $forward_root -master_clock $forward_master -divide_by 1 \
+      -combinational [get_ports phy_txclk_m$module]
+  } else {
+    create_generated_clock -name TXCLK$module -source [get_pins u_module$module/lclk] -master_clock $forward_master \
+      -divide_by 1 [get_ports phy_txclk_m$module]
   }
+  set_clock_uncertainty -setup [expr {0.03 * $link_period}] [get_clocks TXCLK$module]
 }
 set_clock_uncertainty -hold 8 [all_clocks]
 

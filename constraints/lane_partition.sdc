@@ -36,15 +36,18 @@ if {$mode eq "SHIFT"} {
     # One mux output carries one clock at a time.
     set_clock_groups -physically_exclusive -group RCLK_RX -group LCLK_RX
   }
-
-  # phy_txclk forwards LCLK to the PHY. The timing model is written without
-  # this clock, because the model writer turns a generated clock on an output
-  # into an arc from that output to itself; the top makes the clock again
-  # from the model's lclk to phy_txclk arc.
-  if {![info exists ::env(PARTITION_MODEL)]} {
-    create_generated_clock -name TXCLK -source [get_ports lclk] -master_clock LCLK -divide_by 1 -combinational [get_ports phy_txclk]
-  }
   set_clock_uncertainty -setup [expr {0.03 * $link_period}] [all_clocks]
+}
+
+# phy_txclk forwards the clock on lclk to the PHY, in SHIFT too, where the
+# port would otherwise time the clock as data. The timing model is written
+# without this clock, because the model writer turns a generated clock on
+# an output into an arc from that output to itself; the top makes the clock
+# again from the model's lclk to phy_txclk arc.
+if {![info exists ::env(PARTITION_MODEL)]} {
+  set forward_master [expr {$mode eq "SHIFT" ? "SHCLK" : "LCLK"}]
+  create_generated_clock -name TXCLK -source [get_ports lclk] -master_clock $forward_master -divide_by 1 -combinational [get_ports phy_txclk]
+  set_clock_uncertainty -setup [expr {0.03 * $link_period}] [get_clocks TXCLK]
 }
 set_clock_uncertainty -hold 8 [all_clocks]
 

@@ -19,4 +19,15 @@ foreach mode {HI LO SHIFT} {
     source $::env(POST_READ_SDC_TCL)
   }
   set_propagated_clock [all_clocks]
+
+  # With both corners in one session a generated clock's latency mixes them:
+  # the forwarded clock read 50 ps behind its transmit registers at FF where
+  # one corner alone gives about 10, and hold repair padded every phy_tx bit
+  # by 100 ps at SS. The forwarded clock is placed on the tree by design,
+  # so repair leaves its ports alone, and they are judged a corner at a
+  # time by flat timing and sign-off.
+  set forwarded_ports [get_ports -quiet {phy_tx[*] phy_ctl_phase[*] phy_ctl_vref[*] phy_tx_m* phy_ctl_m*}]
+  if {[llength [get_clocks -quiet TXCLK*]] > 0 && [llength $forwarded_ports] > 0} {
+    set_false_path -to $forwarded_ports
+  }
 }

@@ -13,6 +13,30 @@ if {[llength $delay_cells] > 0} {
   set_dont_touch $delay_cells
 }
 
+# CLOCKS BEFORE THE TREE
+# One net still drives every clock pin, and its slew at a hardened block's
+# clock pin (31 ns at the top) lies far outside the block's tables, which
+# then read several ns of clock-to-output. Those pins take a tree's slew
+# until the tree is built. A forwarded clock leaves its block through the
+# block's own tree, so it is propagated from the start.
+set block_clock_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] == "CLOCK"} {
+        lappend block_clock_pins [$inst getName]/[[$iterm getMTerm] getName]
+      }
+    }
+  }
+}
+if {[llength $block_clock_pins] > 0} {
+  set_assigned_transition 70 [get_pins $block_clock_pins]
+}
+set forwarded_clocks [get_clocks -quiet TXCLK*]
+if {[llength $forwarded_clocks] > 0} {
+  set_propagated_clock $forwarded_clocks
+}
+
 # GLOBAL PLACEMENT
 if {[info exists ::env(PRE_GLOBAL_PLACE_TCL)]} {
   source $::env(PRE_GLOBAL_PLACE_TCL)
