@@ -56,7 +56,35 @@ build/%/7_route.odb: build/%/7_route.md5
 
 build/%/8_final.odb build/%/8_final.def build/%/8_final.v: build/%/8_final.md5
 	@echo "$*: fill and final database"
-	@export $(call backend_env,$*); $(call run_pnr,$*,8_final,flow/finish.tcl)
+	@export $(call backend_env,$*) FINISH_SOURCE=$(call finish_source,$*); $(call run_pnr,$*,8_final,flow/finish.tcl)
+
+# ECO
+# A level in ECO_LEVELS is edited on its routed database before fill, so
+# that fill, the final database, its DEF and GDS, and sign-off all take the
+# edited layout. At the top the edit sizes the SRAMs' clock leaves again on
+# the extracted wires. Repairs on the same wires run only when ECO_REPAIRS
+# names them (setup, hold, or both in that order).
+ECO_LEVELS := d2d_bist
+ECO_REPAIRS ?=
+ECO_SETUP_MARGIN ?= 0
+ECO_HOLD_MARGIN ?= 0
+finish_source = $(if $(filter $(1),$(ECO_LEVELS)),8_eco,7_route)
+eco_env = $(call backend_env,$(1)) ECO_ROUNDS=16 ECO_REPAIRS="$(ECO_REPAIRS)" \
+	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+
+.PHONY: eco
+eco: $(foreach level,$(ECO_LEVELS),build/$(level)/8_eco.odb)
+
+build/%/8_eco.md5: build/%/7_route.odb flow/eco.tcl $(SCENE_SCRIPTS) $(COMMON) FORCE
+	@mkdir -p build/$*/logs build/$*/reports
+	@{ md5sum $(filter-out FORCE,$^); echo '$(call eco_env,$*)'; } | md5sum > $@.new; \
+	cmp -s $@.new $@ && rm -f $@.new || mv -f $@.new $@
+build/d2d_bist/8_eco.md5: flow/d2d_bist/eco.tcl
+build/d2d_bist/8_final.md5: build/d2d_bist/8_eco.odb
+
+build/%/8_eco.odb: build/%/8_eco.md5
+	@echo "$*: ECO on the routed database"
+	@export $(call eco_env,$*); $(call run_pnr,$*,8_eco,flow/eco.tcl)
 
 # GDS
 # The cells' layouts merged into the routed DEF. The SRAMs have no layout in

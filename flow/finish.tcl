@@ -1,6 +1,6 @@
 source flow/libraries.tcl
 source flow/corners.tcl
-read_db $::env(BUILD_DIR)/7_route.odb
+read_db $::env(BUILD_DIR)/$::env(FINISH_SOURCE).odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 source flow/modes.tcl
 set final $::env(BUILD_DIR)/8_final
