@@ -317,3 +317,29 @@ check-flow-cases:
 	@grep -q '^FAIL lane_partition.flow.supplies' $(CHECK_DIR)/case_flow_supply_open.log \
 	  && echo "case flow_supply_open: FAIL supplies, as expected" \
 	  || { echo "case flow_supply_open: the check did not fail on an open supply pin"; exit 1; }
+
+# SRAM CLOCK PINS BY CORNER
+# Each SRAM's clock pin against its launching registers at SS, TT and FF,
+# with the buffers on its inputs and their hold slack
+SRAM_CLOCK_SCENES := HI.SS HI.TT HI.FF LO.SS LO.TT LO.FF
+corner_view = $(VIEWS)/lane_partition_$(subst SS,ss,$(subst TT,tt,$(subst FF,ff,$(1)))).lib
+
+# $(1) scene, $(2) database, $(3) edit of a test case or nothing
+run_sram_clocks = $(call stage_env,d2d_bist) SIGNOFF_MODE=$(call scene_mode,$(1)) CHECK_CORNER=$(call scene_corner,$(1)) \
+	LIBS="$(LIBS_$(call scene_corner,$(1)))" MACRO_LIBS="$(SRAM_LIBS) $(call corner_view,$(call scene_corner,$(1)))" \
+	CHECK_DB=$(2) CHECK_EDIT=$(3) $(PNR_SHELL) -exit -no_splash checks/sram_clocks.tcl
+
+.PHONY: check-sram-clocks check-sram-clocks-case
+check-sram-clocks: $(foreach scene,$(SRAM_CLOCK_SCENES),$(CHECK_DIR)/sram_clocks.$(scene).log)
+	tclsh checks/pending.tcl $(PENDING) '*.sram_clocks.*' $^
+
+$(CHECK_DIR)/sram_clocks.%.log: FORCE
+	@mkdir -p $(CHECK_DIR)
+	@$(call check_on_placed,d2d_bist,sram_clocks,$@,$(call run_sram_clocks,$*,$(call placed_db,d2d_bist),))
+
+# One SRAM's leaf buffer swapped for the slowest one must fail its offset.
+check-cases: check-sram-clocks-case
+check-sram-clocks-case:
+	@mkdir -p $(CHECK_DIR)/cases
+	@$(call expect_case,d2d_bist.sram_clocks.hi.ss.offset,sram_clocks_leaf_slow,FAIL,\
+	  $(call run_sram_clocks,HI.SS,$(call placed_db,d2d_bist),tests/cases/sram_clocks_leaf_slow.tcl))

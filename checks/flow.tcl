@@ -53,7 +53,12 @@ if {$routed} {
     }
   }
   item unrouted [expr {$unrouted == 0}] "$unrouted signal nets without wires"
+  # A level whose routed database went through the ECO stage is judged on
+  # the ECO's routing.
   set counts_file $reports/route_counts.txt
+  if {[file exists $reports/eco_counts.txt] && [file mtime $reports/eco_counts.txt] >= [file mtime $counts_file]} {
+    set counts_file $reports/eco_counts.txt
+  }
   if {[file exists $counts_file] && [regexp {drc ([0-9]+) antennas ([0-9]+)} [read [open $counts_file]] -> drc antennas]} {
     item drc [expr {$drc == 0}] "$drc router DRC markers"
     item antennas [expr {$antennas == 0}] "$antennas antenna violations"
