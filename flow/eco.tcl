@@ -83,12 +83,12 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
       source $::env(PRE_REPAIR_TIMING_TCL)
     }
     foreach repair $repairs {
-      report_scenes eco_before_$repair $scenes
+      report_scenes eco_${repair}_before $scenes
       switch $repair {
         setup {
           repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering -skip_buffer_removal \
             -skip_gate_cloning -skip_pin_swap
-          report_scenes eco_sized $scenes
+          report_scenes eco_setup_sized $scenes
           repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
         }
         hold {
@@ -98,7 +98,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
           error "eco: unknown repair $repair in ECO_REPAIRS, expected setup or hold"
         }
       }
-      report_scenes eco_after_$repair $scenes
+      report_scenes eco_${repair}_after $scenes
     }
   }
 
