@@ -161,11 +161,11 @@ include flow/backend.mk
 # Both levels rebuilt from nothing to GDS, the sign-off command on each
 # level whole, partition first, then the project's own checks. Every step
 # runs whatever failed before it, and the target fails at the end if any
-# step did. An ECO's make target joins SIGNOFF_BUILD once eco/ holds one.
-SIGNOFF_BUILD := final views handoff $(if $(wildcard eco/*.mk),eco)
+# step did. The top's final target includes its ECO stage.
+SIGNOFF_BUILD := final views handoff
 SIGNOFF_LEVELS := lane_partition d2d_bist
-SIGNOFF_CHECKS := check-floorplan equivalence xcheck check-clocks check-cells check-flow flat-timing check-switch \
-	check-phy-pins scan-shift
+SIGNOFF_CHECKS := check-floorplan equivalence xcheck check-clocks check-sram-clocks check-cells check-flow flat-timing \
+	check-switch check-phy-pins scan-shift
 
 .PHONY: signoff
 signoff:
