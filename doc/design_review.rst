@@ -111,14 +111,18 @@ whole sign-off run is that of its sixth routing (``top-signoff-1``).
      - SRAM clock pins hang on their wrapper registers' branch, within
        15 ps. Three buffers per input are budgeted in the top's area. Each
        SRAM clock pin now has a leaf buffer of its own, sized for the
-       least offset (``8dd943f``).
-     - ``check-clocks`` item ``sram_offset``, and the hold-buffer count in the run
-       record
-     - open. The offset was 72.7 ps on the first tree (``top-cts``), and
-       on the sixth routing, extracted, is -23.4 ps at ``u_log_sram6``
-       against 15 ps: the leaf buffers are sized on placement estimates,
-       and repair and routing move the registers afterwards. No run record
-       gives a hold-buffer count on the trunk tree yet.
+       least offset (``8dd943f``). After routing, the ECO stage sizes and
+       places each leaf again on the extracted wires (``top-eco-1``).
+     - ``check-clocks`` item ``sram_offset``, ``check-sram-clocks`` at SS,
+       TT and FF, and the hold-buffer count in the run record
+     - passed on the sixth routing with the ECO stage (``top-eco-1``):
+       +14.2 ps at SS, -14.6 ps at TT and -14.5 ps at FF, all at
+       ``u_log_sram6``, which was at -23.4 ps (72.7 ps on the first tree,
+       ``top-cts``). The 2,800 SRAM inputs carry 5,892 hold buffers, 2.1 an
+       input, with at least 9.9 ps of hold at FF. ``u_log_sram6`` keeps
+       less than 1 ps in hand, because one of its address registers is
+       clocked from ``u_module5``'s column, 20 to 28 ps after the others
+       at SS.
    * - R5
      - M5 and M7 both run vertically, so M5 straps over the SRAMs never
        meet M7 and the SRAMs' M4 supply pins are off the grid. Fed from M6

@@ -50,3 +50,5 @@ top-signoff-1,d2d_bist,sign-off (whole): SIGNOFF FAIL,-14.8,-28.6,-38.2,0,0,7635
 partition-signoff-4,lane_partition,sign-off (whole): SIGNOFF PASS,2.0,0,6.0,0,0,7697,76.6
 partition-signoff-5,lane_partition,sign-off (whole): SIGNOFF PASS,2.0,0,6.0,0,0,7697,76.6
 top-signoff-2,d2d_bist,sign-off (whole): SIGNOFF OPEN,-14.8,-28.6,-38.2,0,0,7635,67
+top-eco-1,d2d_bist,ECO (SRAM clock leaves) and final,-11.3,-177.9,-42.4,,0,7635.0,67
+top-eco-1-repairs,d2d_bist,ECO with setup and hold repair (not kept),-6.3,-193.9,-42.7,,0,,

@@ -41,7 +41,7 @@ a clean clone rebuilds both levels byte-identical (final DEF md5 `f53e67d5` and 
 | LCLK insertion | at most 650 ps | 590.5 ps from `tclk_lo` (top, extracted); partition's own 266.2 ps | `make check-clocks` on the sixth routing |
 | RCLK insertion | at most 380 ps | 255.2 ps from `rclk0` | `make check-clocks` |
 | skew | 60 ps in a partition, 120 ps for LCLK | 54.8 ps (LCLK), 49.7 ps (RCLK) in the partition; 112.2 ps across the block | `make check-clocks` |
-| SRAM clock against its registers | within 15 ps | -23.4 ps at `u_log_sram6` (open) | `make check-clocks` |
+| SRAM clock against its registers | within 15 ps | +14.2 ps at SS, -14.6 ps at TT, -14.5 ps at FF, all at `u_log_sram6`, after the ECO stage (-23.4 ps before) | `make check-clocks`, `make check-sram-clocks` (`runs/top-eco-1.rst`) |
 | utilization | partition 72%, top 66% (start) | 72% and 66% at the floorplan; 76.6% partition after routing | `runs/rtl-freeze.rst` |
 | SLVT share | at most 28% | 6.6% partition, 14.3% top | `make check-cells` |
 | static IR drop | 1% partition, 2% top | both pass sign-off's ir check; top 1.07% VDD, 1.16% VSS | `partition-signoff-4`, `top-signoff-1` |
@@ -57,11 +57,12 @@ a clean clone rebuilds both levels byte-identical (final DEF md5 `f53e67d5` and 
 
     make test        # unit benches, four-state reset simulation, sign-off lock, design, bench, coverage and mutant checks
     make place       # synthesis, floorplan, power grid and placement of both levels
-    make final       # clock trees, routing, fill, extraction and GDS of both levels
+    make final       # clock trees, routing, the top's ECO stage, fill, extraction and GDS of both levels
+    make eco         # the top's ECO stage alone; ECO_REPAIRS="setup hold" adds repairs on the routed top
     make views       # the partition's LEF and Liberty at SS, TT and FF
     make handoff     # each level's GDS, netlist, SPEF and SDC, and the partition's views, in build/handoff
-    make check-flow check-floorplan equivalence check-clocks check-cells xcheck flat-timing check-switch \
-         check-phy-pins scan-shift
+    make check-flow check-floorplan equivalence check-clocks check-sram-clocks check-cells xcheck flat-timing \
+         check-switch check-phy-pins scan-shift
     make signoff     # a clean rebuild to GDS, a whole sign-off run of each level, then every project check
 
 `make test` is the test command. CI (`.ci/run`) runs it, then the flow at full size as far as it goes, the flow check, the
