@@ -54,9 +54,13 @@ build/%/7_route.odb: build/%/7_route.md5
 	@echo "$*: detailed route"
 	@export $(call backend_env,$*); $(call run_pnr,$*,7_route,flow/route.tcl)
 
-build/%/8_final.odb build/%/8_final.def build/%/8_final.v: build/%/8_final.md5
+# The DEF and netlist come with the database. A pattern rule with several
+# targets reran the stage whenever two of them were asked for in one run.
+build/%/8_final.odb: build/%/8_final.md5
 	@echo "$*: fill and final database"
 	@export $(call backend_env,$*); $(call run_pnr,$*,8_final,flow/finish.tcl)
+
+build/%/8_final.def build/%/8_final.v: build/%/8_final.odb ;
 
 # GDS
 # The cells' layouts merged into the routed DEF. The SRAMs have no layout in
