@@ -79,19 +79,157 @@ build/%/8_final.gds: build/%/8_final.def flow/gds.py
 	  > build/$*/logs/8_gds.log 2>&1 || { tail -5 build/$*/logs/8_gds.log; exit 1; }
 build/d2d_bist/8_final.gds: build/lane_partition/8_final.gds
 
-# HAND-OFF VIEWS
-# Each level's GDS, netlist, extracted SPEF and constraints, and the
-# partition's LEF and Liberty at SS, TT and FF, gathered in build/handoff.
+# HAND-OFF
+# Both levels as the chip receives them, in build/handoff: layout,
+# abstract, routed and simulation netlists, parasitics and constraints at
+# each corner, timing models, the models' check against the netlists, and
+# a manifest. Each session's stamp holds the md5 of its inputs, so a level
+# is written again only when its layout, constraints or scripts change.
 HANDOFF := build/handoff
-.PHONY: handoff
-handoff: final views
-	@mkdir -p $(HANDOFF)/lane_partition $(HANDOFF)/d2d_bist
-	@for level in lane_partition d2d_bist; do \
-	  cp build/$$level/8_final.gds $(HANDOFF)/$$level/$$level.gds; \
-	  cp build/$$level/8_final.v $(HANDOFF)/$$level/$$level.v; \
-	  cp build/$$level/8_final.spef $(HANDOFF)/$$level/$$level.spef; \
-	  cp constraints/$$level.sdc $(HANDOFF)/$$level/$$level.sdc; \
-	done
-	@cp $(VIEWS)/lane_partition.lef $(VIEWS)/lane_partition_ss.lib $(VIEWS)/lane_partition_tt.lib \
-	  $(VIEWS)/lane_partition_ff.lib $(HANDOFF)/lane_partition/
-	@ls $(HANDOFF)/*
+HANDOFF_CHECKS := build/handoff_checks
+HANDOFF_LEVELS := lane_partition d2d_bist
+HANDOFF_MODES := HI LO SHIFT
+HANDOFF_CORNERS := SS TT FF
+lower = $(subst SS,ss,$(subst TT,tt,$(subst FF,ff,$(1))))
+
+.PHONY: handoff check-views
+handoff: $(HANDOFF)/MANIFEST
+	@tclsh checks/pending.tcl $(PENDING) '*.view_timing.*' $(HANDOFF_LOGS)
+
+build/%/8_final.spef: build/%/8_final.odb ;
+
+# The top is timed with the partition's views and the SRAMs' typical view
+# at every corner.
+handoff_macro_libs = $(if $(filter d2d_bist,$(1)),$(SRAM_LIBS) $(VIEWS)/lane_partition_$(call lower,$(2)).lib)
+handoff_view_libs = $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_macro_libs,$(1),$(corner)))
+
+# $(1) level, $(2) what to write, $(3) mode, $(4) corner
+handoff_env = $(call stage_env,$(1)) LIBS="$(LIBS_$(4))" MACRO_LIBS="$(call handoff_macro_libs,$(1),$(4))" \
+	HANDOFF_DIR=$(HANDOFF)/$(1) HANDOFF_WRITE=$(2) HANDOFF_MODE=$(3) HANDOFF_CORNER=$(4) \
+	HANDOFF_VIEW_SDC=build/$(1)/handoff_view.sdc
+run_handoff = mkdir -p $(HANDOFF)/$(1); export $(call handoff_env,$(1),$(2),$(3),$(4)); \
+	$(call run_pnr,$(1),handoff_$(2)_$(3)_$(4),flow/handoff.tcl)
+
+# A plain copy keeps its date while its content stays.
+copy_if_changed = @mkdir -p $(@D); cmp -s $< $@ || cp $< $@
+
+# $(1) level
+define handoff_level
+build/$(1)/handoff_layout.md5: build/$(1)/8_final.odb flow/handoff.tcl flow/libraries.tcl $$(COMMON) FORCE
+	$$(call stamp,$(1))
+
+build/$(1)/handoff_timing.md5: build/$(1)/8_final.odb build/$(1)/8_final.spef build/$(1)/handoff_view.sdc \
+	  $$($(1)_SDC) $$(call handoff_view_libs,$(1)) flow/handoff.tcl flow/libraries.tcl $$(COMMON) FORCE
+	$$(call stamp,$(1))
+
+build/$(1)/handoff_view.sdc: $$($(1)_SDC)
+	@grep -v set_driving_cell $$< > $$@.new; cmp -s $$@.new $$@ && rm -f $$@.new || mv -f $$@.new $$@
+
+$(HANDOFF)/$(1)/$(1)_sim.v: build/$(1)/handoff_layout.md5
+	@echo "$(1): hand-off netlist for simulation"
+	@$$(call run_handoff,$(1),layout,HI,SS)
+
+$(HANDOFF)/$(1)/$(1).gds: build/$(1)/8_final.gds
+	$$(copy_if_changed)
+
+$(HANDOFF)/$(1)/$(1).v: build/$(1)/8_final.v
+	$$(copy_if_changed)
+
+$(HANDOFF)/$(1)/$(1).%.spef: build/$(1)/8_final.spef
+	$$(copy_if_changed)
+
+HANDOFF_FILES += $$(foreach name,$(1).gds $(1).lef $(1).v $(1)_sim.v \
+	$$(foreach corner,$$(HANDOFF_CORNERS),$(1).$$(corner).spef $(1)_$$(call lower,$$(corner)).lib) \
+	$$(foreach mode,$$(HANDOFF_MODES),$$(foreach corner,$$(HANDOFF_CORNERS),$(1).$$(mode).$$(corner).sdc)),$(HANDOFF)/$(1)/$$(name))
+endef
+
+# $(1) level, $(2) mode, $(3) corner
+define handoff_sdc
+$(HANDOFF)/$(1)/$(1).$(2).$(3).sdc: build/$(1)/handoff_timing.md5
+	@echo "$(1): hand-off constraints, $(2) at $(3)"
+	@$$(call run_handoff,$(1),sdc,$(2),$(3))
+endef
+
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))) \
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc,$(level),$(mode),$(corner))))))
+
+# PARTITION ABSTRACT AND MODELS
+# Those that the top was built with and that its sign-off reads
+$(HANDOFF)/lane_partition/lane_partition.lef: $(VIEWS)/lane_partition.lef
+	$(copy_if_changed)
+
+$(HANDOFF)/lane_partition/lane_partition_%.lib: $(VIEWS)/lane_partition_%.lib
+	$(copy_if_changed)
+
+# TOP ABSTRACT AND MODELS
+# The abstract comes with the simulation netlist, and the models are
+# written in HI, the main mode, one corner in each session.
+$(HANDOFF)/d2d_bist/d2d_bist.lef: $(HANDOFF)/d2d_bist/d2d_bist_sim.v ;
+
+# $(1) corner
+define handoff_top_model
+$(HANDOFF)/d2d_bist/d2d_bist_$(call lower,$(1)).lib: build/d2d_bist/handoff_timing.md5
+	@echo "d2d_bist: hand-off timing model at $(1)"
+	@$$(call run_handoff,d2d_bist,view,HI,$(1))
+endef
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_top_model,$(corner))))
+
+# MODEL CHECK
+# Each model against its own level's netlist and parasitics, port by port.
+# The top's netlist side is flat, with the partitions' netlists in it.
+HANDOFF_LOGS := $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/checks/view_timing.$(level).$(corner).log))
+check_inputs = $(foreach level,$(2),$(HANDOFF)/$(level)/$(level)_sim.v \
+	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(level)/$(level).$(corner).spef)) \
+	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(call lower,$(corner)).lib)
+
+build/lane_partition/handoff_check.md5: $(call check_inputs,lane_partition,lane_partition)
+build/d2d_bist/handoff_check.md5: $(call check_inputs,d2d_bist,lane_partition d2d_bist)
+build/%/handoff_check.md5: build/%/handoff_view.sdc checks/view_timing.tcl checks/flat_design.tcl flow/libraries.tcl FORCE
+	$(call stamp,$*)
+
+# $(1) level, $(2) corner, $(3) side, $(4) model, $(5) folder
+run_view_timing = LEVEL=$(1) CHECK_CORNER=$(2) CHECK_SIDE=$(3) CHECK_VIEW=$(4) CHECK_OUT=$(5) SIGNOFF_MODE=HI \
+	LIBS="$(LIBS_$(2))" SRAM_LIBS="$(SRAM_LIBS)" MACRO_LIBS="$(call handoff_macro_libs,$(1),$(2))" \
+	SDC_FILE=build/$(1)/handoff_view.sdc CHECK_NETLISTS=$(5)/netlists CHECK_EDIT= THREADS=$(THREADS) \
+	$(PNR_SHELL) -exit -no_splash -threads $(THREADS) checks/view_timing.tcl
+
+# $(1) level, $(2) corner, $(3) model, $(4) folder, $(5) log
+view_check = mkdir -p $(4)/netlists; \
+	for level in $(HANDOFF_LEVELS); do \
+	  ln -sfn $(abspath $(HANDOFF))/$$level/$${level}_sim.v $(4)/netlists/$$level.v; \
+	  ln -sfn $(abspath $(HANDOFF))/$$level/$$level.$(2).spef $(4)/netlists/$$level.$(2).spef; \
+	done; \
+	{ $(call run_view_timing,$(1),$(2),netlist,$(3),$(4)) && \
+	  $(call run_view_timing,$(1),$(2),view,$(3),$(4)); } > $(5) 2>&1; \
+	grep -E '^(PASS|FAIL|NOTE)' $(5) || true
+
+# $(1) level, $(2) corner
+define handoff_check
+$(HANDOFF)/checks/view_timing.$(1).$(2).log: build/$(1)/handoff_check.md5
+	@mkdir -p $$(@D)
+	@echo "$(1): timing model at $(2) against the netlist"
+	@$$(call view_check,$(1),$(2),$(HANDOFF)/$(1)/$(1)_$(call lower,$(2)).lib,$(HANDOFF_CHECKS)/$(1).$(2),$$@)
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_check,$(level),$(corner)))))
+
+check-views: $(HANDOFF_LOGS)
+	tclsh checks/pending.tcl $(PENDING) '*.view_timing.*' $^
+
+# A model of the wrong corner must fail: the partition's FF model read
+# against its netlist at SS.
+VIEW_CASE_DIR := $(CHECK_DIR)/cases/view_wrong_corner
+VIEW_CASE_MODEL := $(HANDOFF)/lane_partition/lane_partition_ff.lib
+check-cases: check-views-cases
+.PHONY: check-views-cases
+check-views-cases: build/lane_partition/handoff_check.md5
+	@mkdir -p $(VIEW_CASE_DIR)
+	@$(call expect_case,lane_partition.view_timing.ss.inputs,view_wrong_corner,FAIL,\
+	  $(call view_check,lane_partition,SS,$(VIEW_CASE_MODEL),$(VIEW_CASE_DIR),$(VIEW_CASE_DIR)/check.log))
+
+# MANIFEST
+# The commit, marked dirty if the tree differs from it, and the md5 of
+# every file above. It is written again only when a line changes.
+$(HANDOFF)/MANIFEST: $(HANDOFF_FILES) $(HANDOFF_LOGS) flow/manifest.tcl FORCE
+	@tclsh flow/manifest.tcl $(HANDOFF) > $@.new
+	@cmp -s $@.new $@ && rm -f $@.new || mv -f $@.new $@
+	@echo "handoff: $$(grep -c '^md5' $@) files in $(HANDOFF), $$(grep '^commit' $@)"

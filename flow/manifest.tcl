@@ -1,0 +1,39 @@
+set folder [lindex $argv 0]
+
+# COMMIT
+# A tree with changes to tracked files is marked dirty, since its files
+# are not those of the commit named.
+set describe [exec git describe --always --dirty]
+set commit [exec git rev-parse HEAD]
+set changes [exec git status --porcelain --untracked-files=no]
+puts "commit $describe $commit [expr {$changes == "" ? "clean" : "dirty"}]"
+
+# NOTES
+puts "note parasitics: the kit has one set of extraction rules, so LEVEL.SS.spef, LEVEL.TT.spef and LEVEL.FF.spef\
+  hold the same extraction, as the sign-off run's own three files do"
+puts "note constraints: LEVEL.MODE.CORNER.sdc as the timer holds constraints/LEVEL.sdc in that mode at that corner,\
+  the port budgets counted from that corner's mean clock arrival, in ps and fF; the top's with the partition's\
+  timing model of the same corner"
+puts "note timing models: LEVEL_CORNER.lib in HI, from the constraints without their driving cells, each checked\
+  against its level's netlist in checks/"
+puts "note netlists: LEVEL.v is the routed netlist, LEVEL_sim.v the same without fill and tap cells"
+puts "note layout: the SRAMs fakeram_256x64 and fakeram_256x128 have no layout in the kit and stay empty cells in\
+  d2d_bist.gds"
+
+# FILES
+proc files_under {folder} {
+  set found {}
+  foreach path [lsort [glob -nocomplain -directory $folder *]] {
+    if {[file isdirectory $path]} {
+      lappend found {*}[files_under $path]
+    } elseif {![string match MANIFEST* [file tail $path]]} {
+      lappend found $path
+    }
+  }
+  return $found
+}
+foreach path [files_under $folder] {
+  set md5 [lindex [exec md5sum $path] 0]
+  set name [string range $path [string length $folder/] end]
+  puts [format "md5 %s %12d %s" $md5 [file size $path] $name]
+}
