@@ -1,12 +1,150 @@
 Integration notes
 =================
 
-``d2d_bist`` is one hard block of 716.2 x 248.4 um (``top-place``) that sits
-at the die-to-die beachfront with its PHY side to the south. The height
-follows the cell area, so a later build can move it by a row pair or so. It contains eight
-copies of the hardened ``lane_partition``, one per module, and 24 SRAMs.
-These notes give what the chip must provide and what it gets back. The ports
-themselves are specified in *Interface*.
+``d2d_bist`` is one hard block of 716.208 x 248.94 um that sits at the
+die-to-die beachfront with its PHY side to the south. It contains eight
+copies of the hardened ``lane_partition`` (84.00 x 123.12 um), one per
+module, and 24 SRAMs. The block routes on M1 to M7, so the chip can route
+over it from M8 upwards. The ports themselves are specified in *Interface*.
+
+Unless a row names another run, every figure here comes from the hand-off
+run ``handoff-1`` on the current layouts, the partition's signed-off one
+(final DEF md5 ``f53e67d5``) and the top's sixth routing (``f45855de``).
+
+Outline and pins
+----------------
+
+Every signal pin is on M5, at the south or north edge. The partitions stand
+in a row along the south edge, ``u_module0`` at the west, each at
+x = 1.104 + 90N um. The PHY pins of module ``N`` lie directly south of its
+partition, in lane order with lane 0 at the west.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - x (um)
+     - pins
+   * - south, module ``N``
+     - 90N + 1.728 to 90N + 84.336
+     - ``phy_tx_mN`` and ``phy_rx_mN``, lane by lane
+   * - south, centre of module ``N``
+     - 90N + 42.240 to 90N + 43.824
+     - ``phy_ctl_mN_phase``, ``rclkN``, ``phy_ctl_mN_vref``
+   * - south, between modules 3 and 4
+     - 357.936 to 358.224
+     - ``tclk_hi``, ``rate_lo``, ``tclk_lo``
+   * - north, above module ``N``
+     - 90N + 79.824 to 90N + 80.832
+     - ``scan_in[4N+3:4N]``, ``scan_out[4N+3:4N]``
+   * - north, centre
+     - 351.552 to 364.656
+     - ``lrst_n``, ``sb_*``, ``sbclk``, ``sbrst_n``, ``scan_en``,
+       ``scan_in[39:32]``, ``scan_out[39:32]``, ``shclk``, ``test_mode``
+
+Lane ``L`` of module ``N`` is ``phy_tx_mN[16L+15:16L]`` and
+``phy_rx_mN[16L+15:16L]``. Each lane has a slice of about 5 um, in which its
+16 transmit bits come first from the west and its 16 receive bits follow,
+all at a pitch of 0.144 um. Lane 0 of module 0 starts at x = 1.728 um,
+lanes 0 to 7 step by 4.992 to 5.040 um, and lanes 8 to 15 start 3 um
+further east, after the gap that holds the controls and ``rclkN``.
+
+The block's constraints assume a ``BUFx4_ASAP7_75t_L`` driving each input
+and a 5 fF load on each output. Each port has a buffer of the block's own
+between the pin and any logic, so the chip sees one cell on every pin.
+
+PHY interface at the pins
+-------------------------
+
+The PHY sees its own pins, so every PHY port is timed against a clock edge
+at a pin, not against the block's register clocks (*Design plan*, section
+PHY interface at the pins). Each module forwards its LCLK to the PHY on
+``phy_txclk_mN``, placed beside that module's ``phy_tx`` and ``phy_ctl``
+pins. The forwarded clock leaves the LCLK tree at the branch of the
+module's transmit registers, so only the skew between it and those
+registers, not the insertion, enters the transmit budget. The PHY returns
+each module's receive clock on ``rclkN``.
+
+The budgets below are the specification's, as shares of the LCLK period
+outside the block. The windows follow from them with the block's clock
+uncertainty of 3% of the period for setup and 8 ps for hold. Every word is
+launched on a rising edge and captured on the next rising edge of the same
+clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - reference
+     - outside the block, max / min
+     - word changes after the reference edge, HI (666.667 ps)
+     - same, LO (1000 ps)
+     - captured by
+   * - ``phy_tx_mN``
+     - ``phy_txclk_mN`` rising edge at its pin
+     - 65% / 0
+     - 8 to 213.3 ps
+     - 8 to 320.0 ps
+     - the PHY, on the next ``phy_txclk_mN`` edge
+   * - ``phy_ctl_mN_phase``, ``phy_ctl_mN_vref``
+     - ``phy_txclk_mN`` rising edge at its pin
+     - 50% / 0
+     - 8 to 313.3 ps
+     - 8 to 470.0 ps
+     - the PHY, on the next ``phy_txclk_mN`` edge
+   * - ``phy_rx_mN``
+     - ``rclkN`` rising edge at its pin
+     - 60% / 0
+     - the PHY may settle the word up to 400.0 ps after the launching
+       edge and must hold the previous word until that edge
+     - up to 600.0 ps
+     - the block, on the next ``rclkN`` edge
+
+The PHY therefore has 65% of the period before the capturing edge for its
+own transmit wires and setup, and must need no hold beyond its wire delay.
+The forwarded clock ports carry no data budget of their own. In SHIFT the
+PHY ports are timed against SHCLK like every other port.
+
+The layouts of this hand-off predate the forwarded clocks. They have no
+``phy_txclk_mN`` pins yet, and their constraints still time the PHY ports
+from the block's mean register clock, which leaves design review case C5
+open (see What is not signed off). The figures of the layout that first
+carries the forwarded clocks go into the following table, from its closing
+run. None is measured yet.
+
+.. list-table:: PHY ports at the pins, measured (closing run)
+   :header-rows: 1
+
+   * - figure
+     - SS, HI
+     - FF, HI
+     - SS, LO
+     - FF, LO
+     - run
+   * - ``phy_tx`` change after ``phy_txclk_mN``, earliest to latest
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     -
+   * - ``phy_ctl`` change after ``phy_txclk_mN``, earliest to latest
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     -
+   * - ``phy_rx`` setup and hold slack against ``rclkN``
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     -
+   * - ``phy_txclk_mN`` insertion from ``tclk_hi`` or ``tclk_lo``
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     -
 
 Clocks
 ------
@@ -41,6 +179,57 @@ Both PLL clocks are timed as running in HI and in LO, because the switch
 between them must see both. A PLL clock that stops during a rate switch
 stops LCLK until it returns.
 
+The insertion runs from the clock pin to the register clock pins, measured
+flat through both levels' netlists and extracted wires, with the
+constraints' 5% OCV (early for the minimum, late for the maximum). The
+specification's limits are 650 ps for LCLK and 380 ps for RCLK.
+
+.. list-table:: Insertion, minimum to maximum, and skew (ps)
+   :header-rows: 1
+
+   * - clock, mode
+     - from
+     - SS
+     - TT
+     - FF
+   * - LCLK, HI
+     - ``tclk_hi``
+     - 439.5 to 553.5, skew 114.0
+     - 343.8 to 437.5, skew 93.7
+     - 290.0 to 374.3, skew 84.2
+   * - LCLK, LO
+     - ``tclk_lo``
+     - 438.4 to 552.7, skew 114.3
+     - 342.9 to 436.8, skew 93.9
+     - 289.1 to 373.5, skew 84.4
+   * - TCLK_HI, TCLK_LO (the switch's own flops)
+     - ``tclk_hi``, ``tclk_lo``
+     - 32.2 to 37.7
+     - 24.1 to 28.2
+     - 19.3 to 22.6
+   * - RCLK0 to RCLK7, HI and LO
+     - ``rclkN``
+     - 200.4 to 248.7, skew 48.2
+     - 151.2 to 188.2, skew 36.9
+     - 123.8 to 154.5, skew 30.7
+   * - SBCLK, HI and LO
+     - ``sbclk``
+     - 472.1 to 548.9, skew 76.8
+     - 343.2 to 397.7, skew 54.5
+     - 267.8 to 309.2, skew 41.4
+   * - SHCLK, SHIFT
+     - ``shclk``
+     - 471.9 to 625.8, skew 153.9
+     - 370.6 to 466.5, skew 95.8
+     - 309.8 to 401.2, skew 91.4
+
+The eight RCLK trees agree within 0.1 ps. SBCLK is delayed after its test
+mux on purpose, so that in SHIFT its registers meet LCLK's. SHCLK reaches
+every root in SHIFT, the receive roots included, which gives its wider
+spread. The project's clock check reads the partitions through their timing
+models and gives 590.5 ps for LCLK from ``tclk_lo`` at SS on the sixth
+routing, 37.8 ps more than the flat figure.
+
 Rate switch
 -----------
 
@@ -50,168 +239,246 @@ clock. After a change LCLK stops for a few cycles of each PLL clock and
 then runs at the new rate. No reset is needed, and logs, counters and
 registers are kept. ``rate_lo`` should stay at its new value until LCLK
 runs at the new rate. A change that is undone earlier still leaves LCLK
-free of short pulses.
-
-The PHY's forwarded clocks follow the rate change on their own. A pause in
-``rclkN`` during the change is seen only as a short idle status.
+free of short pulses. The PHY's forwarded clocks follow the rate change on
+their own, and a pause in ``rclkN`` during the change is seen only as a
+short idle status.
 
 Resets
 ------
+
+Both resets are asynchronous and active low, and either can be applied
+alone and at any time. Their lengths are the specification's (*Interface*,
+section Resets).
 
 .. list-table::
    :header-rows: 1
 
    * - port
      - minimum length
-     - notes
+     - what it resets
    * - ``lrst_n``
      - 16 ns (16 TCLK_LO cycles)
-     - asynchronous, active low, resets the LCLK, PLL clock and receive
-       domains and empties both sideband FIFOs. LCLK stops while it is
-       low, and both PLL clocks must run when it rises, because the LCLK
-       registers take their reset at LCLK's first edges. The forwarded
-       clocks need not run, since the receive sides take the reset on
-       their first edges.
+     - the LCLK, PLL clock and receive domains, and the SBCLK sides of both
+       sideband FIFOs. The SRAM contents stay.
    * - ``sbrst_n``
      - 20 ns (16 SBCLK cycles)
-     - asynchronous, active low, resets the SBCLK side of the sideband.
-       SBCLK must run during the reset.
+     - the SBCLK sides of both sideband FIFOs. The register state stays.
 
-Either reset can be applied alone and at any time. After a reset of either
-domain the host must start again with a new packet header (``sop``), since a
-partial request or response is dropped. While either side of a sideband
-FIFO is in reset, ``sb_in_ready`` and ``sb_out_valid`` are 0. The SRAM
-contents survive both resets, and ``sbrst_n`` alone keeps the register
-state.
+LCLK stops while ``lrst_n`` is low, and both PLL clocks must run when it
+rises, because the LCLK registers take their reset at LCLK's first edges.
+The forwarded receive clocks need not run, since the receive sides take the
+reset on their first edges. SBCLK must run during ``sbrst_n``. After a
+reset of either domain the host must start again with a new packet header
+(``sop``), since a partial request or response is dropped. While either
+side of a sideband FIFO is in reset, ``sb_in_ready`` and ``sb_out_valid``
+are 0.
 
-Test
-----
+Test and scan
+-------------
 
 ``test_mode`` is static. It is 0 in functional use, with ``scan_en`` at 0
 and ``scan_in`` at any value. With ``test_mode`` at 1, SHCLK drives every
-clock root and the synchronized resets are held inactive. The 40 scan chains
-are on ``scan_in[39:0]`` and ``scan_out[39:0]``, 4 per partition
-(``scan_in[4N+3:4N]`` for module ``N``) and 8 of the top's own
-(``scan_in[39:32]``). Every chain stage is a QN flip-flop, so data inverts
-at each stage and a chain's parity follows its length, which the netlist
-gives. In the current netlists a partition chain holds 2,744 flops and a
-top chain 1,211 to 1,215, and the scan shift simulation passes through all
-40 (*Project checks*, section Layout checks on the current databases).
-
-Pins and power
---------------
+clock root and the synchronized resets are held off, and ``scan_en`` at 1
+shifts the chains. Every chain stage is a flip-flop with only a QN output,
+so a chain's polarity follows the number of inverting stages on it, which
+the chain trace of the project's checks counts in the netlists.
 
 .. list-table::
    :header-rows: 1
 
-   * - edge
-     - pins
-   * - south
-     - ``phy_tx_mN``, ``phy_rx_mN``, ``phy_ctl_mN_phase``,
-       ``phy_ctl_mN_vref`` and ``rclkN`` below module ``N``, modules from
-       ``m0`` at the west, lanes in order with lane 0 at the west, each
-       lane's transmit and receive bits together
-   * - south, between modules 3 and 4
-     - ``tclk_hi``, ``tclk_lo``, ``rate_lo``
-   * - north
-     - ``sb_*``, ``sbclk``, ``sbrst_n``, ``lrst_n``, ``scan_en``,
-       ``test_mode``, ``shclk``, and the top's own ``scan_in[39:32]`` and
-       ``scan_out[39:32]`` at the centre
-   * - north, above module ``N``
-     - ``scan_in[4N+3:4N]`` and ``scan_out[4N+3:4N]``
+   * - chains
+     - ports
+     - flip-flops per chain
+     - inverting stages
+     - ``scan_out`` shows
+     - lockup latches
+   * - partition ``N``, chains 0 to 3
+     - ``scan_in[4N+3:4N]``, ``scan_out[4N+3:4N]``
+     - 2,744
+     - 3,098, 2,760, 2,764 and 2,752
+     - the bit shifted in
+     - one on chain 0, from the LCLK flops to the receive root
+   * - top, chains 0 to 6
+     - ``scan_in[38:32]``, ``scan_out[38:32]``
+     - 1,219
+     - 1,219
+     - its complement
+     - one on chain 0 (``scan_in[32]``), from the SBCLK root to LCLK
+   * - top, chain 7
+     - ``scan_in[39]``, ``scan_out[39]``
+     - 1,218
+     - 1,218
+     - the bit shifted in
+     -
 
-Signal pins are on M5 at the south and north edges. The block routes on M1
-to M7, so the chip can route over it from M8 upwards. VDD and VSS are the
-top's vertical M7 straps, which the chip's grid reaches from M8. We take
-6 mW for each 256x64 SRAM and 9 mW for each 256x128 in the grid analysis.
-The block's own static drop is kept to 3% of the supply, and any drop in the
-chip's grid comes on top of that.
+That is 40 chains and 97,559 scan flip-flops. Each partition chain runs
+between its ``scan_in`` and ``scan_out`` pins through the top's port
+buffers alone. The scan inputs and outputs have half the SHCLK period
+outside the block in SHIFT. The project's scan shift simulation passes a
+pattern through all 40 chains of these netlists with the polarities above,
+each after as many SHCLK cycles as it has flip-flops (``make scan-shift``,
+this run).
 
-The block's constraints assume a ``BUFx4_ASAP7_75t_L`` driving each input
-and a 5 fF load on each output. Each port has a buffer of the block's own
-between the pin and any logic, so the chip sees one cell on every pin.
+Power
+-----
 
-Hand-off views
---------------
-
-``make final views`` builds every view from a clean checkout and the
-installed tools, as ``make signoff`` does before its sign-off runs. None of
-them is kept in the repository.
-
-.. list-table::
-   :header-rows: 1
-
-   * - view
-     - levels
-     - notes
-   * - GDS
-     - top and partition
-     - The top's GDS has the partition's GDS and the cells merged in. The
-       kit has no layout for the SRAMs, so they stay empty cells in the
-       top's GDS.
-   * - LEF
-     - partition
-     - abstract with pins and obstructions, written from the routed
-       partition. No abstract of the top is written yet.
-   * - Liberty
-     - partition
-     - SS, FF and TT, written from the routed partition with its extracted
-       wires. No timing model of the top is written yet. Paths through the
-       SRAMs rest on the SRAMs' typical view and are estimates.
-   * - Verilog netlist
-     - top and partition
-     - final routed netlists
-   * - SPEF
-     - top and partition
-     - extracted parasitics of the routed layouts, one file for SS and FF,
-       since the kit has one set of extraction rules
-   * - SDC
-     - top and partition
-     - one file per level in ``constraints/``, which takes HI, LO or SHIFT
-       from ``SIGNOFF_MODE``. No file is written for each mode.
-
-No run record yet covers the top past its first clock tree, so its GDS,
-netlist and SPEF have not been inspected in a recorded run.
-
-What is not signed off
-----------------------
-
-The design is not signed off. The README's table of targets against
-measured results shows each target's state, and ``signoff/pending`` lists
-every miss of the project's own checks with its figure and cause. The
-views are from the best routed database until a full sign-off run passes
-at both levels in all three modes.
+The block has one supply, VDD and VSS, which the top brings out as
+vertical M7 straps (68 VDD and 70 VSS pin shapes, 0.544 um wide, at a
+pitch of 10.8 um). The chip's grid reaches them from M8. The static drop
+budget is 3% per rail, 1% inside a partition and 2% at the top, because the
+two add, and any drop in the chip's grid comes on top of it. Sign-off feeds
+each level over all of its top-layer pin shapes.
 
 .. list-table::
    :header-rows: 1
 
    * - level
-     - state
+     - power, TT, HI, workload
+     - static drop, VDD / VSS
+     - limit
      - run
    * - ``lane_partition``
-     - routed to GDS. The first whole sign-off run passed 23 checks and
-       failed ``structure``, ``slack``, ``mutants`` and ``record``. It has
-       not been run whole again since the fixes.
-     - ``partition-route-2``, ``partition-signoff-1``
-   * - ``d2d_bist``
-     - placed, with the trunk clock tree built on placement estimates. No
-       routed run and no whole sign-off run are recorded, so its timing
-       with extracted parasitics, grid, static drop, DRC and LVS are not
-       judged.
-     - ``top-place``, ``top-cts``, ``8dd943f``
+     - 41.6 mW
+     - 0.64% / 0.65% (4.5 mV)
+     - 1%
+     - ``partition-signoff-5``
+   * - ``d2d_bist``, its own logic and SRAMs
+     - 325.4 mW
+     - 1.07% / 1.16%
+     - 2%
+     - ``top-signoff-1``
+   * - ``d2d_bist`` with the eight partitions
+     - 658.2 mW
+     - 1.46% / 1.52% (10.6 mV)
+     - 2%
+     - ``top-signoff-2``
 
-The pending list also holds the top's clock items (the SRAM clock offset is
-15.2 ps against 15 ps on the trunk tree), the partition's utilization of
-78.4% against the 78% bound after its tree, and the flat timing misses on
-the PHY ports measured on the top's first tree.
+We take 6 mW for each ``fakeram_256x64`` and 9 mW for each
+``fakeram_256x128``, 192 mW for the 24, in the grid analysis, so every
+figure that includes the SRAMs is an estimate. The cells' activity comes from the bench's sustained workload.
 
-One known gap stays open in this version (design review C5). The PHY port
-budgets are signed off against clock references that the PHY does not see.
-``phy_rx`` is referred through each partition's measured RCLK insertion
-rather than from the ``rclkN`` pin edge, and ``phy_tx`` and ``phy_ctl`` are
-timed against LCLK, which no port gives the PHY. Timed from the pins, the
-``phy_tx`` words change 617 to 767 ps after the PLL clock's edge at SS,
-against 233.3 ps in HI, and ``phy_rx`` misses hold by 158.3 ps at SS and
-117.6 ps at FF. The chip must close these interfaces with its own PHY
-timing model, and the block's constraints and the PHY pin check give the
-figures to start from.
+Hand-off views
+--------------
+
+``make handoff`` writes every view from the committed files into
+``build/handoff``, with a manifest of the commit (marked dirty if the tree
+differs from it) and the md5 of every file. Each session runs again only
+when the content of its inputs changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - files, per level
+     - notes
+   * - GDS
+     - ``LEVEL.gds``
+     - The top's has the partition's GDS and the cells merged in. The kit
+       has no layout for the SRAMs, so they stay empty cells.
+   * - LEF
+     - ``LEVEL.lef``
+     - abstracts with pins and obstructions. The partition's is the one
+       the top was built with, the top's is written from its routed layout.
+   * - Verilog
+     - ``LEVEL.v``, ``LEVEL_sim.v``
+     - the routed netlist, and the same without fill and tap cells for
+       simulation
+   * - SPEF
+     - ``LEVEL.SS.spef``, ``LEVEL.TT.spef``, ``LEVEL.FF.spef``
+     - The kit has one set of extraction rules, so the three files hold the
+       same extraction, as sign-off's own three do.
+   * - SDC
+     - ``LEVEL.MODE.CORNER.sdc``
+     - HI, LO and SHIFT at SS, TT and FF, written by the timer after it
+       read the level's constraints in that mode, in ps and fF. The port
+       budgets count from the corner's mean clock arrival, so each corner
+       has its own file. The top's are written with the partition's timing
+       model of the same corner.
+   * - Liberty
+     - ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``
+     - timing models in HI, each written in a session of its own from the
+       constraints without their driving cells
+
+The SPEF is the router's extraction of the final layout, the one that the
+timing models and SDC were written with. Sign-off extracts the same layout
+again with the same rules and the kit's via resistances. For the partition
+the router's file holds 43.1 pF in all, 8.1 pF of it coupling, against
+38.8 pF with 18.8 pF of coupling in sign-off's, and 2% less resistance. The
+hand-off SDC agrees with sign-off's own to 0.04 ps on the ``phy_rx``
+delays of module 0 at SS in HI (224.016 against 223.972 ps).
+
+The models were written with the constraints' 5% OCV. Their setup and
+hold arcs hold it already, while their clock-to-output arcs hold none and
+take the reader's cell derate, so the chip must time the block with the
+same 5% on cell delays.
+
+Each timing model is checked against its level's netlist and parasitics,
+the partition's alone and the top's flat with the partitions' netlists in
+it. Both sides time every port from each root clock's pin edge, with the
+constraints' derates and no port delays. The tolerance is 5 ps. Read at
+SS, the partition's FF model moves most port paths by far more (up to
+166 ps), and it fails the check, as it must. The partition's models came
+within 0.59 ps of its netlist at every corner and the top's within 3.22 ps,
+the largest on ``phy_ctl`` and ``phy_tx``, whose paths pass through the
+partition's model. Ports under a bound of the constraints (scan ports and
+crossings) are not compared, 143 port and clock pairs on the partition and
+175 at the top. The check drives ideal edges, so the models' slew tables
+are not exercised.
+
+What is not signed off
+----------------------
+
+The design is not signed off. ``lane_partition`` gives SIGNOFF PASS
+(``partition-signoff-5``), and ``d2d_bist`` gives SIGNOFF OPEN
+(``top-signoff-2``) with every failure on the pending list. The hand-off is
+made from these best routed layouts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+     - reason
+     - run
+   * - setup at SS in HI
+     - -14.8 ps, ``ts_gray[38]`` into ``u_module7``
+     - the top's long wire to the east end, which the partition's model
+       reads about 20 ps better than flat timing, so the top's repair saw
+       it met. No ECO is written yet.
+     - ``top-signoff-2``
+   * - hold in SHIFT
+     - -15.5 ps at SS, -30.6 ps at TT and -38.2 ps at FF on ``phy_rx``,
+       and -3.3 ps at FF on six sideband pointers
+     - the receive registers take SHCLK through the partition's receive
+       select about 40 ps after the top's mean, and the port nets are kept
+       as placed so that HI meets setup
+     - ``top-signoff-2``
+   * - ``phy_rx`` input delays in sign-off's sdc check
+     - 224 ps minimum at SS
+     - a fault of the sign-off helper, which cannot see the partitions'
+       receive registers. Flat timing stands in.
+     - ``top-signoff-2``
+   * - flat timing across the levels
+     - register bus -19.9 ps and timestamp -14.6 ps into ``u_module7`` at
+       SS in HI, ``phy_rx`` hold in SHIFT -23.8 ps at FF
+     - the same causes as the sign-off misses
+     - ``make flat-timing``, sixth top routing
+   * - PHY ports against the pin clocks (design review C5)
+     - ``phy_tx`` settles 694 to 701 ps after the PLL clock's pin edge at
+       SS, against 233.3 ps. ``phy_rx`` misses hold by 163.1 ps at SS and
+       120.7 ps at FF against the ``rclkN`` edge.
+     - these layouts time the PHY ports from the mean register clock. The
+       forwarded clocks of the section above replace that.
+     - ``make check-phy-pins``, sixth top routing
+   * - SRAM clock against its registers
+     - 23.4 ps early at ``u_log_sram6``, against 15 ps
+     - routing moved the registers' arrivals after the leaf buffers were
+       sized on placement estimates
+     - ``make check-clocks``, sixth top routing
+   * - SRAM timing and power
+     - estimates
+     - the kit gives the SRAMs a typical Liberty view only and no layout
+     -
+
+The timing models are written in HI only. LO and SHIFT, and the forwarded
+clocks, are not modelled in this hand-off.
