@@ -10,7 +10,10 @@ came out
 byte-identical to the signed-off partition and the top's sixth routing
 (DEF md5 ``f53e67d5`` and ``f45855de``, GDS ``bd839e05`` and ``fbd9210b``).
 The hand-off itself then took 4.5 minutes, and a second ``make handoff``
-8 seconds, with nothing written again.
+8 seconds, with nothing written again. A clean clone of ``fc502df`` with
+the same layouts in its build folder wrote the same 44 files, byte for
+byte, in 5 minutes. No stage reran there, only the two GDS merges, whose
+rule follows dates and finds the checkout's ``flow/gds.py`` newer.
 
 Final stage written on every call
 ---------------------------------
