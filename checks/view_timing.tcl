@@ -13,7 +13,6 @@ suppress_message STA 3442
 # cells and wires.
 if {$side == "netlist"} {
   if {$level == "d2d_bist"} {
-    set mode $::env(SIGNOFF_MODE)
     source checks/flat_design.tcl
   } else {
     foreach lib $::env(LIBS) {
