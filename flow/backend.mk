@@ -45,7 +45,7 @@ build/lane_partition/5_cts.md5: flow/lane_partition/forwarded_clock.tcl
 
 # Every stage from placement on reads its level's constraints.
 $(foreach stage,4_place 5_cts 6_grt 7_route 8_final,build/lane_partition/$(stage).md5): $(lane_partition_SDC)
-$(foreach stage,4_place 5_cts 6_grt 7_route 8_final,build/d2d_bist/$(stage).md5): $(d2d_bist_SDC)
+$(foreach stage,4_place 5_cts 6_grt 7_route 8_eco 8_final,build/d2d_bist/$(stage).md5): $(d2d_bist_SDC)
 
 build/%/5_cts.odb: build/%/5_cts.md5
 	@echo "$*: clock tree"
@@ -72,9 +72,12 @@ build/%/8_final.odb: build/%/8_final.md5
 # the extracted wires. Repairs on the same wires run only when ECO_REPAIRS
 # names them (setup, hold, or both in that order).
 ECO_LEVELS := d2d_bist
-ECO_REPAIRS ?=
+# The extracted wires of the routed top read the sideband pointers in SHIFT
+# at SS about 55 ps worse for hold than global route's estimate did, so the
+# top repairs hold once more on them.
+ECO_REPAIRS ?= hold
 ECO_SETUP_MARGIN ?= 0
-ECO_HOLD_MARGIN ?= 0
+ECO_HOLD_MARGIN ?= 5
 finish_source = $(if $(filter $(1),$(ECO_LEVELS)),8_eco,7_route)
 eco_env = $(call backend_env,$(1)) ECO_ROUNDS=16 ECO_REPAIRS="$(ECO_REPAIRS)" \
 	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)

@@ -92,7 +92,9 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
           repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
         }
         hold {
+          unset_dont_use $::env(HOLD_CELLS)
           repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+          set_dont_use $::env(HOLD_CELLS)
         }
         default {
           error "eco: unknown repair $repair in ECO_REPAIRS, expected setup or hold"

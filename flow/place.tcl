@@ -52,6 +52,32 @@ if {[file exists $stitch]} {
 
 # PORT BUFFERS AND REPAIR
 buffer_ports -buffer_cell $::env(PORT_BUFFER)
+
+# FORWARDED CLOCK PORTS
+# The PHY takes phy_tx and phy_ctl against the forwarded clock, and their
+# lag behind it is set by the clock tree stage's choice of tap, not by
+# repair: repair reads a forwarded clock's latency mixed over the corners,
+# padded the transmit words for hold and shrank their port buffers for area
+# (300 ps of lag at SS against 95 aimed for). Each of these ports keeps its
+# port buffer and both its nets as placed.
+set kept_ports 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getIoType] != "OUTPUT" || ![regexp {^phy_(tx|ctl)} [$bterm getName]]
+      || [string match phy_txclk* [$bterm getName]]} {
+    continue
+  }
+  set net [$bterm getNet]
+  set_dont_touch [get_nets [$net getName]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set buffer [$iterm getInst]
+      set_dont_touch [get_cells [$buffer getName]]
+      set_dont_touch [get_nets [[[$buffer findITerm A] getNet] getName]]
+    }
+  }
+  incr kept_ports
+}
+puts "forwarded clock ports: $kept_ports kept as placed"
 estimate_parasitics -placement
 repair_design
 

@@ -245,7 +245,10 @@ proc balance_columns {} {
 # hold into LCLK by that much, and hold buffers cannot close it, because the
 # same pointers must reach their synchronizers within the Gray bound in HI
 # and LO. Delay buffers go after the sideband mux until SBCLK's registers
-# meet LCLK's in SHIFT, as late at SS as they are early at FF. They are LVT
+# meet the sideband FIFOs' own LCLK registers in SHIFT, as late at SS as
+# they are early at FF. Balanced to the mean of all LCLK's registers, SBCLK
+# came 166 ps after those FIFO registers at SS, and the pointers missed hold
+# the other way by 29.6 ps. They are LVT
 # like the tree: a chain of RVT buffers ran 115 ps late at SS and still
 # 14 ps early at FF, as RVT slows down far more at SS.
 # SBCLK's insertion in HI and LO grows by the same, which its port budgets
@@ -285,9 +288,15 @@ proc balance_shift_clocks {} {
   set block [ord::get_db_block]
   set lclk_pins {}
   dict for {tap_x net} $::column_nets {
-    lappend lclk_pins {*}[tree_sinks $net]
+    foreach pin [tree_sinks $net] {
+      if {[regexp {^u_sb_(in|out)_fifo\.} [get_full_name $pin]]} {
+        lappend lclk_pins $pin
+      }
+    }
   }
-  set lclk_pins [every_nth $lclk_pins 200]
+  if {[llength $lclk_pins] == 0} {
+    error "shift balance: no LCLK register of the sideband FIFOs on the column trees"
+  }
   set mux_net [[[$block findInst u_test_mux_sbclk.u_mux.u_mux] findITerm Y] getNet]
   set sbclk_pins [every_nth [tree_sinks $mux_net] 50]
   set target_slow [shift_mean $lclk_pins SHIFT_SS]

@@ -3,7 +3,7 @@
 # taken off lclk before the tree is built, and hung afterwards on the tree
 # net and in the size that put the transmit data closest to the aimed lag
 # behind the forwarded edge at the pins.
-set forward_lag_target 95.0
+set forward_lag_target 115.0
 
 proc port_driver {port_name} {
   set net [[[ord::get_db_block] findBTerm $port_name] getNet]
