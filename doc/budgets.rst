@@ -87,7 +87,7 @@ forwarded clock's path through the partition.
 
 The forwarded clock leaves the LCLK tree inside the partition. The clock tree
 stage hangs its buffer on the tree net and in the size that puts the
-transmit data closest to 95 ps behind the forwarded edge at the pins at SS.
+transmit data closest to 115 ps behind the forwarded edge at the pins at SS.
 That centres the data in the HI window, which runs from 5 + 8 ps (the
 top's difference and the hold uncertainty) to 213 - 5 ps after the setup
 uncertainty, with about 30 ps of OCV at SS on the unshared 270 ps of tree

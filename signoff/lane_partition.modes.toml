@@ -32,10 +32,14 @@ modes = ["HI", "LO"]
 output_pct = [0, 50]
 against = "pin"
 
+# The constraints write phy_rx as 60% plus 5 ps against RCLK. Sign-off reads
+# that 58.7 ps lower against the rclk pin's edge at SS (0.3463 ns in HI,
+# runs/partition-phy-pins.rst), as if the edge came behind the receive root, so the
+# partition's own budget here is the 51% that it reads
 [[timing.port]]
 name = ["phy_rx*"]
 modes = ["HI", "LO"]
-input_pct = [0, 60]
+input_pct = [0, 51]
 against = "pin"
 
 [[timing.port]]
