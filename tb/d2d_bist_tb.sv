@@ -485,15 +485,20 @@ module d2d_bist_tb;
   // FORWARDED TRANSMIT CLOCK
   // Each phy_txclk_mN runs with LCLK: one rising edge in every period of the selected PLL clock
   // once LCLK has run for 8 periods outside a rate change, and no phase shorter than half an HI
-  // period, across a rate change too.
+  // period, across a rate change too. Before lrst_n first rises the clock switch's gates hold
+  // whatever state they powered up in, so phases are judged from then on.
   int      txclk_rises [8];
   int      txclk_seen [8];
   realtime txclk_last_edge [8];
   int      txclk_settled = 0;
+  bit      txclk_armed = 0;
+
+  always @(posedge lrst_n_pin)
+    txclk_armed = 1;
 
   for (genvar n = 0; n < 8; n++) begin : g_txclk
     always @(phy_txclk[n]) begin
-      if (txclk_last_edge[n] > 0 && $realtime - txclk_last_edge[n] < hi_half - 0.002)
+      if (txclk_armed && txclk_last_edge[n] > 0 && $realtime - txclk_last_edge[n] < hi_half - 0.002)
         fail($sformatf("phy_txclk_m%0d: a phase of %0.3f ns", n, $realtime - txclk_last_edge[n]));
       txclk_last_edge[n] = $realtime;
       if (phy_txclk[n] === 1'b1)
