@@ -823,6 +823,93 @@
       return lanes;
     endfunction
 
+    // RCLK stops once the sender has handed over the next request.
+    task stop_after_send(input int n);
+      wait (sender_busy);
+      wait (!sender_busy);
+      rclk_run[n] = 0;
+    endtask
+
+    task pause_after_send(input int n, input int cycles);
+      stop_after_send(n);
+      wait_lclk(cycles);
+      rclk_run[n] = 1;
+    endtask
+
+    // A pause shorter than the idle time, over the request's arrival at the partition: the
+    // receive side must do the request once RCLK runs again, and answer OK.
+    task pause_over_requests(input int n, input int lane);
+      snapshot_t result;
+      sync_host();
+      fork
+        pause_after_send(n, 24);
+      join_none
+      snapshot(n, lane, result);
+      wait_lclk(20);
+      fork
+        pause_after_send(n, 24);
+      join_none
+      write(lane_address(n, REG_COMMAND), 32'h0, STATUS_OK);
+      sync_host();
+      wait_lclk(20);
+    endtask
+
+    // RCLK gives one or two edges while a snapshot request is up and then stops past its time-out,
+    // so that the receive side has taken the request but not answered. That answer must be
+    // ignored: the SNAP_* registers and STATUS keep the last completed snapshot. With held set,
+    // RCLK gives just the edges that raise the answer and stops again, and a second snapshot then
+    // finds the old answer still up and times out as well. The lane goes dead in between, so that
+    // a late capture would read differently.
+    task late_answer(input int n, input int lane, input bit held);
+      snapshot_t    completed;
+      request_entry entry;
+      request_entry reads [5];
+      request_entry status;
+      logic [31:0]  locked_before;
+      dead_lanes[n][lane] = 0;
+      wait_words(n, 30);
+      snapshot(n, lane, completed);
+      read_value(lane_address(n, REG_STATUS), locked_before);
+      dead_lanes[n][lane] = 1;
+      wait_words(n, 20);
+      fork
+        stop_after_send(n);
+      join_none
+      write_reg(lane_address(n, REG_SNAPSHOT), lane, STATUS_RX_UNAVAILABLE, entry);
+      wait (!rclk_run[n]);
+      wait_lclk(24);
+      rclk_run[n] = 1;
+      repeat (held ? 1 : 2)
+        @(posedge rclk[n]);
+      rclk_run[n] = 0;
+      wait_answer(entry);
+      rclk_run[n] = 1;
+      if (held) begin
+        repeat (2)
+          @(posedge rclk[n]);
+        rclk_run[n] = 0;
+        write_reg(lane_address(n, REG_SNAPSHOT), lane, STATUS_RX_UNAVAILABLE, entry);
+        wait_answer(entry);
+        rclk_run[n] = 1;
+      end
+      wait_lclk(40);
+      for (int k = 0; k < 5; k++)
+        read_reg(lane_address(n, REG_SNAP_BITS_LO + k), reads[k]);
+      read_reg(lane_address(n, REG_STATUS), status);
+      wait_answer(status);
+      expect_equal({reads[1].answer[1][15:0], reads[0].answer[1]}, completed.bits,
+                   $sformatf("module %0d SNAP_BITS after a late answer", n));
+      expect_equal({reads[3].answer[1][15:0], reads[2].answer[1]}, completed.errs,
+                   $sformatf("module %0d SNAP_ERRS after a late answer", n));
+      expect_equal(reads[4].answer[1], {16'(completed.drops), 9'h0, completed.lock_lost, completed.overflow,
+                                        completed.locked, 4'(lane)},
+                   $sformatf("module %0d SNAP_STATUS after a late answer", n));
+      expect_equal(status.answer[1][31:16], locked_before[31:16],
+                   $sformatf("module %0d STATUS lanes LOCKED after a late answer", n));
+      dead_lanes[n][lane] = 0;
+      wait_words(n, 30);
+    endtask
+
     task test_rclk_stop();
       longint       posted_at;
       logic [31:0]  value;
@@ -902,6 +989,17 @@
       check_log_exact(3);
       check_log_exact(4);
       check_lane(3, 11);
+
+      // requests across a short RCLK pause, and answers that come after the time-out
+      loop_and_bring_up(8'h01, mixed);
+      pause_over_requests(0, 6);
+      pause_over_requests(3, 10);
+      late_answer(0, 5, 0);
+      late_answer(0, 5, 1);
+      late_answer(3, 9, 0);
+      late_answer(3, 9, 1);
+      check_lane(0, 5);
+      check_lane(3, 9);
 
       // every module's RCLK stops, and each module shows idle until it runs again
       foreach (rclk_run[n])
@@ -1090,8 +1188,17 @@
             PAT_PRBS7: set_lane(n, lane, PAT_USER, 1, 0, rotated_deskew[n][lane]);
             default:   set_lane(n, lane, PAT_OFF, 1, 0, rotated_deskew[n][lane]);
           endcase
+
+      // Module 0 runs PRBS7 on lanes 0, 4, 8 and 12. Its user word has zeros in its last 7 bits
+      // and ones before them, so its checkers refuse every word of it and then the zeros.
+      write(lane_address(0, REG_USER_WORD), 32'h0000_01A5);
+      for (int lane = 0; lane < 16; lane++)
+        set_lane(0, lane, (mixed[lane] == PAT_PRBS7) ? PAT_USER : PAT_OFF, 1, 0, lane % 8);
       sync_host();
       wait_lclk(30);
+      for (int lane = 0; lane < 16; lane++)
+        if (mixed[lane] == PAT_PRBS7)
+          set_lane(0, lane, PAT_OFF, 1, 0, lane % 8);
       for (int n = 1; n < 7; n++) begin
         for (int lane = 0; lane < 16; lane++)
           if (rotated_pattern[n][lane] == PAT_PRBS7)
@@ -1100,7 +1207,7 @@
         wait_lclk(n);
       end
       wait_lclk(60);
-      check_settled(ROTATED_MODULES, 1);
+      check_settled(ROTATED_MODULES | 8'h01, 1);
     endtask
 
     // LATENCY
