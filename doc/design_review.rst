@@ -80,7 +80,9 @@ whole sign-off run is that of its sixth routing (``top-signoff-1``).
        exit and on ``APPLY``. ``COMMAND`` and ``SNAPSHOT`` complete with
        ``RX_UNAVAILABLE`` in reset, with RCLK idle, or after 256 LCLK
        cycles. The sequencer skips an idle module.
-     - ``rclk_stop``, with every RCLK stopped in turn (``c5a2ee0``)
+     - ``rclk_stop``, with every RCLK stopped in turn (``c5a2ee0``), and
+       RCLK stopped over a request and past a time-out on modules 0 and 3
+       (``7ca1584``)
      - passed on the RTL
    * - R3
      - ``phy_tx`` gets 213 ps from the top's LCLK mean, which leaves out the
@@ -282,28 +284,48 @@ whole sign-off run is that of its sixth routing (``top-signoff-1``).
 Open from the mutant runs
 -------------------------
 
-Every survivor needs a better test. Both mutant bars pass now, at the top
-(default draw, ``top-signoff-1``) and at the partition (29 of 30 and 15 of
-20 with 4 proved equivalent, ``partition-signoff-4``), but these survivors
-have no test that catches them yet:
+Every survivor needs a better test, unless the specification does not
+define what the mutant changes. On the bench of ``7ca1584`` the default
+draw catches 30 of 30 and 20 of 20 at the top, and 29 of 30 and 18 of 20
+at the partition (4 more proved equivalent). The bench before it caught
+29 of 30 at the top and 15 of 20 in control logic at the partition. These
+survivors are now caught:
+
+* the late snapshot handshake of ``partition_regs`` (row R2), three
+  mutants that capture ``STATUS`` or ``SNAP_ERRS`` outside the wait for
+  the answer, or drop the request after one cycle. ``rclk_stop`` stops
+  RCLK of modules 0 and 3 for less than the idle time over a request's
+  arrival, which must still answer OK, and lets RCLK give only the edges
+  that take a snapshot request before it stops past the time-out. The
+  late answer must leave the ``SNAP_*`` registers and ``STATUS`` as the
+  last completed snapshot left them, also when a second snapshot finds
+  that answer still up;
+* the PRBS7 case of the refused-seed test (``lane_pattern_pkg``).
+  ``latency`` now ends module 0's PRBS7 lanes with a user word whose last
+  7 bits are zero and then zeros, so a checker that tests more than the
+  last 7 bits locks on a dead lane.
+
+Three survivors of the partition's draw have no test, since the
+specification does not define what they change:
 
 * the record FIFO's rejoin after ``lrst_n``: the read side's reset term of
   its round counter, and its ping compare (``async_fifo``, row R1). Both
-  only let the LCLK side rejoin a few cycles earlier, before any checker
-  can lock, so nothing the specification bounds changes at the ports;
-* the late snapshot handshake of ``partition_regs`` (row R2), which shows
-  only when RCLK stops within a few receive edges of a capture and the
-  request then times out;
-* the record FIFO's registered output (``record_fifo``), which holds one
-  record fewer while the log writer is stalled; the model does not follow
-  the FIFO backing up;
-* the PRBS7 case of the refused-seed test (``lane_pattern_pkg``, line 61,
-  inverted), which survived in ``partition-signoff-4`` after the bench's
-  control inputs moved to module copies (``ef12845``) and was caught in
-  ``partition-signoff-3``; the bench's stuck lanes run PRBS31 and PRBS23,
-  and none runs PRBS7;
-* with ``--seed 2`` at the top, on the bench before ``459953b``, the receive reset flag of
-  ``rx_clock_select`` (row D1), the preset guard on a checker's counter
-  clear, the map write block and word select strobe of ``readback``, a
-  constant of the generator's pattern test and an address bit of a
-  checker's deskew line.
+  change only the number of ping round trips the LCLK side makes before it
+  trusts the receive side's acknowledge, so ``RX_ACTIVE`` rises some
+  cycles earlier or later. The write side still clears its pointer before
+  it joins, so no stale record reaches the log. The specification gives
+  no time for ``RX_ACTIVE`` after a reset;
+* the record FIFO's registered output (``record_fifo``), which then loads
+  only while the log writer is ready. The log writer holds ``rec_ready``
+  low for one LCLK cycle at a time, when a read-back takes the log SRAM,
+  and a read-back does so at most once in four cycles. The register is
+  then empty only if the FIFO had run empty, so the mutant delays one
+  record by one cycle and never fills the FIFO. The specification sets no
+  time from the FIFO to the log.
+
+The ``--seed 2`` draw at the top has not been run on the current bench. On
+the bench before ``459953b`` it left the receive reset flag of
+``rx_clock_select`` (row D1), the preset guard on a checker's counter
+clear, the map write block and word select strobe of ``readback``, a
+constant of the generator's pattern test and an address bit of a
+checker's deskew line.
