@@ -139,6 +139,30 @@ unit-top:
 	build/unit_top/lclk_switch/Vlclk_switch_tb > build/unit_top/lclk_switch.log
 	@grep lclk_switch: build/unit_top/lclk_switch.log
 	@! grep -q '%Error' build/unit_top/lclk_switch.log
+	$(MAKE) unit-top-checkers-8
+
+# The top at 8 checkers, built from copies of the partition and the top in
+# which both hold 8, runs a margin sweep over both passes.
+CHECKERS_8 := build/unit_top/checkers_8
+CHECKERS_8_COPIES := rtl/partition/lane_partition.sv rtl/top/d2d_bist.sv
+checkers_8_files = $(filter %_pkg.sv,$(d2d_bist_RTL)) $(filter-out %_pkg.sv $(CHECKERS_8_COPIES),$(d2d_bist_RTL)) \
+	$(addprefix $(CHECKERS_8)/,$(notdir $(CHECKERS_8_COPIES))) tb/models/kit_cells.sv tb/models/fakeram_256x64.sv \
+	tb/models/fakeram_256x128.sv tb/d2d_model_pkg.sv tb/d2d_bist_tb.sv
+
+.PHONY: unit-top-checkers-8
+unit-top-checkers-8:
+	@mkdir -p $(CHECKERS_8)
+	@for file in $(CHECKERS_8_COPIES); do \
+	  sed -f tests/unit/top/checkers_8.sed $$file > $(CHECKERS_8)/$$(basename $$file); \
+	  grep -q 'int CHECKERS = 8' $(CHECKERS_8)/$$(basename $$file) || { echo "$$file: CHECKERS not set to 8"; exit 1; }; \
+	done
+	$(VERILATOR) --binary --timing -j $(THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
+	  --x-assign unique --x-initial unique --top-module d2d_bist_tb -Itb -Mdir $(CHECKERS_8)/obj \
+	  $(checkers_8_files) > $(CHECKERS_8)/build.log 2>&1
+	$(CHECKERS_8)/obj/Vd2d_bist_tb +test=margin_passes +checkers=8 +period_ns=0.6667 \
+	  +verilator+rand+reset+2 +verilator+seed+3 > $(CHECKERS_8)/run.log
+	@grep -E '^BENCH [0-9]+ checks' $(CHECKERS_8)/run.log
+	@grep -q '^BENCH PASS' $(CHECKERS_8)/run.log
 
 BENCH_CHECKS := lock,design,bench,coverage,mutants
 bench:

@@ -141,12 +141,18 @@ whole sign-off run is that of its sixth routing (``top-signoff-1``).
        pass's lanes. The branch exists in ``margin_sequencer`` and is built
        only below 16 checkers.
      - ``CHECKERS`` is 16 (``sizing``). The partition unit bench also runs
-       at 8 checkers on pass 1 (``8ab2b29``). No bench of the top at 8
-       checkers is committed, since ``tests/unit/top`` holds only the
-       ``lclk_switch`` bench.
-     - not applicable at 16 checkers. The read-modify-write is not
-       simulated, and its read states are among the lines that coverage
-       leaves uncovered.
+       at 8 checkers on pass 1 (``8ab2b29``). The top takes no
+       ``CHECKERS`` from outside: its own copy is a local parameter that
+       must equal the partitions' default. ``make unit-top`` therefore
+       builds the block bench from copies of ``lane_partition`` and
+       ``d2d_bist`` with both set to 8, and runs ``margin_passes``: a sweep
+       of six points on modules 0 and 5 in pass 0, another with other
+       damage in pass 1, and every map word read back against the model.
+       It fails on a copy of the sequencer that writes the partition's
+       counts whole, with 21 map words where the first pass's lanes read
+       255.
+     - passed on the RTL at 8 checkers. At 16 the branch is not built, so
+       coverage does not count it.
    * - R7
      - The timer has no data-path-only max delay and stops on it. A bound
        of one HI period plus capture skew lets a synchronizer see two Gray

@@ -451,6 +451,166 @@
       check_lane(4, 5);
     endtask
 
+    // MARGIN SWEEP OVER TWO PASSES
+    // Only for a top built with 8 checkers (+checkers=8). Each pass has its own damage at each
+    // point, and the map must hold each lane's count from the sweep of its own pass, so the
+    // second sweep must not write over the first pass's lanes.
+    localparam logic [7:0] PASS_MODULES = 8'h21;
+
+    int checkers;
+
+    // Lanes outside the pass are not checked, so their checker models are disabled. A checker
+    // keeps its counts when it moves to another lane, so the counts are cleared at each change.
+    function void restrict_to_pass(input int n);
+      int pass;
+      pass = int'(part_regs[n].control[11:8]);
+      for (int lane = 0; lane < 16; lane++)
+        if (lane / checkers != pass)
+          receive[n].lanes[lane].apply(int'(applied_config[n][lane][2:0]), 0, 0, 0, applied_user[n]);
+    endfunction
+
+    task select_pass(input logic [7:0] modules, input int pass);
+      for (int n = 0; n < 8; n++)
+        blank[n] |= modules[n];
+      wait_lclk(12);
+      for (int n = 0; n < 8; n++)
+        if (modules[n]) begin
+          write(lane_address(n, REG_CONTROL), (part_regs[n].control & ~32'hF00) | (pass << 8));
+          apply(n);
+          clear_counts(n);
+        end
+      sync_host();
+      for (int n = 0; n < 8; n++)
+        if (modules[n]) begin
+          quiet_end(n);
+          restrict_to_pass(n);
+        end
+    endtask
+
+    // Damage at the points of one sweep: a closed point and a one-bit point on each module, over
+    // lanes of both halves, placed by turn so that the two sweeps differ.
+    task damage_points(input int turn);
+      for (int n = 0; n < 8; n++)
+        for (int p = 0; p < 512; p++) begin
+          point_kind[n][p] = POINT_CLEAN;
+          point_lanes[n][p] = 0;
+        end
+      for (int n = 0; n < 8; n++)
+        if (PASS_MODULES[n]) begin
+          point_kind[n][point_index(2 + turn, 5 + n % 2)] = POINT_CLOSED;
+          point_lanes[n][point_index(2 + turn, 5 + n % 2)] = 16'h0F0F << turn;
+          point_kind[n][point_index(3 - turn, 7)] = POINT_ONE_BIT;
+          point_lanes[n][point_index(3 - turn, 7)] = 16'hFFFF;
+          point_kind[n][point_index(2, 7 - turn)] = POINT_ONE_BIT;
+          point_lanes[n][point_index(2, 7 - turn)] = 16'h3C3C << turn;
+        end
+    endtask
+
+    // Counts expected at each point of a sweep over phases 2 to 3 and Vrefs 5 to 7, from the damage
+    // now set. A lane that lost lock at a closed point cannot lock again while every word has an
+    // error, so a one-bit point right after a closed one reads 255 too.
+    task expected_map(input int n, output int low [16][2][3], output int high [16][2][3]);
+      bit locked [16];
+      foreach (locked[lane])
+        locked[lane] = 1;
+      for (int phase = 2; phase <= 3; phase++)
+        for (int vref = 5; vref <= 7; vref++)
+          for (int lane = 0; lane < 16; lane++) begin
+            int          point;
+            point_kind_e kind;
+            point = point_index(phase, vref);
+            kind = point_lanes[n][point][lane] ? point_kind[n][point] : POINT_CLEAN;
+            if (kind == POINT_ONE_BIT && !locked[lane])
+              kind = POINT_DEAD;
+            if (kind == POINT_CLOSED)
+              locked[lane] = 0;
+            if (kind == POINT_CLEAN)
+              locked[lane] = 1;
+            margin_expected(kind, SWEEP_DWELL, low[lane][phase - 2][vref - 5],
+                            high[lane][phase - 2][vref - 5]);
+          end
+    endtask
+
+    task pass_sweep(input logic [7:0] modules);
+      logic [31:0] value;
+      foreach (model_hold[i])
+        model_hold[i] = 1;
+      write(top_address(REG_SWEEP_MODULES), {24'h0, modules});
+      write(top_address(REG_SWEEP_RANGE), {4'h0, 4'd7, 4'h0, 4'd5, 3'h0, 5'd3, 3'h0, 5'd2});
+      write(top_address(REG_SWEEP_TIMING), {16'(SWEEP_SETTLE), 16'(SWEEP_DWELL)});
+      write(top_address(REG_SWEEP_START), 32'h1);
+      do begin
+        wait_lclk(40);
+        read_value(top_address(REG_SWEEP_STATUS), value);
+      end while (value[0]);
+      expect_equal(value[15:8], 0, "SWEEP_STATUS modules skipped");
+      wait_lclk(SWEEP_SETTLE + 20);
+      foreach (model_hold[i])
+        model_hold[i] = 0;
+    endtask
+
+    task test_margin_passes();
+      int low [8][2][16][2][3];
+      int high [8][2][16][2][3];
+      if (!$value$plusargs("checkers=%d", checkers))
+        checkers = 16;
+      if (checkers != 8) begin
+        fail($sformatf("margin_passes needs a top built with 8 checkers, not %0d", checkers));
+        return;
+      end
+      power_on();
+      calibrate(3);
+      remote_loopback(PASS_MODULES, 1);
+      bring_up_modules(PASS_MODULES, prbs31_all);
+      for (int n = 0; n < 8; n++)
+        if (PASS_MODULES[n])
+          restrict_to_pass(n);
+      wait_lclk(30);
+
+      for (int pass = 0; pass < 2; pass++) begin
+        if (pass == 1)
+          select_pass(PASS_MODULES, 1);
+        wait_lclk(30);
+        damage_points(pass);
+        for (int n = 0; n < 8; n++)
+          if (PASS_MODULES[n])
+            expected_map(n, low[n][pass], high[n][pass]);
+        pass_sweep(PASS_MODULES);
+      end
+
+      // each lane's count comes from the sweep of its own pass
+      for (int n = 0; n < 8; n++) begin
+        if (!PASS_MODULES[n])
+          continue;
+        for (int phase = 2; phase <= 3; phase++) begin
+          request_entry entry;
+          entry = make_request(OP_MARGIN, {n[2:0], 9'(point_index(phase, 5)), 3'h0, 9'd2},
+                               $sformatf("margin %0d", n));
+          post(entry);
+          wait_answer(entry);
+          for (int vref = 5; vref <= 7; vref++)
+            for (int lane = 0; lane < 16; lane++) begin
+              int pass;
+              pass = lane / checkers;
+              expect_range(int'(entry.answer[1 + 4 * (vref - 5) + lane / 4][8 * (lane % 4) +: 8]),
+                           low[n][pass][lane][phase - 2][vref - 5], high[n][pass][lane][phase - 2][vref - 5],
+                           $sformatf("module %0d map phase %0d vref %0d lane %0d", n, phase, vref, lane));
+            end
+        end
+      end
+
+      // a lane outside the pass reads 0, and STATUS shows the pass's lanes locked
+      for (int n = 0; n < 8; n++)
+        if (PASS_MODULES[n]) begin
+          snapshot_t   result;
+          logic [31:0] value;
+          snapshot(n, 3, result);
+          snapshot(n, 12, result, STATUS_OK, 1 << 20);
+          read_value(lane_address(n, REG_STATUS), value);
+          expect_equal(value[31:16], 16'hFF00, $sformatf("module %0d STATUS lanes LOCKED in pass 1", n));
+        end
+    endtask
+
     // LOG READ-BACK
     task check_partial_log(input int n);
       logic [31:0] count;
@@ -1471,6 +1631,7 @@
         "saturation":   test_saturation();
         "latency":      test_latency();
         "patterns":     test_patterns();
+        "margin_passes": test_margin_passes();
         default:        fail($sformatf("no test %s", test_name));
       endcase
     endtask
