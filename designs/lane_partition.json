@@ -69,9 +69,9 @@
       "+test=rate_switch",
       "+test=margin_sweep",
       "+test=log_readback",
-      "+test=reset_lrst",
-      "+test=reset_sbrst",
-      "+test=reset_rx",
+      "+test=reset_lrst +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=reset_sbrst +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=reset_rx +verilator+rand+reset+2 +verilator+seed+11",
       "+test=resets_all +verilator+rand+reset+2 +verilator+seed+7",
       "+test=rclk_stop",
       "+test=saturation",

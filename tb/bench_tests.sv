@@ -700,11 +700,107 @@
       drop_outstanding();
     endtask
 
+    // lrst_n alone brings the block out of its power-on state, the SBCLK sides included.
+    task power_on_main();
+      sbrst_n = 1;
+      lrst_n = 0;
+      #16.0;
+      reset_models_main();
+      lrst_n = 1;
+      wait_lclk(40);
+    endtask
+
+    // Each round starts the reset a number of LCLK cycles after a request word was taken, so that
+    // the reset falls in each cycle of its crossing, and after a record was formed. Both resets
+    // are at their minimum lengths, and an access follows in the first cycle after them. The
+    // SBCLK side takes lrst_n through its synchronizer, so a response already in the FIFO can
+    // still come out in the first SBCLK cycles of the pulse.
+    task bring_up_lane_0();
+      remote_loopback(8'h01, 1);
+      quiet_begin(0);
+      set_lane(0, 0, PAT_PRBS15);
+      start_generators(0);
+      apply(0);
+      clear_counts(0);
+      quiet_end(0);
+      wait_lclk(20);
+    endtask
+
+    task reset_round(input int round, input bit with_sbrst);
+      request_entry entry;
+      logic [31:0]  value;
+      bring_up_lane_0();
+      schedule_error(0, 4, 0, 16'h0100);
+      wait_words(0, 4 + round);
+      sync_host();
+      entry = make_request(OP_WRITE, {8'h00, top_address(REG_SWEEP_TIMING)}, "write before the reset");
+      entry.words.push_back(32'h0011_0022);
+      post(entry);
+      wait (entry.taken_lclk != 0);
+      wait_lclk(round);
+      response_cut_allowed = 1;
+      stop_generator_check();
+      lrst_n = 0;
+      sbrst_n = !with_sbrst;
+      #16.0;
+      lrst_n = 1;
+      if (with_sbrst)
+        #4.0;
+      after_main_reset();
+      sbrst_n = 1;
+      read_reg(top_address(REG_SWEEP_TIMING), entry);
+      wait_answer(entry);
+      response_cut_allowed = 0;
+      read_value(top_address(REG_LOG_COUNT + 0), value);
+      expect_equal(value, 0, $sformatf("round %0d: LOG_COUNT after the reset", round));
+      if (value != 0) begin
+        logic [63:0] stale [$];
+        read_log(0, 0, 1, stale);
+        $display("BENCH NOTE round %0d: log entry 0 after the reset %h", round, stale[0]);
+      end
+    endtask
+
+    // lrst_n at its minimum length, with the models reset while it is low
+    task pulse_lrst();
+      stop_generator_check();
+      lrst_n = 0;
+      #16.0;
+      after_main_reset();
+      lrst_n = 1;
+    endtask
+
+    // A second lrst_n comes while the FIFOs' handshakes after the first still run, a few cycles
+    // later each round, and in every other round RCLK stops over both. No record formed before
+    // them may reach the log, and the receive side must come back once RCLK runs.
+    task reset_twice(input int round);
+      request_entry entry;
+      logic [31:0]  value;
+      bring_up_lane_0();
+      for (int k = 0; k < 6; k++)
+        schedule_error(0, 2 + 3 * k, 0, 16'h0001 << k);
+      wait_words(0, 14);
+      response_cut_allowed = 1;
+      rclk_run[0] = round % 2 == 0;
+      pulse_lrst();
+      wait_lclk(5 * round);
+      pulse_lrst();
+      read_reg(top_address(REG_SWEEP_TIMING), entry);
+      wait_answer(entry);
+      response_cut_allowed = 0;
+      wait_lclk(40);
+      rclk_run[0] = 1;
+      wait_lclk(60);
+      read_value(top_address(REG_LOG_COUNT + 0), value);
+      expect_equal(value, 0, $sformatf("round %0d: LOG_COUNT after two resets", round));
+      read_value(top_address(REG_TOP_STATUS), value);
+      expect_equal(value[8], 1, $sformatf("round %0d: module 0 RX_ACTIVE after two resets", round));
+    endtask
+
     task test_reset_lrst();
       request_entry entry;
       request_entry lost;
       logic [31:0]  value;
-      power_on();
+      power_on_main();
       calibrate(3);
       loop_and_bring_up(8'h03, mixed);
       sprinkle(0, 10, 10, 17);
@@ -766,6 +862,13 @@
       lrst_n = 1;
       read_value(top_address(REG_LOG_COUNT + 0), value);
       expect_equal(value, 0, "module 0 LOG_COUNT right after the reset");
+
+      // in each cycle of a crossing, and twice in a row
+      for (int round = 0; round < 8; round++)
+        reset_round(round, 0);
+      for (int round = 0; round < 8; round++)
+        reset_twice(round);
+
       calibrate(3);
       loop_and_bring_up(8'h03, mixed);
       sprinkle(0, 10, 12, 11);
@@ -778,6 +881,40 @@
     endtask
 
     // RESET OF SBCLK ALONE
+    // sbrst_n comes a number of SBCLK cycles after a write's last word was taken, one more each
+    // round, so that it meets each cycle of the words' crossing into LCLK and of the response's
+    // way back. The write is done whole or not at all, and its response is whole or lost.
+    task sbrst_round(input int round);
+      request_entry write_entry;
+      request_entry read_entry;
+      logic [15:0]  data;
+      data = 16'hC300 | 16'(round);
+      sync_host();
+      write_entry = make_request(OP_WRITE, {8'h00, lane_address(1, REG_USER_WORD)}, "write cut by sbrst_n");
+      write_entry.words.push_back({16'h0, data});
+      post(write_entry);
+      wait (write_entry.taken_lclk != 0);
+      repeat (round)
+        @(negedge sbclk);
+      response_cut_allowed = 1;
+      sbrst_n = 0;
+      #20.0;
+      sbrst_n = 1;
+      wait_lclk(80);
+      if (!write_entry.answered)
+        drop_outstanding();
+      response_cut_allowed = 0;
+      read_entry = make_request(OP_READ, {8'h00, lane_address(1, REG_USER_WORD)}, "USER_WORD after sbrst_n");
+      post(read_entry);
+      wait_answer(read_entry);
+      checks++;
+      if (read_entry.answer[1] != {16'h0, data}
+          && (write_entry.answered || read_entry.answer[1] != {16'h0, part_regs[1].user_word}))
+        fail($sformatf("round %0d: USER_WORD %h after a write of %h cut by sbrst_n, %0s", round,
+                       read_entry.answer[1], data, write_entry.answered ? "answered" : "unanswered"));
+      part_regs[1].user_word = read_entry.answer[1][15:0];
+    endtask
+
     task test_reset_sbrst();
       request_entry entry;
       request_entry lost;
@@ -817,6 +954,10 @@
       wait_answer(entry);
       response_cut_allowed = 0;
 
+      // in each cycle of a write's crossing
+      for (int round = 0; round < 12; round++)
+        sbrst_round(round);
+
       // the register state is kept, and the logs go on
       read_reg(lane_address(1, REG_USER_WORD), entry);
       wait_answer(entry);
@@ -830,6 +971,40 @@
     endtask
 
     // RECEIVE RESET
+    // RX_RESET at its minimum length, set by one write and cleared by the next, comes a number of
+    // receive words after an error, one more each round, so that it meets each cycle of the
+    // record's way from the checker into LCLK. An earlier record must be logged, the later one
+    // at most once, and a snapshot follows in the first cycle after the reset.
+    task rx_reset_round(input int n, input int round, inout int kept);
+      logic [31:0]  count;
+      logic [63:0]  entries [$];
+      request_entry entry;
+      int           first;
+      clear_log(8'(1 << n));
+      sync_host();
+      first = receive[n].formed.size();
+      schedule_error(n, 2, 3, 16'h0010);
+      schedule_error(n, 26, 6, 16'h0200);
+      wait_words(n, 14 + round);
+      write(lane_address(n, REG_CONTROL), part_regs[n].control | 32'h2);
+      write(lane_address(n, REG_CONTROL), part_regs[n].control & ~32'h2);
+      write_reg(lane_address(n, REG_SNAPSHOT), 32'h6, -1, entry);
+      sync_host();
+      wait_lclk(60);
+      read_value(top_address(REG_LOG_COUNT + n), count);
+      expect_range(count, 1, 2, $sformatf("round %0d: module %0d LOG_COUNT over a receive reset", round, n));
+      if (count < 1 || count > 2)
+        return;
+      read_log(n, 0, count, entries);
+      for (int k = 0; k < count; k++) begin
+        checks++;
+        if (entries[k][23:0] != receive[n].formed[first + k].packed_without_stamp())
+          fail($sformatf("round %0d: module %0d log entry %0d %h, model has %h", round, n, k, entries[k],
+                         receive[n].formed[first + k].packed_without_stamp()));
+      end
+      kept += count - 1;
+    endtask
+
     task test_reset_rx();
       request_entry entry;
       snapshot_t    result;
@@ -865,6 +1040,24 @@
         check_log_exact(n);
       check_lane(1, 9);
       check_lane(0, 9);
+
+      // in each cycle of a record's crossing, at the minimum length
+      begin
+        int kept;
+        kept = 0;
+        for (int round = 0; round < 12; round++)
+          rx_reset_round(2, round, kept);
+        $display("BENCH NOTE the later record was logged in %0d of 12 rounds", kept);
+        expect_range(kept, 1, 11, "rounds whose later record was logged");
+        clear_log(8'h04);
+        restart_module(2, mixed);
+        wait_lclk(40);
+        sprinkle(2, 10, 12, 13);
+        wait_words(2, 220);
+        settle_records();
+        check_log_exact(2);
+        check_lane(2, 6);
+      end
 
       // TEST MODE
       // SHCLK drives every clock root and the resets are held off, so a receive reset or a reset
@@ -902,51 +1095,58 @@
       expect_equal(value[15:0], 16'hFF00, "TOP_STATUS RX_ACTIVE and RX_IDLE after lrst_n in test mode");
     endtask
 
-    // BOTH RESETS TOGETHER
-    // Each round starts both resets a number of LCLK cycles after a request word was taken, so that
-    // the reset falls in each cycle of its crossing, and after a record was formed.
-    task test_resets_all();
+    // RESETS TOGETHER
+    // RX_RESET held across lrst_n and sbrst_n, which clear it, and then RX_RESET at its minimum
+    // length across sbrst_n alone, cleared by the first write after it. Module 0 runs on entry.
+    task with_rx_reset();
       request_entry entry;
       logic [31:0]  value;
-      power_on();
-      for (int round = 0; round < 8; round++) begin
-        remote_loopback(8'h01, 1);
-        quiet_begin(0);
-        set_lane(0, 0, PAT_PRBS15);
-        start_generators(0);
-        apply(0);
-        clear_counts(0);
-        quiet_end(0);
-        wait_lclk(20);
-        schedule_error(0, 4, 0, 16'h0100);
-        wait_words(0, 4 + round);
-        sync_host();
-        @(negedge sbclk);
-        send_word({OP_WRITE, next_tag, 8'h00, top_address(REG_SWEEP_TIMING)}, 1);
-        send_word(32'h0011_0022, 0);
-        sb_in_valid = 0;
-        next_tag++;
-        wait_lclk(round);
-        response_cut_allowed = 1;
-        stop_generator_check();
+      sprinkle(0, 10, 20, 5);
+      wait_words(0, 40);
+      write(lane_address(0, REG_CONTROL), part_regs[0].control | 32'h2);
+      sync_host();
+      stop_generator_check();
       lrst_n = 0;
-        sbrst_n = 0;
-        #16.0;
-        lrst_n = 1;
-        #4.0;
-        after_main_reset();
-        sbrst_n = 1;
-        read_reg(top_address(REG_SWEEP_TIMING), entry);
-        wait_answer(entry);
-        response_cut_allowed = 0;
-        read_value(top_address(REG_LOG_COUNT + 0), value);
-        expect_equal(value, 0, $sformatf("round %0d: LOG_COUNT after both resets", round));
-        if (value != 0) begin
-          logic [63:0] stale [$];
-          read_log(0, 0, 1, stale);
-          $display("BENCH NOTE round %0d: log entry 0 after the reset %h", round, stale[0]);
-        end
-      end
+      sbrst_n = 0;
+      #16.0;
+      lrst_n = 1;
+      #4.0;
+      after_main_reset();
+      sbrst_n = 1;
+      read_reg(lane_address(0, REG_CONTROL), entry);
+      wait_lclk(60);
+      read_value(top_address(REG_LOG_COUNT + 0), value);
+      expect_equal(value, 0, "LOG_COUNT after RX_RESET, lrst_n and sbrst_n");
+      read_value(top_address(REG_TOP_STATUS), value);
+      expect_equal(value[8], 1, "module 0 RX_ACTIVE after RX_RESET, lrst_n and sbrst_n");
+
+      calibrate(2);
+      loop_and_bring_up(8'h01, mixed);
+      sprinkle(0, 10, 12, 9);
+      wait_words(0, 150);
+      settle_records();
+      check_log_exact(0);
+      write(lane_address(0, REG_CONTROL), part_regs[0].control | 32'h2);
+      sync_host();
+      blank[0] = 1;
+      receive[0].reset_receive();
+      sbrst_n = 0;
+      #20.0;
+      sbrst_n = 1;
+      write(lane_address(0, REG_CONTROL), part_regs[0].control & ~32'h2);
+      quiet_end(0);
+      wait_lclk(40);
+      sprinkle(0, 10, 12, 9);
+      wait_words(0, 150);
+      settle_records();
+      check_log_exact(0);
+      check_lane(0, 7);
+    endtask
+
+    task test_resets_all();
+      power_on();
+      for (int round = 0; round < 8; round++)
+        reset_round(round, 1);
       calibrate(3);
       loop_and_bring_up(8'h01, mixed);
       sprinkle(0, 10, 12, 9);
@@ -954,6 +1154,7 @@
       settle_records();
       check_log_exact(0);
       check_lane(0, 2);
+      with_rx_reset();
     endtask
 
     // RCLK STOP
