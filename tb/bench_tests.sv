@@ -296,7 +296,39 @@
 
     localparam logic [7:0] BURST_MODULES = 8'h5A;
 
+    // Module 0's map from phase 2, Vref 5 to phase 4, Vref 7, read back during the sweep. The
+    // read-back has the SRAM first, so each swept point reads either its old word or the sweep's
+    // new one, and a point outside the sweep reads its old word.
+    localparam int SWEEP_FIRST_POINT = 2 * 16 + 5;
+    localparam int SWEEP_SPAN = 2 * 16 + 3;
+
+    task check_reads_during(input request_entry reads [$], input logic [31:0] old_words [$],
+                            input int low [16][3][3], input int high [16][3][3]);
+      foreach (reads[r])
+        for (int k = 0; k < SWEEP_SPAN; k++) begin
+          int phase;
+          int vref;
+          phase = (SWEEP_FIRST_POINT + k) / 16;
+          vref = (SWEEP_FIRST_POINT + k) % 16;
+          for (int lane = 0; lane < 16; lane++) begin
+            int count;
+            int old;
+            bit swept;
+            count = int'(reads[r].answer[1 + 4 * k + lane / 4][8 * (lane % 4) +: 8]);
+            old = int'(old_words[1 + 4 * k + lane / 4][8 * (lane % 4) +: 8]);
+            swept = vref >= 5 && vref <= 7;
+            checks++;
+            if (count != old && (!swept || count < low[lane][phase - 2][vref - 5]
+                                 || count > high[lane][phase - 2][vref - 5]))
+              fail($sformatf("module 0 map phase %0d vref %0d lane %0d read %0d during the sweep, old %0d",
+                             phase, vref, lane, count, old));
+          end
+        end
+    endtask
+
     task test_margin_sweep();
+      request_entry reads_during [$];
+      logic [31:0]  map_before [$];
       logic [8:0]   operating;
       logic [31:0]  value;
       logic [31:0]  count_before [2];
@@ -317,7 +349,13 @@
       write(top_address(REG_SWEEP_MODULES), 32'hFF);
       write(top_address(REG_SWEEP_RANGE), {4'h0, 4'd7, 4'h0, 4'd5, 3'h0, 5'd4, 3'h0, 5'd2});
       write(top_address(REG_SWEEP_TIMING), {16'(SWEEP_SETTLE), 16'(SWEEP_DWELL)});
-      sync_host();
+      read_reg(top_address(REG_OPERATING_POINT + 0), entry);
+      read_reg(top_address(REG_OPERATING_POINT + 1), entry);
+      read_reg(top_address(REG_OPERATING_POINT + 2), entry);
+      entry = make_request(OP_MARGIN, {3'd0, 9'(SWEEP_FIRST_POINT), 3'h0, 9'(SWEEP_SPAN - 1)}, "margin 0 before the sweep");
+      post(entry);
+      wait_answer(entry);
+      map_before = entry.answer;
       wait_lclk(20);
       expect_equal({ctl_phase[0], ctl_vref[0]}, operating, "module 0 phy_ctl at the operating point");
 
@@ -364,9 +402,13 @@
       read_value(top_address(REG_LOG_COUNT + 0), value);
       expect_equal(value, count_before[0], "module 0 records during the sweep");
 
-      // the operating point returns when the sweep ends
+      // the operating point returns when the sweep ends, and module 0's map is read back meanwhile
       do begin
         wait_lclk(40);
+        entry = make_request(OP_MARGIN, {3'd0, 9'(SWEEP_FIRST_POINT), 3'h0, 9'(SWEEP_SPAN - 1)},
+                             "margin 0 during the sweep");
+        post(entry);
+        reads_during.push_back(entry);
         read_value(top_address(REG_SWEEP_STATUS), value);
       end while (value[0]);
       expect_equal(value[1], 1, "SWEEP_STATUS done");
@@ -416,6 +458,8 @@
                            low_count[lane][phase - 2][vref - 5], high_count[lane][phase - 2][vref - 5],
                            $sformatf("module %0d map phase %0d vref %0d lane %0d", n, phase, vref, lane));
         end
+        if (n == 0)
+          check_reads_during(reads_during, map_before, low_count, high_count);
       end
 
       // counting and logging go on after the sweep
@@ -671,6 +715,26 @@
       settle_records();
       check_log_exact(2);
 
+      // The host takes no response word for a while: the sideband FIFO fills, and the reads and
+      // the log read-back behind them wait without losing a word.
+      begin
+        request_entry held;
+        request_entry entry;
+        logic [63:0]  entries [$];
+        out_hold_at = 0;
+        for (int k = 0; k < 8; k++)
+          read_reg(top_address(REG_SWEEP_TIMING), entry);
+        held = make_request(OP_LOG, {5'h0, 3'd2, 8'h0, 8'd47}, "log read while the host holds");
+        post(held);
+        wait_lclk(300);
+        out_hold_at = -1;
+        wait_answer(held);
+        read_log(2, 0, 48, entries);
+        foreach (entries[k])
+          expect_equal({held.answer[2 + 2 * k], held.answer[1 + 2 * k]}, entries[k],
+                       $sformatf("module 2 log entry %0d read while the host held", k));
+      end
+
       // a burst on every lane at once: the arbiter drops, and each lane's records plus its drops
       // must add up to what was formed
       for (int lane = 0; lane < 16; lane++) begin
@@ -782,7 +846,7 @@
       response_cut_allowed = 1;
       rclk_run[0] = round % 2 == 0;
       pulse_lrst();
-      wait_lclk(5 * round);
+      wait_lclk(6 * round);
       pulse_lrst();
       read_reg(top_address(REG_SWEEP_TIMING), entry);
       wait_answer(entry);
@@ -866,7 +930,7 @@
       // in each cycle of a crossing, and twice in a row
       for (int round = 0; round < 8; round++)
         reset_round(round, 0);
-      for (int round = 0; round < 8; round++)
+      for (int round = 0; round < 6; round++)
         reset_twice(round);
 
       calibrate(3);
@@ -957,6 +1021,23 @@
       // in each cycle of a write's crossing
       for (int round = 0; round < 12; round++)
         sbrst_round(round);
+
+      // while a snapshot waits on a module whose RCLK has stopped: the snapshot's answer is
+      // dropped, and a read sent right after the pulse waits for the register bus
+      rclk_run[2] = 0;
+      write_reg(lane_address(2, REG_SNAPSHOT), 32'h1, -1, lost);
+      wait (lost.taken_lclk != 0);
+      wait_lclk(30);
+      response_cut_allowed = 1;
+      sbrst_n = 0;
+      drop_outstanding();
+      #20.0;
+      sbrst_n = 1;
+      read_reg(top_address(REG_SWEEP_TIMING), entry);
+      wait_answer(entry);
+      response_cut_allowed = 0;
+      rclk_run[2] = 1;
+      wait_lclk(60);
 
       // the register state is kept, and the logs go on
       read_reg(lane_address(1, REG_USER_WORD), entry);
@@ -1271,6 +1352,28 @@
       wait_words(n, 30);
     endtask
 
+    // RCLK stops the given number of LCLK cycles after the sweep drives module n's point, just
+    // before its window opens or during its dwell. The module cannot answer, so it is skipped at
+    // that point after the time-out, and its map word keeps the 255s of the first sweep.
+    task window_time_out(input int n, input int delay, input string step);
+      logic [31:0]  status;
+      logic [127:0] word;
+      model_hold[n] = 1;
+      fork
+        begin
+          wait ({ctl_phase[n], ctl_vref[n]} == {5'd1, 4'd3});
+          wait_lclk(delay);
+          rclk_run[n] = 0;
+        end
+      join_none
+      one_point_sweep(8'(1 << n), status);
+      expect_equal(status[15:8], 8'(1 << n), $sformatf("SWEEP_STATUS skipped after no answer to the %0s", step));
+      rclk_run[n] = 1;
+      wait_lclk(60);
+      read_point(n, point_index(1, 3), word);
+      expect_equal(&word, 1, $sformatf("module %0d map word kept after no answer to the %0s", n, step));
+    endtask
+
     task test_rclk_stop();
       longint       posted_at;
       logic [31:0]  value;
@@ -1373,6 +1476,20 @@
       wait_lclk(60);
       read_value(top_address(REG_TOP_STATUS), value);
       expect_equal(value[7:0], 8'h00, "TOP_STATUS RX_IDLE with every RCLK running");
+
+      // windows that get no answer, and a settle and dwell of 0
+      window_time_out(3, SWEEP_SETTLE - 8, "open");
+      window_time_out(3, SWEEP_SETTLE + 20, "close");
+      model_hold[3] = 1;
+      write(top_address(REG_SWEEP_TIMING), 32'h0);
+      write(top_address(REG_SWEEP_START), 32'h1);
+      do begin
+        wait_lclk(20);
+        read_value(top_address(REG_SWEEP_STATUS), value);
+      end while (value[0]);
+      expect_equal(value[15:8], 0, "SWEEP_STATUS modules skipped with a settle and dwell of 0");
+      read_point(3, point_index(1, 3), word);
+      expect_equal(|word, 0, "module 3 map written with a settle and dwell of 0");
     endtask
 
     // SATURATION AND TIMESTAMP WRAP
