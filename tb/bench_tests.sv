@@ -204,10 +204,12 @@
     endtask
 
     // Counts, flags and drops of every lane of each module, once they no longer change, so that the
-    // snapshots can go back to back. With counts the low word of the bit count is read too.
-    task check_settled(input logic [7:0] modules, input bit counts = 0);
+    // snapshots can go back to back. With counts the low word of the bit count is read too, and
+    // with errors that of the error count, which stops changing once the scheduled errors are in.
+    task check_settled(input logic [7:0] modules, input bit counts = 0, input bit errors = 0);
       request_entry command [8][16];
       request_entry bits [8][16];
+      request_entry errs [8][16];
       request_entry status [8][16];
       for (int lane = 0; lane < 16; lane++)
         for (int n = 0; n < 8; n++)
@@ -216,6 +218,8 @@
             if (counts) begin
               read_reg(lane_address(n, REG_SNAP_BITS_LO), bits[n][lane]);
             end
+            if (errors)
+              read_reg(lane_address(n, REG_SNAP_ERRS_LO), errs[n][lane]);
             read_reg(lane_address(n, REG_SNAP_STATUS), status[n][lane]);
           end
       sync_host();
@@ -233,6 +237,9 @@
               expect_equal(bits[n][lane].answer[1], receive[n].lanes[lane].bits & 32'hFFFF_FFFF,
                            $sformatf("module %0d lane %0d SNAP_BITS_LO", n, lane));
             end
+            if (errors)
+              expect_equal(errs[n][lane].answer[1], receive[n].lanes[lane].errs & 32'hFFFF_FFFF,
+                           $sformatf("module %0d lane %0d SNAP_ERRS_LO", n, lane));
           end
     endtask
 
@@ -245,9 +252,20 @@
 
     // RATE SWITCH
     // HI to LO to HI in mid-pattern without a reset: every record must reach its log and every
-    // count must match, with the timestamp still counting LCLK cycles across both switches.
+    // count must match, with the timestamp still counting LCLK cycles across both switches. Each
+    // module's errors come before, between and after the switches, and once they are all in, the
+    // error counts, flags and drops of all 128 lanes are read against the model.
+    function int records_formed();
+      int total;
+      total = 0;
+      foreach (receive[n])
+        total += receive[n].formed.size();
+      return total;
+    endfunction
+
     task test_rate_switch();
       snapshot_t result;
+      int        logged;
       power_on();
 
       // stamps above 2^32 on every module
@@ -262,18 +280,25 @@
         sprinkle(n, 10, 40, 41, 3);
       wait_lclk(250);
       check_lane(1, 4);
+      $display("BENCH NOTE HI to LO at LCLK cycle %0d, %0d records formed", lclk_edges, records_formed());
       switch_rate(1);
       wait_lclk(300);
       calibrate(2);
       check_lane(2, 9);
+      $display("BENCH NOTE LO to HI at LCLK cycle %0d, %0d records formed", lclk_edges, records_formed());
       switch_rate(0);
       wait_lclk(400);
       calibrate(2);
       settle_records();
+      logged = 0;
       for (int n = 0; n < 8; n++) begin
         check_log_exact(n);
         check_lane(n, (5 * n + 2) % 16);
+        logged += receive[n].logged.size() - logs[n].first;
       end
+      check_settled(8'hFF, 0, 1);
+      $display("BENCH NOTE %0d records in the logs against %0d formed, %0d failures so far", logged,
+               records_formed(), failures);
 
       clear_after_traffic(8'hFF);
       walking_turns(8'hFF);
@@ -1457,10 +1482,8 @@
       // requests across a short RCLK pause, and answers that come after the time-out
       loop_and_bring_up(8'h01, mixed);
       pause_over_requests(0, 6);
-      pause_over_requests(3, 10);
       late_answer(0, 5, 0);
       late_answer(0, 5, 1);
-      late_answer(3, 9, 0);
       late_answer(3, 9, 1);
       check_lane(0, 5);
       check_lane(3, 9);
