@@ -377,7 +377,8 @@
       read_reg(top_address(REG_OPERATING_POINT + 0), entry);
       read_reg(top_address(REG_OPERATING_POINT + 1), entry);
       read_reg(top_address(REG_OPERATING_POINT + 2), entry);
-      entry = make_request(OP_MARGIN, {3'd0, 9'(SWEEP_FIRST_POINT), 3'h0, 9'(SWEEP_SPAN - 1)}, "margin 0 before the sweep");
+      entry = make_request(OP_MARGIN, {3'd0, 9'(SWEEP_FIRST_POINT), 3'h0, 9'(SWEEP_SPAN - 1)},
+                           "margin 0 before the sweep");
       post(entry);
       wait_answer(entry);
       map_before = entry.answer;
@@ -799,11 +800,6 @@
       wait_lclk(40);
     endtask
 
-    // Each round starts the reset a number of LCLK cycles after a request word was taken, so that
-    // the reset falls in each cycle of its crossing, and after a record was formed. Both resets
-    // are at their minimum lengths, and an access follows in the first cycle after them. The
-    // SBCLK side takes lrst_n through its synchronizer, so a response already in the FIFO can
-    // still come out in the first SBCLK cycles of the pulse.
     task bring_up_lane_0();
       remote_loopback(8'h01, 1);
       quiet_begin(0);
@@ -815,6 +811,11 @@
       wait_lclk(20);
     endtask
 
+    // Each round starts the reset a number of LCLK cycles after a request word was taken, so that
+    // the reset falls in each cycle of its crossing, and after a record was formed. Both resets
+    // are at their minimum lengths, and an access follows in the first cycle after them. The
+    // SBCLK side takes lrst_n through its synchronizer, so a response already in the FIFO can
+    // still come out in the first SBCLK cycles of the pulse.
     task reset_round(input int round, input bit with_sbrst);
       request_entry entry;
       logic [31:0]  value;
@@ -1392,7 +1393,8 @@
         end
       join_none
       one_point_sweep(8'(1 << n), status);
-      expect_equal(status[15:8], 8'(1 << n), $sformatf("SWEEP_STATUS skipped after no answer to the %0s", step));
+      expect_equal(status[15:8], 8'(1 << n),
+                   $sformatf("SWEEP_STATUS skipped after no answer to the %0s", step));
       rclk_run[n] = 1;
       wait_lclk(60);
       read_point(n, point_index(1, 3), word);
@@ -1690,8 +1692,9 @@
             default:   set_lane(n, lane, PAT_OFF, 1, 0, rotated_deskew[n][lane]);
           endcase
 
-      // Module 0 runs PRBS7 on lanes 0, 4, 8 and 12. Its user word has zeros in its last 7 bits
-      // and ones before them, so its checkers refuse every word of it and then the zeros.
+      // Module 0 runs PRBS7 on lanes 0, 4, 8 and 12. The last 7 bits of its user word on the wire
+      // are zero and some before them are not, so its checkers refuse every word of it and then
+      // the zeros after it.
       write(lane_address(0, REG_USER_WORD), 32'h0000_01A5);
       for (int lane = 0; lane < 16; lane++)
         set_lane(0, lane, (mixed[lane] == PAT_PRBS7) ? PAT_USER : PAT_OFF, 1, 0, lane % 8);
