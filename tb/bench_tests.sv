@@ -204,10 +204,12 @@
     endtask
 
     // Counts, flags and drops of every lane of each module, once they no longer change, so that the
-    // snapshots can go back to back. With counts the low word of the bit count is read too.
-    task check_settled(input logic [7:0] modules, input bit counts = 0);
+    // snapshots can go back to back. With counts the low word of the bit count is read too, and
+    // with errors that of the error count, which stops changing once the scheduled errors are in.
+    task check_settled(input logic [7:0] modules, input bit counts = 0, input bit errors = 0);
       request_entry command [8][16];
       request_entry bits [8][16];
+      request_entry errs [8][16];
       request_entry status [8][16];
       for (int lane = 0; lane < 16; lane++)
         for (int n = 0; n < 8; n++)
@@ -216,6 +218,8 @@
             if (counts) begin
               read_reg(lane_address(n, REG_SNAP_BITS_LO), bits[n][lane]);
             end
+            if (errors)
+              read_reg(lane_address(n, REG_SNAP_ERRS_LO), errs[n][lane]);
             read_reg(lane_address(n, REG_SNAP_STATUS), status[n][lane]);
           end
       sync_host();
@@ -233,6 +237,9 @@
               expect_equal(bits[n][lane].answer[1], receive[n].lanes[lane].bits & 32'hFFFF_FFFF,
                            $sformatf("module %0d lane %0d SNAP_BITS_LO", n, lane));
             end
+            if (errors)
+              expect_equal(errs[n][lane].answer[1], receive[n].lanes[lane].errs & 32'hFFFF_FFFF,
+                           $sformatf("module %0d lane %0d SNAP_ERRS_LO", n, lane));
           end
     endtask
 
@@ -245,9 +252,20 @@
 
     // RATE SWITCH
     // HI to LO to HI in mid-pattern without a reset: every record must reach its log and every
-    // count must match, with the timestamp still counting LCLK cycles across both switches.
+    // count must match, with the timestamp still counting LCLK cycles across both switches. Each
+    // module's errors come before, between and after the switches, and once they are all in, the
+    // error counts, flags and drops of all 128 lanes are read against the model.
+    function int records_formed();
+      int total;
+      total = 0;
+      foreach (receive[n])
+        total += receive[n].formed.size();
+      return total;
+    endfunction
+
     task test_rate_switch();
       snapshot_t result;
+      int        logged;
       power_on();
 
       // stamps above 2^32 on every module
@@ -262,18 +280,25 @@
         sprinkle(n, 10, 40, 41, 3);
       wait_lclk(250);
       check_lane(1, 4);
+      $display("BENCH NOTE HI to LO at LCLK cycle %0d, %0d records formed", lclk_edges, records_formed());
       switch_rate(1);
       wait_lclk(300);
       calibrate(2);
       check_lane(2, 9);
+      $display("BENCH NOTE LO to HI at LCLK cycle %0d, %0d records formed", lclk_edges, records_formed());
       switch_rate(0);
       wait_lclk(400);
       calibrate(2);
       settle_records();
+      logged = 0;
       for (int n = 0; n < 8; n++) begin
         check_log_exact(n);
         check_lane(n, (5 * n + 2) % 16);
+        logged += receive[n].logged.size() - logs[n].first;
       end
+      check_settled(8'hFF, 0, 1);
+      $display("BENCH NOTE %0d records in the logs against %0d formed, %0d failures so far", logged,
+               records_formed(), failures);
 
       clear_after_traffic(8'hFF);
       walking_turns(8'hFF);
@@ -296,7 +321,39 @@
 
     localparam logic [7:0] BURST_MODULES = 8'h5A;
 
+    // Module 0's map from phase 2, Vref 5 to phase 4, Vref 7, read back during the sweep. The
+    // read-back has the SRAM first, so each swept point reads either its old word or the sweep's
+    // new one, and a point outside the sweep reads its old word.
+    localparam int SWEEP_FIRST_POINT = 2 * 16 + 5;
+    localparam int SWEEP_SPAN = 2 * 16 + 3;
+
+    task check_reads_during(input request_entry reads [$], input logic [31:0] old_words [$],
+                            input int low [16][3][3], input int high [16][3][3]);
+      foreach (reads[r])
+        for (int k = 0; k < SWEEP_SPAN; k++) begin
+          int phase;
+          int vref;
+          phase = (SWEEP_FIRST_POINT + k) / 16;
+          vref = (SWEEP_FIRST_POINT + k) % 16;
+          for (int lane = 0; lane < 16; lane++) begin
+            int count;
+            int old;
+            bit swept;
+            count = int'(reads[r].answer[1 + 4 * k + lane / 4][8 * (lane % 4) +: 8]);
+            old = int'(old_words[1 + 4 * k + lane / 4][8 * (lane % 4) +: 8]);
+            swept = vref >= 5 && vref <= 7;
+            checks++;
+            if (count != old && (!swept || count < low[lane][phase - 2][vref - 5]
+                                 || count > high[lane][phase - 2][vref - 5]))
+              fail($sformatf("module 0 map phase %0d vref %0d lane %0d read %0d during the sweep, old %0d",
+                             phase, vref, lane, count, old));
+          end
+        end
+    endtask
+
     task test_margin_sweep();
+      request_entry reads_during [$];
+      logic [31:0]  map_before [$];
       logic [8:0]   operating;
       logic [31:0]  value;
       logic [31:0]  count_before [2];
@@ -317,7 +374,14 @@
       write(top_address(REG_SWEEP_MODULES), 32'hFF);
       write(top_address(REG_SWEEP_RANGE), {4'h0, 4'd7, 4'h0, 4'd5, 3'h0, 5'd4, 3'h0, 5'd2});
       write(top_address(REG_SWEEP_TIMING), {16'(SWEEP_SETTLE), 16'(SWEEP_DWELL)});
-      sync_host();
+      read_reg(top_address(REG_OPERATING_POINT + 0), entry);
+      read_reg(top_address(REG_OPERATING_POINT + 1), entry);
+      read_reg(top_address(REG_OPERATING_POINT + 2), entry);
+      entry = make_request(OP_MARGIN, {3'd0, 9'(SWEEP_FIRST_POINT), 3'h0, 9'(SWEEP_SPAN - 1)},
+                           "margin 0 before the sweep");
+      post(entry);
+      wait_answer(entry);
+      map_before = entry.answer;
       wait_lclk(20);
       expect_equal({ctl_phase[0], ctl_vref[0]}, operating, "module 0 phy_ctl at the operating point");
 
@@ -364,9 +428,13 @@
       read_value(top_address(REG_LOG_COUNT + 0), value);
       expect_equal(value, count_before[0], "module 0 records during the sweep");
 
-      // the operating point returns when the sweep ends
+      // the operating point returns when the sweep ends, and module 0's map is read back meanwhile
       do begin
         wait_lclk(40);
+        entry = make_request(OP_MARGIN, {3'd0, 9'(SWEEP_FIRST_POINT), 3'h0, 9'(SWEEP_SPAN - 1)},
+                             "margin 0 during the sweep");
+        post(entry);
+        reads_during.push_back(entry);
         read_value(top_address(REG_SWEEP_STATUS), value);
       end while (value[0]);
       expect_equal(value[1], 1, "SWEEP_STATUS done");
@@ -416,6 +484,8 @@
                            low_count[lane][phase - 2][vref - 5], high_count[lane][phase - 2][vref - 5],
                            $sformatf("module %0d map phase %0d vref %0d lane %0d", n, phase, vref, lane));
         end
+        if (n == 0)
+          check_reads_during(reads_during, map_before, low_count, high_count);
       end
 
       // counting and logging go on after the sweep
@@ -449,6 +519,166 @@
       end
       check_settled(BURST_MODULES);
       check_lane(4, 5);
+    endtask
+
+    // MARGIN SWEEP OVER TWO PASSES
+    // Only for a top built with 8 checkers (+checkers=8). Each pass has its own damage at each
+    // point, and the map must hold each lane's count from the sweep of its own pass, so the
+    // second sweep must not write over the first pass's lanes.
+    localparam logic [7:0] PASS_MODULES = 8'h21;
+
+    int checkers;
+
+    // Lanes outside the pass are not checked, so their checker models are disabled. A checker
+    // keeps its counts when it moves to another lane, so the counts are cleared at each change.
+    function void restrict_to_pass(input int n);
+      int pass;
+      pass = int'(part_regs[n].control[11:8]);
+      for (int lane = 0; lane < 16; lane++)
+        if (lane / checkers != pass)
+          receive[n].lanes[lane].apply(int'(applied_config[n][lane][2:0]), 0, 0, 0, applied_user[n]);
+    endfunction
+
+    task select_pass(input logic [7:0] modules, input int pass);
+      for (int n = 0; n < 8; n++)
+        blank[n] |= modules[n];
+      wait_lclk(12);
+      for (int n = 0; n < 8; n++)
+        if (modules[n]) begin
+          write(lane_address(n, REG_CONTROL), (part_regs[n].control & ~32'hF00) | (pass << 8));
+          apply(n);
+          clear_counts(n);
+        end
+      sync_host();
+      for (int n = 0; n < 8; n++)
+        if (modules[n]) begin
+          quiet_end(n);
+          restrict_to_pass(n);
+        end
+    endtask
+
+    // Damage at the points of one sweep: a closed point and a one-bit point on each module, over
+    // lanes of both halves, placed by turn so that the two sweeps differ.
+    task damage_points(input int turn);
+      for (int n = 0; n < 8; n++)
+        for (int p = 0; p < 512; p++) begin
+          point_kind[n][p] = POINT_CLEAN;
+          point_lanes[n][p] = 0;
+        end
+      for (int n = 0; n < 8; n++)
+        if (PASS_MODULES[n]) begin
+          point_kind[n][point_index(2 + turn, 5 + n % 2)] = POINT_CLOSED;
+          point_lanes[n][point_index(2 + turn, 5 + n % 2)] = 16'h0F0F << turn;
+          point_kind[n][point_index(3 - turn, 7)] = POINT_ONE_BIT;
+          point_lanes[n][point_index(3 - turn, 7)] = 16'hFFFF;
+          point_kind[n][point_index(2, 7 - turn)] = POINT_ONE_BIT;
+          point_lanes[n][point_index(2, 7 - turn)] = 16'h3C3C << turn;
+        end
+    endtask
+
+    // Counts expected at each point of a sweep over phases 2 to 3 and Vrefs 5 to 7, from the damage
+    // now set. A lane that lost lock at a closed point cannot lock again while every word has an
+    // error, so a one-bit point right after a closed one reads 255 too.
+    task expected_map(input int n, output int low [16][2][3], output int high [16][2][3]);
+      bit locked [16];
+      foreach (locked[lane])
+        locked[lane] = 1;
+      for (int phase = 2; phase <= 3; phase++)
+        for (int vref = 5; vref <= 7; vref++)
+          for (int lane = 0; lane < 16; lane++) begin
+            int          point;
+            point_kind_e kind;
+            point = point_index(phase, vref);
+            kind = point_lanes[n][point][lane] ? point_kind[n][point] : POINT_CLEAN;
+            if (kind == POINT_ONE_BIT && !locked[lane])
+              kind = POINT_DEAD;
+            if (kind == POINT_CLOSED)
+              locked[lane] = 0;
+            if (kind == POINT_CLEAN)
+              locked[lane] = 1;
+            margin_expected(kind, SWEEP_DWELL, low[lane][phase - 2][vref - 5],
+                            high[lane][phase - 2][vref - 5]);
+          end
+    endtask
+
+    task pass_sweep(input logic [7:0] modules);
+      logic [31:0] value;
+      foreach (model_hold[i])
+        model_hold[i] = 1;
+      write(top_address(REG_SWEEP_MODULES), {24'h0, modules});
+      write(top_address(REG_SWEEP_RANGE), {4'h0, 4'd7, 4'h0, 4'd5, 3'h0, 5'd3, 3'h0, 5'd2});
+      write(top_address(REG_SWEEP_TIMING), {16'(SWEEP_SETTLE), 16'(SWEEP_DWELL)});
+      write(top_address(REG_SWEEP_START), 32'h1);
+      do begin
+        wait_lclk(40);
+        read_value(top_address(REG_SWEEP_STATUS), value);
+      end while (value[0]);
+      expect_equal(value[15:8], 0, "SWEEP_STATUS modules skipped");
+      wait_lclk(SWEEP_SETTLE + 20);
+      foreach (model_hold[i])
+        model_hold[i] = 0;
+    endtask
+
+    task test_margin_passes();
+      int low [8][2][16][2][3];
+      int high [8][2][16][2][3];
+      if (!$value$plusargs("checkers=%d", checkers))
+        checkers = 16;
+      if (checkers != 8) begin
+        fail($sformatf("margin_passes needs a top built with 8 checkers, not %0d", checkers));
+        return;
+      end
+      power_on();
+      calibrate(3);
+      remote_loopback(PASS_MODULES, 1);
+      bring_up_modules(PASS_MODULES, prbs31_all);
+      for (int n = 0; n < 8; n++)
+        if (PASS_MODULES[n])
+          restrict_to_pass(n);
+      wait_lclk(30);
+
+      for (int pass = 0; pass < 2; pass++) begin
+        if (pass == 1)
+          select_pass(PASS_MODULES, 1);
+        wait_lclk(30);
+        damage_points(pass);
+        for (int n = 0; n < 8; n++)
+          if (PASS_MODULES[n])
+            expected_map(n, low[n][pass], high[n][pass]);
+        pass_sweep(PASS_MODULES);
+      end
+
+      // each lane's count comes from the sweep of its own pass
+      for (int n = 0; n < 8; n++) begin
+        if (!PASS_MODULES[n])
+          continue;
+        for (int phase = 2; phase <= 3; phase++) begin
+          request_entry entry;
+          entry = make_request(OP_MARGIN, {n[2:0], 9'(point_index(phase, 5)), 3'h0, 9'd2},
+                               $sformatf("margin %0d", n));
+          post(entry);
+          wait_answer(entry);
+          for (int vref = 5; vref <= 7; vref++)
+            for (int lane = 0; lane < 16; lane++) begin
+              int pass;
+              pass = lane / checkers;
+              expect_range(int'(entry.answer[1 + 4 * (vref - 5) + lane / 4][8 * (lane % 4) +: 8]),
+                           low[n][pass][lane][phase - 2][vref - 5], high[n][pass][lane][phase - 2][vref - 5],
+                           $sformatf("module %0d map phase %0d vref %0d lane %0d", n, phase, vref, lane));
+            end
+        end
+      end
+
+      // a lane outside the pass reads 0, and STATUS shows the pass's lanes locked
+      for (int n = 0; n < 8; n++)
+        if (PASS_MODULES[n]) begin
+          snapshot_t   result;
+          logic [31:0] value;
+          snapshot(n, 3, result);
+          snapshot(n, 12, result, STATUS_OK, 1 << 20);
+          read_value(lane_address(n, REG_STATUS), value);
+          expect_equal(value[31:16], 16'hFF00, $sformatf("module %0d STATUS lanes LOCKED in pass 1", n));
+        end
     endtask
 
     // LOG READ-BACK
@@ -511,6 +741,26 @@
       settle_records();
       check_log_exact(2);
 
+      // The host takes no response word for a while: the sideband FIFO fills, and the reads and
+      // the log read-back behind them wait without losing a word.
+      begin
+        request_entry held;
+        request_entry entry;
+        logic [63:0]  entries [$];
+        out_hold_at = 0;
+        for (int k = 0; k < 8; k++)
+          read_reg(top_address(REG_SWEEP_TIMING), entry);
+        held = make_request(OP_LOG, {5'h0, 3'd2, 8'h0, 8'd47}, "log read while the host holds");
+        post(held);
+        wait_lclk(300);
+        out_hold_at = -1;
+        wait_answer(held);
+        read_log(2, 0, 48, entries);
+        foreach (entries[k])
+          expect_equal({held.answer[2 + 2 * k], held.answer[1 + 2 * k]}, entries[k],
+                       $sformatf("module 2 log entry %0d read while the host held", k));
+      end
+
       // a burst on every lane at once: the arbiter drops, and each lane's records plus its drops
       // must add up to what was formed
       for (int lane = 0; lane < 16; lane++) begin
@@ -540,11 +790,107 @@
       drop_outstanding();
     endtask
 
+    // lrst_n alone brings the block out of its power-on state, the SBCLK sides included.
+    task power_on_main();
+      sbrst_n = 1;
+      lrst_n = 0;
+      #16.0;
+      reset_models_main();
+      lrst_n = 1;
+      wait_lclk(40);
+    endtask
+
+    task bring_up_lane_0();
+      remote_loopback(8'h01, 1);
+      quiet_begin(0);
+      set_lane(0, 0, PAT_PRBS15);
+      start_generators(0);
+      apply(0);
+      clear_counts(0);
+      quiet_end(0);
+      wait_lclk(20);
+    endtask
+
+    // Each round starts the reset a number of LCLK cycles after a request word was taken, so that
+    // the reset falls in each cycle of its crossing, and after a record was formed. Both resets
+    // are at their minimum lengths, and an access follows in the first cycle after them. The
+    // SBCLK side takes lrst_n through its synchronizer, so a response already in the FIFO can
+    // still come out in the first SBCLK cycles of the pulse.
+    task reset_round(input int round, input bit with_sbrst);
+      request_entry entry;
+      logic [31:0]  value;
+      bring_up_lane_0();
+      schedule_error(0, 4, 0, 16'h0100);
+      wait_words(0, 4 + round);
+      sync_host();
+      entry = make_request(OP_WRITE, {8'h00, top_address(REG_SWEEP_TIMING)}, "write before the reset");
+      entry.words.push_back(32'h0011_0022);
+      post(entry);
+      wait (entry.taken_lclk != 0);
+      wait_lclk(round);
+      response_cut_allowed = 1;
+      stop_generator_check();
+      lrst_n = 0;
+      sbrst_n = !with_sbrst;
+      #16.0;
+      lrst_n = 1;
+      if (with_sbrst)
+        #4.0;
+      after_main_reset();
+      sbrst_n = 1;
+      read_reg(top_address(REG_SWEEP_TIMING), entry);
+      wait_answer(entry);
+      response_cut_allowed = 0;
+      read_value(top_address(REG_LOG_COUNT + 0), value);
+      expect_equal(value, 0, $sformatf("round %0d: LOG_COUNT after the reset", round));
+      if (value != 0) begin
+        logic [63:0] stale [$];
+        read_log(0, 0, 1, stale);
+        $display("BENCH NOTE round %0d: log entry 0 after the reset %h", round, stale[0]);
+      end
+    endtask
+
+    // lrst_n at its minimum length, with the models reset while it is low
+    task pulse_lrst();
+      stop_generator_check();
+      lrst_n = 0;
+      #16.0;
+      after_main_reset();
+      lrst_n = 1;
+    endtask
+
+    // A second lrst_n comes while the FIFOs' handshakes after the first still run, a few cycles
+    // later each round, and in every other round RCLK stops over both. No record formed before
+    // them may reach the log, and the receive side must come back once RCLK runs.
+    task reset_twice(input int round);
+      request_entry entry;
+      logic [31:0]  value;
+      bring_up_lane_0();
+      for (int k = 0; k < 6; k++)
+        schedule_error(0, 2 + 3 * k, 0, 16'h0001 << k);
+      wait_words(0, 14);
+      response_cut_allowed = 1;
+      rclk_run[0] = round % 2 == 0;
+      pulse_lrst();
+      wait_lclk(6 * round);
+      pulse_lrst();
+      read_reg(top_address(REG_SWEEP_TIMING), entry);
+      wait_answer(entry);
+      response_cut_allowed = 0;
+      wait_lclk(40);
+      rclk_run[0] = 1;
+      wait_lclk(60);
+      read_value(top_address(REG_LOG_COUNT + 0), value);
+      expect_equal(value, 0, $sformatf("round %0d: LOG_COUNT after two resets", round));
+      read_value(top_address(REG_TOP_STATUS), value);
+      expect_equal(value[8], 1, $sformatf("round %0d: module 0 RX_ACTIVE after two resets", round));
+    endtask
+
     task test_reset_lrst();
       request_entry entry;
       request_entry lost;
       logic [31:0]  value;
-      power_on();
+      power_on_main();
       calibrate(3);
       loop_and_bring_up(8'h03, mixed);
       sprinkle(0, 10, 10, 17);
@@ -606,6 +952,13 @@
       lrst_n = 1;
       read_value(top_address(REG_LOG_COUNT + 0), value);
       expect_equal(value, 0, "module 0 LOG_COUNT right after the reset");
+
+      // in each cycle of a crossing, and twice in a row
+      for (int round = 0; round < 8; round++)
+        reset_round(round, 0);
+      for (int round = 0; round < 6; round++)
+        reset_twice(round);
+
       calibrate(3);
       loop_and_bring_up(8'h03, mixed);
       sprinkle(0, 10, 12, 11);
@@ -618,6 +971,40 @@
     endtask
 
     // RESET OF SBCLK ALONE
+    // sbrst_n comes a number of SBCLK cycles after a write's last word was taken, one more each
+    // round, so that it meets each cycle of the words' crossing into LCLK and of the response's
+    // way back. The write is done whole or not at all, and its response is whole or lost.
+    task sbrst_round(input int round);
+      request_entry write_entry;
+      request_entry read_entry;
+      logic [15:0]  data;
+      data = 16'hC300 | 16'(round);
+      sync_host();
+      write_entry = make_request(OP_WRITE, {8'h00, lane_address(1, REG_USER_WORD)}, "write cut by sbrst_n");
+      write_entry.words.push_back({16'h0, data});
+      post(write_entry);
+      wait (write_entry.taken_lclk != 0);
+      repeat (round)
+        @(negedge sbclk);
+      response_cut_allowed = 1;
+      sbrst_n = 0;
+      #20.0;
+      sbrst_n = 1;
+      wait_lclk(80);
+      if (!write_entry.answered)
+        drop_outstanding();
+      response_cut_allowed = 0;
+      read_entry = make_request(OP_READ, {8'h00, lane_address(1, REG_USER_WORD)}, "USER_WORD after sbrst_n");
+      post(read_entry);
+      wait_answer(read_entry);
+      checks++;
+      if (read_entry.answer[1] != {16'h0, data}
+          && (write_entry.answered || read_entry.answer[1] != {16'h0, part_regs[1].user_word}))
+        fail($sformatf("round %0d: USER_WORD %h after a write of %h cut by sbrst_n, %0s", round,
+                       read_entry.answer[1], data, write_entry.answered ? "answered" : "unanswered"));
+      part_regs[1].user_word = read_entry.answer[1][15:0];
+    endtask
+
     task test_reset_sbrst();
       request_entry entry;
       request_entry lost;
@@ -657,6 +1044,27 @@
       wait_answer(entry);
       response_cut_allowed = 0;
 
+      // in each cycle of a write's crossing
+      for (int round = 0; round < 12; round++)
+        sbrst_round(round);
+
+      // while a snapshot waits on a module whose RCLK has stopped: the snapshot's answer is
+      // dropped, and a read sent right after the pulse waits for the register bus
+      rclk_run[2] = 0;
+      write_reg(lane_address(2, REG_SNAPSHOT), 32'h1, -1, lost);
+      wait (lost.taken_lclk != 0);
+      wait_lclk(30);
+      response_cut_allowed = 1;
+      sbrst_n = 0;
+      drop_outstanding();
+      #20.0;
+      sbrst_n = 1;
+      read_reg(top_address(REG_SWEEP_TIMING), entry);
+      wait_answer(entry);
+      response_cut_allowed = 0;
+      rclk_run[2] = 1;
+      wait_lclk(60);
+
       // the register state is kept, and the logs go on
       read_reg(lane_address(1, REG_USER_WORD), entry);
       wait_answer(entry);
@@ -670,6 +1078,40 @@
     endtask
 
     // RECEIVE RESET
+    // RX_RESET at its minimum length, set by one write and cleared by the next, comes a number of
+    // receive words after an error, one more each round, so that it meets each cycle of the
+    // record's way from the checker into LCLK. An earlier record must be logged, the later one
+    // at most once, and a snapshot follows in the first cycle after the reset.
+    task rx_reset_round(input int n, input int round, inout int kept);
+      logic [31:0]  count;
+      logic [63:0]  entries [$];
+      request_entry entry;
+      int           first;
+      clear_log(8'(1 << n));
+      sync_host();
+      first = receive[n].formed.size();
+      schedule_error(n, 2, 3, 16'h0010);
+      schedule_error(n, 26, 6, 16'h0200);
+      wait_words(n, 14 + round);
+      write(lane_address(n, REG_CONTROL), part_regs[n].control | 32'h2);
+      write(lane_address(n, REG_CONTROL), part_regs[n].control & ~32'h2);
+      write_reg(lane_address(n, REG_SNAPSHOT), 32'h6, -1, entry);
+      sync_host();
+      wait_lclk(60);
+      read_value(top_address(REG_LOG_COUNT + n), count);
+      expect_range(count, 1, 2, $sformatf("round %0d: module %0d LOG_COUNT over a receive reset", round, n));
+      if (count < 1 || count > 2)
+        return;
+      read_log(n, 0, count, entries);
+      for (int k = 0; k < count; k++) begin
+        checks++;
+        if (entries[k][23:0] != receive[n].formed[first + k].packed_without_stamp())
+          fail($sformatf("round %0d: module %0d log entry %0d %h, model has %h", round, n, k, entries[k],
+                         receive[n].formed[first + k].packed_without_stamp()));
+      end
+      kept += count - 1;
+    endtask
+
     task test_reset_rx();
       request_entry entry;
       snapshot_t    result;
@@ -705,6 +1147,24 @@
         check_log_exact(n);
       check_lane(1, 9);
       check_lane(0, 9);
+
+      // in each cycle of a record's crossing, at the minimum length
+      begin
+        int kept;
+        kept = 0;
+        for (int round = 0; round < 12; round++)
+          rx_reset_round(2, round, kept);
+        $display("BENCH NOTE the later record was logged in %0d of 12 rounds", kept);
+        expect_range(kept, 1, 11, "rounds whose later record was logged");
+        clear_log(8'h04);
+        restart_module(2, mixed);
+        wait_lclk(40);
+        sprinkle(2, 10, 12, 13);
+        wait_words(2, 220);
+        settle_records();
+        check_log_exact(2);
+        check_lane(2, 6);
+      end
 
       // TEST MODE
       // SHCLK drives every clock root and the resets are held off, so a receive reset or a reset
@@ -742,51 +1202,58 @@
       expect_equal(value[15:0], 16'hFF00, "TOP_STATUS RX_ACTIVE and RX_IDLE after lrst_n in test mode");
     endtask
 
-    // BOTH RESETS TOGETHER
-    // Each round starts both resets a number of LCLK cycles after a request word was taken, so that
-    // the reset falls in each cycle of its crossing, and after a record was formed.
-    task test_resets_all();
+    // RESETS TOGETHER
+    // RX_RESET held across lrst_n and sbrst_n, which clear it, and then RX_RESET at its minimum
+    // length across sbrst_n alone, cleared by the first write after it. Module 0 runs on entry.
+    task with_rx_reset();
       request_entry entry;
       logic [31:0]  value;
-      power_on();
-      for (int round = 0; round < 8; round++) begin
-        remote_loopback(8'h01, 1);
-        quiet_begin(0);
-        set_lane(0, 0, PAT_PRBS15);
-        start_generators(0);
-        apply(0);
-        clear_counts(0);
-        quiet_end(0);
-        wait_lclk(20);
-        schedule_error(0, 4, 0, 16'h0100);
-        wait_words(0, 4 + round);
-        sync_host();
-        @(negedge sbclk);
-        send_word({OP_WRITE, next_tag, 8'h00, top_address(REG_SWEEP_TIMING)}, 1);
-        send_word(32'h0011_0022, 0);
-        sb_in_valid = 0;
-        next_tag++;
-        wait_lclk(round);
-        response_cut_allowed = 1;
-        stop_generator_check();
+      sprinkle(0, 10, 20, 5);
+      wait_words(0, 40);
+      write(lane_address(0, REG_CONTROL), part_regs[0].control | 32'h2);
+      sync_host();
+      stop_generator_check();
       lrst_n = 0;
-        sbrst_n = 0;
-        #16.0;
-        lrst_n = 1;
-        #4.0;
-        after_main_reset();
-        sbrst_n = 1;
-        read_reg(top_address(REG_SWEEP_TIMING), entry);
-        wait_answer(entry);
-        response_cut_allowed = 0;
-        read_value(top_address(REG_LOG_COUNT + 0), value);
-        expect_equal(value, 0, $sformatf("round %0d: LOG_COUNT after both resets", round));
-        if (value != 0) begin
-          logic [63:0] stale [$];
-          read_log(0, 0, 1, stale);
-          $display("BENCH NOTE round %0d: log entry 0 after the reset %h", round, stale[0]);
-        end
-      end
+      sbrst_n = 0;
+      #16.0;
+      lrst_n = 1;
+      #4.0;
+      after_main_reset();
+      sbrst_n = 1;
+      read_reg(lane_address(0, REG_CONTROL), entry);
+      wait_lclk(60);
+      read_value(top_address(REG_LOG_COUNT + 0), value);
+      expect_equal(value, 0, "LOG_COUNT after RX_RESET, lrst_n and sbrst_n");
+      read_value(top_address(REG_TOP_STATUS), value);
+      expect_equal(value[8], 1, "module 0 RX_ACTIVE after RX_RESET, lrst_n and sbrst_n");
+
+      calibrate(2);
+      loop_and_bring_up(8'h01, mixed);
+      sprinkle(0, 10, 12, 9);
+      wait_words(0, 150);
+      settle_records();
+      check_log_exact(0);
+      write(lane_address(0, REG_CONTROL), part_regs[0].control | 32'h2);
+      sync_host();
+      blank[0] = 1;
+      receive[0].reset_receive();
+      sbrst_n = 0;
+      #20.0;
+      sbrst_n = 1;
+      write(lane_address(0, REG_CONTROL), part_regs[0].control & ~32'h2);
+      quiet_end(0);
+      wait_lclk(40);
+      sprinkle(0, 10, 12, 9);
+      wait_words(0, 150);
+      settle_records();
+      check_log_exact(0);
+      check_lane(0, 7);
+    endtask
+
+    task test_resets_all();
+      power_on();
+      for (int round = 0; round < 8; round++)
+        reset_round(round, 1);
       calibrate(3);
       loop_and_bring_up(8'h01, mixed);
       sprinkle(0, 10, 12, 9);
@@ -794,6 +1261,7 @@
       settle_records();
       check_log_exact(0);
       check_lane(0, 2);
+      with_rx_reset();
     endtask
 
     // RCLK STOP
@@ -822,6 +1290,116 @@
         lanes[lane] = receive[n].lanes[lane].state == LOCKED;
       return lanes;
     endfunction
+
+    // RCLK stops once the sender has handed over the next request.
+    task stop_after_send(input int n);
+      wait (sender_busy);
+      wait (!sender_busy);
+      rclk_run[n] = 0;
+    endtask
+
+    task pause_after_send(input int n, input int cycles);
+      stop_after_send(n);
+      wait_lclk(cycles);
+      rclk_run[n] = 1;
+    endtask
+
+    // A pause shorter than the idle time, over the request's arrival at the partition: the
+    // receive side must do the request once RCLK runs again, and answer OK.
+    task pause_over_requests(input int n, input int lane);
+      snapshot_t result;
+      sync_host();
+      fork
+        pause_after_send(n, 24);
+      join_none
+      snapshot(n, lane, result);
+      wait_lclk(20);
+      fork
+        pause_after_send(n, 24);
+      join_none
+      write(lane_address(n, REG_COMMAND), 32'h0, STATUS_OK);
+      sync_host();
+      wait_lclk(20);
+    endtask
+
+    // RCLK gives one or two edges while a snapshot request is up and then stops past its time-out,
+    // so that the receive side has taken the request but not answered. That answer must be
+    // ignored: the SNAP_* registers and STATUS keep the last completed snapshot. With held set,
+    // RCLK gives just the edges that raise the answer and stops again, and a second snapshot then
+    // finds the old answer still up and times out as well. The lane goes dead in between, so that
+    // a late capture would read differently.
+    task late_answer(input int n, input int lane, input bit held);
+      snapshot_t    completed;
+      request_entry entry;
+      request_entry reads [5];
+      request_entry status;
+      logic [31:0]  locked_before;
+      dead_lanes[n][lane] = 0;
+      wait_words(n, 30);
+      snapshot(n, lane, completed);
+      read_value(lane_address(n, REG_STATUS), locked_before);
+      dead_lanes[n][lane] = 1;
+      wait_words(n, 20);
+      fork
+        stop_after_send(n);
+      join_none
+      write_reg(lane_address(n, REG_SNAPSHOT), lane, STATUS_RX_UNAVAILABLE, entry);
+      wait (!rclk_run[n]);
+      wait_lclk(24);
+      rclk_run[n] = 1;
+      repeat (held ? 1 : 2)
+        @(posedge rclk[n]);
+      rclk_run[n] = 0;
+      wait_answer(entry);
+      rclk_run[n] = 1;
+      if (held) begin
+        repeat (2)
+          @(posedge rclk[n]);
+        rclk_run[n] = 0;
+        write_reg(lane_address(n, REG_SNAPSHOT), lane, STATUS_RX_UNAVAILABLE, entry);
+        wait_answer(entry);
+        rclk_run[n] = 1;
+      end
+      wait_lclk(40);
+      for (int k = 0; k < 5; k++)
+        read_reg(lane_address(n, REG_SNAP_BITS_LO + k), reads[k]);
+      read_reg(lane_address(n, REG_STATUS), status);
+      wait_answer(status);
+      expect_equal({reads[1].answer[1][15:0], reads[0].answer[1]}, completed.bits,
+                   $sformatf("module %0d SNAP_BITS after a late answer", n));
+      expect_equal({reads[3].answer[1][15:0], reads[2].answer[1]}, completed.errs,
+                   $sformatf("module %0d SNAP_ERRS after a late answer", n));
+      expect_equal(reads[4].answer[1], {16'(completed.drops), 9'h0, completed.lock_lost, completed.overflow,
+                                        completed.locked, 4'(lane)},
+                   $sformatf("module %0d SNAP_STATUS after a late answer", n));
+      expect_equal(status.answer[1][31:16], locked_before[31:16],
+                   $sformatf("module %0d STATUS lanes LOCKED after a late answer", n));
+      dead_lanes[n][lane] = 0;
+      wait_words(n, 30);
+    endtask
+
+    // RCLK stops the given number of LCLK cycles after the sweep drives module n's point, just
+    // before its window opens or during its dwell. The module cannot answer, so it is skipped at
+    // that point after the time-out, and its map word keeps the 255s of the first sweep.
+    task window_time_out(input int n, input int delay, input string step);
+      logic [31:0]  status;
+      logic [127:0] word;
+      model_hold[n] = 1;
+      fork
+        begin
+          wait ({ctl_phase[n], ctl_vref[n]} == {5'd1, 4'd3});
+          wait_lclk(delay);
+          rclk_run[n] = 0;
+        end
+      join_none
+      one_point_sweep(8'(1 << n), status);
+      expect_equal(status[15:8], 8'(1 << n),
+                   $sformatf("SWEEP_STATUS skipped after no answer to the %0s", step));
+      rclk_run[n] = 1;
+      wait_lclk(60);
+      read_point(n, point_index(1, 3), word);
+      expect_equal(&word, 1, $sformatf("module %0d map word kept after no answer to the %0s", n, step));
+    endtask
 
     task test_rclk_stop();
       longint       posted_at;
@@ -903,6 +1481,15 @@
       check_log_exact(4);
       check_lane(3, 11);
 
+      // requests across a short RCLK pause, and answers that come after the time-out
+      loop_and_bring_up(8'h01, mixed);
+      pause_over_requests(0, 6);
+      late_answer(0, 5, 0);
+      late_answer(0, 5, 1);
+      late_answer(3, 9, 1);
+      check_lane(0, 5);
+      check_lane(3, 9);
+
       // every module's RCLK stops, and each module shows idle until it runs again
       foreach (rclk_run[n])
         rclk_run[n] = 0;
@@ -914,6 +1501,20 @@
       wait_lclk(60);
       read_value(top_address(REG_TOP_STATUS), value);
       expect_equal(value[7:0], 8'h00, "TOP_STATUS RX_IDLE with every RCLK running");
+
+      // windows that get no answer, and a settle and dwell of 0
+      window_time_out(3, SWEEP_SETTLE - 8, "open");
+      window_time_out(3, SWEEP_SETTLE + 20, "close");
+      model_hold[3] = 1;
+      write(top_address(REG_SWEEP_TIMING), 32'h0);
+      write(top_address(REG_SWEEP_START), 32'h1);
+      do begin
+        wait_lclk(20);
+        read_value(top_address(REG_SWEEP_STATUS), value);
+      end while (value[0]);
+      expect_equal(value[15:8], 0, "SWEEP_STATUS modules skipped with a settle and dwell of 0");
+      read_point(3, point_index(1, 3), word);
+      expect_equal(|word, 0, "module 3 map written with a settle and dwell of 0");
     endtask
 
     // SATURATION AND TIMESTAMP WRAP
@@ -1090,8 +1691,18 @@
             PAT_PRBS7: set_lane(n, lane, PAT_USER, 1, 0, rotated_deskew[n][lane]);
             default:   set_lane(n, lane, PAT_OFF, 1, 0, rotated_deskew[n][lane]);
           endcase
+
+      // Module 0 runs PRBS7 on lanes 0, 4, 8 and 12. The last 7 bits of its user word on the wire
+      // are zero and some before them are not, so its checkers refuse every word of it and then
+      // the zeros after it.
+      write(lane_address(0, REG_USER_WORD), 32'h0000_01A5);
+      for (int lane = 0; lane < 16; lane++)
+        set_lane(0, lane, (mixed[lane] == PAT_PRBS7) ? PAT_USER : PAT_OFF, 1, 0, lane % 8);
       sync_host();
       wait_lclk(30);
+      for (int lane = 0; lane < 16; lane++)
+        if (mixed[lane] == PAT_PRBS7)
+          set_lane(0, lane, PAT_OFF, 1, 0, lane % 8);
       for (int n = 1; n < 7; n++) begin
         for (int lane = 0; lane < 16; lane++)
           if (rotated_pattern[n][lane] == PAT_PRBS7)
@@ -1100,7 +1711,7 @@
         wait_lclk(n);
       end
       wait_lclk(60);
-      check_settled(ROTATED_MODULES, 1);
+      check_settled(ROTATED_MODULES | 8'h01, 1);
     endtask
 
     // LATENCY
@@ -1364,6 +1975,7 @@
         "saturation":   test_saturation();
         "latency":      test_latency();
         "patterns":     test_patterns();
+        "margin_passes": test_margin_passes();
         default:        fail($sformatf("no test %s", test_name));
       endcase
     endtask
