@@ -57,6 +57,61 @@ proc changed_cells {before after} {
 # nets again and extracts. The level's edits run in every round and return
 # how many cells they changed; the repairs of ECO_REPAIRS run in the first
 # round only. Rounds end when a round changes nothing.
+# Ends whose hold slack over every scene is under the margin, with that
+# slack.
+proc short_hold_ends {} {
+  sta::with_output_to_variable text {
+    report_checks -path_delay min -scenes $::scenes -format end -group_path_count 1000 -endpoint_path_count 1 \
+      -slack_max $::env(ECO_HOLD_MARGIN)
+  }
+  set ends [dict create]
+  foreach {line pin slack} [regexp -all -inline -line {^(\S+) \(\S+\)\s+-?[0-9.]+\s+-?[0-9.]+\s+(-?[0-9.]+) \((?:VIOLATED|MET)\)$} $text] {
+    if {![dict exists $ends $pin] || $slack < [dict get $ends $pin]} {
+      dict set ends $pin $slack
+    }
+  }
+  return $ends
+}
+
+proc setup_slack {pin} {
+  sta::with_output_to_variable text {
+    report_checks -path_delay max -to [get_pins $pin] -scenes $::scenes -format end
+  }
+  set worst ""
+  foreach {line slack} [regexp -all -inline -line {(-?[0-9.]+) \((?:VIOLATED|MET)\)$} $text] {
+    set worst [expr {$worst == "" ? $slack : min($worst, $slack)}]
+  }
+  return $worst
+}
+
+# The pad is the slowest cell that the end's setup slack can carry: the
+# sideband pointers, for one, have only 20 to 30 ps under their Gray bound.
+set hold_pads {80 HB2xp67_ASAP7_75t_R 30 BUFx2_ASAP7_75t_L 18 BUFx2_ASAP7_75t_SL}
+proc pad_hold_ends {round} {
+  set padded 0
+  unset_dont_use $::env(HOLD_CELLS)
+  dict for {pin slack} [short_hold_ends] {
+    set setup [setup_slack $pin]
+    set pad ""
+    foreach {least cell} $::hold_pads {
+      if {$setup != "" && $setup >= $least} {
+        set pad $cell
+        break
+      }
+    }
+    if {$pad == ""} {
+      puts [format "eco: round %d, %s short of hold by %.1f ps, but only %s ps of setup" $round $pin $slack $setup]
+      continue
+    }
+    set name eco_hold_${round}_$padded
+    insert_buffer -load_pins [get_pins $pin] -buffer_cell $pad -buffer_name $name -net_name ${name}_net
+    puts [format "eco: round %d, %s padded with %s, hold slack was %.1f ps, setup %.1f ps" $round $pin $pad $slack $setup]
+    incr padded
+  }
+  set_dont_use $::env(HOLD_CELLS)
+  return $padded
+}
+
 set level_edits flow/$::env(LEVEL)/eco.tcl
 if {[file exists $level_edits]} {
   source $level_edits
@@ -102,6 +157,14 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
       }
       report_scenes eco_${repair}_after $scenes
     }
+  }
+
+  # HOLD PADDING
+  # Where hold repair leaves an end short on the extracted wires, each
+  # later round puts one delay cell ahead of it, if its setup slack can
+  # carry one at SS.
+  if {$round > 1 && "hold" in $repairs} {
+    incr edits [pad_hold_ends $round]
   }
 
   set changed [changed_cells $before [cell_states]]

@@ -306,6 +306,10 @@
 
     // MARGIN SWEEP
     localparam int SWEEP_DWELL = 64;
+    // The rebase takes one lane's count, but a lane that relocks after the sweep meets the ends
+    // of the hold window, which lie 32 cycles off the phy_ctl changes that the bench sees, at
+    // another point of its own history. Its count is judged within those two ends.
+    localparam int SWEEP_EDGE_WORDS = 64;
     localparam int SWEEP_SETTLE = 40;
 
     function int point_index(input int phase, input int vref);
@@ -498,8 +502,8 @@
       settle_records();
       check_log_exact(0);
       check_log_exact(1);
-      check_lane(0, 9);
-      check_lane(1, 12);
+      check_lane(0, 9, SWEEP_EDGE_WORDS);
+      check_lane(1, 12, SWEEP_EDGE_WORDS);
 
       // a burst on every lane of every module: the arbiter takes one record a cycle and drops the
       // rest, so that each lane's drop count passes 1024 on modules 1 and 4 and lies between 512
@@ -518,7 +522,7 @@
         expect_equal(value, receive[n].logged.size() - logs[n].first, $sformatf("module %0d LOG_COUNT after the burst", n));
       end
       check_settled(BURST_MODULES);
-      check_lane(4, 5);
+      check_lane(4, 5, SWEEP_EDGE_WORDS);
     endtask
 
     // MARGIN SWEEP OVER TWO PASSES

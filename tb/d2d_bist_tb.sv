@@ -1032,9 +1032,9 @@ module d2d_bist_tb;
           receive[n].lanes[i].bits += shift;
     endtask
 
-    task check_lane(input int n, input int lane);
+    task check_lane(input int n, input int lane, input int bits_tolerance = 0);
       snapshot_t result;
-      snapshot(n, lane, result);
+      snapshot(n, lane, result, STATUS_OK, bits_tolerance);
     endtask
 
     // CONFIGURATION

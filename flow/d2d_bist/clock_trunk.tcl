@@ -245,15 +245,18 @@ proc balance_columns {} {
 # hold into LCLK by that much, and hold buffers cannot close it, because the
 # same pointers must reach their synchronizers within the Gray bound in HI
 # and LO. Delay buffers go after the sideband mux until SBCLK's registers
-# meet the sideband FIFOs' own LCLK registers in SHIFT, as late at SS as
-# they are early at FF. Balanced to the mean of all LCLK's registers, SBCLK
-# came 166 ps after those FIFO registers at SS, and the pointers missed hold
-# the other way by 29.6 ps. They are LVT
+# meet in SHIFT, as late at SS as they are early at FF. Only the registers
+# of the crossings count: the FIFOs' Gray pointers and their synchronizers
+# on each side. Balanced to the mean of all LCLK's registers, SBCLK came
+# 166 ps after the pointers' LCLK registers at SS, and to the mean of the
+# FIFOs' LCLK registers, memories included, still 170 ps; the pointers then
+# missed hold the other way by up to 36.6 ps. They are LVT
 # like the tree: a chain of RVT buffers ran 115 ps late at SS and still
 # 14 ps early at FF, as RVT slows down far more at SS.
 # SBCLK's insertion in HI and LO grows by the same, which its port budgets
 # follow and its crossings ignore.
 set shift_delay_cell BUFx2_ASAP7_75t_L
+set sideband_crossing {^u_sb_(in|out)_fifo\.u_fifo\.(wptr_gray|rptr_gray|u_sync_wptr|u_sync_rptr)}
 
 proc shift_arrival {pin scene} {
   sta::with_output_to_variable text {
@@ -289,7 +292,7 @@ proc balance_shift_clocks {} {
   set lclk_pins {}
   dict for {tap_x net} $::column_nets {
     foreach pin [tree_sinks $net] {
-      if {[regexp {^u_sb_(in|out)_fifo\.} [get_full_name $pin]]} {
+      if {[regexp $::sideband_crossing [get_full_name $pin]]} {
         lappend lclk_pins $pin
       }
     }
@@ -298,7 +301,15 @@ proc balance_shift_clocks {} {
     error "shift balance: no LCLK register of the sideband FIFOs on the column trees"
   }
   set mux_net [[[$block findInst u_test_mux_sbclk.u_mux.u_mux] findITerm Y] getNet]
-  set sbclk_pins [every_nth [tree_sinks $mux_net] 50]
+  set sbclk_pins {}
+  foreach pin [tree_sinks $mux_net] {
+    if {[regexp $::sideband_crossing [get_full_name $pin]]} {
+      lappend sbclk_pins $pin
+    }
+  }
+  if {[llength $sbclk_pins] == 0} {
+    error "shift balance: no SBCLK register of the sideband FIFOs' pointers"
+  }
   set target_slow [shift_mean $lclk_pins SHIFT_SS]
   set target_fast [shift_mean $lclk_pins SHIFT_FF]
   set start [shift_mean $sbclk_pins SHIFT_SS]
