@@ -1,0 +1,79 @@
+Top: PHY ports at the pins, broadcast stages and SHIFT hold
+===========================================================
+
+These runs took the top from the sixth routing of the first full pass to a
+layout timed at the PHY pins. Each is the top's flow at 8 threads on the
+partition of the same commit, and each figure is the flow's own timer
+unless a line names sign-off or flat timing.
+
+Forwarded clock
+---------------
+
+TXCLKn is generated from each partition's ``lclk`` pin through the
+partition's timing model. The model that the router writes has a
+combinational arc from ``lclk`` to ``phy_txclk`` (about 240 ps at SS), so no
+clock sense needs to be set.
+
+* On the first routing with the new ports, sign-off's timing read
+  ``phy_tx`` 3.2 ps short of hold at FF in LO, on 174 ends. The partition
+  had padded every transmit bit by about 100 ps for hold, and its port
+  buffers had been shrunk for area, because the flow, with both corners in
+  one session, read the forwarded clock 50 ps behind its registers at FF
+  where one corner alone gives about 10. The flow now leaves the forwarded
+  clock's data ports and their port buffers as placed, and the clock tree
+  stage aims the data 115 ps behind the forwarded edge at SS.
+* On the partition alone sign-off then reads the transmit window with
+  51.3 ps of setup at SS and 17.2 ps of hold at FF.
+
+Before the tree one net drives every clock pin, and at the partitions'
+``lclk`` pins its slew was 31 ns, far outside the model's tables, which read
+3 ns of clock-to-output from it. Placement repair chased that (worst -2,830
+ps, TNS -14 us). The flow now gives the block clock pins a tree's slew until
+the tree is built.
+
+Broadcast stages
+----------------
+
+The timestamp and the register requests take one register stage per
+module. Flat timing on the first routing with them gives ``ts_gray`` into
+``u_module7`` +264.1 ps at SS in HI and the register bus +30.3 ps, where
+the sixth routing of the first pass missed by 14.6 and 19.9 ps.
+
+SHIFT hold on the sideband pointers
+-----------------------------------
+
+The SHIFT balance put delay after the sideband's test mux until SBCLK's
+registers met the mean of LCLK's column registers. The sideband FIFOs' own
+LCLK registers sit early in that spread, and on the routed top SBCLK came
+166 ps after them at SS: the pointers missed hold into SBCLK by up to
+36.6 ps. Balanced to the FIFOs' LCLK registers, memories included, it was
+still 170 ps. Balanced to the pointer registers and their synchronizers
+alone, SBCLK comes 36 ps after them at SS and 34 ps before them at FF, and
+the misses after the ECO's hold repair were -11.8 ps at SS and -0.3 ps at
+FF. The pointers have only 20 to 30 ps of setup under their Gray bound in
+HI, so the ECO now pads each short end with the slowest cell that its
+setup slack carries.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - HI SS setup
+     - SHIFT SS hold
+     - SHIFT FF hold
+   * - 3
+     - first routing with the PHY ports at the pins
+     - +0.8 ps
+     - -29.6 ps
+     - +8.4 ps
+   * - 4
+     - forwarded ports out of repair, balance to the FIFOs' LCLK registers
+     - +9.5 ps
+     - -36.6 ps
+     - +7.0 ps
+   * - 6
+     - balance to the pointers, ECO hold repair
+     - +0.7 ps
+     - -11.8 ps
+     - -0.3 ps
