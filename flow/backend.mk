@@ -7,7 +7,8 @@ build/d2d_bist/4_place.md5: flow/d2d_bist/scan_stitch.tcl flow/scan_chains.tcl
 .PHONY: cts route final
 cts: build/lane_partition/5_cts.odb build/d2d_bist/5_cts.odb
 route: build/lane_partition/7_route.odb build/d2d_bist/7_route.odb
-final: build/lane_partition/8_final.gds build/d2d_bist/8_final.gds
+final: build/lane_partition/8_final.gds build/d2d_bist/8_final.gds \
+	build/lane_partition/reports/final_slack.txt build/d2d_bist/reports/final_slack.txt
 
 # FAST CORNER
 # The top reads the partition's fast view beside its slow one.
@@ -39,7 +40,7 @@ backend_stamp = @mkdir -p build/$(1)/logs build/$(1)/reports; \
 build/%/5_cts.md5: build/%/4_place.odb flow/cts.tcl $(SCENE_SCRIPTS) $(COMMON) FORCE ; $(call backend_stamp,$*)
 build/%/6_grt.md5: build/%/5_cts.odb flow/global_route.tcl $(SCENE_SCRIPTS) $(COMMON) FORCE ; $(call backend_stamp,$*)
 build/%/7_route.md5: build/%/6_grt.odb flow/route.tcl $(SCENE_SCRIPTS) $(COMMON) FORCE ; $(call backend_stamp,$*)
-build/%/8_final.md5: build/%/7_route.odb flow/finish.tcl $(SCENE_SCRIPTS) $(COMMON) FORCE ; $(call backend_stamp,$*)
+build/%/8_final.md5: build/%/7_route.odb flow/finish.tcl flow/libraries.tcl $(COMMON) FORCE ; $(call backend_stamp,$*)
 build/d2d_bist/5_cts.md5: $(VIEWS)/lane_partition_ff.lib flow/d2d_bist/clock_trunk.tcl
 
 build/%/5_cts.odb: build/%/5_cts.md5
@@ -57,6 +58,36 @@ build/%/7_route.odb: build/%/7_route.md5
 build/%/8_final.odb build/%/8_final.def build/%/8_final.v: build/%/8_final.md5
 	@echo "$*: fill and final database"
 	@export $(call backend_env,$*); $(call run_pnr,$*,8_final,flow/finish.tcl)
+
+# EXTRACTION AND FINAL TIMING
+# OpenROAD extracts and times the final DEF as sign-off does, one session
+# for each mode at each corner. The router's timer is not used here: it
+# reads every port budget that has a -reference_pin about 20 ps worse at
+# SS than sign-off does.
+build/%/8_final.spef: build/%/8_final.def flow/extract.tcl
+	@echo "$*: extraction"
+	@export $(call stage_env,$*) SPEF_FILE=$@; $(OPENROAD) -exit -no_splash -threads $(THREADS) flow/extract.tcl \
+	  > build/$*/logs/8_extract.log 2>&1 || { tail -5 build/$*/logs/8_extract.log; exit 1; }
+
+FINAL_SCENES := HI.SS HI.FF LO.SS LO.FF SHIFT.SS SHIFT.FF
+scene_label = $(subst .,_,$(1))
+
+# $(1) level, $(2) mode, $(3) corner
+scene_env = $(call stage_env,$(1)) SIGNOFF_MODE=$(2) CORNER=$(3) LIBS="$(LIBS_$(3))" MACRO_LIBS="$($(1)_MACRO_LIBS_$(3))"
+
+define final_scene
+build/$(1)/reports/final_$(2)_$(3)_slack.txt: build/$(1)/8_final.spef flow/final_timing.tcl flow/report_scenes.tcl \
+	  flow/libraries.tcl $($(1)_SDC) $($(1)_MACRO_LIBS_$(3))
+	@echo "$(1): final timing, $(2) at $(3)"
+	@export $$(call scene_env,$(1),$(2),$(3)); $(OPENROAD) -exit -no_splash -threads $(THREADS) flow/final_timing.tcl \
+	  > build/$(1)/logs/final_$(2)_$(3).log 2>&1 || { tail -5 build/$(1)/logs/final_$(2)_$(3).log; exit 1; }
+endef
+$(foreach level,$(CHECK_LEVELS),$(foreach scene,$(FINAL_SCENES),\
+	$(eval $(call final_scene,$(level),$(call scene_mode,$(scene)),$(call scene_corner,$(scene))))))
+
+build/%/reports/final_slack.txt: $(foreach scene,$(FINAL_SCENES),build/%/reports/final_$(call scene_label,$(scene))_slack.txt)
+	@cat $^ > $@
+	@cat $@
 
 # GDS
 # The cells' layouts merged into the routed DEF. The SRAMs have no layout in

@@ -1,8 +1,5 @@
 source flow/libraries.tcl
-source flow/corners.tcl
 read_db $::env(BUILD_DIR)/7_route.odb
-source $::env(PLATFORM_DIR)/setRC.tcl
-source flow/modes.tcl
 set final $::env(BUILD_DIR)/8_final
 
 # FILL
@@ -15,15 +12,7 @@ global_connect
 check_placement -verbose
 
 # FINAL DATABASE
-# The DEF and database are written before extraction, which drops the
-# router's patches.
+# Extraction and the final timing read the DEF in sessions of their own.
 write_def $final.def
 write_db $final.odb
 write_verilog $final.v
-
-# EXTRACTED TIMING
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $final.spef
-read_spef $final.spef
-source flow/report_scenes.tcl
-report_scenes final $scenes
