@@ -88,7 +88,8 @@ build/%/4_place.odb build/%/4_place.def: build/%/4_place.md5
 # The abstract and one timing model per corner, each corner in a session of
 # its own, from the constraints without their driving cells.
 VIEW_SOURCE := 8_final
-build/lane_partition/views.md5: build/lane_partition/$(VIEW_SOURCE).odb $(lane_partition_SDC) flow/views.tcl $(COMMON) FORCE
+build/lane_partition/views.md5: build/lane_partition/$(VIEW_SOURCE).odb build/lane_partition/$(VIEW_SOURCE).spef \
+	$(lane_partition_SDC) flow/views.tcl $(COMMON) FORCE
 	$(call stamp,lane_partition)
 
 view = export $(call stage_env,lane_partition) LIBS="$(LIBS_$(1))" SDC_FILE=$(VIEWS)/lane_partition.sdc \

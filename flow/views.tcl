@@ -29,14 +29,11 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
-# The router's extraction reaches the timer only once it is written and read
-# back as SPEF. Without that the routed partition's views carried no wire
-# delay, and its LCLK insertion read 159 ps against 204 ps with its wires.
+# A routed partition is timed on the final extraction, the one that sign-off
+# reads. Views timed on the router's own extraction read setup at the top up
+# to 5.5 ps worse and hold up to 3.6 ps better than flat timing does.
 if {$routed} {
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  set spef $::env(BUILD_DIR)/$::env(VIEW_SOURCE)_views.spef
-  write_spef $spef
-  read_spef $spef
+  read_spef $::env(BUILD_DIR)/$::env(VIEW_SOURCE).spef
 } else {
   estimate_parasitics -placement
 }
