@@ -178,11 +178,12 @@ write_netlist = rm -f $(NETLISTS)/$(1).*; \
 	fi; \
 	echo "$(1): $$(cat $(NETLISTS)/$(1).source 2>/dev/null || echo 'no netlist, see $(NETLISTS)/$(1).log')"
 
-# A level's files are written again when its layout, a sign-off run's
-# netlist or the script is newer, and after a failed attempt. The layout is
-# no prerequisite, so that no check starts the flow.
+# A level's files are written again when its layout, its final extraction,
+# a sign-off run's netlist or the script is newer, and after a failed
+# attempt. The layout is no prerequisite, so that no check starts the flow.
 netlist_current = [ -f $(NETLISTS)/$(1).source -a $(NETLISTS)/$(1).source -nt checks/netlist.tcl ] && \
 	[ -n "$(call final_db,$(1))" ] && [ $(NETLISTS)/$(1).source -nt "$(call final_db,$(1))" ] && \
+	[ ! -f $(basename $(call final_db,$(1))).spef -o $(NETLISTS)/$(1).source -nt $(basename $(call final_db,$(1))).spef ] && \
 	[ ! -f $(call signoff_out,$(1))/layout/final.v -o $(NETLISTS)/$(1).source -nt $(call signoff_out,$(1))/layout/final.v ]
 
 $(NETLISTS)/%.source: FORCE

@@ -14,8 +14,11 @@ set block [ord::get_db_block]
 write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $out/$level.v
 
 # PARASITICS
-# A routed database is extracted. A placed one can only be estimated, and
-# the flat timing says so.
+# A final layout takes the flow's final extraction beside it, which is the
+# one sign-off makes. The router's own extraction of the sixth top routing
+# read the paths into the partitions up to 38 ps slower, so it serves only
+# a routed database without that file. A placed one can only be estimated,
+# and the flat timing says so.
 set routed 0
 foreach net [$block getNets] {
   if {[$net getWire] != "NULL"} {
@@ -23,10 +26,15 @@ foreach net [$block getNets] {
     break
   }
 }
-if {$routed} {
+set final_spef [file rootname $database].spef
+file delete -force $out/$level.spef
+if {$routed && [file exists $final_spef] && [file mtime $final_spef] >= [file mtime $database]} {
+  file link -symbolic $out/$level.spef [file normalize $final_spef]
+  set parasitics "extracted ($final_spef)"
+} elseif {$routed} {
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   write_spef $out/$level.spef
-  set parasitics extracted
+  set parasitics "extracted by the router"
 } else {
   source $::env(PLATFORM_DIR)/setRC.tcl
   estimate_parasitics -placement -spef_file $out/$level.spef
