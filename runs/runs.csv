@@ -50,3 +50,4 @@ top-signoff-1,d2d_bist,sign-off (whole): SIGNOFF FAIL,-14.8,-28.6,-38.2,0,0,7635
 partition-signoff-4,lane_partition,sign-off (whole): SIGNOFF PASS,2.0,0,6.0,0,0,7697,76.6
 partition-signoff-5,lane_partition,sign-off (whole): SIGNOFF PASS,2.0,0,6.0,0,0,7697,76.6
 top-signoff-2,d2d_bist,sign-off (whole): SIGNOFF OPEN,-14.8,-28.6,-38.2,0,0,7635,67
+timer-compare,d2d_bist,final timing as sign-off times it (sixth routing; views from the final extraction),-13.6,-25.6,-39.3,,,,
