@@ -74,9 +74,10 @@ build/%/8_final.odb: build/%/8_final.md5
 # names them (setup, hold, or both in that order).
 ECO_LEVELS := d2d_bist
 # The extracted wires of the routed top read the sideband pointers in SHIFT
-# at SS about 55 ps worse for hold than global route's estimate did, so the
-# top repairs hold once more on them.
-ECO_REPAIRS ?= hold
+# at SS about 55 ps worse for hold than global route's estimate did, and the
+# shared logic's setup up to 13 ps worse, so the top repairs both once more
+# on them, setup first.
+ECO_REPAIRS ?= setup hold
 ECO_SETUP_MARGIN ?= 0
 ECO_HOLD_MARGIN ?= 5
 finish_source = $(if $(filter $(1),$(ECO_LEVELS)),8_eco,7_route)

@@ -18,20 +18,20 @@ d2d_bist,synth_cells,32077
 d2d_bist,timed_endpoints,91811
 d2d_bist,wire_length_um,620469
 lane_partition,bench_compared_bits_per_cycle,2048
-lane_partition,bench_cycles,19282
+lane_partition,bench_cycles,22061
 lane_partition,bench_generated_bits_per_cycle,2048
-lane_partition,bench_workload_end_ns,12176
-lane_partition,bench_workload_start_ns,1632
-lane_partition,cell_area_um2,7697.03
-lane_partition,core_area_um2,10052.5
-lane_partition,die_area_um2,10342.1
-lane_partition,excepted_endpoints,45712
-lane_partition,exceptions,18
-lane_partition,hold_slack_ns,0.006021
-lane_partition,max_delays_ns,1.94
+lane_partition,bench_workload_end_ns,14098
+lane_partition,bench_workload_start_ns,1733
+lane_partition,cell_area_um2,8017.29
+lane_partition,core_area_um2,9962.75
+lane_partition,die_area_um2,10251.4
+lane_partition,excepted_endpoints,46736
+lane_partition,exceptions,20
+lane_partition,hold_slack_ns,0.00742
+lane_partition,max_delays_ns,5.27333
 lane_partition,period_ns,0.666667
-lane_partition,power_mw,41.597
-lane_partition,setup_slack_ns,0.001966
-lane_partition,synth_cells,43045
+lane_partition,power_mw,45.5327
+lane_partition,setup_slack_ns,0.008203
+lane_partition,synth_cells,45450
 lane_partition,timed_endpoints,78349
-lane_partition,wire_length_um,244244
+lane_partition,wire_length_um,243217
