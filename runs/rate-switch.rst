@@ -66,3 +66,22 @@ The run does not compare the bit counts of the other 118 lanes, which
 keep changing while the patterns run. Its PLL clocks are ideal, and RCLK
 follows LCLK's rate at every moment, as if the partner die switched in the
 same cycle.
+
+Gate level
+----------
+
+The partition's sixth whole sign-off run (``runs/partition-signoff-6.rst``)
+ran the same bench on the top's RTL with each partition as its synthesized
+netlist and as its routed netlist, each from all ones and from three random
+start states, in its ``gatesim`` check: 24 of 24 items passed, among them
+all eight ``rate_switch`` runs. From the routed netlist, start state 1::
+
+    BENCH run rate_switch, period 0.6667 ns
+    BENCH NOTE HI to LO at LCLK cycle 2975, 72 records formed
+    BENCH NOTE LO to HI at LCLK cycle 3485, 168 records formed
+    BENCH NOTE 320 records in the logs against 320 formed, 0 failures so far
+    BENCH 3483 checks, 0 failures
+    BENCH PASS
+
+The top's own netlist is simulated the same way by the top's whole sign-off
+run.
