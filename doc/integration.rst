@@ -105,46 +105,35 @@ own transmit wires and setup, and must need no hold beyond its wire delay.
 The forwarded clock ports carry no data budget of their own. In SHIFT the
 PHY ports are timed against SHCLK like every other port.
 
-The layouts of this hand-off predate the forwarded clocks. They have no
-``phy_txclk_mN`` pins yet, and their constraints still time the PHY ports
-from the block's mean register clock, which leaves design review case C5
-open (see What is not signed off). The figures of the layout that first
-carries the forwarded clocks go into the following table, from its closing
-run. None is measured yet.
+On the hand-off layouts (commit ``597a3a5``, top DEF md5 ``f1d8169b``)
+flat timing across both levels (``make flat-timing``, run
+``top-phy-pins``) gives these slacks against the windows above, each corner
+in a session of its own. The ``phy_rx`` setup slack in LO is that of the
+loopback crossing's bound, which the same paths also meet.
 
-.. list-table:: PHY ports at the pins, measured (closing run)
+.. list-table:: PHY ports at the pins, worst slack against the window
    :header-rows: 1
 
-   * - figure
+   * - ports
      - SS, HI
      - FF, HI
      - SS, LO
      - FF, LO
-     - run
-   * - ``phy_tx`` change after ``phy_txclk_mN``, earliest to latest
-     - not measured
-     - not measured
-     - not measured
-     - not measured
-     -
-   * - ``phy_ctl`` change after ``phy_txclk_mN``, earliest to latest
-     - not measured
-     - not measured
-     - not measured
-     - not measured
-     -
-   * - ``phy_rx`` setup and hold slack against ``rclkN``
-     - not measured
-     - not measured
-     - not measured
-     - not measured
-     -
-   * - ``phy_txclk_mN`` insertion from ``tclk_hi`` or ``tclk_lo``
-     - not measured
-     - not measured
-     - not measured
-     - not measured
-     -
+   * - ``phy_tx``, setup and hold
+     - +39.2, +46.6 ps
+     - +126.5, +20.0 ps
+     - +145.9, +46.6 ps
+     - +233.2, +20.0 ps
+   * - ``phy_ctl``, setup and hold
+     - +130.9, +74.1 ps
+     - +223.7, +32.2 ps
+     - +287.5, +74.1 ps
+     - +380.4, +32.2 ps
+   * - ``phy_rx``, setup and hold
+     - +10.9, +52.9 ps
+     - +127.1, +19.4 ps
+     - +9.1, +52.9 ps
+     - +202.0, +19.4 ps
 
 Clocks
 ------
