@@ -1173,13 +1173,18 @@
       // TEST MODE
       // SHCLK drives every clock root and the resets are held off, so a receive reset or a reset
       // pin asserted in test mode leaves every receive side running and the registers as written.
-      // The mode is entered with SHCLK low, so that no root sees a short pulse.
+      // The mode is entered with SHCLK low and both PLL clocks stopped low, so that no root sees
+      // a short pulse: the test mux takes SHCLK at once, and a PLL clock that is high there would
+      // end LCLK's phase early.
       stop_generator_check();
       shclk_run = 1;
       sync_host();
+      pll_hold = 1;
       @(negedge shclk);
       #1.0;
       test_mode = 1;
+      #2.0;
+      pll_hold = 0;
       repeat (4)
         @(negedge shclk);
       for (int n = 0; n < 8; n++)

@@ -31,6 +31,7 @@ module d2d_bist_tb;
   logic [7:0] rclk = 0;
   logic       rate_lo = 0;
 
+  bit      pll_hold = 0;              // both PLL clocks stop low while set
   realtime hi_half;
   realtime lo_half = 0.5;
   realtime sb_half = 0.625;
@@ -38,12 +39,12 @@ module d2d_bist_tb;
   initial begin
     #0.001;
     hi_half = period_ns / 2.0;
-    forever #(hi_half) tclk_hi = ~tclk_hi;
+    forever #(hi_half) tclk_hi = pll_hold && !tclk_hi ? tclk_hi : ~tclk_hi;
   end
 
   initial begin
     #0.211;
-    forever #(lo_half) tclk_lo = ~tclk_lo;
+    forever #(lo_half) tclk_lo = pll_hold && !tclk_lo ? tclk_lo : ~tclk_lo;
   end
 
   initial begin
