@@ -77,3 +77,25 @@ setup slack carries.
      - +0.7 ps
      - -11.8 ps
      - -0.3 ps
+   * - 9
+     - ECO pads the short ends; views and final timing from sign-off's
+       extraction, ECO setup repair (layouts of ``597a3a5``)
+     - +3.4 ps
+     - -15.8 ps
+     - +6.3 ps
+
+Run 9's figures come from the flow's final timing, which since the merge
+of the final timing extracts and times each mode and corner as sign-off
+does. Its ECO padded six of the pointers' synchronizers with SLVT BUFx2
+cells; the other four had 4 to 7 ps of setup left under their Gray bound
+and kept misses of up to 19.9 ps on the router's extraction (-15.8 ps on
+sign-off's). Flat timing on run 9 meets every group in every mode at SS
+and FF, the PHY ports included, and ``make check-sram-clocks`` puts every
+SRAM within 12.9 ps of its registers.
+
+Four different attempts at the sideband pointers' SHIFT hold have missed.
+The SBCLK test root's delay chain of LVT BUFx2 cells changes more between
+SS and FF than the LCLK trunk does, so the two roots cannot meet at both
+corners, and the pointers' Gray bound in HI leaves too little setup for a
+pad. An SLVT chain after the sideband's test mux, or a wider Gray bound
+where the capturing tree's skew allows it, is what is left to try.
