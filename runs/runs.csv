@@ -56,3 +56,4 @@ partition-phy-pins,lane_partition,final (flow),8.1,0,8.1,0,0,7788.5,77.0
 timer-compare,d2d_bist,final timing as sign-off times it (sixth routing; views from the final extraction),-13.6,-25.6,-39.3,,,,
 partition-signoff-6,lane_partition,sign-off (whole): SIGNOFF PASS,8.2,0,7.4,0,0,8017,80.9
 top-phy-pins-9,d2d_bist,final (flow; sign-off's extraction and timing),3.4,0,-15.8,0,0,8199,67.3
+top-signoff-3,d2d_bist,sign-off (whole): SIGNOFF FAIL,3.4,0,-15.8,0,0,7819,67.3

@@ -1,22 +1,22 @@
 name,figure,value
 d2d_bist,bench_compared_bits_per_cycle,2048
-d2d_bist,bench_cycles,19282
+d2d_bist,bench_cycles,22061
 d2d_bist,bench_generated_bits_per_cycle,2048
-d2d_bist,bench_workload_end_ns,12176
-d2d_bist,bench_workload_start_ns,1632
-d2d_bist,cell_area_um2,7635.02
-d2d_bist,core_area_um2,176478
-d2d_bist,die_area_um2,178293
+d2d_bist,bench_workload_end_ns,14098
+d2d_bist,bench_workload_start_ns,1733
+d2d_bist,cell_area_um2,7818.96
+d2d_bist,core_area_um2,175705
+d2d_bist,die_area_um2,177519
 d2d_bist,excepted_endpoints,17534
 d2d_bist,exceptions,26
-d2d_bist,hold_slack_ns,-0.038226
+d2d_bist,hold_slack_ns,-0.015768
 d2d_bist,max_delays_ns,7.89
 d2d_bist,period_ns,0.666667
-d2d_bist,power_mw,658.156
-d2d_bist,setup_slack_ns,-0.01479
-d2d_bist,synth_cells,32077
-d2d_bist,timed_endpoints,91811
-d2d_bist,wire_length_um,620469
+d2d_bist,power_mw,691.553
+d2d_bist,setup_slack_ns,0.003412
+d2d_bist,synth_cells,33503
+d2d_bist,timed_endpoints,96683
+d2d_bist,wire_length_um,613160
 lane_partition,bench_compared_bits_per_cycle,2048
 lane_partition,bench_cycles,22061
 lane_partition,bench_generated_bits_per_cycle,2048

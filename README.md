@@ -6,8 +6,6 @@ or 16 GT/s (1.0 GHz), and changes rate without a reset. The host reaches it thro
 sideband stream. It is built in ASAP7 in two levels: `lane_partition`, hardened once and placed eight times, and the
 top `d2d_bist` with the eight partitions and 24 SRAMs.
 
-![lane partition, routed](doc/images/lane_partition.png)
-
 ![top, routed: the eight partitions along the south edge, the SRAM columns above them and the shared logic in the north band](doc/images/d2d_bist.png)
 
 The specification is in `doc/` (reStructuredText): the plan with floorplan and clocking (`doc/plan.rst`), the ports,
@@ -17,52 +15,57 @@ of runs in `runs/runs.csv`.
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at `af974ab` (`runs/rtl-freeze.rst`, with each level's measured
-area and outline). Figures below come from the layouts that commit `ce622d4` builds, unless a row names another run:
-a clean clone rebuilds both levels byte-identical (final DEF md5 `f53e67d5` and `f45855de`, GDS md5 `bd839e05` and
-`fbd9210b`), and its `.ci/run` passes all five steps in about 45 minutes.
+The design is **not signed off**. The figures below come from the layouts of commit `597a3a5` (partition final DEF
+md5 `a4f247c2`, GDS `9dd1b6b3`; top DEF `f1d8169b`, GDS `a294e978`), which time the PHY ports at their pins (design
+review C5), unless a row names another run. The RTL freeze is `af974ab` (`runs/rtl-freeze.rst`); the PHY ports, the
+receive delay cells and the broadcast stages came after it for review case C5 and the far-partition setup misses.
 
-- `lane_partition` gives **SIGNOFF PASS** with the current bench and GDS (`runs/partition-signoff-5.rst`, 27 checks).
-- `d2d_bist` gives **SIGNOFF OPEN** in its second whole sign-off run (`runs/top-signoff-2.rst`): 27 checks pass, and
-  what fails is all on the pending list: setup at SS in HI on two timestamp bits into `u_module7` (-14.8 ps), hold in
-  SHIFT on the `phy_rx` inputs (-38.2 ps at FF) and six sideband pointers, and the `phy_rx` input delays as the sdc
-  check reads them (a `tool:` row). Every miss stands in `signoff/pending` with its figure and cause; the first run
-  (`runs/top-signoff-1.rst`) also failed levels and record, from its checkout.
+- `lane_partition` gives **SIGNOFF PASS** in HI, LO and SHIFT (`runs/partition-signoff-6.rst`, 27 checks, figures
+  recorded).
+- `d2d_bist` gives **SIGNOFF FAIL** in its third whole run (`runs/top-signoff-3.rst`), because two checks finished
+  before their pending rows were written; what fails now stands in `signoff/pending`, each with its figure and cause: hold in SHIFT at SS on four sideband FIFO pointers (-15.8 ps), one
+  gate-level run of the routed top from a random start state, and the mutant check, which stops before its first
+  mutant because one reset run from a random start fails on the RTL as the mutant flow reads it.
+- `make signoff` from a clean checkout was not run in this state; both whole runs read the build folder that
+  `make final views` made from the committed files.
 
-| target | limit | measured | run (commit) |
+| target | limit | measured | run |
 |---|---|---|---|
-| throughput | 2,048 bits per cycle each way | 2,048 generated, 2,048 compared | bench `workload` (ef12845) |
-| bench | every run passes | 12 of 12 runs, on the RTL and (gatesim) on both netlists of each level | `top-signoff-1`, `partition-signoff-4` |
-| coverage | sign-off's coverage check | top 98.2% lines, 95.6% branches; partition 100% and 97.1%; in `make test` and CI from RTL freeze | `top-signoff-1`, `partition-signoff-4` |
-| mutants | 85% of 30, 70% of 20 in control | top 29 of 30 and 20 of 20; partition 29 of 30 and 15 of 20 | `top-signoff-1`, `partition-signoff-4` |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS; setup +2.0 ps, hold +6.0 ps | `partition-signoff-4` |
-| top setup, every mode and corner | slack at least 0 | -14.8 ps at SS in HI (`ts_gray[38]` into `u_module7`, 2 ends); +2.3 ps on the fifth routing | `top-signoff-1`, `runs/top-route-2.rst` |
-| top hold, every mode and corner | slack at least 0 | met in HI and LO; SHIFT misses on `phy_rx` (-15.5 ps SS, -30.6 ps TT, -38.2 ps FF) and six sideband pointers (-3.3 ps FF) | `top-signoff-1` |
-| LCLK insertion | at most 650 ps | 590.5 ps from `tclk_lo` (top, extracted); partition's own 266.2 ps | `make check-clocks` on the sixth routing |
-| RCLK insertion | at most 380 ps | 255.2 ps from `rclk0` | `make check-clocks` |
-| skew | 60 ps in a partition, 120 ps for LCLK | 54.8 ps (LCLK), 49.7 ps (RCLK) in the partition; 112.2 ps across the block | `make check-clocks` |
-| SRAM clock against its registers | within 15 ps | +14.2 ps at SS, -14.6 ps at TT, -14.5 ps at FF, all at `u_log_sram6`, after the ECO stage (-23.4 ps before) | `make check-clocks`, `make check-sram-clocks` (`runs/top-eco-1.rst`) |
-| utilization | partition 72%, top 66% (start) | 72% and 66% at the floorplan; 76.6% partition after routing | `runs/rtl-freeze.rst` |
-| SLVT share | at most 28% | 6.6% partition, 14.3% top | `make check-cells` |
-| static IR drop | 1% partition, 2% top | both pass sign-off's ir check; top 1.07% VDD, 1.16% VSS | `partition-signoff-4`, `top-signoff-1` |
-| router DRC and sign-off drc | none | 0 router markers; sign-off's drc and lvs pass at both levels | `partition-signoff-4`, `top-signoff-1` |
-| power | no limit; SRAMs taken at 6 and 9 mW for IR drop | 658.2 mW at TT in HI on the workload: the top's own 325.4 mW and eight partitions at 41.6 mW | `top-signoff-2`, `partition-signoff-5` |
-| cells | about 36,000 per partition, 28,000 top | 43,045 synthesized per partition; 32,077 top cells at synthesis, 54,310 routed | `runs/rtl-freeze.rst`, `make check-cells` |
-| flat timing across the levels | met at SS and FF in every mode | misses: register bus (-19.9 ps) and timestamp (-14.6 ps) into `u_module7` at SS in HI; `phy_rx` hold in SHIFT (-23.8 ps FF) | `make flat-timing` |
-| clock-switch select, gating setup and hold | met in HI and LO at SS and FF | met (+458.9 ps setup, +60.0 ps hold at FF) | `make check-switch` |
-| scan shift through every chain | every chain shifts | 8 top chains and 4 per partition | `make scan-shift` |
-| PHY ports against the pin clock | review case C5 | open: `phy_tx` settles 694 to 701 ps after the pin edge at SS | `make check-phy-pins` |
+| throughput | 2,048 bits per cycle each way | 2,048 generated, 2,048 compared | bench `workload`, `top-signoff-3` |
+| bench | every run passes | 26 of 26 runs on the RTL at both levels | `top-signoff-3`, `partition-signoff-6` |
+| gate level | every run passes on both netlists | partition 24 of 24; top 23 of 24 (reset from random start 3 on the routed netlist) | `partition-signoff-6`, `top-signoff-3` |
+| rate switch HI to LO to HI | no record lost, counts as the model | 320 of 320 records, every lane's counts match, on the RTL and both partition netlists | `runs/rate-switch.rst` |
+| coverage | sign-off's coverage check | partition 100% lines, 98.0% branches; top 100% and 98.8% | `partition-signoff-6`, `top-signoff-3` |
+| mutants | 85% of 30, 70% of 20 in control | partition 28 of 30 and 18 of 20; top not scored (see above) | `partition-signoff-6` |
+| setup, every mode and corner | slack at least 0 | partition +8.2 ps; top +3.4 ps | `partition-signoff-6`, `top-signoff-3` |
+| hold, every mode and corner | slack at least 0 | partition +7.4 ps; top met in HI and LO, -15.8 ps in SHIFT at SS on four sideband pointers | `partition-signoff-6`, `top-signoff-3` |
+| PHY ports at the pins (review C5) | `phy_tx` 35%, `phy_ctl` 50%, `phy_rx` 40% of the period, against the pin clocks | met: `phy_tx` +39.2 ps setup at SS, +20.0 ps hold at FF; `phy_rx` +10.9 ps and +19.4 ps | `make flat-timing`, `top-phy-pins` |
+| flat timing across the levels | met at SS and FF in every mode | met in every group, mode and corner | `make flat-timing` |
+| LCLK insertion | at most 650 ps | 574.8 ps from `tclk_hi` (top); the partition's own 247.2 ps | `make check-clocks` |
+| RCLK insertion | at most 380 ps | 254.0 ps from `rclk7` | `make check-clocks` |
+| skew | 60 ps in a partition, 120 ps for LCLK | 46.3 ps (LCLK), 49.2 ps (RCLK) in the partition; 105.2 ps across the block | `make check-clocks` |
+| SRAM clock against its registers | within 15 ps | at most 11.1 ps at SS, 11.7 ps at TT, 12.9 ps at FF | `make check-sram-clocks` |
+| outline | partition at most 10,350 um2, top at most 178,300 um2 | partition 10,251 um2 (84.00 x 122.04 um); top 177,519 um2 | sign-off `goals` |
+| utilization | partition 72%, top 66% at the start | 72% and 66% at the floorplan; partition 80.9% after routing, with the receive delay cells (pending) | `make check-floorplan` |
+| SLVT share | at most 28% | 17.5% partition, 10.5% top | `make check-cells` |
+| static IR drop | 1% partition, 2% top | partition 0.55%; top 1.60% VDD, 1.66% VSS | `partition-signoff-6`, `top-signoff-3` |
+| router DRC, sign-off drc and lvs | none | 0 router markers; drc and lvs pass at both levels | `partition-signoff-6`, `top-signoff-3` |
+| cells | about 36,000 per partition, 28,000 top | 45,450 synthesized per partition (3,328 of them receive delay cells); 57,767 top cells after routing | `partition-signoff-6`, `make check-cells` |
+| power | no limit; SRAMs taken at 6 and 9 mW for IR drop | 691.6 mW at TT in HI on the workload, eight partitions at 45.5 mW included | `partition-signoff-6` |
+| clock-switch select, gating setup and hold | met in HI and LO at SS and FF | met: setup +467.0 ps, hold +53.7 ps at FF | `make check-switch` |
+| scan shift through every chain | every chain shifts | 40 chains (8 top, 32 through the partitions) | `make scan-shift` |
+| flow timer against sign-off | within a few ps | equal at both levels on the same layout, since the final report extracts and times as sign-off does | `runs/timer-compare.rst` |
 
 ## Use
 
     make test        # unit benches, four-state reset simulation, sign-off lock, design, bench, coverage and mutant checks
     make place       # synthesis, floorplan, power grid and placement of both levels
     make final       # clock trees, routing, the top's ECO stage, fill, extraction and GDS of both levels
-    make eco         # the top's ECO stage alone; ECO_REPAIRS="setup hold" adds repairs on the routed top
+    make eco         # the top's ECO stage alone: SRAM clock leaves and hold repair on the routed top (ECO_REPAIRS)
     make views       # the partition's LEF and Liberty at SS, TT and FF
-    make handoff     # each level's GDS, netlist, SPEF and SDC, and the partition's views, in build/handoff
+    make handoff     # each level's GDS, LEF, netlists, SPEF, SDC by mode, Liberty at SS, TT and FF, and a manifest
     make check-flow check-floorplan equivalence check-clocks check-sram-clocks check-cells xcheck flat-timing \
-         check-switch check-phy-pins scan-shift
+         check-switch check-views scan-shift
     make signoff     # a clean rebuild to GDS, a whole sign-off run of each level, then every project check
 
 `make test` is the test command. CI (`.ci/run`) runs it, then the flow at full size as far as it goes, the flow check, the
