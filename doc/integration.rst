@@ -418,9 +418,8 @@ What is not signed off
 ----------------------
 
 The design is not signed off. ``lane_partition`` gives SIGNOFF PASS
-(``partition-signoff-5``), and ``d2d_bist`` gives SIGNOFF OPEN
-(``top-signoff-2``) with every failure on the pending list. The hand-off is
-made from these best routed layouts.
+(``partition-signoff-6``), and ``d2d_bist`` gives SIGNOFF FAIL in
+``top-signoff-3``, with each miss now in the pending list.
 
 .. list-table::
    :header-rows: 1
@@ -429,45 +428,34 @@ made from these best routed layouts.
      - figure
      - reason
      - run
-   * - setup at SS in HI
-     - -14.8 ps, ``ts_gray[38]`` into ``u_module7``
-     - the top's long wire to the east end, which the partition's model
-       reads about 20 ps better than flat timing, so the top's repair saw
-       it met. No ECO is written yet.
-     - ``top-signoff-2``
-   * - hold in SHIFT
-     - -15.5 ps at SS, -30.6 ps at TT and -38.2 ps at FF on ``phy_rx``,
-       and -3.3 ps at FF on six sideband pointers
-     - the receive registers take SHCLK through the partition's receive
-       select about 40 ps after the top's mean, and the port nets are kept
-       as placed so that HI meets setup
-     - ``top-signoff-2``
-   * - ``phy_rx`` input delays in sign-off's sdc check
-     - 224 ps minimum at SS
-     - a fault of the sign-off helper, which cannot see the partitions'
-       receive registers. Flat timing stands in.
-     - ``top-signoff-2``
-   * - flat timing across the levels
-     - register bus -19.9 ps and timestamp -14.6 ps into ``u_module7`` at
-       SS in HI, ``phy_rx`` hold in SHIFT -23.8 ps at FF
-     - the same causes as the sign-off misses
-     - ``make flat-timing``, sixth top routing
-   * - PHY ports against the pin clocks (design review C5)
-     - ``phy_tx`` settles 694 to 701 ps after the PLL clock's pin edge at
-       SS, against 233.3 ps. ``phy_rx`` misses hold by 163.1 ps at SS and
-       120.7 ps at FF against the ``rclkN`` edge.
-     - these layouts time the PHY ports from the mean register clock. The
-       forwarded clocks of the section above replace that.
-     - ``make check-phy-pins``, sixth top routing
-   * - SRAM clock against its registers
-     - 23.4 ps early at ``u_log_sram6``, against 15 ps
-     - routing moved the registers' arrivals after the leaf buffers were
-       sized on placement estimates
-     - ``make check-clocks``, sixth top routing
+   * - hold in SHIFT at SS
+     - -15.8 ps on four sideband FIFO pointers into their synchronizers
+     - SBCLK's test root and the pointers' LCLK registers cannot meet at
+       both SS and FF, and the pointers' Gray bound in HI leaves too little
+       setup for a delay cell
+     - ``top-signoff-3``
+   * - gate-level run of the routed top
+     - ``reset_lrst`` from random start state 3: a response word 55 ns into
+       power-on with ``lrst_n`` alone
+     - not found; the RTL and the synthesized netlist pass
+     - ``top-signoff-3``
+   * - mutants at the top
+     - no score
+     - ``reset_rx`` from random start state 11 fails on the RTL as the
+       mutant flow reads it, so the draw stops before its first mutant
+     - ``top-signoff-3``
+   * - partition utilization after routing
+     - 80.9%, against the 70 to 78% held around the 72% start
+     - the receive delay cells came after the outline was frozen, and the
+       outline keeps its size to meet its goal
+     - ``make check-floorplan``
    * - SRAM timing and power
      - estimates
      - the kit gives the SRAMs a typical Liberty view only and no layout
      -
 
-The timing models are written in HI only. LO and SHIFT, and the forwarded
-clocks, are not modelled in this hand-off.
+The timing models are written in HI only; LO and SHIFT are not modelled.
+The hand-off files of ``runs/handoff-1.rst`` were made from the layouts of
+the first pass, before the forwarded clocks, and were not made again from
+the layouts of ``597a3a5``; the clock and scan figures above are from
+those older layouts where a row does not name a later run.
