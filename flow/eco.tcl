@@ -52,18 +52,11 @@ proc changed_cells {before after} {
   return $changed
 }
 
-# ROUNDS
-# A round edits the routed design, places the changed cells, routes their
-# nets again and extracts. The level's edits run in every round and return
-# how many cells they changed; the repairs of ECO_REPAIRS run in the first
-# round only. Rounds end when a round changes nothing.
 # Ends whose hold slack over every scene is under the margin, with that
 # slack.
 proc short_hold_ends {} {
-  sta::with_output_to_variable text {
-    report_checks -path_delay min -scenes $::scenes -format end -group_path_count 1000 -endpoint_path_count 1 \
-      -slack_max $::env(ECO_HOLD_MARGIN)
-  }
+  set text [checks_text -path_delay min -scenes $::scenes -format end -group_path_count 1000 -endpoint_path_count 1 \
+    -slack_max $::env(ECO_HOLD_MARGIN)]
   set ends [dict create]
   foreach {line pin slack} [regexp -all -inline -line {^(\S+) \(\S+\)\s+-?[0-9.]+\s+-?[0-9.]+\s+(-?[0-9.]+) \((?:VIOLATED|MET)\)$} $text] {
     if {![dict exists $ends $pin] || $slack < [dict get $ends $pin]} {
@@ -74,9 +67,7 @@ proc short_hold_ends {} {
 }
 
 proc setup_slack {pin} {
-  sta::with_output_to_variable text {
-    report_checks -path_delay max -to [get_pins $pin] -scenes $::scenes -format end
-  }
+  set text [checks_text -path_delay max -to [get_pins $pin] -scenes $::scenes -format end]
   set worst ""
   foreach {line slack} [regexp -all -inline -line {(-?[0-9.]+) \((?:VIOLATED|MET)\)$} $text] {
     set worst [expr {$worst == "" ? $slack : min($worst, $slack)}]
@@ -112,6 +103,11 @@ proc pad_hold_ends {round} {
   return $padded
 }
 
+# ROUNDS
+# A round edits the routed design, places the changed cells, routes their
+# nets again and extracts. The level's edits run in every round and return
+# how many cells they changed; the repairs of ECO_REPAIRS run in the first
+# round only. Rounds end when a round changes nothing.
 set level_edits flow/$::env(LEVEL)/eco.tcl
 if {[file exists $level_edits]} {
   source $level_edits
@@ -163,8 +159,9 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   # Where hold repair leaves an end short on the extracted wires, each
   # later round puts one delay cell ahead of it, if its setup slack can
   # carry one at SS.
+  set pads 0
   if {$round > 1 && "hold" in $repairs} {
-    incr edits [pad_hold_ends $round]
+    set pads [pad_hold_ends $round]
   }
 
   set changed [changed_cells $before [cell_states]]
@@ -219,7 +216,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   }
   global_route -end_incremental
   detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
-  puts "eco: round $round changed [llength $changed] cells ($edits by the level's edits) and routed $rerouted nets again"
+  puts "eco: round $round changed [llength $changed] cells ($edits by the level's edits, $pads hold pads) and routed $rerouted nets again"
   incr routed_cells [llength $changed]
   incr routed_nets $rerouted
   extract_timing

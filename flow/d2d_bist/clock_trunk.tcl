@@ -278,35 +278,27 @@ proc shift_mean {pins scene} {
   return [expr {$total / [llength $pins]}]
 }
 
-proc every_nth {pins count} {
-  set step [expr {max(1, [llength $pins] / $count)}]
-  set picked {}
-  for {set i 0} {$i < [llength $pins]} {incr i $step} {
-    lappend picked [lindex $pins $i]
+# The clock pins of the sideband crossings' registers below the given nets
+proc crossing_sinks {nets} {
+  set pins {}
+  foreach net $nets {
+    foreach pin [tree_sinks $net] {
+      if {[regexp $::sideband_crossing [get_full_name $pin]]} {
+        lappend pins $pin
+      }
+    }
   }
-  return $picked
+  return $pins
 }
 
 proc balance_shift_clocks {} {
   set block [ord::get_db_block]
-  set lclk_pins {}
-  dict for {tap_x net} $::column_nets {
-    foreach pin [tree_sinks $net] {
-      if {[regexp $::sideband_crossing [get_full_name $pin]]} {
-        lappend lclk_pins $pin
-      }
-    }
-  }
+  set lclk_pins [crossing_sinks [dict values $::column_nets]]
   if {[llength $lclk_pins] == 0} {
     error "shift balance: no LCLK register of the sideband FIFOs on the column trees"
   }
   set mux_net [[[$block findInst u_test_mux_sbclk.u_mux.u_mux] findITerm Y] getNet]
-  set sbclk_pins {}
-  foreach pin [tree_sinks $mux_net] {
-    if {[regexp $::sideband_crossing [get_full_name $pin]]} {
-      lappend sbclk_pins $pin
-    }
-  }
+  set sbclk_pins [crossing_sinks [list $mux_net]]
   if {[llength $sbclk_pins] == 0} {
     error "shift balance: no SBCLK register of the sideband FIFOs' pointers"
   }
