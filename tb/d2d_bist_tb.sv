@@ -100,14 +100,17 @@ module d2d_bist_tb;
   // where lrst_n and sbrst_n meet in a gate ahead of an asynchronous reset,
   // the gate's output kept its first value and the sideband side never left
   // reset. The control inputs therefore reach the block through copies that
-  // a module process refreshes every 25 ps.
+  // a module process refreshes every 25 ps. The reset copies start high and
+  // fall 1 ps in, because a simulated asynchronous reset acts on its edge,
+  // where the flip-flop it stands for is held by the level from power-on.
   logic rate_lo_pin = 0;
-  logic lrst_n_pin = 0;
-  logic sbrst_n_pin = 0;
+  logic lrst_n_pin = 1;
+  logic sbrst_n_pin = 1;
   logic test_mode_pin = 0;
   logic scan_en_pin = 0;
 
-  initial
+  initial begin
+    #0.001;
     forever begin
       rate_lo_pin = rate_lo;
       lrst_n_pin = lrst_n;
@@ -116,6 +119,7 @@ module d2d_bist_tb;
       scan_en_pin = scan_en;
       #0.025;
     end
+  end
 
   d2d_bist dut (
     .tclk_hi          (tclk_hi),

@@ -241,13 +241,10 @@ module d2d_bist (
     .rst_n     (sbclk_rst_sync_n)
   );
 
-  reset_fanout #(
-    .COPIES (1)
-  ) u_reset_fanout_sbclk (
-    .clk       (sbclk_root),
-    .rst_n     (sbclk_rst_sync_n),
-    .rst_n_out (sbclk_rst_n)
-  );
+  // The SBCLK sides take the synchronizer's output without a register stage,
+  // so that sb_in_ready and sb_out_valid fall as soon as either reset does,
+  // from any power-on state.
+  assign sbclk_rst_n = sbclk_rst_sync_n;
 
   assign core_rst_n = lclk_rst_n[8];
 
