@@ -198,9 +198,11 @@ set_false_path -hold -from $async_inputs
 # CROSSINGS
 if {$mode ne "SHIFT"} {
   # Held data and level synchronizers are bounded by one HI period. Gray
-  # pointers are bounded by half the HI period less the 120 ps skew of the
-  # capturing tree, so that no synchronizer can take two steps at once.
-  set gray_bound [expr {$hi_period / 2 - 120}]
+  # pointers step at most once a launch cycle, so a bound of one HI period
+  # less the 120 ps skew of the launching tree and of the capturing tree
+  # keeps a synchronizer from taking two steps at once. Half the period left
+  # no room for the hold delay that the pointers need in SHIFT.
+  set gray_bound [expr {$hi_period - 2 * 120}]
 
   # TCLK_HI and TCLK_LO
   # Each branch of lclk_switch synchronizes the other branch's enable.

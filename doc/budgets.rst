@@ -154,12 +154,21 @@ by the same pair of commands from its port.
 * Held data, level synchronizers, handshakes and reset synchronizer inputs
   are bounded by one HI period (666.667 ps). The data stay still for at
   least the two capture cycles of the synchronizer that announces them.
-* A Gray bus changes one bit per launch cycle. If every bit reaches its first
-  stage within half the HI period less the skew between the capture flops,
-  one capture edge sees at most one step in flight, so the synchronized value
-  is always a neighbour of the true one. The skew limit is 60 ps inside a
-  partition and 120 ps for LCLK across the block. We take 120 ps for both of
-  the top's trees, since SBCLK has no limit of its own.
+* A Gray bus changes one bit per launch cycle, so two steps are at least one
+  launch period apart (666.7 ps in HI, the shortest). A capture sees the
+  later step on one bit without the earlier step on another only if the
+  earlier bit's path is longer than the later bit's by more than that
+  period less the skews between the launch flops and between the capture
+  flops. A bound B on every bit's delay therefore keeps one step in flight
+  at a time when B is below the period less both skews, and the synchronized
+  value is then always a neighbour of the true one. The skew limit is 60 ps
+  inside a partition and 120 ps for LCLK across the block. We take 120 ps
+  for both of the top's trees, since SBCLK has no limit of its own, which
+  gives the sideband pointers 666.7 - 2 x 120 = 426.7 ps. The partition
+  keeps the tighter 333.3 - 60 = 273.3 ps of the first plan, which its
+  paths meet. At the top, the half-period bound of that plan (213.3 ps)
+  left the sideband pointers too little setup for the delay cells that
+  their hold in SHIFT needs (runs/top-phy-pins.rst).
 * ``rate_lo``, ``lrst_n`` and ``sbrst_n`` have no input delay and are bounded
   by one HI period from the port.
 
@@ -177,7 +186,7 @@ by the same pair of commands from its port.
      - 273.3 ps
    * - sideband FIFO pointers, both ways
      - top
-     - 333.3 - 120 = 213.3 ps
+     - 666.7 - 2 x 120 = 426.7 ps
    * - LCLK and the receive root, both ways
      - partition
      - 666.7 ps

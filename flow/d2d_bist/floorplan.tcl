@@ -57,7 +57,10 @@ set core_margin_y 1.080
 set strip_height [expr {8 * $row_height}]
 set macro_halo 1.080
 set channel 6.0
-set trunk_gap 4.320
+# The gap carries every top-facing net along the partitions' pins. At 4.32 um
+# it was the die's tightest routing (110% at the pins), and the register bus
+# and the read-back words went round it, up to four times their distance.
+set trunk_gap 8.640
 set row_west 1.104
 
 set row_width [expr {8 * $partition_width + 7 * $channel}]
