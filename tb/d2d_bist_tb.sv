@@ -511,8 +511,12 @@ module d2d_bist_tb;
     end
   end
 
+  // A call from the PLL clock that is not selected returns at once. Restarting the settling count
+  // there would keep the edge count from ever being judged.
   task automatic check_txclk(input bit from_lo);
-    if (switching || from_lo != rate_lo || !lrst_n_pin || test_mode_pin) begin
+    if (from_lo != rate_lo)
+      return;
+    if (switching || !lrst_n_pin || test_mode_pin) begin
       txclk_settled = 0;
       return;
     end
