@@ -1944,6 +1944,15 @@
       read_reg(top_address(REG_SWEEP_START), entry);
       read_reg(top_address(REG_SWEEP_RANGE), entry);
       read_reg(top_address(REG_SWEEP_TIMING), entry);
+
+      // every module sees the high register bits: with one set, USER_WORD's address is a bad one
+      for (int n = 0; n < 8; n++) begin
+        for (int b = 5; b < 8; b++) begin
+          write(lane_address(n, REG_USER_WORD | 8'(1 << b)), 32'h0000_5A5A, STATUS_BAD_ADDRESS);
+          read_reg(lane_address(n, REG_USER_WORD | 8'(1 << b)), entry, STATUS_BAD_ADDRESS);
+        end
+        read_reg(lane_address(n, REG_USER_WORD), entry);
+      end
       sync_host();
 
       // unknown opcodes get an error packet
