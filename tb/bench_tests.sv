@@ -4,10 +4,28 @@
     // lie exactly as far apart as the two timestamp reads.
     localparam realtime ALIGN_NS = 1665.0;
 
-    task align_clocks();
+    task align_clocks(input realtime grid = ALIGN_NS);
       realtime now;
       now = $realtime;
-      #(ALIGN_NS - (now - ALIGN_NS * $floor(now / ALIGN_NS)));
+      #(grid - (now - grid * $floor(now / grid)));
+    endtask
+
+    // Timestamp read on the same phase of LCLK at HI and of SBCLK (416.25 ns holds a whole number
+    // of both periods). The read's own latency is then the same in every epoch, where unaligned
+    // reads vary by a cycle now and then.
+    localparam realtime SIDEBAND_ALIGN_NS = 416.25;
+
+    longint aligned_offset [int];
+
+    task align_offset();
+      request_entry low;
+      request_entry high;
+      sync_host();
+      align_clocks(SIDEBAND_ALIGN_NS);
+      read_reg(top_address(REG_TS_LO), low);
+      read_reg(top_address(REG_TS_HI), high);
+      wait_answer(high);
+      aligned_offset[epoch] = longint'({high.answer[1][7:0], low.answer[1]}) - low.taken_lclk;
     endtask
 
     task bits_pass(output longint bits [8][16], output longint stamp);
@@ -1589,18 +1607,38 @@
     // At one rate the lag is fixed by the clock phases, so stamp minus formed count is one value
     // within the specification's range of four, whatever the deskew. A spread of one cycle is
     // allowed for the synchronizer, and a low stamp bit that depends on a high one shows as two.
-    task lag_spread(input int n);
-      longint lowest;
-      longint highest;
+    task lag_range(input int n, input int from_epoch, output longint lowest, output longint highest);
+      longint offset;
+      offset = aligned_offset.exists(from_epoch) ? aligned_offset[from_epoch] : 0;
       lowest = 64'sd1 <<< 60;
       highest = -(64'sd1 <<< 60);
       for (int k = logs[n].first; k < receive[n].logged.size(); k++) begin
         longint lag;
-        lag = receive[n].logged[k].stamp - receive[n].logged[k].lclk_formed;
+        if (from_epoch >= 0 && receive[n].logged[k].epoch != from_epoch)
+          continue;
+        lag = receive[n].logged[k].stamp - receive[n].logged[k].lclk_formed - offset;
         lowest = (lag < lowest) ? lag : lowest;
         highest = (lag > highest) ? lag : highest;
       end
+    endtask
+
+    task lag_spread(input int n, input int from_epoch = -1);
+      longint lowest;
+      longint highest;
+      lag_range(n, from_epoch, lowest, highest);
       expect_range(highest - lowest, 0, 1, $sformatf("module %0d spread of stamp lag", n));
+    endtask
+
+    // The stamp is the count brought across the crossing, so a load moves it by exactly as much as
+    // it moves the count. Each epoch's lag is taken against a timestamp read made on the same phase
+    // of every clock, which moves with the count alone.
+    task lag_across_load(input int n, input int unloaded, input int loaded);
+      longint lowest [2];
+      longint highest [2];
+      lag_range(n, unloaded, lowest[0], highest[0]);
+      lag_range(n, loaded, lowest[1], highest[1]);
+      expect_equal(lowest[1], lowest[0], $sformatf("module %0d least stamp lag after a load", n));
+      expect_equal(highest[1], highest[0], $sformatf("module %0d greatest stamp lag after a load", n));
     endtask
 
     // ROTATED LANE SETTINGS
@@ -1727,6 +1765,8 @@
     task test_latency();
       int          deskew [16];
       int          skewed [16];
+      int          from_reset;
+      int          loaded;
       for (int lane = 0; lane < 16; lane++) begin
         deskew[lane] = lane % 8;
         skewed[lane] = (lane + 4) % 8;
@@ -1736,23 +1776,33 @@
       rotate_settings();
       power_on();
 
-      // stamps above 2^32, with both values of every low bit
-      write(top_address(REG_TS_LOAD_LO), 32'h0F0F_0000);
-      write(top_address(REG_TS_LOAD_HI), 32'h0000_005B);
-      sync_host();
-      new_epoch();
-      wait_lclk(20);
-      calibrate(6);
+      // stamps of the count from reset
       remote_loopback(8'hFF, 1);
       bring_up(0, mixed, deskew);
       bring_up(7, prbs31_all, skewed);
       bring_up_rotated();
       clear_log(8'hFF);
+      from_reset = epoch;
       wait_lclk(30);
+      for (int n = 0; n < 8; n++)
+        sprinkle(n, 10, 12, 7, 3);
+      calibrate(3);
+      align_offset();
+      settle_records();
+
+      // stamps above 2^32, with both values of every low bit
+      write(top_address(REG_TS_LOAD_LO), 32'h0F0F_0000);
+      write(top_address(REG_TS_LOAD_HI), 32'h0000_005B);
+      sync_host();
+      new_epoch();
+      loaded = epoch;
+      wait_lclk(20);
+      calibrate(6);
       sprinkle(0, 10, 48, 7, 1);
       sprinkle(7, 10, 48, 7, 1);
       for (int n = 1; n < 7; n++)
         sprinkle(n, 10, 16, 7, 1);
+      align_offset();
       calibrate(6);
       wait_words(0, 360);
       settle_records();
@@ -1760,8 +1810,11 @@
       $display("BENCH NOTE timestamp offset bracket %0d to %0d", offset_low[epoch], offset_high[epoch]);
       for (int n = 0; n < 8; n++)
         check_log_exact(n);
-      for (int n = 0; n < 8; n++)
-        lag_spread(n);
+      for (int n = 0; n < 8; n++) begin
+        lag_spread(n, from_reset);
+        lag_spread(n, loaded);
+        lag_across_load(n, from_reset, loaded);
+      end
       relock_rotated();
     endtask
 
