@@ -99,3 +99,61 @@ SS and FF than the LCLK trunk does, so the two roots cannot meet at both
 corners, and the pointers' Gray bound in HI leaves too little setup for a
 pad. An SLVT chain after the sideband's test mux, or a wider Gray bound
 where the capturing tree's skew allows it, is what is left to try.
+
+Runs 10 and 11: the Gray bound and the trunk gap
+------------------------------------------------
+
+The half-period Gray bound (213.3 ps) was stricter than a Gray crossing
+needs. A pointer steps at most once a launch cycle, so a bound below one
+HI period less the launch and capture skews keeps one step in flight
+(*Timing budgets*, section Crossing bounds). Run 10 took 426.7 ps, with the
+reset change of ``bbb6800``, and was otherwise run 9's flow. Hold repair
+then padded the pointers for SHIFT, and their setup in HI still meets
+under the new bound (+8.8 ps at SS on the router's extraction).
+
+Run 10 missed setup in HI elsewhere. The placement had moved, and the
+register bus and the read-back words, which run from the registers at the
+partitions' pins to the shared logic, missed by up to 82.6 ps. The
+router's failing-path report put the time in buffers on wires that went
+round the band above the partitions (``gather_rdata_q[31]``: 94.8 um apart,
+347.7 um of wire; ``buffer_q[81]``: 208.1 um apart, 528.5 um of wire), and
+global routing named that band the die's tightest area (110% at
+(394.4, 127.7) um). Routed-timing repair on run 10's database gained 28 ps
+and was not kept. Run 11 doubled the gap between the partitions and the
+SRAM band to 8.64 um. The die keeps its size and the north band is 4.3 um
+lower. The tightest area is then 101%, and the final timing meets every
+mode at both corners.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - HI SS setup
+     - HI FF hold
+     - SHIFT SS hold
+     - SHIFT FF hold
+   * - 9
+     - layouts of ``597a3a5``
+     - +3.4 ps
+     - +9.0 ps
+     - -15.8 ps
+     - +6.3 ps
+   * - 10
+     - Gray bound 426.7 ps, SBCLK reset without fan-out
+     - -82.6 ps
+     - +1.8 ps
+     - +20.2 ps
+     - +1.8 ps
+   * - 11
+     - trunk gap 4.32 to 8.64 um
+     - +8.1 ps
+     - +9.6 ps
+     - +21.1 ps
+     - +9.6 ps
+
+These figures are the flow's final timing, which extracts and times each
+mode and corner as sign-off does. In LO at SS, run 11 has +22.5 ps of
+setup and +30.5 ps of hold. The SHIFT balance was the same in both runs
+(21 delay buffers, SBCLK's crossing registers +49.9 ps from LCLK's at SS
+and -23.3 ps at FF on placement estimates).
