@@ -105,9 +105,8 @@ own transmit wires and setup, and must need no hold beyond its wire delay.
 The forwarded clock ports carry no data budget of their own. In SHIFT the
 PHY ports are timed against SHCLK like every other port.
 
-On the hand-off layouts (commit ``597a3a5``, top DEF md5 ``f1d8169b``)
-flat timing across both levels (``make flat-timing``, run
-``top-phy-pins``) gives these slacks against the windows above, each corner
+On the layouts of run 11 of ``top-phy-pins`` (commit ``9b3d2f0``) flat
+timing across both levels (``make flat-timing``) gives these slacks against the windows above, each corner
 in a session of its own. The ``phy_rx`` setup slack in LO is that of the
 loopback crossing's bound, which the same paths also meet.
 
@@ -125,15 +124,15 @@ loopback crossing's bound, which the same paths also meet.
      - +145.9, +46.6 ps
      - +233.2, +20.0 ps
    * - ``phy_ctl``, setup and hold
-     - +130.9, +74.1 ps
-     - +223.7, +32.2 ps
-     - +287.5, +74.1 ps
-     - +380.4, +32.2 ps
+     - +130.9, +74.2 ps
+     - +223.7, +32.3 ps
+     - +287.5, +74.2 ps
+     - +380.4, +32.3 ps
    * - ``phy_rx``, setup and hold
-     - +10.9, +52.9 ps
-     - +127.1, +19.4 ps
-     - +9.1, +52.9 ps
-     - +202.0, +19.4 ps
+     - +11.6, +48.7 ps
+     - +127.5, +17.7 ps
+     - +11.0, +48.7 ps
+     - +202.5, +17.7 ps
 
 Clocks
 ------
