@@ -6,7 +6,7 @@ mid-pattern, loses no error record, and whose counts match the reference
 model. The bench run ``rate_switch`` does this. We record here its result on
 the RTL, from the sign-off ``bench`` check of ``d2d_bist`` on the bench of
 ``60e07de`` (run ``test=rate_switch``, Verilator, ``+period_ns=0.6667``).
-The gate-level run is not part of this record yet.
+The gate-level runs are in the last section.
 
 All eight modules are looped by the partner die and run the mixed patterns
 (PRBS7, PRBS15, PRBS23 and PRBS31 by lane), with the timestamp loaded above
@@ -83,5 +83,15 @@ all eight ``rate_switch`` runs. From the routed netlist, start state 1::
     BENCH 3483 checks, 0 failures
     BENCH PASS
 
-The top's own netlist is simulated the same way by the top's whole sign-off
-run.
+The top's whole sign-off run on run 11's layouts (``runs/top-signoff-4.rst``)
+simulated the top's own synthesized and routed netlists the same way, with
+the partitions as netlists inside them: 24 of 24 ``gatesim`` items passed,
+all eight ``rate_switch`` runs among them. From the routed top, start
+state 2::
+
+    BENCH run rate_switch, period 0.6667 ns
+    BENCH NOTE HI to LO at LCLK cycle 2969, 72 records formed
+    BENCH NOTE LO to HI at LCLK cycle 3480, 168 records formed
+    BENCH NOTE 320 records in the logs against 320 formed, 0 failures so far
+    BENCH 204283 checks, 0 failures
+    BENCH PASS
