@@ -912,7 +912,18 @@
       request_entry entry;
       request_entry lost;
       logic [31:0]  value;
+
+      // RCLK of module 0 stays stopped from power-on through the reset. Its receive side has not
+      // left reset, so the record FIFO must not show as joined, whatever the power-on state.
+      rclk_run[0] = 0;
       power_on_main();
+      wait_lclk(100);
+      read_value(top_address(REG_TOP_STATUS), value);
+      expect_equal(value[8], 0, "module 0 RX_ACTIVE with RCLK stopped since power-on");
+      read_value(top_address(REG_LOG_COUNT + 0), value);
+      expect_equal(value, 0, "module 0 LOG_COUNT with RCLK stopped since power-on");
+      rclk_run[0] = 1;
+
       calibrate(3);
       loop_and_bring_up(8'h03, mixed);
       sprinkle(0, 10, 10, 17);
