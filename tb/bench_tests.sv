@@ -908,6 +908,24 @@
       expect_equal(value[8], 1, $sformatf("round %0d: module 0 RX_ACTIVE after two resets", round));
     endtask
 
+    // RCLK stops at a point of the FIFO's handshake after one lrst_n, and a second lrst_n comes
+    // while it is stopped. The receive side has not taken the second, so the read side must not
+    // rejoin it before RCLK runs again.
+    task reset_rclk_stopped(input int delay);
+      logic [31:0] value;
+      response_cut_allowed = 1;
+      pulse_lrst();
+      wait_lclk(delay);
+      rclk_run[0] = 0;
+      wait_lclk(4);
+      pulse_lrst();
+      wait_lclk(40);
+      response_cut_allowed = 0;
+      read_value(top_address(REG_TOP_STATUS), value);
+      expect_equal(value[8], 0, $sformatf("RCLK stopped %0d cycles after a reset: module 0 RX_ACTIVE after a second", delay));
+      rclk_run[0] = 1;
+    endtask
+
     task test_reset_lrst();
       request_entry entry;
       request_entry lost;
@@ -991,6 +1009,13 @@
         reset_round(round, 0);
       for (int round = 0; round < 6; round++)
         reset_twice(round);
+      for (int round = 0; round < 8; round++)
+        reset_rclk_stopped(28 + 2 * round);
+      wait_lclk(80);
+      read_value(top_address(REG_TOP_STATUS), value);
+      expect_equal(value[8], 1, "module 0 RX_ACTIVE once RCLK runs after the stopped resets");
+      read_value(top_address(REG_LOG_COUNT + 0), value);
+      expect_equal(value, 0, "module 0 LOG_COUNT after the stopped resets");
 
       calibrate(3);
       loop_and_bring_up(8'h03, mixed);
