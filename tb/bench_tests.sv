@@ -908,11 +908,40 @@
       expect_equal(value[8], 1, $sformatf("round %0d: module 0 RX_ACTIVE after two resets", round));
     endtask
 
+    // RCLK stops at a point of the FIFO's handshake after one lrst_n, and a second lrst_n comes
+    // while it is stopped. The receive side has not taken the second, so the read side must not
+    // rejoin it before RCLK runs again.
+    task reset_rclk_stopped(input int delay);
+      logic [31:0] value;
+      response_cut_allowed = 1;
+      pulse_lrst();
+      wait_lclk(delay);
+      rclk_run[0] = 0;
+      wait_lclk(4);
+      pulse_lrst();
+      wait_lclk(40);
+      response_cut_allowed = 0;
+      read_value(top_address(REG_TOP_STATUS), value);
+      expect_equal(value[8], 0, $sformatf("RCLK stopped %0d cycles after a reset: module 0 RX_ACTIVE after a second", delay));
+      rclk_run[0] = 1;
+    endtask
+
     task test_reset_lrst();
       request_entry entry;
       request_entry lost;
       logic [31:0]  value;
+
+      // RCLK of module 0 stays stopped from power-on through the reset. Its receive side has not
+      // left reset, so the record FIFO must not show as joined, whatever the power-on state.
+      rclk_run[0] = 0;
       power_on_main();
+      wait_lclk(100);
+      read_value(top_address(REG_TOP_STATUS), value);
+      expect_equal(value[8], 0, "module 0 RX_ACTIVE with RCLK stopped since power-on");
+      read_value(top_address(REG_LOG_COUNT + 0), value);
+      expect_equal(value, 0, "module 0 LOG_COUNT with RCLK stopped since power-on");
+      rclk_run[0] = 1;
+
       calibrate(3);
       loop_and_bring_up(8'h03, mixed);
       sprinkle(0, 10, 10, 17);
@@ -980,6 +1009,13 @@
         reset_round(round, 0);
       for (int round = 0; round < 6; round++)
         reset_twice(round);
+      for (int round = 0; round < 8; round++)
+        reset_rclk_stopped(28 + 2 * round);
+      wait_lclk(80);
+      read_value(top_address(REG_TOP_STATUS), value);
+      expect_equal(value[8], 1, "module 0 RX_ACTIVE once RCLK runs after the stopped resets");
+      read_value(top_address(REG_LOG_COUNT + 0), value);
+      expect_equal(value, 0, "module 0 LOG_COUNT after the stopped resets");
 
       calibrate(3);
       loop_and_bring_up(8'h03, mixed);
