@@ -416,9 +416,10 @@ are not exercised.
 What is not signed off
 ----------------------
 
-The design is not signed off. ``lane_partition`` gives SIGNOFF PASS
-(``partition-signoff-6``), and ``d2d_bist`` gives SIGNOFF FAIL in
-``top-signoff-3``, with each miss now in the pending list.
+Both levels give SIGNOFF PASS on run 11's layouts (``partition-signoff-7``
+and ``top-signoff-4``). The design counts as signed off only once ``make
+signoff`` from a clean checkout passes, and that run has not been made. These
+items stand open.
 
 .. list-table::
    :header-rows: 1
@@ -427,34 +428,32 @@ The design is not signed off. ``lane_partition`` gives SIGNOFF PASS
      - figure
      - reason
      - run
-   * - hold in SHIFT at SS
-     - -15.8 ps on four sideband FIFO pointers into their synchronizers
-     - SBCLK's test root and the pointers' LCLK registers cannot meet at
-       both SS and FF, and the pointers' Gray bound in HI leaves too little
-       setup for a delay cell
-     - ``top-signoff-3``
-   * - gate-level run of the routed top
-     - ``reset_lrst`` from random start state 3: a response word 55 ns into
-       power-on with ``lrst_n`` alone
-     - not found; the RTL and the synthesized netlist pass
-     - ``top-signoff-3``
-   * - mutants at the top
-     - no score
-     - ``reset_rx`` from random start state 11 fails on the RTL as the
-       mutant flow reads it, so the draw stops before its first mutant
-     - ``top-signoff-3``
+   * - a clean rebuild
+     - not run
+     - ``make signoff`` from a clean checkout, and the release runs that
+       follow it, were not run on these layouts
+     -
    * - partition utilization after routing
      - 80.9%, against the 70 to 78% held around the 72% start
      - the receive delay cells came after the outline was frozen, and the
        outline keeps its size to meet its goal
      - ``make check-floorplan``
+   * - the top's timing models
+     - 16 arcs at each corner from ``tclk_lo`` to ``phy_txclk_m0`` to
+       ``phy_txclk_m7`` that the netlist does not time
+     - the forwarded clocks leave through the clock switch, whose LO branch
+       the model writer follows in HI
+     - ``runs/handoff-2.rst``
    * - SRAM timing and power
      - estimates
      - the kit gives the SRAMs a typical Liberty view only and no layout
      -
 
 The timing models are written in HI only; LO and SHIFT are not modelled.
-The hand-off files of ``runs/handoff-1.rst`` were made from the layouts of
-the first pass, before the forwarded clocks, and were not made again from
-the layouts of ``597a3a5``; the clock and scan figures above are from
-those older layouts where a row does not name a later run.
+The hand-off files were written again from run 11's layouts
+(``runs/handoff-2.rst``), through a make file outside the repository that
+let only the hand-off sessions run, because a plain ``make handoff`` began
+the partition's detailed route for a reason not found. The clock insertion
+table above is from the older hand-off of ``runs/handoff-1.rst``; on run 11
+the project's clock check gives LCLK 591.6 ps from ``tclk_hi`` and 117.8 ps
+of skew across the block.

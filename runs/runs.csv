@@ -59,3 +59,5 @@ top-phy-pins-9,d2d_bist,final (flow; sign-off's extraction and timing),3.4,0,-15
 top-signoff-3,d2d_bist,sign-off (whole): SIGNOFF FAIL,3.4,0,-15.8,0,0,7819,67.3
 top-phy-pins-10,d2d_bist,final (flow; sign-off's extraction and timing),-82.6,-3412.7,1.8,0,0,,
 top-phy-pins-11,d2d_bist,final (flow; sign-off's extraction and timing),8.1,0,9.6,0,0,,
+partition-signoff-7,lane_partition,sign-off (whole): SIGNOFF PASS,8.2,0,7.4,0,0,8017,80.9
+top-signoff-4,d2d_bist,sign-off (whole): SIGNOFF PASS,8.1,0,9.6,0,0,7698,67.3

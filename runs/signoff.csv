@@ -4,19 +4,19 @@ d2d_bist,bench_cycles,22061
 d2d_bist,bench_generated_bits_per_cycle,2048
 d2d_bist,bench_workload_end_ns,14098
 d2d_bist,bench_workload_start_ns,1733
-d2d_bist,cell_area_um2,7818.96
+d2d_bist,cell_area_um2,7698.23
 d2d_bist,core_area_um2,175705
 d2d_bist,die_area_um2,177519
 d2d_bist,excepted_endpoints,17534
 d2d_bist,exceptions,26
-d2d_bist,hold_slack_ns,-0.015768
-d2d_bist,max_delays_ns,7.89
+d2d_bist,hold_slack_ns,0.009555
+d2d_bist,max_delays_ns,8.10333
 d2d_bist,period_ns,0.666667
-d2d_bist,power_mw,691.553
-d2d_bist,setup_slack_ns,0.003412
-d2d_bist,synth_cells,33503
-d2d_bist,timed_endpoints,96683
-d2d_bist,wire_length_um,613160
+d2d_bist,power_mw,692.136
+d2d_bist,setup_slack_ns,0.008055
+d2d_bist,synth_cells,32951
+d2d_bist,timed_endpoints,96670
+d2d_bist,wire_length_um,582616
 lane_partition,bench_compared_bits_per_cycle,2048
 lane_partition,bench_cycles,22061
 lane_partition,bench_generated_bits_per_cycle,2048

@@ -15,45 +15,50 @@ of runs in `runs/runs.csv`.
 
 ## Status
 
-The design is **not signed off**. The figures below come from the layouts of commit `597a3a5` (partition final DEF
-md5 `a4f247c2`, GDS `9dd1b6b3`; top DEF `f1d8169b`, GDS `a294e978`), which time the PHY ports at their pins (design
-review C5), unless a row names another run. The RTL freeze is `af974ab` (`runs/rtl-freeze.rst`); the PHY ports, the
-receive delay cells and the broadcast stages came after it for review case C5 and the far-partition setup misses.
+The figures below come from the layouts of commit `9b3d2f0` (top run 11 of `runs/top-phy-pins.rst`: final DEF md5
+`2052412f`, GDS `02be8bef`; partition DEF `a4f247c2`, GDS `9dd1b6b3`, unchanged since `597a3a5`), which time the PHY
+ports at their pins (design review C5), unless a row names another run. The RTL freeze is `af974ab`
+(`runs/rtl-freeze.rst`); the PHY ports, the receive delay cells, the broadcast stages and the SBCLK reset without a
+fan-out stage (`runs/reset-random-start.rst`) came after it.
 
-- `lane_partition` gives **SIGNOFF PASS** in HI, LO and SHIFT (`runs/partition-signoff-6.rst`, 27 checks, figures
+- `lane_partition` gives **SIGNOFF PASS** in HI, LO and SHIFT (`runs/partition-signoff-7.rst`, 27 checks, figures
   recorded).
-- `d2d_bist` gives **SIGNOFF FAIL** in its third whole run (`runs/top-signoff-3.rst`), because two checks finished
-  before their pending rows were written; what fails now stands in `signoff/pending`, each with its figure and cause: hold in SHIFT at SS on four sideband FIFO pointers (-15.8 ps), one
-  gate-level run of the routed top from a random start state, and the mutant check, which stops before its first
-  mutant because one reset run from a random start fails on the RTL as the mutant flow reads it.
-- `make signoff` from a clean checkout was not run in this state; both whole runs read the build folder that
-  `make final views` made from the committed files.
+- `d2d_bist` gives **SIGNOFF PASS** in HI, LO and SHIFT (`runs/top-signoff-4.rst`, 29 checks, figures recorded).
+- Both whole runs read the build folder that the flow made from the committed files. The design counts as signed off
+  only once `make signoff` from a clean checkout passes at both levels with the project's checks, and that run, and the
+  release runs after it, have not been made, so version 1.0 is not released yet. The project's checks pass on these
+  layouts except the pending rows below (`make check-floorplan check-flow check-clocks check-sram-clocks check-cells
+  flat-timing check-switch scan-shift xcheck early equivalence`).
+- Still listed in `signoff/pending`: the partition's utilization and density after routing (80.9%, from the receive
+  delay cells), and the top's hand-off timing models, which carry arcs from `tclk_lo` to the forwarded clocks that the
+  netlist does not time (`runs/handoff-2.rst`).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| throughput | 2,048 bits per cycle each way | 2,048 generated, 2,048 compared | bench `workload`, `top-signoff-3` |
-| bench | every run passes | 26 of 26 runs on the RTL at both levels | `top-signoff-3`, `partition-signoff-6` |
-| gate level | every run passes on both netlists | partition 24 of 24; top 23 of 24 (reset from random start 3 on the routed netlist) | `partition-signoff-6`, `top-signoff-3` |
-| rate switch HI to LO to HI | no record lost, counts as the model | 320 of 320 records, every lane's counts match, on the RTL and both partition netlists | `runs/rate-switch.rst` |
-| coverage | sign-off's coverage check | partition 100% lines, 98.0% branches; top 100% and 98.8% | `partition-signoff-6`, `top-signoff-3` |
-| mutants | 85% of 30, 70% of 20 in control | partition 28 of 30 and 18 of 20; top not scored (see above) | `partition-signoff-6` |
-| setup, every mode and corner | slack at least 0 | partition +8.2 ps; top +3.4 ps | `partition-signoff-6`, `top-signoff-3` |
-| hold, every mode and corner | slack at least 0 | partition +7.4 ps; top met in HI and LO, -15.8 ps in SHIFT at SS on four sideband pointers | `partition-signoff-6`, `top-signoff-3` |
-| PHY ports at the pins (review C5) | `phy_tx` 35%, `phy_ctl` 50%, `phy_rx` 40% of the period, against the pin clocks | met: `phy_tx` +39.2 ps setup at SS, +20.0 ps hold at FF; `phy_rx` +10.9 ps and +19.4 ps | `make flat-timing`, `top-phy-pins` |
+| throughput | 2,048 bits per cycle each way | 2,048 generated, 2,048 compared | bench `workload`, `top-signoff-4` |
+| bench | every run passes | 26 of 26 runs at the top, 16 of 16 at the partition | `top-signoff-4`, `partition-signoff-7` |
+| gate level | every run passes on both netlists | partition 24 of 24; top 24 of 24 | `partition-signoff-7`, `top-signoff-4` |
+| rate switch HI to LO to HI | no record lost, counts as the model | 320 of 320 records, every lane's counts match, on the RTL and on the netlists of both levels | `runs/rate-switch.rst` |
+| coverage | sign-off's coverage check | partition 100% lines, 98.0% branches; top 100% and 98.8% | `partition-signoff-7`, `top-signoff-4` |
+| mutants | 85% of 30, 70% of 20 in control | partition 29 of 30 and 18 of 20 in its run, 30 of 30 and 18 of 20 on the bench of `c135b33`; top 30 of 30 and 20 of 20 | `partition-signoff-7`, `top-signoff-4`, `doc/design_review.rst` |
+| setup, every mode and corner | slack at least 0 | partition +8.2 ps; top +8.1 ps | `partition-signoff-7`, `top-signoff-4` |
+| hold, every mode and corner | slack at least 0 | partition +7.4 ps; top +9.6 ps | `partition-signoff-7`, `top-signoff-4` |
+| PHY ports at the pins (review C5) | `phy_tx` 35%, `phy_ctl` 50%, `phy_rx` 40% of the period, against the pin clocks | met: `phy_tx` +39.2 ps setup at SS, +20.0 ps hold at FF; `phy_rx` +11.0 ps and +17.7 ps | `make flat-timing` |
 | flat timing across the levels | met at SS and FF in every mode | met in every group, mode and corner | `make flat-timing` |
-| LCLK insertion | at most 650 ps | 574.8 ps from `tclk_hi` (top); the partition's own 247.2 ps | `make check-clocks` |
-| RCLK insertion | at most 380 ps | 254.0 ps from `rclk7` | `make check-clocks` |
-| skew | 60 ps in a partition, 120 ps for LCLK | 46.3 ps (LCLK), 49.2 ps (RCLK) in the partition; 105.2 ps across the block | `make check-clocks` |
-| SRAM clock against its registers | within 15 ps | at most 11.1 ps at SS, 11.7 ps at TT, 12.9 ps at FF | `make check-sram-clocks` |
+| LCLK insertion | at most 650 ps | 591.6 ps from `tclk_hi` (top); the partition's own 247.2 ps | `make check-clocks` |
+| RCLK insertion | at most 380 ps | 254.0 ps from `rclk3` | `make check-clocks` |
+| skew | 60 ps in a partition, 120 ps for LCLK | 46.3 ps (LCLK), 49.2 ps (RCLK) in the partition; 117.8 ps across the block | `make check-clocks` |
+| SRAM clock against its registers | within 15 ps | at most 10.9 ps at SS, 12.3 ps at TT, 13.9 ps at FF | `make check-sram-clocks` |
 | outline | partition at most 10,350 um2, top at most 178,300 um2 | partition 10,251 um2 (84.00 x 122.04 um); top 177,519 um2 | sign-off `goals` |
 | utilization | partition 72%, top 66% at the start | 72% and 66% at the floorplan; partition 80.9% after routing, with the receive delay cells (pending) | `make check-floorplan` |
-| SLVT share | at most 28% | 17.5% partition, 10.5% top | `make check-cells` |
-| static IR drop | 1% partition, 2% top | partition 0.55%; top 1.60% VDD, 1.66% VSS | `partition-signoff-6`, `top-signoff-3` |
-| router DRC, sign-off drc and lvs | none | 0 router markers; drc and lvs pass at both levels | `partition-signoff-6`, `top-signoff-3` |
-| cells | about 36,000 per partition, 28,000 top | 45,450 synthesized per partition (3,328 of them receive delay cells); 57,767 top cells after routing | `partition-signoff-6`, `make check-cells` |
-| power | no limit; SRAMs taken at 6 and 9 mW for IR drop | 691.6 mW at TT in HI on the workload, eight partitions at 45.5 mW included | `partition-signoff-6` |
-| clock-switch select, gating setup and hold | met in HI and LO at SS and FF | met: setup +467.0 ps, hold +53.7 ps at FF | `make check-switch` |
+| SLVT share | at most 28% | 17.5% partition, 12.5% top | `make check-cells` |
+| static IR drop | 1% partition, 2% top | partition 0.54% VDD, 0.55% VSS; top 1.60% VDD, 1.66% VSS | `partition-signoff-7`, `top-signoff-4` |
+| router DRC, sign-off drc and lvs | none | 0 router markers; drc and lvs pass at both levels | `partition-signoff-7`, `top-signoff-4` |
+| cells | about 36,000 per partition, 28,000 top | 45,450 synthesized per partition (3,328 of them receive delay cells); 55,331 top cells after routing | `partition-signoff-7`, `make check-cells` |
+| power | no limit; SRAMs taken at 6 and 9 mW for IR drop | 692.1 mW at TT in HI on the workload, eight partitions at 45.5 mW included | `top-signoff-4` |
+| clock-switch select, gating setup and hold | met in HI and LO at SS and FF | met: setup +465.9 ps, hold +54.7 ps at FF; sign-off's `slack` has no gating item of its own | `make check-switch`, `top-signoff-4` |
 | scan shift through every chain | every chain shifts | 40 chains (8 top, 32 through the partitions) | `make scan-shift` |
+| hand-off views | each level's views, checked against its netlist | partition models within 0.38 ps; top within 3.14 ps, with 16 extra `tclk_lo` arcs (pending) | `runs/handoff-2.rst` |
 | flow timer against sign-off | within a few ps | equal at both levels on the same layout, since the final report extracts and times as sign-off does | `runs/timer-compare.rst` |
 
 ## Use
