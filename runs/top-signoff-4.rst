@@ -65,7 +65,11 @@ partitions is 8.64 um (``runs/top-phy-pins.rst``, runs 10 and 11).
 The bench changed once more after this run started: the partition's
 mutant tests of ``c135b33``. The top's ``bench``, ``coverage`` and
 ``mutants`` were run again on that bench with ``--only``, without
-``--record``; see below.
+``--record``: bench 26 of 26 (46 s in all), coverage 100% of lines and
+98.8% of branches, mutants 30 of 30 (1 more proved equivalent) and 20 of 20
+in control, all as in the whole run (``signoff run --only
+bench,coverage,mutants``, on ``cecebd2``). The unit benches pass on that
+bench too (``make unit``).
 
 Not judged by this run: the hand-off views (``runs/handoff-2.rst``, whose
 top models carry 16 arcs from ``tclk_lo`` that the netlist does not time),
