@@ -61,3 +61,6 @@ top-phy-pins-10,d2d_bist,final (flow; sign-off's extraction and timing),-82.6,-3
 top-phy-pins-11,d2d_bist,final (flow; sign-off's extraction and timing),8.1,0,9.6,0,0,,
 partition-signoff-7,lane_partition,sign-off (whole): SIGNOFF PASS,8.2,0,7.4,0,0,8017,80.9
 top-signoff-4,d2d_bist,sign-off (whole): SIGNOFF PASS,8.1,0,9.6,0,0,7698,67.3
+top-phy-pins-10-routed-repair,d2d_bist,routed-timing repair on run 10's ECO database (router's extraction; not kept),-54.4,-2628.8,5.1,,,,
+reset-random-start,d2d_bist,bench on the RTL from random starts (reset_lrst 600; reset_sbrst reset_rx resets_all 200 each),,,,,,,
+handoff-2,d2d_bist,hand-off views and model check of run 11's layouts,,,,,,,
