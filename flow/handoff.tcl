@@ -58,4 +58,18 @@ if {$write == "sdc"} {
 # writer counts the clock port's driver into every arc.
 read_sdc $::env(HANDOFF_VIEW_SDC)
 set_propagated_clock [all_clocks]
+# The top's models are of HI, where the LO branch of lclk_switch stays gated
+# off: lo_enable is low while HI runs. The model writer follows arcs, not the
+# constraints' clocks, and would carry TCLK_LO through that gate to LCLK and
+# to the forwarded clocks, which no HI path takes.
+if {$level == "d2d_bist"} {
+  if {$mode != "HI"} {
+    error "handoff: the top's timing models are written in HI, not $mode"
+  }
+  set lo_gate [get_cells u_lclk_switch.u_gate_lo.u_icg]
+  if {[llength $lo_gate] != 1} {
+    error "handoff: lclk_switch's LO clock gate not found"
+  }
+  set_disable_timing -from CLK -to GCLK $lo_gate
+}
 write_timing_model -library_name ${level}_[string tolower $corner] $out/${level}_[string tolower $corner].lib
