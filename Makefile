@@ -186,7 +186,10 @@ include flow/backend.mk
 # Both levels rebuilt from nothing to GDS, the sign-off command on each
 # level whole, partition first, then the project's own checks. Every step
 # runs whatever failed before it, and the target fails at the end if any
-# step did. The top's final target includes its ECO stage.
+# step did. The top's final target includes its ECO stage. SIGNOFF_FLAGS
+# goes to the sign-off command: --release holds each level to the release
+# bars, with nothing open.
+SIGNOFF_FLAGS ?=
 SIGNOFF_BUILD := final views handoff
 SIGNOFF_LEVELS := lane_partition d2d_bist
 SIGNOFF_CHECKS := check-floorplan equivalence xcheck check-clocks check-sram-clocks check-cells check-flow flat-timing \
@@ -200,7 +203,7 @@ signoff:
 	  $(MAKE) $$target || failed="$$failed $$target"; \
 	done; \
 	for level in $(SIGNOFF_LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml || failed="$$failed signoff:$$level"; \
+	  $(SIGNOFF) run signoff/$$level.toml $(SIGNOFF_FLAGS) || failed="$$failed signoff:$$level"; \
 	done; \
 	for target in $(SIGNOFF_CHECKS); do \
 	  PENDING_STRICT=1 $(MAKE) $$target || failed="$$failed $$target"; \
