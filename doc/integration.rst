@@ -168,8 +168,10 @@ between them must see both. A PLL clock that stops during a rate switch
 stops LCLK until it returns.
 
 The insertion runs from the clock pin to the register clock pins, measured
-flat through both levels' netlists and extracted wires, with the
-constraints' 5% OCV (early for the minimum, late for the maximum). The
+flat through both levels' hand-off netlists and extracted wires, with the
+constraints' 5% OCV (early for the minimum, late for the maximum), rising
+edges. ``make clock-insertion`` writes the reports, one mode and corner in
+each session; the figures below are from run 11's layouts. The
 specification's limits are 650 ps for LCLK and 380 ps for RCLK.
 
 .. list-table:: Insertion, minimum to maximum, and skew (ps)
@@ -182,41 +184,41 @@ specification's limits are 650 ps for LCLK and 380 ps for RCLK.
      - FF
    * - LCLK, HI
      - ``tclk_hi``
-     - 439.5 to 553.5, skew 114.0
-     - 343.8 to 437.5, skew 93.7
-     - 290.0 to 374.3, skew 84.2
+     - 442.9 to 554.9, skew 112.0
+     - 349.1 to 441.8, skew 92.7
+     - 297.6 to 380.5, skew 82.9
    * - LCLK, LO
      - ``tclk_lo``
-     - 438.4 to 552.7, skew 114.3
-     - 342.9 to 436.8, skew 93.9
-     - 289.1 to 373.5, skew 84.4
+     - 441.2 to 553.5, skew 112.3
+     - 347.8 to 440.8, skew 92.9
+     - 296.5 to 379.5, skew 83.0
    * - TCLK_HI, TCLK_LO (the switch's own flops)
      - ``tclk_hi``, ``tclk_lo``
-     - 32.2 to 37.7
-     - 24.1 to 28.2
-     - 19.3 to 22.6
+     - 32.3 to 37.9
+     - 24.2 to 28.4
+     - 19.4 to 22.7
    * - RCLK0 to RCLK7, HI and LO
      - ``rclkN``
-     - 200.4 to 248.7, skew 48.2
-     - 151.2 to 188.2, skew 36.9
-     - 123.8 to 154.5, skew 30.7
+     - 198.3 to 244.1, skew 45.7
+     - 149.7 to 185.8, skew 36.1
+     - 122.5 to 153.9, skew 31.4
    * - SBCLK, HI and LO
      - ``sbclk``
-     - 472.1 to 548.9, skew 76.8
-     - 343.2 to 397.7, skew 54.5
-     - 267.8 to 309.2, skew 41.4
+     - 470.8 to 549.1, skew 78.3
+     - 343.3 to 398.6, skew 55.3
+     - 268.5 to 310.5, skew 42.0
    * - SHCLK, SHIFT
      - ``shclk``
-     - 471.9 to 625.8, skew 153.9
-     - 370.6 to 466.5, skew 95.8
-     - 309.8 to 401.2, skew 91.4
+     - 478.4 to 633.6, skew 155.2
+     - 381.1 to 477.4, skew 96.2
+     - 318.5 to 413.7, skew 95.2
 
 The eight RCLK trees agree within 0.1 ps. SBCLK is delayed after its test
 mux on purpose, so that in SHIFT its registers meet LCLK's. SHCLK reaches
 every root in SHIFT, the receive roots included, which gives its wider
 spread. The project's clock check reads the partitions through their timing
-models and gives 590.5 ps for LCLK from ``tclk_lo`` at SS on the sixth
-routing, 37.8 ps more than the flat figure.
+models and gives 591.6 ps for LCLK from ``tclk_hi`` at SS on run 11, 36.7 ps
+more than the flat figure.
 
 Rate switch
 -----------

@@ -294,6 +294,33 @@ check-views-cases: build/lane_partition/handoff_check.md5
 	@$(call expect_case,lane_partition.view_timing.ss.inputs,view_wrong_corner,FAIL,\
 	  $(call view_check,lane_partition,SS,$(VIEW_CASE_MODEL),$(VIEW_CASE_DIR),$(VIEW_CASE_DIR)/check.log))
 
+# CLOCK INSERTION
+# Each clock's insertion in each mode at SS, TT and FF on the flat design,
+# from the hand-off netlists and parasitics, for the integration notes.
+INSERTION := $(HANDOFF_CHECKS)/insertion
+INSERTION_REPORTS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	$(INSERTION)/clock_insertion.$(mode).$(corner).rpt))
+.PHONY: clock-insertion
+clock-insertion: $(INSERTION_REPORTS)
+
+$(INSERTION)/clock_insertion.%.rpt: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(level)/$(level)_sim.v) \
+	  $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(level)/$(level).$(corner).spef)) \
+	  $(d2d_bist_SDC) flow/clock_insertion.tcl checks/flat_design.tcl
+	@mkdir -p $(INSERTION)/netlists
+	@for level in $(HANDOFF_LEVELS); do \
+	  ln -sfn $(abspath $(HANDOFF))/$$level/$${level}_sim.v $(INSERTION)/netlists/$$level.v; \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    ln -sfn $(abspath $(HANDOFF))/$$level/$$level.$$corner.spef $(INSERTION)/netlists/$$level.$$corner.spef; \
+	  done; \
+	done
+	@echo "d2d_bist: clock insertion, $(call scene_mode,$*) at $(call scene_corner,$*)"
+	@SIGNOFF_MODE=$(call scene_mode,$*) CHECK_CORNER=$(call scene_corner,$*) \
+	  LIBS="$(LIBS_$(call scene_corner,$*))" SRAM_LIBS="$(SRAM_LIBS)" SDC_FILE=$(d2d_bist_SDC) \
+	  CHECK_NETLISTS=$(INSERTION)/netlists CHECK_EDIT= THREADS=$(THREADS) \
+	  $(PNR_SHELL) -exit -no_splash -threads $(THREADS) flow/clock_insertion.tcl > $@.log 2>&1 \
+	  && sed -n '/^clock insertion of/,$$p' $@.log > $@ && grep -q '^Clock' $@ \
+	  || { rm -f $@; tail -5 $@.log; exit 1; }
+
 # MANIFEST
 # The commit, marked dirty if the tree differs from it, and the md5 of
 # every file above. It is written again only when a line changes.
