@@ -64,3 +64,4 @@ top-signoff-4,d2d_bist,sign-off (whole): SIGNOFF PASS,8.1,0,9.6,0,0,7698,67.3
 top-phy-pins-10-routed-repair,d2d_bist,routed-timing repair on run 10's ECO database (router's extraction; not kept),-54.4,-2628.8,5.1,,,,
 reset-random-start,d2d_bist,bench on the RTL from random starts (reset_lrst 600; reset_sbrst reset_rx resets_all 200 each),,,,,,,
 handoff-2,d2d_bist,hand-off views and model check of run 11's layouts,,,,,,,
+handoff-3,d2d_bist,hand-off models of run 11 with the LO gate arc disabled: model check passes at SS TT FF,,,,,,,
