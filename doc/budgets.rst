@@ -23,7 +23,7 @@ The top's budgets count from the top's LCLK mean, and the partition's port
 registers lie within 15 ps of that mean (*Design plan*, section Clock trees). What
 the top keeps of each budget is its own port buffer, the wire between the
 partition pin and that buffer, those 15 ps and the OCV of its part of the
-clock path. We sized these from the kit's SS Liberty:
+clock path. These are sized from the kit's SS Liberty:
 
 * a BUFx4 port buffer driving 5 fF with a 21 ps input slew takes 38 ps,
 * the partition pins lie a few um above the top's buffer strip, about 2 ps
@@ -162,8 +162,8 @@ by the same pair of commands from its port.
   flops. A bound B on every bit's delay therefore keeps one step in flight
   at a time when B is below the period less both skews, and the synchronized
   value is then always a neighbour of the true one. The skew limit is 60 ps
-  inside a partition and 120 ps for LCLK across the block. We take 120 ps
-  for both of the top's trees, since SBCLK has no limit of its own, which
+  inside a partition and 120 ps for LCLK across the block. The bound takes
+  120 ps for both of the top's trees, since SBCLK has no limit of its own, which
   gives the sideband pointers 666.7 - 2 x 120 = 426.7 ps. The partition
   keeps the tighter 333.3 - 60 = 273.3 ps of the first plan, which its
   paths meet. At the top, the half-period bound of that plan (213.3 ps)
@@ -292,7 +292,7 @@ sign-off with the tree and extracted parasitics.
 Checks run
 ----------
 
-We ran ``signoff run signoff/LEVEL.toml --early`` on each level's
+``signoff run signoff/LEVEL.toml --early`` was run on each level's
 synthesized netlist from the flow, on its placed layout and on its layout
 after the clock tree with the scan chains stitched, and the crossings check
 on the placed layouts. The top's later runs took the partition's views from
@@ -342,8 +342,8 @@ exists and the receive registers get arcs from ``lclk`` as well as from
 ``rclk``. A view from before the tree has ``rclk`` arcs only. The top then
 times loopback paths from the wrong clock, and in SHIFT, where ``rclkN`` is
 held at 0, it leaves the partitions' ``phy_rx`` and ``win_counts`` pins
-unconstrained. We saw the latter on the first views, written from the
-placed partition.
+unconstrained. The first views, written from the placed partition,
+showed the latter.
 
 What is not yet checked:
 

@@ -1,15 +1,16 @@
 Integration notes
 =================
 
-``d2d_bist`` is one hard block of 716.208 x 248.94 um that sits at the
+``d2d_bist`` is one hard block of 716.208 x 247.86 um that sits at the
 die-to-die beachfront with its PHY side to the south. It contains eight
-copies of the hardened ``lane_partition`` (84.00 x 123.12 um), one per
+copies of the hardened ``lane_partition`` (84.00 x 122.04 um), one per
 module, and 24 SRAMs. The block routes on M1 to M7, so the chip can route
 over it from M8 upwards. The ports themselves are specified in *Interface*.
 
-Unless a row names another run, every figure here comes from the hand-off
-run ``handoff-1`` on the current layouts, the partition's signed-off one
-(final DEF md5 ``f53e67d5``) and the top's sixth routing (``f45855de``).
+Unless a row names another run, every figure here comes from the layouts
+of run 11 of ``runs/top-phy-pins.rst`` (top final DEF md5 ``2052412f``,
+partition ``a4f247c2``) and from the hand-off of ``runs/handoff-3.rst`` on
+them.
 
 Outline and pins
 ----------------
@@ -23,14 +24,15 @@ partition, in lane order with lane 0 at the west.
    :header-rows: 1
 
    * - edge
-     - x (um)
+     - x of the pins' west edges (um)
      - pins
    * - south, module ``N``
      - 90N + 1.728 to 90N + 84.336
      - ``phy_tx_mN`` and ``phy_rx_mN``, lane by lane
    * - south, centre of module ``N``
      - 90N + 42.240 to 90N + 43.824
-     - ``phy_ctl_mN_phase``, ``rclkN``, ``phy_ctl_mN_vref``
+     - ``phy_ctl_mN_phase``, ``phy_txclk_mN``, ``rclkN``,
+       ``phy_ctl_mN_vref``
    * - south, between modules 3 and 4
      - 357.936 to 358.224
      - ``tclk_hi``, ``rate_lo``, ``tclk_lo``
@@ -47,7 +49,8 @@ Lane ``L`` of module ``N`` is ``phy_tx_mN[16L+15:16L]`` and
 16 transmit bits come first from the west and its 16 receive bits follow,
 all at a pitch of 0.144 um. Lane 0 of module 0 starts at x = 1.728 um,
 lanes 0 to 7 step by 4.992 to 5.040 um, and lanes 8 to 15 start 3 um
-further east, after the gap that holds the controls and ``rclkN``.
+further east, after the gap that holds the controls, ``phy_txclk_mN`` and
+``rclkN``.
 
 The block's constraints assume a ``BUFx4_ASAP7_75t_L`` driving each input
 and a 5 fF load on each output. Each port has a buffer of the block's own
@@ -285,39 +288,40 @@ the chain trace of the project's checks counts in the netlists.
    * - partition ``N``, chains 0 to 3
      - ``scan_in[4N+3:4N]``, ``scan_out[4N+3:4N]``
      - 2,744
-     - 3,098, 2,760, 2,764 and 2,752
+     - 2,814, 2,988, 2,992 and 2,870
      - the bit shifted in
      - one on chain 0, from the LCLK flops to the receive root
    * - top, chains 0 to 6
      - ``scan_in[38:32]``, ``scan_out[38:32]``
-     - 1,219
-     - 1,219
-     - its complement
+     - 1,306
+     - 1,306
+     - the bit shifted in
      - one on chain 0 (``scan_in[32]``), from the SBCLK root to LCLK
    * - top, chain 7
      - ``scan_in[39]``, ``scan_out[39]``
-     - 1,218
-     - 1,218
-     - the bit shifted in
+     - 1,303
+     - 1,303
+     - its complement
      -
 
-That is 40 chains and 97,559 scan flip-flops. Each partition chain runs
+That is 40 chains and 98,253 scan flip-flops. Each partition chain runs
 between its ``scan_in`` and ``scan_out`` pins through the top's port
 buffers alone. The scan inputs and outputs have half the SHCLK period
 outside the block in SHIFT. The project's scan shift simulation passes a
 pattern through all 40 chains of these netlists with the polarities above,
 each after as many SHCLK cycles as it has flip-flops (``make scan-shift``,
-this run).
+on run 11's netlists).
 
 Power
 -----
 
 The block has one supply, VDD and VSS, which the top brings out as
-vertical M7 straps (68 VDD and 70 VSS pin shapes, 0.544 um wide, at a
-pitch of 10.8 um). The chip's grid reaches them from M8. The static drop
-budget is 3% per rail, 1% inside a partition and 2% at the top, because the
-two add, and any drop in the chip's grid comes on top of it. Sign-off feeds
-each level over all of its top-layer pin shapes.
+vertical M7 straps (68 VDD and 70 VSS pin shapes at a pitch of 10.8 um,
+0.544 um wide but for one VSS shape of 0.160 um at the west edge). The
+chip's grid reaches them from M8. The static drop budget is 3% per rail, 1%
+inside a partition and 2% at the top, because the two add, and any drop in
+the chip's grid comes on top of it. Sign-off feeds each level over all of
+its top-layer pin shapes.
 
 .. list-table::
    :header-rows: 1
@@ -328,24 +332,26 @@ each level over all of its top-layer pin shapes.
      - limit
      - run
    * - ``lane_partition``
-     - 41.6 mW
-     - 0.64% / 0.65% (4.5 mV)
+     - 45.5 mW
+     - 0.54% / 0.55% (3.8 mV)
      - 1%
-     - ``partition-signoff-5``
+     - ``partition-signoff-7``
    * - ``d2d_bist``, its own logic and SRAMs
-     - 325.4 mW
-     - 1.07% / 1.16%
+     - 327.9 mW, the total less the eight partitions
+     - 1.07% / 1.16%, on the top's sixth routing of the first pass
      - 2%
-     - ``top-signoff-1``
+     - ``top-signoff-4`` (power), ``top-signoff-1`` (drop)
    * - ``d2d_bist`` with the eight partitions
-     - 658.2 mW
-     - 1.46% / 1.52% (10.6 mV)
+     - 692.1 mW
+     - 1.60% / 1.66% (11.6 mV)
      - 2%
-     - ``top-signoff-2``
+     - ``top-signoff-4``
 
-We take 6 mW for each ``fakeram_256x64`` and 9 mW for each
-``fakeram_256x128``, 192 mW for the 24, in the grid analysis, so every
-figure that includes the SRAMs is an estimate. The cells' activity comes from the bench's sustained workload.
+The power and drop analyses take 6 mW for each ``fakeram_256x64`` and
+9 mW for each ``fakeram_256x128``, 192 mW for the 24, on top of what their
+Liberty views give, so every figure that includes the
+SRAMs is an estimate. The cells' activity comes from the bench's sustained
+workload.
 
 Hand-off views
 --------------
@@ -380,22 +386,28 @@ when the content of its inputs changes.
    * - SDC
      - ``LEVEL.MODE.CORNER.sdc``
      - HI, LO and SHIFT at SS, TT and FF, written by the timer after it
-       read the level's constraints in that mode, in ps and fF. The port
-       budgets count from the corner's mean clock arrival, so each corner
-       has its own file. The top's are written with the partition's timing
+       read the level's constraints in that mode, in ps and fF. The PHY
+       data and control ports count from their clock pins, the other port
+       budgets from the corner's mean clock arrival, so each corner has its
+       own file. The top's are written with the partition's timing
        model of the same corner.
    * - Liberty
      - ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``
      - timing models in HI, each written in a session of its own from the
        constraints without their driving cells
 
-The SPEF is the router's extraction of the final layout, the one that the
-timing models and SDC were written with. Sign-off extracts the same layout
-again with the same rules and the kit's via resistances. For the partition
-the router's file holds 43.1 pF in all, 8.1 pF of it coupling, against
-38.8 pF with 18.8 pF of coupling in sign-off's, and 2% less resistance. The
-hand-off SDC agrees with sign-off's own to 0.04 ps on the ``phy_rx``
-delays of module 0 at SS in HI (224.016 against 223.972 ps).
+The SPEF is the flow's extraction of the final DEF with the kit's rules
+and via resistances, made as sign-off makes its own, and the timing models
+and SDC were written with it. Its wire capacitance equals that of
+sign-off's extraction of the same layouts: 38.96 pF for the partition
+(``partition-signoff-6``, on the layout of ``partition-signoff-7``) and
+91.78 pF for the top (``top-signoff-4``), of which the hand-off files hold
+19.2 pF and 47.6 pF as coupling. The delays of the top's PHY data and
+control ports in the hand-off SDC do not change with the corner
+(``phy_rx_mN`` at most 400.000 ps after the ``rclkN`` edge in HI). The
+comparison of the hand-off SDC with sign-off's own (0.04 ps on module 0's
+``phy_rx`` delays) was made on the older hand-off of ``runs/handoff-1.rst``
+and has not been repeated.
 
 The models were written with the constraints' 5% OCV. Their setup and
 hold arcs hold it already, while their clock-to-output arcs hold none and
@@ -407,13 +419,13 @@ the partition's alone and the top's flat with the partitions' netlists in
 it. Both sides time every port from each root clock's pin edge, with the
 constraints' derates and no port delays. The tolerance is 5 ps. Read at
 SS, the partition's FF model moves most port paths by far more (up to
-166 ps), and it fails the check, as it must. The partition's models came
-within 0.59 ps of its netlist at every corner and the top's within 3.22 ps,
-the largest on ``phy_ctl`` and ``phy_tx``, whose paths pass through the
-partition's model. Ports under a bound of the constraints (scan ports and
-crossings) are not compared, 143 port and clock pairs on the partition and
-175 at the top. The check drives ideal edges, so the models' slew tables
-are not exercised.
+166 ps on the layouts of ``runs/handoff-1.rst``), and it fails the check,
+as it must. The partition's models came within 0.38 ps of its netlist at
+every corner and the top's within 3.14 ps, the largest on ``phy_tx`` and
+``phy_rx``, whose paths pass through the partition's model. Ports under a
+bound of the constraints (scan ports and crossings) are not compared, 143
+port and clock pairs on the partition and 175 at the top. The check drives
+ideal edges, so the models' slew tables are not exercised.
 
 What is not signed off
 ----------------------
