@@ -21,7 +21,7 @@ The port budgets count from the mean clock arrival at the registers. With
 no latency in the constraints, synthesis counts port delays from the
 clock's source, so it credited every input with the depth of the clock tree
 (about 155 ps by its estimate) and charged it to every output. The inputs
-were therefore built slow and the outputs fast. We now set a zero latency on
+were therefore built slow and the outputs fast. A zero latency is now set on
 all clocks in the synthesis script, which times ports against the
 registers' edge as the budgets intend.
 
@@ -35,9 +35,9 @@ adder driving a long wire at 212 ps slew), and the register bus request
 ``reg_valid`` fanning out to about 400 registers through BUFx2 repeaters.
 Neither is a fault of the RTL's depth: both are sizing and threshold
 choices. Placement had only global placement's own repair and
-``repair_design`` for slew and capacitance, so we added ``repair_timing
--setup`` after ``repair_design``. It resized 19,264 cells, 15,283 of them by
-threshold, and placement met with 26 ps to spare.
+``repair_design`` for slew and capacitance, so ``repair_timing
+-setup`` was added after ``repair_design``. It resized 19,264 cells, 15,283 of
+them by threshold, and placement met with 26 ps to spare.
 
 Run 4: the clean rebuild
 ------------------------

@@ -3,7 +3,7 @@ Rate switch on the RTL
 
 The requirements ask for a bench run that switches HI to LO to HI in
 mid-pattern, loses no error record, and whose counts match the reference
-model. The bench run ``rate_switch`` does this. We record here its result on
+model. The bench run ``rate_switch`` does this. This note records its result on
 the RTL, from the sign-off ``bench`` check of ``d2d_bist`` on the bench of
 ``60e07de`` (run ``test=rate_switch``, Verilator, ``+period_ns=0.6667``).
 The gate-level runs are in the last section.

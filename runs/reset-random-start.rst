@@ -5,7 +5,7 @@ The third whole sign-off of the top failed one gate-level run (``reset_lrst``
 from random start 3, a response word 55 ns into power-on with ``lrst_n``
 alone), and the mutant flow stopped on ``reset_rx`` from random start 11.
 Neither was seen in the bench check, which runs each reset test from one
-random start. We ran the four reset tests from many random starts on the
+random start. The four reset tests were run from many random starts on the
 RTL (Verilator, ``+verilator+rand+reset+2``, seeds 1 to 600 or 1 to 200,
 HI).
 

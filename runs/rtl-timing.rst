@@ -3,9 +3,9 @@ RTL timing fixes after the first placements
 
 Run 8 of the top placement missed setup by 31.0 ps at SS in HI, and the
 partition met with 25.9 ps, each closing on paths that the RTL packs into
-one cycle. That leaves too little for the clock tree and routing, so we
-changed the RTL at the paths named in both placement records and placed
-both levels again. Every run below is a clean export of the run 8 flow,
+one cycle. That leaves too little for the clock tree and routing, so the
+RTL was changed at the paths named in both placement records and both
+levels were placed again. Every run below is a clean export of the run 8 flow,
 constraints and hooks with only the RTL and the specification changed, with
 the scan chains still open. The export of run 8 itself gave -31.0 ps and
 +25.9 ps again, so the figures compare like with like.

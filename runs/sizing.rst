@@ -2,9 +2,9 @@ Sizing: checkers per partition
 ==============================
 
 The plan puts 16 checkers in each partition and accepts 8 to 16 after trial
-synthesis, with the count set to come nearest 36,000 cells. We counted both
-ends of the range on the first complete partition RTL, at SS with the LVT
-libraries alone, before the flow's keep-registers setting was in.
+synthesis, with the count set to come nearest 36,000 cells. Both ends of
+the range were counted on the first complete partition RTL, at SS with the
+LVT libraries alone, before the flow's keep-registers setting was in.
 
 .. list-table::
    :header-rows: 1
@@ -35,9 +35,9 @@ libraries alone, before the flow's keep-registers setting was in.
      - 9,481
      - 32,425 (with the SRAMs)
 
-By cell count alone, 13 or 14 checkers would come nearest 36,000. We keep
-16, because with fewer checkers a partition compares only ``CHECKERS`` lanes
-in each cycle, and the specification asks that every bit be compared in
+By cell count alone, 13 or 14 checkers would come nearest 36,000. The design
+keeps 16, because with fewer checkers a partition compares only ``CHECKERS``
+lanes in each cycle, and the specification asks that every bit be compared in
 each cycle: 2,048 compared bits per cycle is one of the top's sign-off
 goals, which 13 checkers (1,664 bits) cannot reach. Fewer checkers would
 also make the top larger, since the sweep then reads back and merges each

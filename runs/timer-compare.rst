@@ -3,18 +3,18 @@ Flow timer against sign-off
 
 The flow's final report read the routed partition at -6.0 ps of setup at SS
 in HI, where sign-off reads +2.0 ps on the same layout, and the top at
--11.3 ps where sign-off reads -14.8 ps. We timed both levels in both ways on
+-11.3 ps where sign-off reads -14.8 ps. Both levels were timed in both ways on
 the same layouts (partition final DEF md5 ``f53e67d5``, the top's sixth
 routing ``f45855de``), with the parasitics, scripts and reports of the
-partition's fifth and the top's second whole sign-off run, and compared the
-slack of every endpoint at SS and FF in HI, LO and SHIFT.
+partition's fifth and the top's second whole sign-off run, and the slack
+of every endpoint was compared at SS and FF in HI, LO and SHIFT.
 
 Sign-off extracts the DEF with OpenROAD's extractor, with via resistances set
 on the cut layers (17.2 ohm on V1 to V3, 11.8 on V4 and V5, 8.2 on V6 and
 V7, 6.3 on V8 and V9), and times each mode at each corner in a session of
 its own: the SPEF is read, then the constraints, clocks are propagated, and
 the SPEF is read again. Derates come from the constraints, and the timer's
-defaults give on-chip variation with CRPR. The same steps in our own
+defaults give on-chip variation with CRPR. The same steps in the project's own
 OpenROAD sessions reproduce sign-off's slack to 0.01 ps at every endpoint,
 in all six scenes of the partition and in HI at SS and FF at the top.
 

@@ -73,8 +73,8 @@ clocks most of each SRAM's launching registers.
 Hold repair found 5,184 failing ends, inserted 10,674 buffers and stopped
 short (RSZ-0064).
 
-Run 2: a trunk of our own
--------------------------
+Run 2: the project's own trunk
+------------------------------
 
 The clock paths of run 1 showed where the insertion went. The placer had
 pulled ``lclk_switch`` and the test mux to the north band, after the

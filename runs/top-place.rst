@@ -18,7 +18,7 @@ the eight log columns, between margin map 1 and the error log, without rows::
 The margin column was 17.84 um wide, which left 16.00 um for the log
 column. Less the two 1.08 um halos that is 13.84 um of row, and the tap
 insertion drops row pieces under 14 um, so the log writer and its wrapper
-had no rows beside the error log's pins. We narrowed the margin column to
+had no rows beside the error log's pins. The margin column was narrowed to
 17.40 um, which leaves 14.28 um of row in the log column and 15.24 um in
 the margin column.
 
@@ -36,8 +36,8 @@ sequencer at the north centre to ``u_module0``, at the west end::
 The path has 472 ps for the wire once the partition's own 174 ps of setup
 is taken off, enough for a chain of stronger repeaters. The setup repair's
 log showed why it stopped with BUFx2: it had taken one end for out of reach
-and cut its steps short, so the other ends were left as they were. We let
-the repair close the ends within reach (a setting of the router's own, kept
+and cut its steps short, so the other ends were left as they were. The repair
+was set to close the ends within reach (a setting of the router's own, kept
 with the tools), and run 3 met with 18 ps to spare. Run 4 is the clean
 rebuild of both levels.
 
@@ -60,7 +60,7 @@ worst end was a clock gate enable of ``lclk_switch``, which they read at
                              522.2   slack (MET)
 
 A miss that large makes the repair take the target for out of reach, so it
-took few steps. We keep the two enables out of placement and repair with a
+took few steps. The two enables are kept out of placement and repair with a
 false path that a hook of the router's own sets before global placement and
 lifts after the repair, so the reports and the database time the
 constraints as committed. The same rebuild then ends at -4.9 ps.

@@ -197,8 +197,8 @@ and the top's scan inputs (-11.9 ps) among its misses. LO meets setup at SS
 The clock check did not finish. In the combined run it was still auditing
 HI at SS when the run reached its 40 minute limit, and run alone it spent
 30 minutes on the timing sessions and more than 10 minutes on the same
-audit before we stopped it. It therefore stands as failed; the clock
-figures above, taken with the extracted wires, are our own.
+audit before it was stopped. It therefore stands as failed; the clock
+figures above, taken with the extracted wires, are the project's own.
 
 What is open
 ------------
