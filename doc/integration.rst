@@ -430,10 +430,10 @@ ideal edges, so the models' slew tables are not exercised.
 What is not signed off
 ----------------------
 
-Both levels give SIGNOFF PASS on run 11's layouts (``partition-signoff-7``
-and ``top-signoff-4``). The design counts as signed off only once ``make
-signoff`` from a clean checkout passes, and that run has not been made. These
-items stand open.
+Both levels give SIGNOFF PASS in HI, LO and SHIFT with the release bars in
+``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of
+``73d98e3``, which rebuilt these layouts and this hand-off
+(``runs/release-1.0.rst``, version 1.0). These items stand open.
 
 .. list-table::
    :header-rows: 1
@@ -442,32 +442,23 @@ items stand open.
      - figure
      - reason
      - run
-   * - a clean rebuild
-     - not run
-     - ``make signoff`` from a clean checkout, and the release runs that
-       follow it, were not run on these layouts
-     -
    * - partition utilization after routing
-     - 80.9%, against the 70 to 78% held around the 72% start
+     - 80.9%, against the 70 to 78% that the project's floorplan check
+       holds around the 72% start
      - the receive delay cells came after the outline was frozen, and the
        outline keeps its size to meet its goal
-     - ``make check-floorplan``
-   * - the top's timing models
-     - 16 arcs at each corner from ``tclk_lo`` to ``phy_txclk_m0`` to
-       ``phy_txclk_m7`` that the netlist does not time
-     - the forwarded clocks leave through the clock switch, whose LO branch
-       the model writer follows in HI
-     - ``runs/handoff-2.rst``
+     - ``make check-floorplan``, ``release-1.0``
    * - SRAM timing and power
      - estimates
      - the kit gives the SRAMs a typical Liberty view only and no layout
      -
+   * - timing models in LO and SHIFT
+     - none
+     - the models are written in HI only; LO and SHIFT have constraints in
+       the hand-off but no model
+     -
 
-The timing models are written in HI only; LO and SHIFT are not modelled.
-The hand-off files were written again from run 11's layouts
-(``runs/handoff-2.rst``), through a make file outside the repository that
-let only the hand-off sessions run, because a plain ``make handoff`` began
-the partition's detailed route for a reason not found. The clock insertion
-table above is from the older hand-off of ``runs/handoff-1.rst``; on run 11
-the project's clock check gives LCLK 591.6 ps from ``tclk_hi`` and 117.8 ps
-of skew across the block.
+In ``make signoff`` the hand-off step repeated the partition's detailed
+route once and gave the same layout; the cause is not found
+(``runs/release-1.0.rst``). The SPEF at SS, TT and FF is one extraction,
+since the kit has one set of RC rules.

@@ -65,3 +65,6 @@ top-phy-pins-10-routed-repair,d2d_bist,routed-timing repair on run 10's ECO data
 reset-random-start,d2d_bist,bench on the RTL from random starts (reset_lrst 600; reset_sbrst reset_rx resets_all 200 each),,,,,,,
 handoff-2,d2d_bist,hand-off views and model check of run 11's layouts,,,,,,,
 handoff-3,d2d_bist,hand-off models of run 11 with the LO gate arc disabled: model check passes at SS TT FF,,,,,,,
+release-1.0,lane_partition,make signoff --release from a clean checkout of 73d98e3: SIGNOFF PASS (release),8.2,0,7.4,0,0,8017,80.9
+release-1.0,d2d_bist,make signoff --release from a clean checkout of 73d98e3: SIGNOFF PASS (release),8.1,0,9.6,0,0,7698,67.3
+clock-insertion-1,d2d_bist,clock insertion of run 11 on the flat hand-off design (HI LO SHIFT at SS TT FF),,,,,,,
