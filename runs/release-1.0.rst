@@ -163,8 +163,12 @@ its manifest names ``73d98e3``, clean, with 44 files.
 Not run or not judged here
 --------------------------
 
-* CI itself (``.ci/run``) did not run in this folder; it was run on a
-  clean clone of a later commit with the same design files.
+* CI (``.ci/run``) did not run in this folder. It ran on a clean clone of
+  ``64d2547``, whose design, constraint, flow and bench files equal
+  ``73d98e3``'s (only documents, run records and the clock-insertion
+  report target differ), and passed all five steps in 53 minutes: test
+  (791 s), flow (1,431 s), flow-results, early (911 s), equivalence and the
+  floorplan check, the latter with the two pending rows.
 * ``drc`` ran its deck on 36 of the partition's 117 windows and 360 of the
   top's 1,800, as the sign-off command draws them; the other windows were
   not checked in this run. Markers in the rules that stock blocks break
