@@ -168,7 +168,9 @@ Not run or not judged here
   ``73d98e3``'s (only documents, run records and the clock-insertion
   report target differ), and passed all five steps in 53 minutes: test
   (791 s), flow (1,431 s), flow-results, early (911 s), equivalence and the
-  floorplan check, the latter with the two pending rows.
+  floorplan check, the latter with the two pending rows. A second CI run,
+  on a clean clone of ``73d98e3`` itself, passed the same five steps in 55
+  minutes (test 832 s, flow 1,470 s, early 908 s, equivalence 61 s).
 * ``drc`` ran its deck on 36 of the partition's 117 windows and 360 of the
   top's 1,800, as the sign-off command draws them; the other windows were
   not checked in this run. Markers in the rules that stock blocks break

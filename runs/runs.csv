@@ -69,3 +69,4 @@ release-1.0,lane_partition,make signoff --release from a clean checkout of 73d98
 release-1.0,d2d_bist,make signoff --release from a clean checkout of 73d98e3: SIGNOFF PASS (release),8.1,0,9.6,0,0,7698,67.3
 clock-insertion-1,d2d_bist,clock insertion of run 11 on the flat hand-off design (HI LO SHIFT at SS TT FF),,,,,,,
 ci-64d2547,both,.ci/run on a clean clone of 64d2547: 5 of 5 steps pass in 53 min,,,,,,,
+ci-73d98e3,both,.ci/run on a clean clone of 73d98e3: 5 of 5 steps pass in 55 min,,,,,,,
