@@ -148,7 +148,8 @@ Each ran on the layouts and sign-off outputs above, in this order, with
    * - ``flat-timing``
      - met in every group at SS and FF in HI, LO and SHIFT; PHY ports at
        their pins: ``phy_tx`` +39.2 ps setup at SS and +20.0 ps hold at FF,
-       ``phy_rx`` +11.6 ps and +17.7 ps, ``phy_ctl`` +130.9 ps and +32.3 ps
+       ``phy_rx`` +11.0 ps setup (LO at SS, the loopback bound; +11.6 ps in
+       HI) and +17.7 ps hold, ``phy_ctl`` +130.9 ps and +32.3 ps
    * - ``check-switch``
      - the clock switch's gate enables: setup at least +465.9 ps, hold at
        least +54.7 ps (FF), in HI and LO

@@ -40,7 +40,7 @@ no layout), the timing models cover HI only, two control mutants of the partitio
 | mutants | 85% of 30, 70% of 20 in control | partition 100% and 90% (control survivors 90 and 113); top 100% and 100% | `release-1.0`, `doc/design_review.rst` |
 | setup, every mode and corner | slack at least 0 | partition +8.2 ps; top +8.1 ps | `release-1.0` |
 | hold, every mode and corner | slack at least 0 | partition +7.4 ps; top +9.6 ps (+21.1 ps in SHIFT at SS) | `release-1.0` |
-| PHY ports at the pins (review C5) | `phy_tx` 35%, `phy_ctl` 50%, `phy_rx` 40% of the period, against the pin clocks | met: `phy_tx` +39.2 ps setup at SS, +20.0 ps hold at FF; `phy_rx` +11.6 ps and +17.7 ps | `make flat-timing`, `release-1.0` |
+| PHY ports at the pins (review C5) | `phy_tx` 35%, `phy_ctl` 50%, `phy_rx` 40% of the period, against the pin clocks | met: `phy_tx` +39.2 ps setup at SS, +20.0 ps hold at FF; `phy_rx` +11.0 ps setup (LO at SS; +11.6 ps in HI) and +17.7 ps hold at FF | `make flat-timing`, `release-1.0` |
 | flat timing across the levels | met at SS and FF in every mode | met in every group, mode and corner | `make flat-timing`, `release-1.0` |
 | LCLK insertion | at most 650 ps | 591.6 ps from `tclk_hi`, 590.1 ps from `tclk_lo` (top); the partition's own 247.2 ps | `make check-clocks`, `release-1.0` |
 | RCLK insertion | at most 380 ps | 254.0 ps from `rclk3` | `make check-clocks`, `release-1.0` |
