@@ -100,7 +100,8 @@ min = 2048
 figure = "bench_compared_bits_per_cycle"
 min = 2048
 
-# Outline at RTL freeze: 66% of the core, counting the top's cells, the SRAMs and the partitions
+# Outline: 66% of the core at the start, counting the top's cells, the SRAMs
+# and the partitions at their outline; the width is fixed by the partition row
 [[goal]]
 figure = "die_area_um2"
-max = 178300
+max = 184500

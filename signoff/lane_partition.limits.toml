@@ -30,7 +30,8 @@ modes = ["SHIFT"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.3]
 
-# Outline at RTL freeze: 72% of the core
+# Outline: 72% of the core at the start, every synthesized cell counted, the
+# receive delay line included; the width is fixed by the top's row
 [[goal]]
 figure = "die_area_um2"
-max = 10350
+max = 10800
