@@ -10,11 +10,12 @@ PENDING := signoff/pending
 placed_db = $(lastword $(sort $(wildcard build/$(1)/[4-9]_*.odb)))
 
 # FLOORPLAN
-check-floorplan: $(foreach level,$(CHECK_LEVELS),$(CHECK_DIR)/floorplan_$(level).log)
+check-floorplan: $(foreach level,$(CHECK_LEVELS),$(CHECK_DIR)/floorplan_$(level).log $(CHECK_DIR)/floorplan_start_$(level).log)
 	tclsh checks/pending.tcl $(PENDING) '*.floorplan.*' $^
 
-# $(1) level, $(2) database, $(3) edit of a test case or nothing
-run_floorplan = LEVEL=$(1) CHECK_DB=$(2) CHECK_EDIT=$(3) PLACE_DENSITY=$($(1)_PLACE_DENSITY) \
+# $(1) level, $(2) database, $(3) edit of a test case or nothing, $(4) start
+# for the starting utilization on the floorplan's database
+run_floorplan = LEVEL=$(1) CHECK_DB=$(2) CHECK_EDIT=$(3) CHECK_STAGE=$(4) PLACE_DENSITY=$($(1)_PLACE_DENSITY) \
 	$(PNR_SHELL) -exit -no_splash checks/floorplan.tcl
 
 # $(1) level, $(2) check, $(3) log, $(4) command; a level without a placed
@@ -30,6 +31,15 @@ $(CHECK_DIR)/floorplan_%.log: FORCE
 	@mkdir -p $(CHECK_DIR)
 	@$(call check_on_placed,$*,floorplan,$@,$(call run_floorplan,$*,$(call placed_db,$*),))
 
+$(CHECK_DIR)/floorplan_start_%.log: FORCE
+	@mkdir -p $(CHECK_DIR)
+	@if [ ! -f build/$*/2_floorplan.odb ]; then \
+	  echo "FAIL $*.floorplan.start  no floorplan database in build/$*" > $@; \
+	else \
+	  $(call run_floorplan,$*,build/$*/2_floorplan.odb,,start) > $@ 2>&1; \
+	fi; \
+	grep -E '^(PASS|FAIL)' $@ || true
+
 # BAD INPUTS
 # Each case edits the level's database in the check's own session, and
 # must give the verdict named for its item: level:case:verdict:item.
@@ -43,6 +53,11 @@ FLOORPLAN_CASES := \
 	d2d_bist:floorplan_channel_cell:FAIL:keepouts \
 	d2d_bist:floorplan_macro_flip:FAIL:macros
 
+# Cases on the floorplan's database, for the starting utilization
+START_CASES := \
+	lane_partition:floorplan_start_delay_line:FAIL:start \
+	d2d_bist:floorplan_start_delay_line:FAIL:start
+
 case_word = $(word $(2),$(subst :, ,$(1)))
 
 # $(1) item key, $(2) case, $(3) verdict, $(4) command
@@ -54,12 +69,17 @@ floorplan_case = $(call expect_case,$(call case_word,$(1),1).floorplan.$(call ca
 	$(call case_word,$(1),2),$(call case_word,$(1),3),\
 	$(call run_floorplan,$(call case_word,$(1),1),$(call placed_db,$(call case_word,$(1),1)),tests/cases/$(call case_word,$(1),2).tcl))
 
+start_case = $(call expect_case,$(call case_word,$(1),1).floorplan.$(call case_word,$(1),4),\
+	$(call case_word,$(1),1)_$(call case_word,$(1),2),$(call case_word,$(1),3),\
+	$(call run_floorplan,$(call case_word,$(1),1),build/$(call case_word,$(1),1)/2_floorplan.odb,tests/cases/$(call case_word,$(1),2).tcl,start))
+
 check-cases: check-floorplan-cases
 
 .PHONY: check-floorplan-cases
 check-floorplan-cases:
 	@mkdir -p $(CHECK_DIR)/cases
 	@$(foreach case,$(FLOORPLAN_CASES),$(call floorplan_case,$(case)) && ) true
+	@$(foreach case,$(START_CASES),$(call start_case,$(case)) && ) true
 
 # EQUIVALENCE
 include tools/equiv.mk

@@ -57,6 +57,38 @@ proc short_list {names} {
   return [join $names "; "]
 }
 
+# START
+# On the floorplan's own database: every synthesized cell and macro over the
+# core, taps left out, must fill it to the starting utilization. The height
+# is rounded up to whole row pairs, which lowers the figure by under half a
+# point at either level.
+if {[info exists ::env(CHECK_STAGE)] && $::env(CHECK_STAGE) == "start"} {
+  set start_below 0.005
+  set area 0.0
+  set tap_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set cell [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master getName] == $::env(TAP_CELL)} {
+      set tap_area [expr {$tap_area + $cell}]
+    } else {
+      set area [expr {$area + $cell}]
+    }
+  }
+  set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+  set start [expr {$area / $core_area}]
+  set goal [dict get $target utilization]
+  item start [expr {$start >= $goal - $start_below && $start <= $goal + 0.0005}] [format \
+    "%.2f%% at the start (cells and macros %.1f um2 in a core of %.1f um2, taps %.1f um2 apart), target %.0f%%, held to %.1f%% to %.0f%%" \
+    [expr {100 * $start}] $area $core_area $tap_area [expr {100 * $goal}] [expr {100 * ($goal - $start_below)}] [expr {100 * $goal}]]
+  if {$failures > 0} {
+    puts "floorplan check of $level: $failures items failed"
+    exit 1
+  }
+  puts "floorplan check of $level: every item passed"
+  exit
+}
+
 set macros {}
 set partitions {}
 set srams {}

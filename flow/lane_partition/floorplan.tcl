@@ -9,10 +9,9 @@ source flow/scan_swap.tcl
 
 # OUTLINE
 # The width is fixed by the top's row of eight partitions. The height
-# follows from the cell area after the scan swap at the starting
-# utilization, rounded up to whole pairs of rows. The receive delay cells
-# came after the outline was frozen (about 260 um2), and they sit in its
-# slack, so they are left out here.
+# follows from every synthesized cell after the scan swap, the receive delay
+# line included, at the starting utilization, rounded up to whole pairs of
+# rows.
 set utilization 0.72
 set row_height 0.270
 set die_width 84.000
@@ -21,9 +20,6 @@ set margin_y 1.080
 
 set cell_area 0.0
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match *u_delay_cell [$inst getName]]} {
-    continue
-  }
   set master [$inst getMaster]
   set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / 1e6}]
 }
