@@ -64,10 +64,19 @@ proc trunk_buffer {name cell x y input_net} {
   return $net
 }
 
-# A branch buffer stands at the middle of the taps that it serves.
-proc trunk_branch {name net taps} {
+# A branch buffer stands at the middle of the taps that it serves. A branch
+# wire longer than the repeat length gets a repeater at its middle: the
+# first level's 180 um wires reached the branch buffers with 145 to 165 ps
+# slews, and their two halves then differed by 9 ps. The repeater stands a
+# row below the trunk, since the next level's buffer holds its place.
+set repeat_length [ord::microns_to_dbu 120.0]
+proc trunk_branch {name net taps parent_x} {
   set xs [lsort -integer [dict keys $taps]]
   set x [expr {([lindex $xs 0] + [lindex $xs end]) / 2}]
+  if {abs($x - $parent_x) > $::repeat_length} {
+    set net [trunk_buffer ${name}_repeater $::trunk_cell [expr {($x + $parent_x) / 2}] \
+      [expr {$::trunk_y - $::row_height}] $net]
+  }
   set net [trunk_buffer $name $::trunk_cell $x $::trunk_y $net]
   if {[llength $xs] == 1} {
     set partition [dict get $taps $x]
@@ -78,8 +87,8 @@ proc trunk_branch {name net taps} {
     return
   }
   set half [lindex $xs [expr {[llength $xs] / 2}]]
-  trunk_branch ${name}_w $net [dict filter $taps script {tap_x partition} {expr {$tap_x < $half}}]
-  trunk_branch ${name}_e $net [dict filter $taps script {tap_x partition} {expr {$tap_x >= $half}}]
+  trunk_branch ${name}_w $net [dict filter $taps script {tap_x partition} {expr {$tap_x < $half}}] $x
+  trunk_branch ${name}_e $net [dict filter $taps script {tap_x partition} {expr {$tap_x >= $half}}] $x
 }
 
 # Taps above each partition's lclk pin
@@ -92,7 +101,7 @@ set trunk_cells {}
 set column_nets [dict create]
 set mux_x [expr {([[$mux getBBox] xMin] + [[$mux getBBox] xMax]) / 2}]
 set channel_net [trunk_buffer lclk_trunk_root $trunk_cell $mux_x $mux_y $root_net]
-trunk_branch lclk_trunk $channel_net $taps
+trunk_branch lclk_trunk $channel_net $taps $mux_x
 
 # Top sinks to the nearest column
 set tap_xs [lsort -integer [dict keys $taps]]
@@ -133,9 +142,15 @@ foreach net $cts_nets {
 # A column's registers should arrive when the partition's own registers do,
 # at its lclk pin's arrival plus the partition's insertion. Delay buffers go
 # ahead of each column buffer until its registers' mean arrival is within
-# half a buffer of that.
+# half a buffer of that. Half a buffer is 10 ps, and on the 1.1 outline the
+# column means then spread over 17 ps, which the skew across the block
+# takes whole. Each delay buffer is then sized in turn among LVT buffers
+# whose input loads and drives differ, which moves the column by -3 to +4 ps
+# a buffer.
 set delay_cell BUFx2_ASAP7_75t_L
 set delay_guess 20.0
+set trim_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L
+  BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 
 # Clock pins below a net, through the tree's buffers
 proc tree_sinks {net} {
@@ -227,7 +242,31 @@ proc balance_columns {} {
       set delay [expr {$mean - $before}]
       incr added
     }
-    puts [format "column %s: target %.1f ps, registers %.1f ps, %d delay buffers" $name $target $mean $added]
+    set coarse $mean
+    set delays {}
+    foreach inst [$block getInsts] {
+      if {[string match ${name}_column_delay* [$inst getName]]} {
+        lappend delays [$inst getName]
+      }
+    }
+    foreach delay [lsort -decreasing $delays] {
+      set best [[[$block findInst $delay] getMaster] getName]
+      set best_error [expr {abs($target - $mean)}]
+      foreach cell $::trim_cells {
+        replace_cell [get_cells $delay] $cell
+        estimate_parasitics -placement
+        set trial [mean_arrival $sinks]
+        if {abs($target - $trial) < $best_error} {
+          set best $cell
+          set best_error [expr {abs($target - $trial)}]
+        }
+      }
+      replace_cell [get_cells $delay] $best
+      estimate_parasitics -placement
+      set mean [mean_arrival $sinks]
+    }
+    puts [format "column %s: target %.1f ps, registers %.1f ps (%.1f ps before sizing), %d delay buffers" \
+      $name $target $mean $coarse $added]
     incr buffers $added
   }
   foreach inst [$block getInsts] {
