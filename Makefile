@@ -1,6 +1,12 @@
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
-.SECONDARY:
+
+# Every target is a plain one, never intermediate, so none is deleted.
+# With .SECONDARY: every file was intermediate, and make compared the
+# prerequisites of a stage's stamp, FORCE among them, with the stage's own
+# date, so a stage could run again with its stamp unchanged.
+$(if $(filter notintermediate,$(.FEATURES)),,$(error GNU make 4.4 or later is needed))
+.NOTINTERMEDIATE:
 
 include flow/config.mk
 include tools/tools.mk
