@@ -164,8 +164,6 @@ lower = $(subst SS,ss,$(subst TT,tt,$(subst FF,ff,$(1))))
 handoff: $(HANDOFF)/MANIFEST
 	@tclsh checks/pending.tcl $(PENDING) '*.view_timing.*' $(HANDOFF_LOGS)
 
-build/%/8_final.spef: build/%/8_final.odb ;
-
 # The top is timed with the partition's views and the SRAMs' typical view
 # at every corner.
 handoff_macro_libs = $(if $(filter d2d_bist,$(1)),$(SRAM_LIBS) $(VIEWS)/lane_partition_$(call lower,$(2)).lib)
