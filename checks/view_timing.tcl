@@ -1,9 +1,10 @@
 set level $::env(LEVEL)
+set mode $::env(SIGNOFF_MODE)
 set corner $::env(CHECK_CORNER)
 set side $::env(CHECK_SIDE)
 set out $::env(CHECK_OUT)
 set netlists $::env(CHECK_NETLISTS)
-set scene [string tolower $corner]
+set scene [string tolower $mode.$corner]
 set load 5.0
 suppress_message STA 3442
 
@@ -21,7 +22,7 @@ if {$side == "netlist"} {
     read_verilog $netlists/$level.v
     link_design $level
     read_spef $netlists/$level.$corner.spef
-    set ::SIGNOFF_MODE $::env(SIGNOFF_MODE)
+    set ::SIGNOFF_MODE $mode
     set ::clock_tree_built 1
     read_sdc $::env(SDC_FILE)
     set_propagated_clock [all_clocks]
@@ -157,16 +158,18 @@ dict for {key row} $rows {
   puts $stream [join [concat $key $row] \t]
 }
 close $stream
-puts "$side: [dict size $rows] port slacks of $level at $corner"
+puts "$side: [dict size $rows] port slacks of $level in $mode at $corner"
 if {$side == "netlist"} {
   exit
 }
 
 # COMPARISON
 # The check is there for a model written in the wrong setting. Read at SS,
-# the partition's FF model moves 2,175 of its 2,206 port paths by more
-# than 5 ps, and by up to 166 ps. A model without extracted wires gave the
-# partition's LCLK insertion 45 ps short. The tolerance of 5 ps stays above
+# the partition's FF model moves 2,192 of its 2,208 port paths by more
+# than 5 ps, and by up to 171 ps. Read in LO, the top's HI model times its
+# ports from tclk_hi, the netlist from tclk_lo, and 16,889 port paths stand
+# on one side only. A model without extracted wires gave the partition's
+# LCLK insertion 45 ps short. The tolerance of 5 ps stays above
 # the models' own approximations, because a model folds the nets at its
 # pins into pin capacitances and load tables and is read between table
 # points. These came to 0.6 ps on the partition and 3.2 ps at the top,
@@ -235,7 +238,7 @@ item coverage [expr {[llength $missing] == 0}] \
 puts "NOTE $level.view_timing.$scene.bounds  [llength [lsort -unique $excepted]] port and clock pairs under a bound of the constraints, not compared"
 
 if {$failures > 0} {
-  puts "view_timing check of $level at $scene: $failures items failed"
+  puts "view_timing check of $level in $mode at $corner: $failures items failed"
   exit 1
 }
-puts "view_timing check of $level at $scene: every item passed"
+puts "view_timing check of $level in $mode at $corner: every item passed"

@@ -149,10 +149,11 @@ build/d2d_bist/8_final.gds: build/lane_partition/8_final.gds
 
 # HAND-OFF
 # Both levels as the chip receives them, in build/handoff: layout,
-# abstract, routed and simulation netlists, parasitics and constraints at
-# each corner, timing models, the models' check against the netlists, and
-# a manifest. Each session's stamp holds the md5 of its inputs, so a level
-# is written again only when its layout, constraints or scripts change.
+# abstract, routed and simulation netlists, parasitics at each corner, and
+# constraints and timing models in each mode at each corner, the models'
+# check against the netlists, and a manifest. Each session's stamp holds
+# the md5 of its inputs, so a level is written again only when its layout,
+# constraints or scripts change.
 HANDOFF := build/handoff
 HANDOFF_CHECKS := build/handoff_checks
 HANDOFF_LEVELS := lane_partition d2d_bist
@@ -164,13 +165,23 @@ lower = $(subst SS,ss,$(subst TT,tt,$(subst FF,ff,$(1))))
 handoff: $(HANDOFF)/MANIFEST
 	@tclsh checks/pending.tcl $(PENDING) '*.view_timing.*' $(HANDOFF_LOGS)
 
-# The top is timed with the partition's views and the SRAMs' typical view
-# at every corner.
-handoff_macro_libs = $(if $(filter d2d_bist,$(1)),$(SRAM_LIBS) $(VIEWS)/lane_partition_$(call lower,$(2)).lib)
-handoff_view_libs = $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_macro_libs,$(1),$(corner)))
+# $(1) level, $(2) mode, $(3) corner
+handoff_model = $(HANDOFF)/$(1)/$(1).$(2).$(3).lib
 
+# The top's constraints are written with the partition's views, as the top
+# was built and is signed off, and its models with the partition's model
+# of the same mode and corner. The SRAMs have their typical view at every
+# corner.
 # $(1) level, $(2) what to write, $(3) mode, $(4) corner
-handoff_env = $(call stage_env,$(1)) LIBS="$(LIBS_$(4))" MACRO_LIBS="$(call handoff_macro_libs,$(1),$(4))" \
+handoff_macro_libs = $(if $(filter d2d_bist,$(1)),$(SRAM_LIBS) \
+	$(if $(filter view,$(2)),$(call handoff_model,lane_partition,$(3),$(4)),$(VIEWS)/lane_partition_$(call lower,$(4)).lib))
+
+# The partition's model is written without its forwarded clock, as its
+# views are, because the model writer turns a generated clock on an output
+# into an arc from that output to itself.
+handoff_env = $(call stage_env,$(1)) SIGNOFF_MODE=$(3) LIBS="$(LIBS_$(4))" \
+	MACRO_LIBS="$(call handoff_macro_libs,$(1),$(2),$(3),$(4))" \
+	$(if $(filter view,$(2)),$(if $(filter lane_partition,$(1)),PARTITION_MODEL=1)) \
 	HANDOFF_DIR=$(HANDOFF)/$(1) HANDOFF_WRITE=$(2) HANDOFF_MODE=$(3) HANDOFF_CORNER=$(4) \
 	HANDOFF_VIEW_SDC=build/$(1)/handoff_view.sdc
 run_handoff = mkdir -p $(HANDOFF)/$(1); export $(call handoff_env,$(1),$(2),$(3),$(4)); \
@@ -184,8 +195,15 @@ define handoff_level
 build/$(1)/handoff_layout.md5: build/$(1)/8_final.odb flow/handoff.tcl flow/libraries.tcl $$(COMMON) FORCE
 	$$(call stamp,$(1))
 
-build/$(1)/handoff_timing.md5: build/$(1)/8_final.odb build/$(1)/8_final.spef build/$(1)/handoff_view.sdc \
-	  $$($(1)_SDC) $$(call handoff_view_libs,$(1)) flow/handoff.tcl flow/libraries.tcl $$(COMMON) FORCE
+build/$(1)/handoff_sdc.md5: build/$(1)/8_final.odb build/$(1)/8_final.spef $$($(1)_SDC) \
+	  $$(foreach corner,$$(HANDOFF_CORNERS),$$(call handoff_macro_libs,$(1),sdc,HI,$$(corner))) \
+	  flow/handoff.tcl flow/libraries.tcl $$(COMMON) FORCE
+	$$(call stamp,$(1))
+
+build/$(1)/handoff_model.md5: build/$(1)/8_final.odb build/$(1)/8_final.spef build/$(1)/handoff_view.sdc \
+	  $$(foreach mode,$$(HANDOFF_MODES),$$(foreach corner,$$(HANDOFF_CORNERS),\
+	    $$(call handoff_macro_libs,$(1),view,$$(mode),$$(corner)))) \
+	  flow/handoff.tcl flow/libraries.tcl $$(COMMON) FORCE
 	$$(call stamp,$(1))
 
 build/$(1)/handoff_view.sdc: $$($(1)_SDC)
@@ -205,92 +223,95 @@ $(HANDOFF)/$(1)/$(1).%.spef: build/$(1)/8_final.spef
 	$$(copy_if_changed)
 
 HANDOFF_FILES += $$(foreach name,$(1).gds $(1).lef $(1).v $(1)_sim.v \
-	$$(foreach corner,$$(HANDOFF_CORNERS),$(1).$$(corner).spef $(1)_$$(call lower,$$(corner)).lib) \
-	$$(foreach mode,$$(HANDOFF_MODES),$$(foreach corner,$$(HANDOFF_CORNERS),$(1).$$(mode).$$(corner).sdc)),$(HANDOFF)/$(1)/$$(name))
+	$$(foreach corner,$$(HANDOFF_CORNERS),$(1).$$(corner).spef) \
+	$$(foreach mode,$$(HANDOFF_MODES),$$(foreach corner,$$(HANDOFF_CORNERS),$(1).$$(mode).$$(corner).sdc $(1).$$(mode).$$(corner).lib)),\
+	$(HANDOFF)/$(1)/$$(name))
 endef
 
 # $(1) level, $(2) mode, $(3) corner
-define handoff_sdc
-$(HANDOFF)/$(1)/$(1).$(2).$(3).sdc: build/$(1)/handoff_timing.md5
+define handoff_scene
+$(HANDOFF)/$(1)/$(1).$(2).$(3).sdc: build/$(1)/handoff_sdc.md5
 	@echo "$(1): hand-off constraints, $(2) at $(3)"
 	@$$(call run_handoff,$(1),sdc,$(2),$(3))
+
+$(call handoff_model,$(1),$(2),$(3)): build/$(1)/handoff_model.md5
+	@echo "$(1): hand-off timing model, $(2) at $(3)"
+	@$$(call run_handoff,$(1),view,$(2),$(3))
 endef
 
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))) \
-  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc,$(level),$(mode),$(corner))))))
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_scene,$(level),$(mode),$(corner))))))
 
 # PARTITION ABSTRACT AND MODELS
-# Those that the top was built with and that its sign-off reads
+# The abstract is the one that the top was built with. The models are the
+# hand-off's own, one for each mode and corner; the views that the top's
+# flow and sign-off read stay in build/lane_partition/views.
 $(HANDOFF)/lane_partition/lane_partition.lef: $(VIEWS)/lane_partition.lef
 	$(copy_if_changed)
 
-$(HANDOFF)/lane_partition/lane_partition_%.lib: $(VIEWS)/lane_partition_%.lib
-	$(copy_if_changed)
-
 # TOP ABSTRACT AND MODELS
-# The abstract comes with the simulation netlist, and the models are
-# written in HI, the main mode, one corner in each session.
+# The abstract comes with the simulation netlist.
 $(HANDOFF)/d2d_bist/d2d_bist.lef: $(HANDOFF)/d2d_bist/d2d_bist_sim.v ;
 
-# $(1) corner
-define handoff_top_model
-$(HANDOFF)/d2d_bist/d2d_bist_$(call lower,$(1)).lib: build/d2d_bist/handoff_timing.md5
-	@echo "d2d_bist: hand-off timing model at $(1)"
-	@$$(call run_handoff,d2d_bist,view,HI,$(1))
-endef
-$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_top_model,$(corner))))
-
 # MODEL CHECK
-# Each model against its own level's netlist and parasitics, port by port.
-# The top's netlist side is flat, with the partitions' netlists in it.
-HANDOFF_LOGS := $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/checks/view_timing.$(level).$(corner).log))
+# Each model against its own level's netlist and parasitics, port by port,
+# in the model's mode at its corner. The top's netlist side is flat, with
+# the partitions' netlists in it.
+HANDOFF_LOGS := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	$(HANDOFF)/checks/view_timing.$(level).$(mode).$(corner).log)))
 check_inputs = $(foreach level,$(2),$(HANDOFF)/$(level)/$(level)_sim.v \
 	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(level)/$(level).$(corner).spef)) \
-	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(call lower,$(corner)).lib)
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_model,$(1),$(mode),$(corner))))
 
 build/lane_partition/handoff_check.md5: $(call check_inputs,lane_partition,lane_partition)
 build/d2d_bist/handoff_check.md5: $(call check_inputs,d2d_bist,lane_partition d2d_bist)
 build/%/handoff_check.md5: build/%/handoff_view.sdc checks/view_timing.tcl checks/flat_design.tcl flow/libraries.tcl FORCE
 	$(call stamp,$*)
 
-# $(1) level, $(2) corner, $(3) side, $(4) model, $(5) folder
-run_view_timing = LEVEL=$(1) CHECK_CORNER=$(2) CHECK_SIDE=$(3) CHECK_VIEW=$(4) CHECK_OUT=$(5) SIGNOFF_MODE=HI \
-	LIBS="$(LIBS_$(2))" SRAM_LIBS="$(SRAM_LIBS)" MACRO_LIBS="$(call handoff_macro_libs,$(1),$(2))" \
-	SDC_FILE=build/$(1)/handoff_view.sdc CHECK_NETLISTS=$(5)/netlists CHECK_EDIT= THREADS=$(THREADS) \
+# $(1) level, $(2) mode, $(3) corner, $(4) side, $(5) model, $(6) folder
+run_view_timing = LEVEL=$(1) SIGNOFF_MODE=$(2) CHECK_CORNER=$(3) CHECK_SIDE=$(4) CHECK_VIEW=$(5) CHECK_OUT=$(6) \
+	LIBS="$(LIBS_$(3))" SRAM_LIBS="$(SRAM_LIBS)" SDC_FILE=build/$(1)/handoff_view.sdc \
+	CHECK_NETLISTS=$(6)/netlists CHECK_EDIT= THREADS=$(THREADS) \
 	$(PNR_SHELL) -exit -no_splash -threads $(THREADS) checks/view_timing.tcl
 
-# $(1) level, $(2) corner, $(3) model, $(4) folder, $(5) log
-view_check = mkdir -p $(4)/netlists; \
+# $(1) level, $(2) mode, $(3) corner, $(4) model, $(5) folder, $(6) log
+view_check = mkdir -p $(5)/netlists; \
 	for level in $(HANDOFF_LEVELS); do \
-	  ln -sfn $(abspath $(HANDOFF))/$$level/$${level}_sim.v $(4)/netlists/$$level.v; \
-	  ln -sfn $(abspath $(HANDOFF))/$$level/$$level.$(2).spef $(4)/netlists/$$level.$(2).spef; \
+	  ln -sfn $(abspath $(HANDOFF))/$$level/$${level}_sim.v $(5)/netlists/$$level.v; \
+	  ln -sfn $(abspath $(HANDOFF))/$$level/$$level.$(3).spef $(5)/netlists/$$level.$(3).spef; \
 	done; \
-	{ $(call run_view_timing,$(1),$(2),netlist,$(3),$(4)) && \
-	  $(call run_view_timing,$(1),$(2),view,$(3),$(4)); } > $(5) 2>&1; \
-	grep -E '^(PASS|FAIL|NOTE)' $(5) || true
+	{ $(call run_view_timing,$(1),$(2),$(3),netlist,$(4),$(5)) && \
+	  $(call run_view_timing,$(1),$(2),$(3),view,$(4),$(5)); } > $(6) 2>&1; \
+	grep -E '^(PASS|FAIL|NOTE)' $(6) || true
 
-# $(1) level, $(2) corner
+# $(1) level, $(2) mode, $(3) corner
 define handoff_check
-$(HANDOFF)/checks/view_timing.$(1).$(2).log: build/$(1)/handoff_check.md5
+$(HANDOFF)/checks/view_timing.$(1).$(2).$(3).log: build/$(1)/handoff_check.md5
 	@mkdir -p $$(@D)
-	@echo "$(1): timing model at $(2) against the netlist"
-	@$$(call view_check,$(1),$(2),$(HANDOFF)/$(1)/$(1)_$(call lower,$(2)).lib,$(HANDOFF_CHECKS)/$(1).$(2),$$@)
+	@echo "$(1): timing model, $(2) at $(3), against the netlist"
+	@$$(call view_check,$(1),$(2),$(3),$(call handoff_model,$(1),$(2),$(3)),$(HANDOFF_CHECKS)/$(1).$(2).$(3),$$@)
 endef
-$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_check,$(level),$(corner)))))
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	$(eval $(call handoff_check,$(level),$(mode),$(corner))))))
 
 check-views: $(HANDOFF_LOGS)
 	tclsh checks/pending.tcl $(PENDING) '*.view_timing.*' $^
 
+# BAD INPUTS
 # A model of the wrong corner must fail: the partition's FF model read
-# against its netlist at SS.
-VIEW_CASE_DIR := $(CHECK_DIR)/cases/view_wrong_corner
-VIEW_CASE_MODEL := $(HANDOFF)/lane_partition/lane_partition_ff.lib
+# against its netlist at SS, in HI. So must a model of the wrong mode: the
+# top's HI model read in LO, where TCLK_LO, not TCLK_HI, times its ports.
+VIEW_CASES := $(CHECK_DIR)/cases
+WRONG_CORNER := $(VIEW_CASES)/view_wrong_corner
+WRONG_MODE := $(VIEW_CASES)/view_wrong_mode
 check-cases: check-views-cases
 .PHONY: check-views-cases
-check-views-cases: build/lane_partition/handoff_check.md5
-	@mkdir -p $(VIEW_CASE_DIR)
-	@$(call expect_case,lane_partition.view_timing.ss.inputs,view_wrong_corner,FAIL,\
-	  $(call view_check,lane_partition,SS,$(VIEW_CASE_MODEL),$(VIEW_CASE_DIR),$(VIEW_CASE_DIR)/check.log))
+check-views-cases: build/lane_partition/handoff_check.md5 build/d2d_bist/handoff_check.md5
+	@mkdir -p $(VIEW_CASES)
+	@$(call expect_case,lane_partition.view_timing.hi.ss.inputs,view_wrong_corner,FAIL,\
+	  $(call view_check,lane_partition,HI,SS,$(call handoff_model,lane_partition,HI,FF),$(WRONG_CORNER),$(WRONG_CORNER)/check.log))
+	@$(call expect_case,d2d_bist.view_timing.lo.ss.coverage,view_wrong_mode,FAIL,\
+	  $(call view_check,d2d_bist,LO,SS,$(call handoff_model,d2d_bist,HI,SS),$(WRONG_MODE),$(WRONG_MODE)/check.log))
 
 # CLOCK INSERTION
 # Each clock's insertion in each mode at SS, TT and FF on the flat design,

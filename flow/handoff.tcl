@@ -58,18 +58,26 @@ if {$write == "sdc"} {
 # writer counts the clock port's driver into every arc.
 read_sdc $::env(HANDOFF_VIEW_SDC)
 set_propagated_clock [all_clocks]
-# The top's models are of HI, where the LO branch of lclk_switch stays gated
-# off: lo_enable is low while HI runs. The model writer follows arcs, not the
-# constraints' clocks, and would carry TCLK_LO through that gate to LCLK and
-# to the forwarded clocks, which no HI path takes.
+
+# CLOCK PATHS A MODE HOLDS OFF
+# The model writer follows arcs, not the constraints' clocks, so at the top
+# it would carry the idle PLL clock through its gate in lclk_switch to LCLK
+# and to the forwarded clocks. Each branch's enable stays low while the
+# other branch runs: the LO gate is closed in HI and the HI gate in LO. In
+# SHIFT test_mode selects SHCLK at both test clock muxes, which the case
+# analysis already holds; their functional inputs are cut here as well.
+set held_off [dict create \
+  HI {u_lclk_switch.u_gate_lo.u_icg CLK GCLK} \
+  LO {u_lclk_switch.u_gate_hi.u_icg CLK GCLK} \
+  SHIFT {u_test_mux_lclk.u_mux.u_mux A1 Y u_test_mux_sbclk.u_mux.u_mux A1 Y}]
 if {$level == "d2d_bist"} {
-  if {$mode != "HI"} {
-    error "handoff: the top's timing models are written in HI, not $mode"
+  foreach {name from to} [dict get $held_off $mode] {
+    set cell [get_cells -quiet $name]
+    if {[llength $cell] != 1} {
+      error "handoff: $name, held off in $mode, not found"
+    }
+    set_disable_timing -from $from -to $to $cell
   }
-  set lo_gate [get_cells u_lclk_switch.u_gate_lo.u_icg]
-  if {[llength $lo_gate] != 1} {
-    error "handoff: lclk_switch's LO clock gate not found"
-  }
-  set_disable_timing -from CLK -to GCLK $lo_gate
 }
-write_timing_model -library_name ${level}_[string tolower $corner] $out/${level}_[string tolower $corner].lib
+
+write_timing_model -library_name [string tolower ${level}_${mode}_$corner] $out/$level.$mode.$corner.lib
