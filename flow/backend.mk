@@ -274,8 +274,9 @@ run_view_timing = LEVEL=$(1) SIGNOFF_MODE=$(2) CHECK_CORNER=$(3) CHECK_SIDE=$(4)
 	CHECK_NETLISTS=$(6)/netlists CHECK_EDIT= THREADS=$(THREADS) \
 	$(PNR_SHELL) -exit -no_splash -threads $(THREADS) checks/view_timing.tcl
 
+# The check's folder is emptied first, so that it holds only this run's files.
 # $(1) level, $(2) mode, $(3) corner, $(4) model, $(5) folder, $(6) log
-view_check = mkdir -p $(5)/netlists; \
+view_check = rm -rf $(5); mkdir -p $(5)/netlists; \
 	for level in $(HANDOFF_LEVELS); do \
 	  ln -sfn $(abspath $(HANDOFF))/$$level/$${level}_sim.v $(5)/netlists/$$level.v; \
 	  ln -sfn $(abspath $(HANDOFF))/$$level/$$level.$(3).spef $(5)/netlists/$$level.$(3).spef; \
@@ -283,6 +284,9 @@ view_check = mkdir -p $(5)/netlists; \
 	{ $(call run_view_timing,$(1),$(2),$(3),netlist,$(4),$(5)) && \
 	  $(call run_view_timing,$(1),$(2),$(3),view,$(4),$(5)); } > $(6) 2>&1; \
 	grep -E '^(PASS|FAIL|NOTE)' $(6) || true
+
+HANDOFF_CHECK_FOLDERS := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	$(HANDOFF_CHECKS)/$(level).$(mode).$(corner))))
 
 # $(1) level, $(2) mode, $(3) corner
 define handoff_check
@@ -342,8 +346,26 @@ $(INSERTION)/clock_insertion.%.rpt: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)
 
 # MANIFEST
 # The commit, marked dirty if the tree differs from it, and the md5 of
-# every file above. It is written again only when a line changes.
+# every file that a rule above names. It is written again only when a line
+# changes.
+#
+# A file in build/handoff that no rule names, or a folder in
+# build/handoff_checks that no rule names, is left from an earlier run,
+# and is removed before the manifest is written. The folders are not
+# emptied first, because every hand-off session would then run again.
+HANDOFF_KEPT := $(HANDOFF_FILES) $(HANDOFF_LOGS) $(HANDOFF)/MANIFEST
+HANDOFF_CHECKS_KEPT := $(HANDOFF_CHECK_FOLDERS) $(INSERTION)
+
 $(HANDOFF)/MANIFEST: $(HANDOFF_FILES) $(HANDOFF_LOGS) flow/manifest.tcl FORCE
-	@tclsh flow/manifest.tcl $(HANDOFF) > $@.new
+	@kept=" $(HANDOFF_KEPT) "; \
+	find $(HANDOFF) -mindepth 1 ! -type d | sort | while read -r path; do \
+	  case "$$kept" in *" $$path "*) ;; *) echo "handoff: $$path is written by no rule, removed"; rm -f "$$path";; esac; \
+	done; \
+	find $(HANDOFF) -mindepth 1 -type d -empty -delete; \
+	kept=" $(HANDOFF_CHECKS_KEPT) "; \
+	find $(HANDOFF_CHECKS) -mindepth 1 -maxdepth 1 2>/dev/null | sort | while read -r path; do \
+	  case "$$kept" in *" $$path "*) ;; *) echo "handoff: $$path is made by no rule, removed"; rm -rf "$$path";; esac; \
+	done
+	@tclsh flow/manifest.tcl $(HANDOFF) $(patsubst $(HANDOFF)/%,%,$(HANDOFF_FILES) $(HANDOFF_LOGS)) > $@.new
 	@cmp -s $@.new $@ && rm -f $@.new || mv -f $@.new $@
 	@echo "handoff: $$(grep -c '^md5' $@) files in $(HANDOFF), $$(grep '^commit' $@)"

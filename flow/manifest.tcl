@@ -1,4 +1,5 @@
 set folder [lindex $argv 0]
+set names [lsort [lrange $argv 1 end]]
 
 # COMMIT
 # A tree with changes to tracked files is marked dirty, since its files
@@ -24,19 +25,13 @@ puts "note layout: the SRAMs fakeram_256x64 and fakeram_256x128 have no layout i
   d2d_bist.gds"
 
 # FILES
-proc files_under {folder} {
-  set found {}
-  foreach path [lsort [glob -nocomplain -directory $folder *]] {
-    if {[file isdirectory $path]} {
-      lappend found {*}[files_under $path]
-    } elseif {![string match MANIFEST* [file tail $path]]} {
-      lappend found $path
-    }
+# Only the files that the hand-off rules name; a missing one fails.
+foreach name $names {
+  set path $folder/$name
+  if {![file isfile $path]} {
+    puts stderr "manifest: $path is missing"
+    exit 1
   }
-  return $found
-}
-foreach path [files_under $folder] {
   set md5 [lindex [exec md5sum $path] 0]
-  set name [string range $path [string length $folder/] end]
   puts [format "md5 %s %12d %s" $md5 [file size $path] $name]
 }
