@@ -3,6 +3,9 @@ set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set_routing_layers -signal M1-M7
 set net [[$block findBTerm {phy_tx[0]}] getNet]
+if {[$net getWire] != "NULL"} {
+  odb::dbWire_destroy [$net getWire]
+}
 set wire [odb::dbWire_create $net]
 set encoder [odb::dbWireEncoder]
 $encoder begin $wire
