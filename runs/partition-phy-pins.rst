@@ -60,7 +60,8 @@ plus 40% of the period, less uncertainty and setup, at SS.
   the 5 ps that one port buffer and a few um of wire can differ by, met
   setup by 9.7 ps and hold by 7.8 ps at the tree stage.
 
-The chain costs 3,328 cells and about 262 um2 per partition, and takes SLVT
+The chain costs 3,328 cells and 339.7 um2 per partition (0.102 um2 per
+BUFx4; this record first gave about 262 um2), and takes SLVT
 from 6.6% to 18.7% of the cells (limit 28%).
 
 Transmit side
