@@ -1,23 +1,24 @@
 Integration notes
 =================
 
-``d2d_bist`` is one hard block of 716.208 x 247.86 um that sits at the
+``d2d_bist`` is one hard block of 716.208 x 256.50 um that sits at the
 die-to-die beachfront with its PHY side to the south. It contains eight
-copies of the hardened ``lane_partition`` (84.00 x 122.04 um), one per
+copies of the hardened ``lane_partition`` (84.00 x 127.98 um), one per
 module, and 24 SRAMs. The block routes on M1 to M7, so the chip can route
 over it from M8 upwards. The ports themselves are specified in *Interface*.
 
-Unless a row names another run, every figure here comes from the layouts
-of run 11 of ``runs/top-phy-pins.rst`` (top final DEF md5 ``2052412f``,
-partition ``a4f247c2``) and from the hand-off of ``runs/handoff-3.rst`` on
-them.
+Unless a row names another run, every figure here comes from the 1.1
+layouts of ``runs/outline-1.1.rst`` (commit ``ffb7489``, top final DEF md5
+``b6ff8781``, partition ``0ea2a394``) and from the hand-off of
+``runs/handoff-4.rst`` on them.
 
 Outline and pins
 ----------------
 
-Every signal pin is on M5, at the south or north edge. The partitions stand
-in a row along the south edge, ``u_module0`` at the west, each at
-x = 1.104 + 90N um. The PHY pins of module ``N`` lie directly south of its
+Every signal pin is on M5, at the south edge (y = 0) or the north edge
+(y = 256.50 um). The partitions stand in a row along the south edge,
+``u_module0`` at the west, each at x = 1.104 + 90N um and y = 4.32 um. The
+1.1 outline kept every pin's x and moved the north pins 8.64 um north. The PHY pins of module ``N`` lie directly south of its
 partition, in lane order with lane 0 at the west.
 
 .. list-table::
@@ -108,7 +109,7 @@ own transmit wires and setup, and must need no hold beyond its wire delay.
 The forwarded clock ports carry no data budget of their own. In SHIFT the
 PHY ports are timed against SHCLK like every other port.
 
-On the layouts of run 11 of ``top-phy-pins`` (commit ``9b3d2f0``) flat
+On the 1.1 layouts (commit ``ffb7489``) flat
 timing across both levels (``make flat-timing``) gives these slacks against the windows above, each corner
 in a session of its own. The ``phy_rx`` setup slack in LO is that of the
 loopback crossing's bound, which the same paths also meet.
@@ -122,20 +123,20 @@ loopback crossing's bound, which the same paths also meet.
      - SS, LO
      - FF, LO
    * - ``phy_tx``, setup and hold
-     - +39.2, +46.6 ps
-     - +126.5, +20.0 ps
-     - +145.9, +46.6 ps
-     - +233.2, +20.0 ps
+     - +45.6, +49.9 ps
+     - +128.6, +20.5 ps
+     - +152.3, +49.9 ps
+     - +235.3, +20.5 ps
    * - ``phy_ctl``, setup and hold
-     - +130.9, +74.2 ps
-     - +223.7, +32.3 ps
-     - +287.5, +74.2 ps
-     - +380.4, +32.3 ps
+     - +133.3, +76.5 ps
+     - +226.6, +31.7 ps
+     - +290.0, +76.5 ps
+     - +383.3, +31.7 ps
    * - ``phy_rx``, setup and hold
-     - +11.6, +48.7 ps
-     - +127.5, +17.7 ps
-     - +11.0, +48.7 ps
-     - +202.5, +17.7 ps
+     - +14.6, +54.3 ps
+     - +130.3, +19.2 ps
+     - +12.4, +54.3 ps
+     - +202.4, +19.2 ps
 
 Clocks
 ------
@@ -174,7 +175,7 @@ The insertion runs from the clock pin to the register clock pins, measured
 flat through both levels' hand-off netlists and extracted wires, with the
 constraints' 5% OCV (early for the minimum, late for the maximum), rising
 edges. ``make clock-insertion`` writes the reports, one mode and corner in
-each session; the figures below are from run 11's layouts. The
+each session; the figures below are from the 1.1 layouts. The
 specification's limits are 650 ps for LCLK and 380 ps for RCLK.
 
 .. list-table:: Insertion, minimum to maximum, and skew (ps)
@@ -187,41 +188,44 @@ specification's limits are 650 ps for LCLK and 380 ps for RCLK.
      - FF
    * - LCLK, HI
      - ``tclk_hi``
-     - 442.9 to 554.9, skew 112.0
-     - 349.1 to 441.8, skew 92.7
-     - 297.6 to 380.5, skew 82.9
+     - 439.8 to 550.2, skew 110.3
+     - 344.4 to 433.5, skew 89.1
+     - 290.3 to 369.5, skew 79.2
    * - LCLK, LO
      - ``tclk_lo``
-     - 441.2 to 553.5, skew 112.3
-     - 347.8 to 440.8, skew 92.9
-     - 296.5 to 379.5, skew 83.0
+     - 439.1 to 549.8, skew 110.7
+     - 343.9 to 433.3, skew 89.4
+     - 289.7 to 369.2, skew 79.5
    * - TCLK_HI, TCLK_LO (the switch's own flops)
      - ``tclk_hi``, ``tclk_lo``
-     - 32.3 to 37.9
-     - 24.2 to 28.4
-     - 19.4 to 22.7
+     - 32.0 to 38.5
+     - 23.9 to 28.8
+     - 19.3 to 23.0
    * - RCLK0 to RCLK7, HI and LO
      - ``rclkN``
-     - 198.3 to 244.1, skew 45.7
-     - 149.7 to 185.8, skew 36.1
-     - 122.5 to 153.9, skew 31.4
+     - 200.7 to 247.6, skew 46.9
+     - 152.6 to 188.5, skew 35.9
+     - 125.8 to 155.7, skew 29.9
    * - SBCLK, HI and LO
      - ``sbclk``
-     - 470.8 to 549.1, skew 78.3
-     - 343.3 to 398.6, skew 55.3
-     - 268.5 to 310.5, skew 42.0
+     - 464.8 to 538.3, skew 73.5
+     - 338.8 to 390.7, skew 51.8
+     - 264.8 to 304.1, skew 39.3
    * - SHCLK, SHIFT
      - ``shclk``
-     - 478.4 to 633.6, skew 155.2
-     - 381.1 to 477.4, skew 96.2
-     - 318.5 to 413.7, skew 95.2
+     - 482.0 to 626.7, skew 144.8
+     - 382.9 to 476.1, skew 93.2
+     - 318.6 to 409.2, skew 90.6
 
 The eight RCLK trees agree within 0.1 ps. SBCLK is delayed after its test
 mux on purpose, so that in SHIFT its registers meet LCLK's. SHCLK reaches
 every root in SHIFT, the receive roots included, which gives its wider
 spread. The project's clock check reads the partitions through their timing
-models and gives 591.6 ps for LCLK from ``tclk_hi`` at SS on run 11, 36.7 ps
-more than the flat figure.
+models and gives 577.7 ps for LCLK from ``tclk_hi`` at SS on the 1.1
+layouts, 27.5 ps more than the flat figure, and a skew across the block of
+109.1 ps in HI and 109.6 ps in LO on the falling edge (limit 120 ps). The
+limits leave 72.2 ps of insertion and 10.4 ps of skew, and *Design plan*,
+section Top tree as built, explains what sets the skew.
 
 Rate switch
 -----------
@@ -288,7 +292,7 @@ the chain trace of the project's checks counts in the netlists.
    * - partition ``N``, chains 0 to 3
      - ``scan_in[4N+3:4N]``, ``scan_out[4N+3:4N]``
      - 2,744
-     - 2,814, 2,988, 2,992 and 2,870
+     - 2,836, 2,932, 3,000 and 2,794
      - the bit shifted in
      - one on chain 0, from the LCLK flops to the receive root
    * - top, chains 0 to 6
@@ -310,7 +314,7 @@ buffers alone. The scan inputs and outputs have half the SHCLK period
 outside the block in SHIFT. The project's scan shift simulation passes a
 pattern through all 40 chains of these netlists with the polarities above,
 each after as many SHCLK cycles as it has flip-flops (``make scan-shift``,
-on run 11's netlists).
+on the 1.1 netlists).
 
 Power
 -----
@@ -332,20 +336,24 @@ its top-layer pin shapes.
      - limit
      - run
    * - ``lane_partition``
-     - 45.5 mW
-     - 0.54% / 0.55% (3.8 mV)
+     - 45.6 mW
+     - 0.54% / 0.51% (3.8 mV)
      - 1%
-     - ``partition-signoff-7``
+     - ``partition-1.1-record``
    * - ``d2d_bist``, its own logic and SRAMs
-     - 327.9 mW, the total less the eight partitions
-     - 1.07% / 1.16%, on the top's sixth routing of the first pass
+     - 327.4 mW, the total less the eight partitions
+     - not measured apart
      - 2%
-     - ``top-signoff-4`` (power), ``top-signoff-1`` (drop)
+     - ``top-1.1-record`` (power)
    * - ``d2d_bist`` with the eight partitions
-     - 692.1 mW
-     - 1.60% / 1.66% (11.6 mV)
+     - 692.6 mW
+     - 1.54% / 1.60% (11.2 mV)
      - 2%
-     - ``top-signoff-4``
+     - ``top-1.1-record``
+
+Sign-off measures the top's drop only with the partitions' currents in it,
+so no figure is given for the top's own logic alone. The one in earlier
+notes came from the first top sign-off run, on an older layout.
 
 The power and drop analyses take 6 mW for each ``fakeram_256x64`` and
 9 mW for each ``fakeram_256x128``, 192 mW for the 24, on top of what their
@@ -359,7 +367,9 @@ Hand-off views
 ``make handoff`` writes every view from the committed files into
 ``build/handoff``, with a manifest of the commit (marked dirty if the tree
 differs from it) and the md5 of every file. Each session runs again only
-when the content of its inputs changes.
+when the content of its inputs changes. Any file in the folder that no
+rule names is removed before the manifest is written, and the manifest
+fails on a named file that is missing.
 
 .. list-table::
    :header-rows: 1
@@ -392,17 +402,20 @@ when the content of its inputs changes.
        own file. The top's are written with the partition's timing
        model of the same corner.
    * - Liberty
-     - ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``
-     - timing models in HI, each written in a session of its own from the
-       constraints without their driving cells
+     - ``LEVEL.MODE.CORNER.lib``
+     - timing models in HI, LO and SHIFT at SS, TT and FF (library
+       ``level_mode_corner``), each written in a session of its own from the
+       constraints without their driving cells. The top's are written with
+       the partition's model of the same mode and corner, and leave out the
+       clock path that their mode holds off: the LO clock gate of
+       ``lclk_switch`` in HI, its HI clock gate in LO, and the functional
+       inputs of both test clock muxes in SHIFT.
 
 The SPEF is the flow's extraction of the final DEF with the kit's rules
 and via resistances, made as sign-off makes its own, and the timing models
 and SDC were written with it. Its wire capacitance equals that of
-sign-off's extraction of the same layouts: 38.96 pF for the partition
-(``partition-signoff-6``, on the layout of ``partition-signoff-7``) and
-91.78 pF for the top (``top-signoff-4``), of which the hand-off files hold
-19.2 pF and 47.6 pF as coupling. The delays of the top's PHY data and
+sign-off's extraction of the same layouts: 38.95 pF for the partition
+(``partition-1.1-record``) and 90.25 pF for the top (``top-1.1-record``). The delays of the top's PHY data and
 control ports in the hand-off SDC do not change with the corner
 (``phy_rx_mN`` at most 400.000 ps after the ``rclkN`` edge in HI). The
 comparison of the hand-off SDC with sign-off's own (0.04 ps on module 0's
@@ -419,21 +432,24 @@ the partition's alone and the top's flat with the partitions' netlists in
 it. Both sides time every port from each root clock's pin edge, with the
 constraints' derates and no port delays. The tolerance is 5 ps. Read at
 SS, the partition's FF model moves most port paths by far more (up to
-166 ps on the layouts of ``runs/handoff-1.rst``), and it fails the check,
-as it must. The partition's models came within 0.38 ps of its netlist at
-every corner and the top's within 3.14 ps, the largest on ``phy_tx`` and
-``phy_rx``, whose paths pass through the partition's model. Ports under a
-bound of the constraints (scan ports and crossings) are not compared, 143
-port and clock pairs on the partition and 175 at the top. The check drives
+117.5 ps on the 1.1 layouts), and it fails the check, as it must. The top's
+HI model read in LO fails it too, with paths on one side only. On the 1.1
+layouts the partition's models came within 0.60 ps of its netlist in every
+mode and corner and the top's within 3.54 ps, the largest on ``phy_tx``,
+``phy_rx`` and the scan ports, whose paths pass through the partition's
+model (``runs/handoff-4.rst``). Ports under a bound of the constraints (scan
+ports and crossings) are not compared, 143 port and clock pairs on the
+partition and 175 at the top in HI. The check drives
 ideal edges, so the models' slew tables are not exercised.
 
 What is not signed off
 ----------------------
 
-Both levels give SIGNOFF PASS in HI, LO and SHIFT with the release bars in
-``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of
-``73d98e3``, which rebuilt these layouts and this hand-off
-(``runs/release-1.0.rst``, version 1.0). These items stand open.
+Both levels give SIGNOFF PASS in HI, LO and SHIFT on the 1.1 layouts, in
+whole sign-off runs with ``--record`` (``runs/outline-1.1.rst``). The 1.1
+release run, ``make signoff SIGNOFF_FLAGS=--release`` from a clean
+checkout, has not been made yet; version 1.0 passed it on its own layouts
+(``runs/release-1.0.rst``). These items stand open.
 
 .. list-table::
    :header-rows: 1
@@ -442,23 +458,16 @@ Both levels give SIGNOFF PASS in HI, LO and SHIFT with the release bars in
      - figure
      - reason
      - run
-   * - partition utilization after routing
-     - 80.9%, against the 70 to 78% that the project's floorplan check
-       holds around the 72% start
-     - the receive delay cells came after the outline was frozen, and the
-       outline keeps its size to meet its goal
-     - ``make check-floorplan``, ``release-1.0``
    * - SRAM timing and power
      - estimates
      - the kit gives the SRAMs a typical Liberty view only and no layout
      -
-   * - timing models in LO and SHIFT
-     - none
-     - the models are written in HI only; LO and SHIFT have constraints in
-       the hand-off but no model
-     -
+   * - LCLK skew across the block
+     - 109.6 ps in LO, 10.4 ps inside the 120 ps limit
+     - the routed trunk's second-level branches reach the partitions 13 ps
+       apart, so a rebuild that routes them differently can take much of
+       the margin
+     - ``make check-clocks``, ``outline-1.1``
 
-In ``make signoff`` the hand-off step repeated the partition's detailed
-route once and gave the same layout; the cause is not found
-(``runs/release-1.0.rst``). The SPEF at SS, TT and FF is one extraction,
-since the kit has one set of RC rules.
+The SPEF at SS, TT and FF is one extraction, since the kit has one set of
+RC rules.

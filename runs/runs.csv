@@ -70,3 +70,11 @@ release-1.0,d2d_bist,make signoff --release from a clean checkout of 73d98e3: SI
 clock-insertion-1,d2d_bist,clock insertion of run 11 on the flat hand-off design (HI LO SHIFT at SS TT FF),,,,,,,
 ci-64d2547,both,.ci/run on a clean clone of 64d2547: 5 of 5 steps pass in 53 min,,,,,,,
 ci-73d98e3,both,.ci/run on a clean clone of 73d98e3: 5 of 5 steps pass in 55 min,,,,,,,
+outline-1.1-run1,d2d_bist,global route on the 1.1 outline with the 1.0 trunk (skew 115.0 ps at global route),11.1,0,6.6,0,,,
+outline-1.1-run2,d2d_bist,global route with trunk repeaters and sized column delays (skew 107.0 ps at global route),6.3,0,-1.0,0,,,
+outline-1.1-run3,d2d_bist,global route with column buffers sized too (skew 102.0 ps; setup repair undone; not kept),-186.0,-6669.3,7.4,0,,,
+outline-1.1,lane_partition,final (flow; sign-off's extraction and timing) on the 84.00 x 127.98 um outline,10.8,0,7.5,0,0,8087,77.3
+outline-1.1,d2d_bist,final (flow; sign-off's extraction and timing) of run 2 on the 716.208 x 256.50 um outline,14.7,0,7.8,0,0,7986,67.1
+partition-1.1-record,lane_partition,sign-off (whole) with --record on the 1.1 layout: SIGNOFF PASS,10.8,0,7.5,0,0,8039,77.3
+handoff-4,both,hand-off of the 1.1 layouts with models in HI LO SHIFT at SS TT FF: 18 of 18 model checks pass,,,,,,,
+top-1.1-record,d2d_bist,sign-off (whole) with --record on the 1.1 layout: SIGNOFF PASS,14.7,0,7.7,0,0,7601,67.1

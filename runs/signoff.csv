@@ -4,34 +4,34 @@ d2d_bist,bench_cycles,22061
 d2d_bist,bench_generated_bits_per_cycle,2048
 d2d_bist,bench_workload_end_ns,14098
 d2d_bist,bench_workload_start_ns,1733
-d2d_bist,cell_area_um2,7698.23
-d2d_bist,core_area_um2,175705
-d2d_bist,die_area_um2,177519
+d2d_bist,cell_area_um2,7601.15
+d2d_bist,core_area_um2,181884
+d2d_bist,die_area_um2,183707
 d2d_bist,excepted_endpoints,17534
 d2d_bist,exceptions,26
-d2d_bist,hold_slack_ns,0.009555
+d2d_bist,hold_slack_ns,0.007746
 d2d_bist,max_delays_ns,8.10333
 d2d_bist,period_ns,0.666667
-d2d_bist,power_mw,692.136
-d2d_bist,setup_slack_ns,0.008055
-d2d_bist,synth_cells,32951
+d2d_bist,power_mw,692.562
+d2d_bist,setup_slack_ns,0.014675
+d2d_bist,synth_cells,33519
 d2d_bist,timed_endpoints,96670
-d2d_bist,wire_length_um,582616
+d2d_bist,wire_length_um,580602
 lane_partition,bench_compared_bits_per_cycle,2048
 lane_partition,bench_cycles,22061
 lane_partition,bench_generated_bits_per_cycle,2048
 lane_partition,bench_workload_end_ns,14098
 lane_partition,bench_workload_start_ns,1733
-lane_partition,cell_area_um2,8017.29
-lane_partition,core_area_um2,9962.75
-lane_partition,die_area_um2,10251.4
+lane_partition,cell_area_um2,8039.12
+lane_partition,core_area_um2,10456.4
+lane_partition,die_area_um2,10750.3
 lane_partition,excepted_endpoints,46736
 lane_partition,exceptions,20
-lane_partition,hold_slack_ns,0.00742
+lane_partition,hold_slack_ns,0.007529
 lane_partition,max_delays_ns,5.27333
 lane_partition,period_ns,0.666667
-lane_partition,power_mw,45.5327
-lane_partition,setup_slack_ns,0.008203
+lane_partition,power_mw,45.6493
+lane_partition,setup_slack_ns,0.010836
 lane_partition,synth_cells,45450
 lane_partition,timed_endpoints,78349
-lane_partition,wire_length_um,243217
+lane_partition,wire_length_um,244855
