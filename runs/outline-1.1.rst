@@ -1,5 +1,5 @@
 Outline 1.1: both levels sized with every cell, the top grown north
-=================================================================
+===================================================================
 
 Version 1.0 started the partition at 75.3% of its core, because its
 floorplan left the receive delay line out of the cell count. The line is
