@@ -67,8 +67,11 @@ Runs
      - 102.0 ps
 
 Run 2 was taken to GDS with ``make final THREADS=8`` at commit ``ffb7489``
-(top final DEF md5 and GDS md5 in the table below). The router left no DRC
-marker at either level.
+(partition final DEF md5 ``0ea2a394``, GDS ``a805a25e``; top DEF
+``b6ff8781``, GDS ``b6542147``). The router left no DRC marker at either
+level. ``.ci/run`` on a clean clone of ``344befb`` (the design files of this
+record) rebuilt both DEFs byte for byte and passed all five of its steps in
+86 minutes, running beside the top's sign-off at low priority.
 
 Before and after
 ----------------
