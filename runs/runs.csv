@@ -78,3 +78,4 @@ outline-1.1,d2d_bist,final (flow; sign-off's extraction and timing) of run 2 on 
 partition-1.1-record,lane_partition,sign-off (whole) with --record on the 1.1 layout: SIGNOFF PASS,10.8,0,7.5,0,0,8039,77.3
 handoff-4,both,hand-off of the 1.1 layouts with models in HI LO SHIFT at SS TT FF: 18 of 18 model checks pass,,,,,,,
 top-1.1-record,d2d_bist,sign-off (whole) with --record on the 1.1 layout: SIGNOFF PASS,14.7,0,7.7,0,0,7601,67.1
+ci-344befb,both,.ci/run on a clean clone of 344befb: 5 of 5 steps pass in 86 min (beside the top's sign-off),,,,,,,
