@@ -15,11 +15,12 @@ layouts of ``runs/outline-1.1.rst`` (commit ``ffb7489``, top final DEF md5
 Outline and pins
 ----------------
 
-Every signal pin is on M5, at the south edge (y = 0) or the north edge
-(y = 256.50 um). The partitions stand in a row along the south edge,
+Every signal pin is on M5, at the south edge (y = 0) or the north edge (y =
+256.50 um). The partitions stand in a row along the south edge,
 ``u_module0`` at the west, each at x = 1.104 + 90N um and y = 4.32 um. The
-1.1 outline kept every pin's x and moved the north pins 8.64 um north. The PHY pins of module ``N`` lie directly south of its
-partition, in lane order with lane 0 at the west.
+1.1 outline kept every pin's x and moved the north pins 8.64 um north. The
+PHY pins of module ``N`` lie directly south of its partition, in lane order
+with lane 0 at the west.
 
 .. list-table::
    :header-rows: 1
@@ -411,16 +412,16 @@ fails on a named file that is missing.
        ``lclk_switch`` in HI, its HI clock gate in LO, and the functional
        inputs of both test clock muxes in SHIFT.
 
-The SPEF is the flow's extraction of the final DEF with the kit's rules
-and via resistances, made as sign-off makes its own, and the timing models
-and SDC were written with it. Its wire capacitance equals that of
-sign-off's extraction of the same layouts: 38.95 pF for the partition
-(``partition-1.1-record``) and 90.25 pF for the top (``top-1.1-record``). The delays of the top's PHY data and
-control ports in the hand-off SDC do not change with the corner
-(``phy_rx_mN`` at most 400.000 ps after the ``rclkN`` edge in HI). The
-comparison of the hand-off SDC with sign-off's own (0.04 ps on module 0's
-``phy_rx`` delays) was made on the older hand-off of ``runs/handoff-1.rst``
-and has not been repeated.
+The SPEF is the flow's extraction of the final DEF with the kit's rules and
+via resistances, made as sign-off makes its own, and the timing models and
+SDC were written with it. Its wire capacitance equals that of sign-off's
+extraction of the same layouts: 38.95 pF for the partition
+(``partition-1.1-record``) and 90.25 pF for the top (``top-1.1-record``).
+The delays of the top's PHY data and control ports in the hand-off SDC do
+not change with the corner (``phy_rx_mN`` at most 400.000 ps after the
+``rclkN`` edge in HI). The comparison of the hand-off SDC with sign-off's
+own (0.04 ps on module 0's ``phy_rx`` delays) was made on the older hand-
+off of ``runs/handoff-1.rst`` and has not been repeated.
 
 The models were written with the constraints' 5% OCV. Their setup and
 hold arcs hold it already, while their clock-to-output arcs hold none and
