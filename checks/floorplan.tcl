@@ -32,6 +32,16 @@ proc item {name pass text} {
   puts [format "%s %s.floorplan.%s  %s" $verdict $::level $name $text]
 }
 
+# The summary line, and the exit status that make reads
+proc finish {} {
+  if {$::failures > 0} {
+    puts "floorplan check of $::level: $::failures items failed"
+    exit 1
+  }
+  puts "floorplan check of $::level: every item passed"
+  exit
+}
+
 proc um {value} {
   return [expr {double($value) / $::dbu}]
 }
@@ -81,12 +91,7 @@ if {[info exists ::env(CHECK_STAGE)] && $::env(CHECK_STAGE) == "start"} {
   item start [expr {$start >= $goal - $start_below && $start <= $goal + 0.0005}] [format \
     "%.2f%% at the start (cells and macros %.1f um2 in a core of %.1f um2, taps %.1f um2 apart), target %.0f%%, held to %.1f%% to %.0f%%" \
     [expr {100 * $start}] $area $core_area $tap_area [expr {100 * $goal}] [expr {100 * ($goal - $start_below)}] [expr {100 * $goal}]]
-  if {$failures > 0} {
-    puts "floorplan check of $level: $failures items failed"
-    exit 1
-  }
-  puts "floorplan check of $level: every item passed"
-  exit
+  finish
 }
 
 set macros {}
@@ -799,8 +804,4 @@ if {$stitched == 0} {
     $partition_chains == 4 * [llength $partitions]}] $text
 }
 
-if {$failures > 0} {
-  puts "floorplan check of $level: $failures items failed"
-  exit 1
-}
-puts "floorplan check of $level: every item passed"
+finish
