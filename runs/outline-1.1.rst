@@ -66,6 +66,13 @@ Runs
      - -186.0 ps
      - 102.0 ps
 
+A partition trial with the tree builder's skew bound lowered from 40 to
+25 ps (``outline-1.1-partition-skew25``, not kept) gave the same clock
+check as the bound of 40: LCLK insertion 257.0 ps and skew 49.6 ps, RCLK
+236.3 ps and 47.8 ps. The builder's own skew estimate was already under
+25 ps, and most of the 49.6 ps is the check's 5% OCV on a 257 ps
+insertion, so the partition's tree was left as it was.
+
 Run 2 was taken to GDS with ``make final THREADS=8`` at commit ``ffb7489``
 (partition final DEF md5 ``0ea2a394``, GDS ``a805a25e``; top DEF
 ``b6ff8781``, GDS ``b6542147``). The router left no DRC marker at either

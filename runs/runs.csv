@@ -79,3 +79,4 @@ partition-1.1-record,lane_partition,sign-off (whole) with --record on the 1.1 la
 handoff-4,both,hand-off of the 1.1 layouts with models in HI LO SHIFT at SS TT FF: 18 of 18 model checks pass,,,,,,,
 top-1.1-record,d2d_bist,sign-off (whole) with --record on the 1.1 layout: SIGNOFF PASS,14.7,0,7.7,0,0,7601,67.1
 ci-344befb,both,.ci/run on a clean clone of 344befb: 5 of 5 steps pass in 86 min (beside the top's sign-off),,,,,,,
+outline-1.1-partition-skew25,lane_partition,final with the tree's skew bound at 25 ps instead of 40 (clock check unchanged: LCLK 257.0 ps and skew 49.6 ps; not kept),,,,,,,
