@@ -446,11 +446,12 @@ ideal edges, so the models' slew tables are not exercised.
 What is not signed off
 ----------------------
 
-Both levels give SIGNOFF PASS in HI, LO and SHIFT on the 1.1 layouts, in
-whole sign-off runs with ``--record`` (``runs/outline-1.1.rst``). The 1.1
-release run, ``make signoff SIGNOFF_FLAGS=--release`` from a clean
-checkout, has not been made yet; version 1.0 passed it on its own layouts
-(``runs/release-1.0.rst``). These items stand open.
+Both levels give SIGNOFF PASS in HI, LO and SHIFT on the 1.1 layouts with
+the release bars, in the 1.1 release run, ``make signoff
+SIGNOFF_FLAGS=--release`` on a clean checkout of ``dbb2333``
+(``runs/release-1.1.rst``), which rebuilt these layouts byte for byte; its
+hand-off's 18 model checks gave the figures of ``runs/handoff-4.rst``
+(within 0.60 ps and 3.54 ps). These items stand open.
 
 .. list-table::
    :header-rows: 1
@@ -468,7 +469,7 @@ checkout, has not been made yet; version 1.0 passed it on its own layouts
      - the routed trunk's second-level branches reach the partitions 13 ps
        apart, so a rebuild that routes them differently can take much of
        the margin
-     - ``make check-clocks``, ``outline-1.1``
+     - ``make check-clocks``, ``outline-1.1``, ``release-1.1``
 
 The SPEF at SS, TT and FF is one extraction, since the kit has one set of
 RC rules.

@@ -284,4 +284,5 @@ it before drawing its M8 path. ``xcheck`` was not run on these layouts; it
 reads only the RTL, which did not change.
 
 Not run here: ``make signoff`` from a clean checkout with ``--release``,
-which comes after this record is committed.
+which came after this record was committed (``runs/release-1.1.rst``, on
+``dbb2333``) and rebuilt these layouts byte for byte.

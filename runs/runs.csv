@@ -80,3 +80,5 @@ handoff-4,both,hand-off of the 1.1 layouts with models in HI LO SHIFT at SS TT F
 top-1.1-record,d2d_bist,sign-off (whole) with --record on the 1.1 layout: SIGNOFF PASS,14.7,0,7.7,0,0,7601,67.1
 ci-344befb,both,.ci/run on a clean clone of 344befb: 5 of 5 steps pass in 86 min (beside the top's sign-off),,,,,,,
 outline-1.1-partition-skew25,lane_partition,final with the tree's skew bound at 25 ps instead of 40 (clock check unchanged: LCLK 257.0 ps and skew 49.6 ps; not kept),,,,,,,
+release-1.1,lane_partition,make signoff --release from a clean checkout of dbb2333: SIGNOFF PASS (release),10.8,0,7.5,0,0,8039,77.3
+release-1.1,d2d_bist,make signoff --release from a clean checkout of dbb2333: SIGNOFF PASS (release),14.7,0,7.7,0,0,7601,67.1

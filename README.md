@@ -15,46 +15,45 @@ of runs in `runs/runs.csv`.
 
 ## Status
 
-Version 1.0 is released (`RELEASE.rst`, `runs/release-1.0.rst`). Version 1.1 is in preparation: both levels now start
-at their specified utilization with every synthesized cell counted, the receive delay line included, and grow north
-(`runs/outline-1.1.rst`). The partition is 84.00 x 127.98 um and the top 716.208 x 256.50 um, within the goals of
-10,800 and 184,500 um2. On the layouts of commit `ffb7489` (partition final DEF md5 `0ea2a394`, top `b6ff8781`) whole
-sign-off runs with `--record` gave SIGNOFF PASS at both levels in HI, LO and SHIFT (`partition-1.1-record`,
-`top-1.1-record`), every project check passes, and `signoff/pending` is empty. The RTL is that of 1.0. The figures
-below are from those runs and from the project checks that `runs/outline-1.1.rst` lists. LCLK skew across the block is
-109.6 ps of 120 (10.4 ps of margin, 2.0 ps in 1.0), after the trunk's first-level branches got repeaters and the top's
-column delays are sized; the routed trunk's second level still spreads the partitions' pin arrivals by 13 ps.
-Open: the 1.1 release run, `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of the commit that holds the
-renewed `runs/signoff.csv`, has not been made, so `RELEASE.rst` has no 1.1 section yet. Also open: SRAM timing and
-power are estimates (typical-only views, no layout), and two control mutants of the partition survive.
+Version 1.1 is released (`RELEASE.rst`, `runs/release-1.1.rst`): `make signoff SIGNOFF_FLAGS=--release` on a clean
+checkout of commit `dbb2333`, with an empty HOME and an empty build folder, gave SIGNOFF PASS with the release bars at
+both levels in HI, LO and SHIFT (partition 28 checks, top 30, `record` among them), and every project check passed with
+`signoff/pending` empty. It rebuilt the layouts of `runs/outline-1.1.rst` byte for byte (partition final DEF md5
+`0ea2a394`, top `b6ff8781`). Both levels start at their specified utilization with every synthesized cell counted, the
+receive delay line included, and grow north: the partition is 84.00 x 127.98 um and the top 716.208 x 256.50 um,
+within the goals of 10,800 and 184,500 um2. The RTL is that of 1.0. The figures below are from that run
+(`release-1.1`) unless the row names another. LCLK skew across the block is 109.6 ps of 120 (10.4 ps of margin, 2.0 ps
+in 1.0); the routed trunk's second level spreads the partitions' pin arrivals by 13 ps, so a layout that routes it
+differently can take much of that margin. Open: SRAM timing and power are estimates (typical-only views, no layout),
+and two control mutants of the partition survive.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| throughput | 2,048 bits per cycle each way | 2,048 generated, 2,048 compared | bench `workload`, `top-1.1-record` |
-| bench | every run passes | 26 of 26 at the top, 16 of 16 at the partition | `partition-1.1-record`, `top-1.1-record` |
-| gate level | every run passes on both netlists | partition 24 of 24; top 24 of 24 | `partition-1.1-record`, `top-1.1-record` |
+| throughput | 2,048 bits per cycle each way | 2,048 generated, 2,048 compared | bench `workload`, `release-1.1` |
+| bench | every run passes | 26 of 26 at the top, 16 of 16 at the partition | `release-1.1` |
+| gate level | every run passes on both netlists | partition 24 of 24; top 24 of 24 | `release-1.1` |
 | rate switch HI to LO to HI | no record lost, counts as the model | 320 of 320 records, every lane's counts match, on the RTL and on the netlists of both levels (1.0 layouts) | `runs/rate-switch.rst` |
-| coverage | sign-off's coverage check | partition 100% lines, 98.0% branches; top 100% and 98.8% | `partition-1.1-record`, `top-1.1-record` |
-| mutants | 85% of 30, 70% of 20 in control | partition 100% and 90% (control survivors 90 and 113); top 100% and 100% | `partition-1.1-record`, `top-1.1-record`, `doc/design_review.rst` |
-| setup, every mode and corner | slack at least 0 | partition +10.8 ps; top +14.7 ps | `partition-1.1-record`, `top-1.1-record` |
-| hold, every mode and corner | slack at least 0 | partition +7.5 ps; top +7.7 ps (+29.0 ps in SHIFT at SS) | `partition-1.1-record`, `top-1.1-record` |
-| PHY ports at the pins (review C5) | `phy_tx` 35%, `phy_ctl` 50%, `phy_rx` 40% of the period, against the pin clocks | met: `phy_tx` +45.6 ps setup at SS, +20.5 ps hold at FF; `phy_rx` +12.4 ps setup (LO at SS; +14.6 ps in HI) and +19.2 ps hold at FF | `make flat-timing`, `outline-1.1` |
-| flat timing across the levels | met at SS and FF in every mode | met in every group, mode and corner | `make flat-timing`, `outline-1.1` |
-| LCLK insertion | at most 650 ps | 577.7 ps from `tclk_hi`, 577.8 ps from `tclk_lo` (top, 72.2 ps inside); the partition's own 257.0 ps | `make check-clocks`, `outline-1.1` |
-| RCLK insertion | at most 380 ps | 256.0 ps from `rclk0` | `make check-clocks`, `outline-1.1` |
-| skew | 60 ps in a partition, 120 ps for LCLK | 49.6 ps (LCLK), 47.8 ps (RCLK) in the partition; 109.1 ps (HI) and 109.6 ps (LO) across the block, 10.4 ps inside | `make check-clocks`, `outline-1.1` |
-| SRAM clock against its registers | within 15 ps | at most 11.6 ps at SS, 9.3 ps at TT, 10.5 ps at FF | `make check-sram-clocks`, `outline-1.1` |
-| outline | partition at most 10,800 um2, top at most 184,500 um2 | partition 10,750 um2 (84.00 x 127.98 um); top 183,707 um2 (716.208 x 256.50 um) | sign-off `goals`, `partition-1.1-record`, `top-1.1-record` |
-| utilization | partition 72%, top 66% at the start | 71.8% and 65.9% at the floorplan; after routing partition 77.3%, top 67.1% | `make check-floorplan`, `outline-1.1` |
-| SLVT share | at most 28% | 15.4% partition, 9.1% top | `make check-cells`, `outline-1.1` |
-| static IR drop | 1% partition, 2% top | partition 0.54% VDD, 0.51% VSS; top 1.54% VDD, 1.60% VSS | `partition-1.1-record`, `top-1.1-record` |
-| router DRC, sign-off drc and lvs | none | 0 router markers; drc and lvs pass at both levels | `outline-1.1`, `partition-1.1-record`, `top-1.1-record` |
-| cells | about 36,000 per partition, 28,000 top | 45,450 synthesized per partition (3,328 of them receive delay cells), 51,369 after routing; 55,047 top cells after routing | `make check-cells`, `outline-1.1` |
-| power | no limit; SRAMs taken at 6 and 9 mW for IR drop | 692.6 mW at TT in HI on the workload, eight partitions at 45.6 mW included | `partition-1.1-record`, `top-1.1-record` |
-| clock-switch select, gating setup and hold | met in HI and LO at SS and FF | met: setup +466.3 ps, hold +55.7 ps at FF; sign-off's `slack` has no gating item of its own | `make check-switch`, `outline-1.1` |
-| scan shift through every chain | every chain shifts | 40 chains (8 top, 32 through the partitions) | `make scan-shift`, `outline-1.1` |
-| hand-off views | each level's models in HI, LO and SHIFT, checked against its netlist | partition models within 0.60 ps, top within 3.54 ps, every port path on both sides, 18 of 18 | `runs/handoff-4.rst` |
-| flow timer against sign-off | within a few ps | equal at both levels on the same layout (setup +10.8 and +14.7 ps, hold +7.5 and +7.7 ps; the flow prints the top's 7.746 ps as +7.8) | `make check-flow`, `outline-1.1` |
+| coverage | sign-off's coverage check | partition 100% lines, 98.0% branches; top 100% and 98.8% | `release-1.1` |
+| mutants | 85% of 30, 70% of 20 in control | partition 100% and 90% (control survivors 90 and 113); top 100% and 100% | `release-1.1`, `doc/design_review.rst` |
+| setup, every mode and corner | slack at least 0 | partition +10.8 ps; top +14.7 ps | `release-1.1` |
+| hold, every mode and corner | slack at least 0 | partition +7.5 ps; top +7.7 ps (+29.0 ps in SHIFT at SS) | `release-1.1` |
+| PHY ports at the pins (review C5) | `phy_tx` 35%, `phy_ctl` 50%, `phy_rx` 40% of the period, against the pin clocks | met: `phy_tx` +45.6 ps setup at SS, +20.5 ps hold at FF; `phy_rx` +12.4 ps setup (LO at SS; +14.6 ps in HI) and +19.2 ps hold at FF | `make flat-timing`, `release-1.1` |
+| flat timing across the levels | met at SS and FF in every mode | met in every group, mode and corner | `make flat-timing`, `release-1.1` |
+| LCLK insertion | at most 650 ps | 577.7 ps from `tclk_hi`, 577.8 ps from `tclk_lo` (top, 72.2 ps inside); the partition's own 257.0 ps | `make check-clocks`, `release-1.1` |
+| RCLK insertion | at most 380 ps | 256.0 ps from `rclk0` | `make check-clocks`, `release-1.1` |
+| skew | 60 ps in a partition, 120 ps for LCLK | 49.6 ps (LCLK), 47.8 ps (RCLK) in the partition; 109.1 ps (HI) and 109.6 ps (LO) across the block, 10.4 ps inside | `make check-clocks`, `release-1.1` |
+| SRAM clock against its registers | within 15 ps | at most 11.6 ps at SS, 9.3 ps at TT, 10.5 ps at FF | `make check-sram-clocks`, `release-1.1` |
+| outline | partition at most 10,800 um2, top at most 184,500 um2 | partition 10,750 um2 (84.00 x 127.98 um); top 183,707 um2 (716.208 x 256.50 um) | sign-off `goals`, `release-1.1` |
+| utilization | partition 72%, top 66% at the start | 71.8% and 65.9% at the floorplan; after routing partition 77.3%, top 67.1% | `make check-floorplan`, `release-1.1` |
+| SLVT share | at most 28% | 15.4% partition, 9.1% top | `make check-cells`, `release-1.1` |
+| static IR drop | 1% partition, 2% top | partition 0.54% VDD, 0.51% VSS; top 1.54% VDD, 1.60% VSS | `release-1.1` |
+| router DRC, sign-off drc and lvs | none | 0 router markers; drc and lvs pass at both levels | `release-1.1` |
+| cells | about 36,000 per partition, 28,000 top | 45,450 synthesized per partition (3,328 of them receive delay cells), 51,369 after routing; 55,047 top cells after routing | `make check-cells`, `release-1.1` |
+| power | no limit; SRAMs taken at 6 and 9 mW for IR drop | 692.6 mW at TT in HI on the workload, eight partitions at 45.6 mW included | `release-1.1` |
+| clock-switch select, gating setup and hold | met in HI and LO at SS and FF | met: setup +466.3 ps, hold +55.7 ps at FF; sign-off's `slack` has no gating item of its own | `make check-switch`, `release-1.1` |
+| scan shift through every chain | every chain shifts | 40 chains (8 top, 32 through the partitions) | `make scan-shift`, `release-1.1` |
+| hand-off views | each level's models in HI, LO and SHIFT, checked against its netlist | partition models within 0.60 ps, top within 3.54 ps, every port path on both sides, 18 of 18 | `release-1.1`, `runs/handoff-4.rst` |
+| flow timer against sign-off | within a few ps | equal at both levels on the same layout (setup +10.8 and +14.7 ps, hold +7.5 and +7.7 ps; the flow prints the top's 7.746 ps as +7.8) | `make check-flow`, `release-1.1` |
 
 ## Use
 
