@@ -182,7 +182,12 @@ Not run or not judged here
 * CI (``.ci/run``) did not run in this folder. It ran on main at
   ``dbb2333`` after the stop that landed it and passed (4,132 s), and on a
   clean clone of ``344befb``, whose design files equal ``dbb2333``'s, with
-  5 of 5 steps in 86 minutes (``runs/outline-1.1.rst``).
+  5 of 5 steps in 86 minutes (``runs/outline-1.1.rst``). After this
+  record was written, ``.ci/run`` on a clean clone of ``9ca951a`` (this
+  release's documents) passed all five steps in 68 minutes: test (989 s),
+  flow (1,968 s, both final DEFs again ``0ea2a394`` and ``b6ff8781``),
+  flow-results, early (1,041 s), equivalence (83 s) and the floorplan
+  check.
 * ``check-floorplan-cases`` and ``check-views-cases``, the bad-input cases
   of two project checks, are not part of ``make signoff`` and did not run
   here; they passed on the same layouts in the main build

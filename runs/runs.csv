@@ -82,3 +82,4 @@ ci-344befb,both,.ci/run on a clean clone of 344befb: 5 of 5 steps pass in 86 min
 outline-1.1-partition-skew25,lane_partition,final with the tree's skew bound at 25 ps instead of 40 (clock check unchanged: LCLK 257.0 ps and skew 49.6 ps; not kept),,,,,,,
 release-1.1,lane_partition,make signoff --release from a clean checkout of dbb2333: SIGNOFF PASS (release),10.8,0,7.5,0,0,8039,77.3
 release-1.1,d2d_bist,make signoff --release from a clean checkout of dbb2333: SIGNOFF PASS (release),14.7,0,7.7,0,0,7601,67.1
+ci-9ca951a,both,.ci/run on a clean clone of 9ca951a: 5 of 5 steps pass in 68 min (both final DEFs as release-1.1),,,,,,,
