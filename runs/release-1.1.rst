@@ -69,9 +69,12 @@ Sign-off, with the release bars
          rebuilt, faults
 
 Both reports say ``"release": true`` and list no check as not run. The
-partition's run took 28 minutes (04:30 to 04:58) and the top's
-2 hours 35 minutes (04:58 to 07:33), most of it in extraction, IR drop and the clock audits. ``record`` compared each level's main figures with
-``runs/signoff.csv`` and found them within its bounds.
+partition's run took 28 minutes (04:30 to 04:58) and the top's 2 hours 35
+minutes (04:58 to 07:33). By the times at which the top's checks ended,
+its longest spans were ``clocks`` (31 minutes after ``ir``), ``power``
+(30), ``parasitics`` (24) and ``drc`` (23). ``record`` compared each
+level's main figures with ``runs/signoff.csv`` and found them within its
+bounds.
 
 Every figure below equals that of the ``--record`` runs on the same
 layouts (``runs/outline-1.1.rst``).
@@ -190,8 +193,9 @@ Not run or not judged here
   check.
 * ``check-floorplan-cases`` and ``check-views-cases``, the bad-input cases
   of two project checks, are not part of ``make signoff`` and did not run
-  here; they passed on the same layouts in the main build
-  (``runs/outline-1.1.rst``, ``runs/handoff-4.rst``).
+  here. Each case gave its expected verdict on these layouts when run by
+  hand before the release (``runs/outline-1.1.rst``,
+  ``runs/handoff-4.rst``).
 * ``drc`` ran its deck on 36 of the partition's 117 windows and 375 of the
   top's 1,872, as the sign-off command draws them; the other windows were
   not checked in this run. Markers in the rules that stock blocks break
