@@ -335,8 +335,12 @@ PRBS state is loaded with its seed: the 31 bits before the first word,
 ``b[-1]`` to ``b[-31]``, are all 1 except ``b[-1]``, which is 0 for even
 lanes, and ``b[-2]``, which is 0 for odd lanes (the lane number is ``L``
 within the module). With ``GEN_ENABLE`` set to 1 the first word is ``w[0]``
-of the rule. A change of ``PATTERN`` or ``USER_WORD`` while enabled takes
-effect at the next word and restarts a walking pattern at its first word.
+of the rule. A change of ``PATTERN`` while enabled takes effect at the next
+word, and a walking pattern then starts at its first word. A change of
+``USER_WORD`` takes effect at the next word of a user-word lane and leaves
+other patterns alone. The PRBS state holds while a walking pattern or the
+user word is sent, so a change to a PRBS goes on from where the last PRBS
+left it, or from the seed after ``GEN_ENABLE`` 0 or pattern off.
 A write to ``INJECT`` inverts bit ``INJECT.BIT`` of the next word of each
 lane in ``INJECT.LANES`` that is sending a pattern. The stream itself is
 not changed: the word after it is the rule's.
@@ -409,15 +413,20 @@ unless ``win_sweep`` is 1:
    * - 3:0
      - pattern code
 
-The word reaches the input register at RCLK edge ``r``. Its record is formed
+The newer of the two words that the checked word is taken from (``cur``)
+reaches the input register at RCLK edge ``r``. Its record is formed
 at edge ``r + 4 + D``, which is within the specification's 6 cycles beyond
 the deskew delay. The record takes the timestamp as synchronized into the
 receive domain at that edge. That value lags the timestamp counter: if
 ``T`` is the counter's value at the last LCLK edge at or before edge
-``r + 4 + D``, the stamp lies between ``T - 7`` and ``T - 4``.
+``r + 4 + D``, the stamp lies between ``T - 7`` and ``T - 4``. This holds
+while RCLK runs. A record formed at one of the first two edges after RCLK
+resumes from a stop carries the stamp of the last edges before the stop,
+when its word arrived.
 
 Each lane holds one pending record. The lanes' pending records enter the
-record FIFO in round-robin order, at most one each RCLK cycle. A record that
+record FIFO in round-robin order, starting after the lane last taken, at
+most one each RCLK cycle. A record that
 finds its lane's slot still full is dropped, and the lane's drop count
 (16 bits) goes up by one. A slot that empties into the FIFO on the same edge
 takes the new record. The record FIFO holds 16 records, and one more waits
@@ -437,7 +446,9 @@ The top counts the dwell from the cycle in which it sees ``win_done`` low,
 then lowers ``win_open``. The partition stops counting and raises
 ``win_done``, and ``win_counts`` then holds until the next window. A module
 that does not answer either step within 256 LCLK cycles is skipped at that
-point.
+point. A module whose receive side is in reset when a window opens does not
+answer and is skipped. A receive reset inside an open window makes every
+lane read 255.
 
 Timestamp
 ---------
@@ -451,7 +462,8 @@ Registers
 
 A register address is 16 bits: bits 15:12 select the target (0 to 7 the
 partition of that module, 8 the top) and bits 7:0 the register. Any other
-target, or bits 11:8 not zero, is a bad address.
+target, or bits 11:8 not zero, is a bad address. An address that names no
+register of its target is a bad address too.
 
 Partition registers
 ~~~~~~~~~~~~~~~~~~~
@@ -553,15 +565,20 @@ count, all from one RCLK cycle, into the ``SNAP_*`` registers. A write to
 ``COMMAND`` or ``SNAPSHOT`` completes once the receive side has done it. It
 completes at once with status ``RX_UNAVAILABLE`` and does nothing if the
 receive side is in reset or RCLK is idle, and after 256 LCLK cycles with that
-status if no answer came. A late answer is then ignored. The copy made when
+status if no answer came. A late answer is then ignored. A ``COMMAND`` or
+``SNAPSHOT`` that timed out may still be carried out by the receive side once
+RCLK runs again. The copy made when
 the receive side leaves reset is an internal apply. A register request that
 arrives during it waits for it. Plain register reads and writes answer 3
 cycles after their request.
 
 ``PASS`` selects the lanes checked when ``CHECKERS`` is less than 16: checker
 ``k`` checks lane ``PASS * CHECKERS + k``. A lane outside the pass reads 0
-in a snapshot and in ``STATUS``, and 255 as its margin count. With 16
-checkers ``PASS`` is ignored.
+in ``STATUS`` and 255 as its margin count. In a snapshot its counts, flags
+and drop count read 0, and ``SNAP_STATUS`` keeps its lane number. With fewer
+than 16 checkers the counts, flags and drop count belong to the checker and
+carry over to its new lane when an apply changes ``PASS``, unless ``CLEAR``
+or ``PRESET`` comes with it. With 16 checkers ``PASS`` is ignored.
 
 Top registers
 ~~~~~~~~~~~~~
@@ -659,7 +676,8 @@ Top registers
      - ``SWEEP_STATUS``
      - RO
      - 0
-     - 0 busy; 1 done (since the last start); 15:8 modules skipped
+     - 0 busy; 1 done (since the last start); 15:8 modules skipped since
+       the last start
 
 A ``TS_LOAD_HI`` write is for test. It can change many bits of the Gray
 count at once, so stamps formed within 8 LCLK cycles after it are not
@@ -675,7 +693,8 @@ the next write index. In wrap mode (``STOP_WHEN_FULL`` 0) it goes on past
 have been written since the clear, in either mode, and ``WRAPPED`` at the
 first overwrite (the 257th record in wrap mode). In stop mode a record that
 finds the log full is counted in ``LOG_DROPS`` and not written, and the
-write index then reads 0. ``LOG_CLEAR`` sets the write index, the flags and
+write index does not move (it reads 0 once 256 records were written in stop
+mode since the clear). ``LOG_CLEAR`` sets the write index, the flags and
 all three counts to 0. It does not erase the SRAM. Up to two records that
 the writer already holds when the clear comes are written after it, from
 index 0, and counted.
@@ -702,7 +721,8 @@ drives the operating points again, waits the settle time and 32 more LCLK
 cycles, and clears ``win_sweep``. A settle or dwell of 0 counts as 1. A
 module whose RCLK is idle at a point, or that has not answered the last
 window, is skipped there, is marked in ``SWEEP_STATUS``, and its map word
-for that point is not written.
+for that point is not written. With ``SWEEP_MODULES`` 0 a sweep steps
+through its points without a window or a map write and ends as usual.
 
 Packets
 -------
@@ -744,6 +764,9 @@ header are the opcode and bits 27:24 a tag that the response repeats.
      - none
      - 0xD
 
+Header bits that the table does not name are ignored, and a response given as
+the request repeats all 24 bits.
+
 Responses:
 
 .. list-table::
@@ -778,6 +801,7 @@ Responses:
      - 3:0 the opcode that was refused
      - none
 
+Header bits that the table does not name are 0.
 Status is 0 for OK, 1 for a bad address and 2 for ``RX_UNAVAILABLE``.
 Opcode 0x5 has no response of its own: the loopback request packet (0xD)
 goes out on the same stream, and the partner die answers it by looping the
@@ -809,7 +833,9 @@ Where requests meet
    * - register write against a sweep
      - Writes to the sweep registers and to ``OPERATING_POINT`` take effect
        at once but a running sweep keeps the values it started with. The
-       operating point is driven again when the sweep ends.
+       operating point is driven again when the sweep ends. A module outside
+       ``SWEEP_MODULES`` drives its operating point throughout, and a write
+       to it takes effect at once.
    * - counter read against counter update
      - A snapshot takes both 48-bit counts, flags and drop count from one
        RCLK cycle, with that cycle's update included.
@@ -853,7 +879,8 @@ replayed.
   response that was partly sent is lost.
 * With ``sbrst_n`` alone, the LCLK side drops the request it is assembling
   and the rest of the response it is sending, and goes back to waiting for a
-  header. The register state is kept.
+  header. The register state is kept. A request whose words were all taken
+  may still be carried out, but gets no response.
 * With ``RX_RESET``, records already in the FIFO are still written to the
   log. RCLK may be stopped during the reset; the receive side then leaves
   reset at RCLK's first edges.
@@ -872,5 +899,6 @@ The switch between rates runs without a reset. LCLK pauses for a few cycles
 of each PLL clock and then runs at the new rate, and no state is lost.
 ``LOOPBACK`` reaches the receive clock root only once ``RX_RESET`` has been
 1 for a cycle, and only while it stays 1. ``RX_ACTIVE`` is 1 while the read
-side of the record FIFO is joined to its write side. ``RX_IDLE`` follows
-RCLK edges alone, so it stays 0 during ``RX_RESET`` while RCLK runs.
+side of the record FIFO is joined to its write side. ``RX_IDLE`` follows the
+edges of the receive root alone, so it reads 0 in loopback and stays 0 during
+``RX_RESET`` while RCLK runs.
