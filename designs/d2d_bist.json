@@ -134,7 +134,8 @@
       "+test=rclk_stop",
       "+test=saturation",
       "+test=latency",
-      "+test=patterns"
+      "+test=patterns",
+      "+test=snapshot_timeout"
     ]
   },
   "spec": "doc/interface.rst",

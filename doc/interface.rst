@@ -492,7 +492,7 @@ Partition registers
      - RO
      -
      - 0 ``RX_ACTIVE``; 1 ``RX_IDLE``; 2 ``LOOPBACK_ON``; 31:16 lanes
-       LOCKED, as last snapshot of any lane saw them
+       LOCKED, as the last completed snapshot of any lane saw them
    * - 0x03
      - ``USER_WORD``
      - RW
@@ -567,7 +567,8 @@ completes at once with status ``RX_UNAVAILABLE`` and does nothing if the
 receive side is in reset or RCLK is idle, and after 256 LCLK cycles with that
 status if no answer came. A late answer is then ignored. A ``COMMAND`` or
 ``SNAPSHOT`` that timed out may still be carried out by the receive side once
-RCLK runs again. The copy made when
+RCLK runs again. A ``SNAPSHOT`` that timed out changes no ``SNAP_*``
+register and no LOCKED lane of ``STATUS``. The copy made when
 the receive side leaves reset is an internal apply. A register request that
 arrives during it waits for it. Plain register reads and writes answer 3
 cycles after their request.

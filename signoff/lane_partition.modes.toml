@@ -100,7 +100,7 @@ reason = "snapshot held in receive registers from before the answer toggles; LCL
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_regs.lane_config", "u_regs.user_word", "u_regs.request_bits", "u_regs.request_snapshot", "u_regs.snap_lane", "u_regs.preset_value", "u_rx_clock_select.loopback_on"]
+from = ["u_regs.lane_config", "u_regs.user_word", "u_regs.request_bits", "u_regs.request_snapshot", "u_regs.request_lane", "u_regs.preset_value", "u_rx_clock_select.loopback_on"]
 reason = "configuration and command held in LCLK registers while the request is open; the receive side takes them on the synchronized request"
 
 [[crossing]]

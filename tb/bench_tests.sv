@@ -2068,6 +2068,10 @@
       snapshot(1, 2, result, STATUS_OK, 0);
     endtask
 
+    `include "bench_checker.sv"
+    `include "bench_sideband.sv"
+    `include "bench_snapshot.sv"
+
     task run_test();
       case (test_name)
         "workload":     test_workload();
@@ -2083,6 +2087,9 @@
         "latency":      test_latency();
         "patterns":     test_patterns();
         "margin_passes": test_margin_passes();
+        "apply_relock": test_apply_relock();
+        "powerup_request": test_powerup_request();
+        "snapshot_timeout": test_snapshot_timeout();
         default:        fail($sformatf("no test %s", test_name));
       endcase
     endtask

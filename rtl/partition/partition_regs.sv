@@ -114,6 +114,7 @@ module partition_regs #(
   logic        request;
   logic        request_snapshot;          // 0 command, 1 snapshot
   logic [2:0]  request_bits;              // preset, clear, apply
+  logic [3:0]  request_lane;              // snapshot lane, to SNAP_STATUS on the answer
   logic        request_internal;          // configuration copy after a receive reset
   logic [8:0]  handshake_age;
   logic        acknowledge;
@@ -244,7 +245,7 @@ module partition_regs #(
               request_internal <= 1'b0;
               request_snapshot <= pending_addr == ADDR_SNAPSHOT;
               request_bits <= pending_data[2:0];
-              snap_lane <= pending_addr == ADDR_SNAPSHOT ? pending_data[3:0] : snap_lane;
+              request_lane <= pending_data[3:0];
             end
           end else if (need_copy && rx_active && !rx_idle) begin
             state <= WAIT_LOW;
@@ -274,6 +275,7 @@ module partition_regs #(
             snap_errors <= capture_errors;
             snap_flags <= capture_flags;
             snap_drops <= capture_drops;
+            snap_lane <= request_lane;
             snap_locked_lanes <= capture_locked_lanes;
           end
           if (acknowledge_lclk && !request_snapshot && request_bits[0])
@@ -352,9 +354,9 @@ module partition_regs #(
   logic [INDEX_WIDTH-1:0] snap_checker;
   logic                   snap_served;
 
-  assign snap_remainder = {1'b0, snap_lane} % 5'(CHECKERS);
+  assign snap_remainder = {1'b0, request_lane} % 5'(CHECKERS);
   assign snap_checker = snap_remainder[INDEX_WIDTH-1:0];
-  assign snap_served = checker_lane[snap_checker] == snap_lane;
+  assign snap_served = checker_lane[snap_checker] == request_lane;
 
   always_ff @(posedge rx_clk) begin
     if (starting && request_snapshot) begin
