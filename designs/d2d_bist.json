@@ -135,7 +135,8 @@
       "+test=saturation",
       "+test=latency",
       "+test=patterns",
-      "+test=snapshot_timeout"
+      "+test=snapshot_timeout",
+      "+test=powerup_request +verilator+rand+reset+2 +verilator+seed+14"
     ]
   },
   "spec": "doc/interface.rst",

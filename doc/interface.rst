@@ -144,7 +144,8 @@ Ports of ``d2d_bist``
 
 ``sb_in_valid`` and ``sb_out_valid`` follow the usual rules: once valid is 1
 the word and ``sop`` stay unchanged until taken. ``sb_in_ready`` and
-``sb_out_valid`` are 0 while either side of the FIFO behind them is in reset.
+``sb_out_valid`` fall as soon as either reset falls, from any power-on state,
+and are 0 while either side of the FIFO behind them is in reset.
 
 PHY timing at the pins
 ----------------------
@@ -882,6 +883,10 @@ replayed.
   and the rest of the response it is sending, and goes back to waiting for a
   header. The register state is kept. A request whose words were all taken
   may still be carried out, but gets no response.
+
+Every word taken after a reset is handled. ``sb_in_ready`` can rise before
+the LCLK side can answer, and a request taken then waits in the FIFO and is
+carried out and answered in order.
 * With ``RX_RESET``, records already in the FIFO are still written to the
   log. RCLK may be stopped during the reset; the receive side then leaves
   reset at RCLK's first edges.

@@ -27,12 +27,13 @@
       request_entry write_entry;
       request_entry read_entry;
 
-      // from the power-on state, lrst_n rising first
+      // From the power-on state, sbrst_n rising first. Some start states let the request FIFO
+      // join well before the response FIFO (seed 14 of the simulator's random start, for one).
       offer_through_reset(0, write_entry, read_entry);
-      #15.0;
-      lrst_n = 1;
-      #4.0;
+      #20.0;
       sbrst_n = 1;
+      #2.0;
+      lrst_n = 1;
       expect_answers(0, write_entry, read_entry);
 
       // both resets again, sbrst_n rising first
@@ -62,6 +63,23 @@
       #20.0;
       sbrst_n = 1;
       expect_answers(3, write_entry, read_entry);
+
+      // sbrst_n falls as the host puts out the data word of a write, half a cycle before the edge
+      // that would take it, so the pin refuses the word and the write is dropped
+      sync_host();
+      @(negedge sbclk);
+      send_word({OP_WRITE, 4'h6, 8'h00, top_address(REG_SWEEP_TIMING)}, 1);
+      sb_in_data = 32'h00A5_0004;
+      sb_in_sop = 0;
+      sb_in_valid = 1;
+      sbrst_n = 0;
+      @(negedge sbclk);
+      sb_in_valid = 0;
+      #20.0;
+      sbrst_n = 1;
+      read_reg(top_address(REG_SWEEP_TIMING), read_entry);
+      read_entry.what = "SWEEP_TIMING after a write whose data word met sbrst_n";
+      expect_answers(4, read_entry, read_entry);
       wait_lclk(20);
       expect_equal(outstanding.size(), 0, "responses outstanding");
     endtask

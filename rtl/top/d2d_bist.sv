@@ -241,9 +241,10 @@ module d2d_bist (
     .rst_n     (sbclk_rst_sync_n)
   );
 
-  // The SBCLK sides take the synchronizer's output without a register stage,
-  // so that sb_in_ready and sb_out_valid fall as soon as either reset does,
-  // from any power-on state.
+  // The SBCLK sides take the synchronizer's output directly, so that
+  // sb_in_ready and sb_out_valid fall as soon as either reset does, from any
+  // power-on state. Behind those two outputs each FIFO registers it once, so
+  // that its enables change only at SBCLK edges.
   assign sbclk_rst_n = sbclk_rst_sync_n;
 
   assign core_rst_n = lclk_rst_n[8];
@@ -266,7 +267,9 @@ module d2d_bist (
 
   logic out_word_sop;
 
-  sideband_fifo u_sb_out_fifo (
+  sideband_fifo #(
+    .SBCLK_READ (1)
+  ) u_sb_out_fifo (
     .wclk     (lclk),
     .wrst_n   (core_rst_n),
     .w_valid  (response_valid),

@@ -72,8 +72,10 @@ module packet_decoder (
 
   // REQUEST FRAMING
   // Words without sop are dropped while a header is expected, and a sop
-  // in place of the write data starts a new request.
-  assign in_ready = state_q == HEADER || state_q == DATA;
+  // in place of the write data starts a new request. While the request FIFO
+  // drains after a reset of its write side, every word is dropped. Words
+  // that come after its join wait until the response FIFO has joined too.
+  assign in_ready = (state_q == HEADER || state_q == DATA) && (out_active || !in_active);
 
   always_ff @(posedge clk) begin
     if (in_valid && in_ready && in_sop)

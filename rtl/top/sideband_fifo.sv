@@ -1,5 +1,7 @@
 // Sideband word FIFO between SBCLK and LCLK, 33 bits by 8.
-module sideband_fifo (
+module sideband_fifo #(
+  parameter bit SBCLK_READ = 0        // 1: SBCLK reads (responses), 0: SBCLK writes (requests)
+) (
   input  logic        wclk,
   input  logic        wrst_n,
   input  logic        w_valid,
@@ -14,9 +16,12 @@ module sideband_fifo (
   output logic        r_active
 );
 
+  // The SBCLK side takes its reset asynchronously.
   async_fifo #(
-    .WIDTH      (33),
-    .DEPTH_LOG2 (3)
+    .WIDTH             (33),
+    .DEPTH_LOG2        (3),
+    .WRITE_RESET_ASYNC (!SBCLK_READ),
+    .READ_RESET_ASYNC  (SBCLK_READ)
   ) u_fifo (
     .wclk     (wclk),
     .wrst_n   (wrst_n),

@@ -1,4 +1,4 @@
-# Unit benches of the partition RTL, run in Verilator with a few seeds each.
+# Unit benches of the partition RTL and the sideband FIFO, run in Verilator with a few seeds each.
 ROOT := $(abspath ../../..)
 BUILD ?= $(ROOT)/build/part_unit
 $(shell mkdir -p $(BUILD))
@@ -6,7 +6,7 @@ SEEDS ?= 1 2 3 4 5 6 7 8
 VERILATOR ?= verilator
 VFLAGS := --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style
 
-BENCHES := async_fifo lane_partition lane_partition_8
+BENCHES := async_fifo sideband_request sideband_response lane_partition lane_partition_8
 
 PARTITION := $(addprefix $(ROOT)/rtl/partition/, lane_pattern_pkg.sv lane_generator.sv lane_checker.sv \
   checker_select.sv record_arbiter.sv record_fifo.sv timestamp_sync.sv margin_window.sv \
@@ -23,6 +23,19 @@ async_fifo:
 	  sync_2ff_skew.sv $(ROOT)/rtl/common/async_fifo.sv async_fifo_tb.sv > $(BUILD)/$@.build.log
 	for seed in $(SEEDS); do \
 	  $(BUILD)/$@/V$@_tb +seed=$$seed > $(BUILD)/$@.$$seed.log; \
+	  grep -q '^PASS' $(BUILD)/$@.$$seed.log || { echo "$@ seed $$seed failed"; exit 1; }; \
+	done
+	@echo "$@: $(words $(SEEDS)) seeds passed"
+
+# The same bench on the top's sideband FIFO in each direction, with the reset
+# of its SBCLK side falling between clock edges.
+sideband_request: DIRECTION := REQUEST
+sideband_response: DIRECTION := RESPONSE
+sideband_request sideband_response:
+	$(VERILATOR) $(VFLAGS) +define+SIDEBAND_$(DIRECTION) --top-module async_fifo_tb -Mdir $(BUILD)/$@ \
+	  sync_2ff_skew.sv $(ROOT)/rtl/common/async_fifo.sv $(ROOT)/rtl/top/sideband_fifo.sv async_fifo_tb.sv > $(BUILD)/$@.build.log
+	for seed in $(SEEDS); do \
+	  $(BUILD)/$@/Vasync_fifo_tb +seed=$$seed > $(BUILD)/$@.$$seed.log; \
 	  grep -q '^PASS' $(BUILD)/$@.$$seed.log || { echo "$@ seed $$seed failed"; exit 1; }; \
 	done
 	@echo "$@: $(words $(SEEDS)) seeds passed"

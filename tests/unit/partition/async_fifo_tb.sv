@@ -1,8 +1,22 @@
-// Unit bench of async_fifo under random clock ratios, clock stops and resets of either side.
+// Unit bench of async_fifo, alone or in the sideband FIFO, under random clock ratios, clock stops and resets of either side.
 `timescale 1ps/1ps
 module async_fifo_tb;
 
+  // SIDEBAND_REQUEST and SIDEBAND_RESPONSE run the top's sideband FIFO of that
+  // direction, whose SBCLK side takes a reset that falls between clock edges.
+`ifdef SIDEBAND_REQUEST
+  localparam int WIDTH = 33;
+  localparam bit WRITE_RESET_ASYNC = 1;
+  localparam bit READ_RESET_ASYNC = 0;
+`elsif SIDEBAND_RESPONSE
+  localparam int WIDTH = 33;
+  localparam bit WRITE_RESET_ASYNC = 0;
+  localparam bit READ_RESET_ASYNC = 1;
+`else
   localparam int WIDTH = 32;
+  localparam bit WRITE_RESET_ASYNC = 0;
+  localparam bit READ_RESET_ASYNC = 0;
+`endif
   localparam int RUN_CYCLES = 60000;
 
   logic             wclk = 1'b0;
@@ -18,7 +32,16 @@ module async_fifo_tb;
   logic             r_ready = 1'b0;
   logic             r_active;
 
+`ifdef SIDEBAND_REQUEST
+  sideband_fifo dut (.*);
+  `define FIFO dut.u_fifo
+`elsif SIDEBAND_RESPONSE
+  sideband_fifo #(.SBCLK_READ(1)) dut (.*);
+  `define FIFO dut.u_fifo
+`else
   async_fifo #(.WIDTH(WIDTH), .DEPTH_LOG2(4)) dut (.*);
+  `define FIFO dut
+`endif
 
   // CLOCKS
   int  wperiod;
@@ -44,9 +67,10 @@ module async_fifo_tb;
 
   // WORDS
   // A word carries its sequence number in the low half and a check pattern in
-  // the high half, so a torn or stale slot is caught.
+  // the high half, so a torn or stale slot is caught. A 33-bit word adds the
+  // low bit of the number on top.
   function automatic logic [WIDTH-1:0] word_of(int unsigned number);
-    return {number[15:0] ^ 16'hA5C3, number[15:0]};
+    return WIDTH'({number[0], number[15:0] ^ 16'hA5C3, number[15:0]});
   endfunction
 
   int unsigned next_write = 0;     // sequence of the next word offered
@@ -126,21 +150,65 @@ module async_fifo_tb;
       assert (!r_valid) else begin errors++; $error("read offered in reset"); end
   end
 
+  // The memory's and the pointers' enables change only at an edge of their
+  // own clock, whenever the resets fall.
+  time wclk_edge = 0;
+  time rclk_edge = 0;
+
+  always @(posedge wclk)
+    wclk_edge = $time;
+
+  always @(posedge rclk)
+    rclk_edge = $time;
+
+  always @(`FIFO.w_write)
+    if ($time != wclk_edge) begin
+      errors++;
+      $error("write enable changed %0d ps after a wclk edge", $time - wclk_edge);
+    end
+
+  always @(`FIFO.r_read)
+    if ($time != rclk_edge) begin
+      errors++;
+      $error("read enable changed %0d ps after an rclk edge", $time - rclk_edge);
+    end
+
   // STIMULUS
+  // An asynchronous reset falls at a random point between two edges, and its
+  // output must drop at once. It rises 1 ps after an edge, as the output of a
+  // reset synchronizer does, so that every flip-flop sees it at the same edge.
   task automatic write_reset(int cycles);
     @(posedge wclk);
     write_reset_at.push_back(next_write);
-    wrst_n <= 1'b0;
-    repeat (cycles) @(posedge wclk);
-    wrst_n <= 1'b1;
+    if (WRITE_RESET_ASYNC) begin
+      #($urandom_range(1, wperiod - 1));
+      wrst_n = 1'b0;
+      #1;
+      assert (!w_ready) else begin errors++; $error("w_ready still 1 after wrst_n fell"); end
+      repeat (cycles) @(posedge wclk);
+      #1 wrst_n = 1'b1;
+    end else begin
+      wrst_n <= 1'b0;
+      repeat (cycles) @(posedge wclk);
+      wrst_n <= 1'b1;
+    end
   endtask
 
   task automatic read_reset(int cycles);
     @(posedge rclk);
     read_reset_at.push_back(next_write);
-    rrst_n <= 1'b0;
-    repeat (cycles) @(posedge rclk);
-    rrst_n <= 1'b1;
+    if (READ_RESET_ASYNC) begin
+      #($urandom_range(1, rperiod - 1));
+      rrst_n = 1'b0;
+      #1;
+      assert (!r_valid) else begin errors++; $error("r_valid still 1 after rrst_n fell"); end
+      repeat (cycles) @(posedge rclk);
+      #1 rrst_n = 1'b1;
+    end else begin
+      rrst_n <= 1'b0;
+      repeat (cycles) @(posedge rclk);
+      rrst_n <= 1'b1;
+    end
   endtask
 
   function automatic int reset_length();
