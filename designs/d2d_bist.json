@@ -135,6 +135,7 @@
       "+test=saturation",
       "+test=latency",
       "+test=patterns",
+      "+test=apply_relock",
       "+test=snapshot_timeout",
       "+test=powerup_request +verilator+rand+reset+2 +verilator+seed+14"
     ]

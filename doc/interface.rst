@@ -382,8 +382,9 @@ or the receive side is in reset, it is UNLOCKED.
        any error sends it back to UNLOCKED.
    * - LOCKED
      - Compares each word, counts bits and errors, and forms records. After
-       4 words in a row with 4 or more errors each it goes to UNLOCKED and
-       sets the lane's sticky ``LOCK_LOST`` flag.
+       4 heavy words in a row it goes to UNLOCKED and sets the lane's
+       sticky ``LOCK_LOST`` flag. A heavy word has 4 or more errors under
+       a PRBS or the user word, and 2 or more under a walking pattern.
 
 For the user word, UNLOCKED goes to SEEDED on any word equal to
 ``USER_WORD``. In LOCKED, each checked word adds 16 to the lane's bit count
@@ -393,6 +394,27 @@ Both counts are 48 bits. When an addition would take either past
 set. Only a clear or a preset ends that. The word that completes SEEDED is
 not counted. The fourth heavy word in LOCKED is still counted and can form
 a record.
+
+A walking word taken at another phase of its pattern differs from the
+prediction in exactly 2 bits, and a PRBS word taken at another place in
+about 8. A stream that goes on from another word therefore unlocks the
+checker under either kind of pattern, and the checker then seeds again.
+
+An apply (``COMMAND.APPLY``, or the internal apply as the receive side
+leaves reset) takes effect at one RCLK edge ``a``. The lane word that
+reaches the input register at edge ``a + 1`` is the first one taken with
+the new settings, and from the new lane or source where ``PASS`` or the
+loopback changed. The apply sends every checker to UNLOCKED, and the
+checker then skips the ``D + 5`` checked words whose ``cur`` reached the
+input register at edges ``a - 2 - D`` to ``a + 2``, with ``D`` its new
+deskew. These are the word in its compare stage at edge ``a``, the words in
+its slip and deskew stages, and the two words made with the first lane
+words after the apply, whose bits or whose 15 preceding bits can still come
+from before it. A skipped word is not counted and not used as a seed, forms
+no record and does not set ``LOCK_LOST``. The first word a checker can seed
+on is the one whose ``cur`` reached the input register at edge ``a + 3``.
+On a clean lane it counts again from the word whose ``cur`` reached the
+input register at edge ``a + 7``.
 
 Error records
 ~~~~~~~~~~~~~
@@ -414,6 +436,9 @@ unless ``win_sweep`` is 1:
    * - 3:0
      - pattern code
 
+A record carries the lane and the pattern code its word was checked on,
+also for the last word compared before an apply that changes ``PASS`` or
+``PATTERN``.
 The newer of the two words that the checked word is taken from (``cur``)
 reaches the input register at RCLK edge ``r``. Its record is formed
 at edge ``r + 4 + D``, which is within the specification's 6 cycles beyond
@@ -555,7 +580,8 @@ Partition registers
 a copy held in the receive domain, which the partition takes from the LCLK
 registers when the receive side leaves reset and on ``COMMAND.APPLY``.
 ``CHECK_ENABLE``, ``SLIP``, ``DESKEW``, ``PASS`` and the checkers' pattern
-and user word change only then. An apply sends every checker to UNLOCKED.
+and user word change only then. An apply sends every checker to UNLOCKED,
+and section Checker gives the words that each checker then skips.
 
 ``COMMAND`` takes its bits together, with ``APPLY`` first: ``CLEAR`` sets
 every lane's counts, flags and drop count to 0, and ``PRESET`` sets both

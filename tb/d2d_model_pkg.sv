@@ -234,6 +234,7 @@ package d2d_model_pkg;
       errs = value;
       overflow = 0;
       lock_lost = 0;
+      drops = 0;
     endfunction
 
     function void apply(int new_pattern, bit new_enable, int new_slip, int new_deskew, logic [15:0] new_user);
@@ -359,7 +360,7 @@ package d2d_model_pkg;
               formed_map = wrong;
             end
           end
-          if (errors >= 4)
+          if (errors >= ((pattern == PAT_WALK1 || pattern == PAT_WALK0) ? 2 : 4))
             bad_run++;
           else
             bad_run = 0;

@@ -17,6 +17,20 @@ module checker_select #(
 
   assign source_lanes = loopback ? tx_lanes : rx_lanes;
 
+  // RECORD PASS
+  // The lane is given with a pass three edges old, as late as a checked word
+  // reaches the record slot after its settings, so a record formed across a
+  // pass change carries the lane its word was checked on.
+  logic [3:0] pass_delayed [3];
+
+  if (CHECKERS < 16) begin : g_record_pass
+    always_ff @(posedge clk) begin
+      pass_delayed[0] <= pass;
+      pass_delayed[1] <= pass_delayed[0];
+      pass_delayed[2] <= pass_delayed[1];
+    end
+  end
+
   // A checker whose lane lies past lane 15 in this pass gets pattern off.
   // The configuration by pass is registered to keep the select off the
   // prediction path. It changes only on an apply, which unlocks every
@@ -28,12 +42,14 @@ module checker_select #(
       assign checker_lane[k] = 4'(k);
     end else begin : g_pass
       logic [7:0] lane;
+      logic [7:0] record_lane;
 
       assign lane = 8'(pass) * 8'(CHECKERS) + 8'(k);
+      assign record_lane = 8'(pass_delayed[2]) * 8'(CHECKERS) + 8'(k);
       assign checker_word[k] = source_lanes[16 * lane[3:0] +: 16];
+      assign checker_lane[k] = record_lane[3:0];
 
       always_ff @(posedge clk) begin
-        checker_lane[k] <= lane[3:0];
         checker_config[k] <= lane < 8'd16 ? lane_config[lane[3:0]] : 11'h007;
       end
     end

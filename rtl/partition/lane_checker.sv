@@ -11,6 +11,7 @@ module lane_checker
   input  logic [2:0]  deskew,
   input  logic [15:0] user_word,
   input  logic        apply,
+  input  logic [7:0]  settled,            // by deskew: the compare holds no word from before the last apply
   input  logic        clear,
   input  logic        preset,
   input  logic [47:0] preset_value,
@@ -90,7 +91,8 @@ module lane_checker
   assign difference = checked_word ^ predicted;
   assign any_error = difference != '0;
   assign difference_weight = 5'($countones(difference));
-  assign heavy_error = difference_weight >= 5'd4;
+  // A walking word at another phase is only 2 bits off, so 2 errors make it heavy.
+  assign heavy_error = difference_weight >= (is_walk(pattern) ? 5'd2 : 5'd4);
   always_comb begin
     received_history[15:0] = reverse_word(checked_word);
     for (int j = 0; j < 15; j++)
@@ -106,7 +108,8 @@ module lane_checker
     endcase
   end
 
-  assign lock_dropped = state == LOCKED && heavy_error && bad_run == 2'd3;
+  // The word compared as an apply arrives is skipped, and never sets LOCK_LOST.
+  assign lock_dropped = state == LOCKED && heavy_error && bad_run == 2'd3 && !apply;
 
   // NEXT PREDICTION
   // The prediction is registered beside the history it comes from, so the
@@ -132,7 +135,10 @@ module lane_checker
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || !enable || pattern == PATTERN_OFF || apply) begin
+    // Settling holds the state like an apply instead of gating the seed,
+    // which is the slowest path into the state. It is low only after an
+    // apply, while the checker is UNLOCKED.
+    if (!rst_n || !enable || pattern == PATTERN_OFF || apply || !settled[deskew]) begin
       state <= UNLOCKED;
     end else begin
       case (state)
@@ -207,7 +213,11 @@ module lane_checker
 
     record_valid <= counting && error_map != '0;
     record_map <= error_map;
-    record_pattern <= pattern;
+
+    // The settings change on the apply edge, so the pattern is held over it
+    // to stay with the word that was compared before it.
+    if (!apply)
+      record_pattern <= pattern;
   end
 
   // PIPELINE DEPTH

@@ -251,6 +251,15 @@ module lane_partition #(
     .checker_lane   (checker_lane)
   );
 
+  // APPLY SETTLING
+  // Bit D + 3 is set once a checker with deskew D compares a word whose bits,
+  // and those of the word before it, were all taken after the last apply.
+  logic [10:0] apply_age;
+
+  always_ff @(posedge rx_clk) begin
+    apply_age <= rx_apply ? '0 : {apply_age[9:0], 1'b1};
+  end
+
   for (genvar k = 0; k < CHECKERS; k++) begin : g_checker
     lane_checker u_checker (
       .clk             (rx_clk),
@@ -262,6 +271,7 @@ module lane_partition #(
       .deskew          (checker_config[k][10:8]),
       .user_word       (rx_user_word),
       .apply           (rx_apply),
+      .settled         (apply_age[10:3]),
       .clear           (rx_clear),
       .preset          (rx_preset),
       .preset_value    (preset_value),
@@ -297,7 +307,7 @@ module lane_partition #(
   record_arbiter #(.CHECKERS(CHECKERS)) u_record_arbiter (
     .clk            (rx_clk),
     .rst_n          (rx_rst_tree[2]),
-    .clear          (rx_clear),
+    .clear          (rx_clear || rx_preset),
     .timestamp      (timestamp),
     .record_valid   (record_valid),
     .record_map     (record_map),

@@ -1,4 +1,4 @@
-// Unit bench of lane_partition: lock, injected errors, records, stamps, counters, loopback and resets.
+// Unit bench of lane_partition: lock, injected errors, records, stamps, counters, loopback, applies and resets.
 `timescale 1ps/1ps
 module lane_partition_tb #(
   parameter int CHECKERS = 16
@@ -79,8 +79,10 @@ module lane_partition_tb #(
   end
 
   // PHY: the receive lanes carry the transmit words a few cycles later,
-  // taken on RCLK, which runs at the LCLK rate with its own phase.
+  // taken on RCLK, which runs at the LCLK rate with its own phase. The bits
+  // set in rx_flip are wrong in every word.
   logic [255:0] line [8];
+  logic [255:0] rx_flip = '0;
 
   always @(posedge lclk) begin
     line[0] <= phy_tx;
@@ -89,7 +91,7 @@ module lane_partition_tb #(
   end
 
   always @(posedge rclk) begin
-    phy_rx <= line[3];
+    phy_rx <= line[3] ^ rx_flip;
   end
 
   // REGISTER ACCESS
@@ -175,10 +177,44 @@ module lane_partition_tb #(
     end
   end
 
+  logic [15:0] record_lanes = '0;
+
   always @(posedge lclk) begin
     if (rec_valid && rec_ready) begin
       records++;
       last_record <= rec_data;
+      record_lanes[rec_data[23:20]] = 1'b1;
+    end
+  end
+
+  // RELOCK AFTER AN APPLY
+  // While watched, a checker with deskew D on a clean PRBS lane must stay
+  // UNLOCKED up to RCLK edge 5 + D after the edge that raised the apply and
+  // seed at edge 6 + D: the D + 5 words checked from the apply are skipped.
+  bit watch_relock = 1'b0;
+
+  for (genvar k = 0; k < CHECKERS; k++) begin : g_relock
+    int since = -1;
+
+    always @(posedge rclk) begin
+      int deskew;
+      int state;
+      #1;
+      if (dut.rx_apply)
+        since = 0;
+      else if (since >= 0)
+        since++;
+      deskew = int'(dut.g_checker[k].u_checker.deskew);
+      state = int'(dut.g_checker[k].u_checker.state);
+      if (watch_relock && since >= 1 && since <= 5 + deskew && state != 0) begin
+        errors++;
+        $error("checker %0d with deskew %0d in state %0d at edge %0d after an apply", k, deskew, state, since);
+      end
+      if (watch_relock && since == 6 + deskew && state != 1) begin
+        errors++;
+        $error("checker %0d with deskew %0d in state %0d at edge %0d after an apply, not seeded", k, deskew,
+               state, since);
+      end
     end
   end
 
@@ -189,6 +225,7 @@ module lane_partition_tb #(
   logic [31:0] snap_status;
   int          seed;
   int          injected_served;
+  int          records_before;
 
   initial begin
     if (!$value$plusargs("seed=%d", seed))
@@ -279,6 +316,48 @@ module lane_partition_tb #(
     repeat (60) @(posedge lclk);
     snapshot(9, bits, errs, snap_status);
     check(snap_status[4], "lane 9 not locked with slip 1 and deskew 3");
+
+    // PASS changes on clean PRBS15 lanes with deskew 1 to 7: no word from
+    // before an apply is counted or seeds a checker
+    for (int lane = 0; lane < 16; lane++)
+      write(8'h10 + lane, 32'h9 | (1 + lane % 7) << 8);
+    write(8'h01, 32'h1);
+    repeat (40) @(posedge lclk);
+    write(8'h01, 32'h2);
+    records_before = records;
+    watch_relock = 1'b1;
+    for (int round = 0; round < 4; round++) begin
+      write(8'h00, 32'h1 | (round % 2 == 0 ? 1 - PASS : PASS) << 8);
+      write(8'h01, 32'h1);
+      repeat (40) @(posedge lclk);
+      write(8'h07, 32'h0);
+      read(8'h02, value);
+      check(value[31:16] == (CHECKERS == 16 || round % 2 == 1 ? SERVED : ~SERVED),
+            $sformatf("locked lanes %h after a PASS change", value[31:16]));
+    end
+    watch_relock = 1'b0;
+    check(records == records_before, $sformatf("%0d records after PASS changes on clean lanes", records - records_before));
+    for (int lane = PASS * CHECKERS; lane < PASS * CHECKERS + CHECKERS; lane += 3) begin
+      snapshot(lane, bits, errs, snap_status);
+      check(errs == 0 && snap_status[6:4] == 3'b001,
+            $sformatf("lane %0d errors %0d status %h after PASS changes", lane, errs, snap_status));
+    end
+
+    // a record formed as PASS changes carries the lane its word was checked on
+    write(8'h10 + 12, 32'h9);
+    write(8'h01, 32'h1);
+    repeat (40) @(posedge lclk);
+    rx_flip[16 * 12 + 2] = 1'b1;
+    repeat (20) @(posedge lclk);
+    record_lanes = '0;
+    write(8'h00, 32'h1 | (1 - PASS) << 8);
+    write(8'h01, 32'h1);
+    repeat (40) @(posedge lclk);
+    rx_flip = '0;
+    check(record_lanes == 16'h1000, $sformatf("records of lanes %h as PASS changed", record_lanes));
+    write(8'h00, 32'h1 | PASS << 8);
+    write(8'h01, 32'h1);
+    repeat (40) @(posedge lclk);
 
     // RCLK stops: idle, and a snapshot is refused at once
     rstop = 1'b1;
