@@ -341,7 +341,10 @@ word, and a walking pattern then starts at its first word. A change of
 ``USER_WORD`` takes effect at the next word of a user-word lane and leaves
 other patterns alone. The PRBS state holds while a walking pattern or the
 user word is sent, so a change to a PRBS goes on from where the last PRBS
-left it, or from the seed after ``GEN_ENABLE`` 0 or pattern off.
+left it, or from the seed after ``GEN_ENABLE`` 0 or pattern off. A change
+from a longer PRBS to a shorter one can find the last ``n`` bits of the
+state all zero (``n`` the shorter polynomial's degree). The lane then sends
+0 until the seed is loaded again by ``GEN_ENABLE`` 0 or pattern off.
 A write to ``INJECT`` inverts bit ``INJECT.BIT`` of the next word of each
 lane in ``INJECT.LANES`` that is sending a pattern. The stream itself is
 not changed: the word after it is the rule's.
@@ -915,7 +918,13 @@ the LCLK side can answer, and a request taken then waits in the FIFO and is
 carried out and answered in order.
 * With ``RX_RESET``, records already in the FIFO are still written to the
   log. RCLK may be stopped during the reset; the receive side then leaves
-  reset at RCLK's first edges.
+  reset at RCLK's first edges. With RCLK running at LCLK's rate,
+  ``RX_ACTIVE`` reads 1 and the internal apply is done at most 49 LCLK
+  cycles after the edge at which the partition answers the write that
+  clears ``RX_RESET``. The path holds 12 two-flop crossings (the reset
+  release, four ping round trips of the record FIFO, its ``alive``, and the
+  apply's request and answer), and each can take one cycle more than the 37
+  that the bench sees in every RCLK phase it runs.
 
 An idle RCLK (no edge for 32 LCLK cycles) is a status only. The receive
 state is kept, the log writer goes on draining the FIFO, and ``COMMAND`` and
