@@ -75,12 +75,9 @@
       "+test=reset_sbrst +verilator+rand+reset+2 +verilator+seed+5",
       "+test=reset_rx +verilator+rand+reset+2 +verilator+seed+11",
       "+test=resets_all +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=rclk_stop",
-      "+test=saturation",
-      "+test=latency",
-      "+test=patterns",
-      "+test=apply_relock",
-      "+test=snapshot_timeout",
+      "+test=rclk_stop,snapshot_timeout",
+      "+test=latency,saturation",
+      "+test=apply_relock,patterns",
       "+test=powerup_request +verilator+rand+reset+2 +verilator+seed+14"
     ]
   },

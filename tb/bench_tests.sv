@@ -2072,8 +2072,22 @@
     `include "bench_sideband.sv"
     `include "bench_snapshot.sv"
 
+    // A run can take several tests, separated by commas, one after the other.
     task run_test();
-      case (test_name)
+      string names [$];
+      int    start;
+      start = 0;
+      for (int i = 0; i <= test_name.len(); i++)
+        if (i == test_name.len() || test_name[i] == ",") begin
+          names.push_back(test_name.substr(start, i - 1));
+          start = i + 1;
+        end
+      foreach (names[i])
+        run_one(names[i]);
+    endtask
+
+    task run_one(input string name);
+      case (name)
         "workload":     test_workload();
         "rate_switch":  test_rate_switch();
         "margin_sweep": test_margin_sweep();
@@ -2090,6 +2104,6 @@
         "apply_relock": test_apply_relock();
         "powerup_request": test_powerup_request();
         "snapshot_timeout": test_snapshot_timeout();
-        default:        fail($sformatf("no test %s", test_name));
+        default:        fail($sformatf("no test %s", name));
       endcase
     endtask

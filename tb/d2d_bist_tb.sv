@@ -1167,7 +1167,9 @@ module d2d_bist_tb;
       new_epoch();
     endtask
 
+    // LCLK stops with lrst_n low, and a run of several tests powers on with the generators running.
     task power_on();
+      stop_generator_check();
       lrst_n = 0;
       sbrst_n = 0;
       #40;
