@@ -179,13 +179,25 @@ module lane_checker
   assign locked = state == LOCKED;
 
   // S4 COUNTERS AND RECORD
-  logic [48:0] bit_sum;
-  logic [48:0] error_sum;
+  logic [47:0] bit_sum;
+  logic [47:0] error_sum;
   logic        counting;
 
-  assign bit_sum = {1'b0, bit_count} + 49'd16;
-  assign error_sum = {1'b0, error_count} + {44'd0, error_weight};
+  assign bit_sum = bit_count + 48'd16;
+  assign error_sum = error_count + {43'd0, error_weight};
   assign counting = compared_locked && !hold;
+
+  // SATURATION
+  // The carry out of each sum is taken from a wide AND of its upper bits
+  // beside a 5-bit add, off the end of the 48-bit carry chains, since it
+  // enables all 96 count flops.
+  logic [5:0] error_low_sum;
+  logic       bit_full;
+  logic       error_full;
+
+  assign error_low_sum = {1'b0, error_count[4:0]} + {1'b0, error_weight};
+  assign bit_full = &bit_count[47:4];
+  assign error_full = &error_count[47:5] && error_low_sum[5];
 
   // The two counts saturate together, so a rate read from them stays true.
   always_ff @(posedge clk) begin
@@ -198,11 +210,11 @@ module lane_checker
       error_count <= preset_value;
       overflow <= 1'b0;
     end else if (counting && !overflow) begin
-      if (bit_sum[48] || error_sum[48]) begin
+      if (bit_full || error_full) begin
         overflow <= 1'b1;
       end else begin
-        bit_count <= bit_sum[47:0];
-        error_count <= error_sum[47:0];
+        bit_count <= bit_sum;
+        error_count <= error_sum;
       end
     end
 
