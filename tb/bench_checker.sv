@@ -93,7 +93,12 @@
         end
     endtask
 
-    // A PRBS7 lane 9 with an error in every word takes a new PATTERN code by an apply, from
+    // lane whose PATTERN changes, lane 13 on module 0 for the odd codes 1 and 5
+    function int code_lane(input int n);
+      return n == 0 ? 13 : 9;
+    endfunction
+
+    // A PRBS7 lane with an error in every word takes a new PATTERN code by an apply, from
     // first_code up over the even modules. The record of the word compared before the apply must
     // keep code 0. The new stream reaches the compare after the apply, behind 7 words on the link
     // and a deskew of 7.
@@ -104,16 +109,16 @@
       int          wrong;
       string       first;
       for (int n = 0; n < 8; n++)
-        lanes[n] = modules[n] ? 16'h0200 : 16'h0000;
+        lanes[n] = modules[n] ? 16'h1 << code_lane(n) : 16'h0000;
       for (int n = 0; n < 8; n++)
         if (modules[n]) begin
           request_entry command;
           for (int k = 0; k < 200; k++)
-            schedule_error(n, 2 + k, 9, 16'h1 << (k % 16));
+            schedule_error(n, 2 + k, code_lane(n), 16'h1 << (k % 16));
           wait_words(n, 12);
           tx_settle[n] = 100000;
-          tx_start_pending[n][9] = 0;
-          set_lane(n, 9, first_code + n / 2, 1, 0, 7);
+          tx_start_pending[n][code_lane(n)] = 0;
+          set_lane(n, code_lane(n), first_code + n / 2, 1, 0, 7);
           write_reg(lane_address(n, REG_COMMAND), 32'h1, STATUS_OK, command);
           wait_answer(command);
           error_at[n].delete();
@@ -123,7 +128,7 @@
       relock_read(lanes);
       for (int n = 0; n < 8; n++)
         if (modules[n]) begin
-          expect_equal(relock_result[n][9].drops, 0, $sformatf("module %0d lane 9 drops", n));
+          expect_equal(relock_result[n][code_lane(n)].drops, 0, $sformatf("module %0d lane %0d drops", n, code_lane(n)));
           read_value(top_address(REG_LOG_COUNT + n), value);
           expect_range(value, 10, 200, $sformatf("module %0d LOG_COUNT over an apply of PATTERN %0d", n,
                                                  first_code + n / 2));
@@ -131,15 +136,15 @@
           wrong = 0;
           foreach (entries[k]) begin
             checks++;
-            if (entries[k][23:20] != 9 || entries[k][3:0] != PAT_PRBS7 || $countones(entries[k][19:4]) != 1) begin
+            if (entries[k][23:20] != code_lane(n) || entries[k][3:0] != PAT_PRBS7 || $countones(entries[k][19:4]) != 1) begin
               if (wrong == 0)
                 first = $sformatf("entry %0d %h", k, entries[k][23:0]);
               wrong++;
             end
           end
           if (wrong != 0)
-            fail($sformatf("module %0d over an apply of PATTERN %0d: %0d of %0d log entries differ from lane 9, a one-bit map and code 0, first %0s",
-                           n, first_code + n / 2, wrong, entries.size(), first));
+            fail($sformatf("module %0d over an apply of PATTERN %0d: %0d of %0d log entries differ from lane %0d, a one-bit map and code 0, first %0s",
+                           n, first_code + n / 2, wrong, entries.size(), code_lane(n), first));
         end
     endtask
 
@@ -159,13 +164,11 @@
     endtask
 
     // A burst of 4 checked words with every bit wrong on every lane of modules 1, 3, 5 and 7, around
-    // an apply of unchanged settings. The bursts reach the compare a word apart from lane to lane
-    // and 16 words apart from module to module, so that the fourth heavy word of one lane is
-    // compared as the apply arrives. That word is skipped: the lane counts 3 heavy words and keeps
-    // LOCK_LOST at 0. Every lane sets LOCK_LOST exactly when it counted all 4.
-    task relock_heavy_at_apply();
+    // an apply of unchanged settings. A burst reaches the compare position words after it is
+    // scheduled, and the apply is sent 24 words after it. A word compared as the apply arrives is
+    // skipped, so a lane counts 0 to 4 heavy words and sets LOCK_LOST exactly when it counted all 4.
+    task relock_heavy_burst(input int position [8][16], input string what);
       logic [15:0] lanes [8];
-      int          at_apply;
       foreach (lanes[n])
         lanes[n] = n % 2 == 1 ? 16'hFFFF : 16'h0000;
       for (int n = 1; n < 8; n += 2)
@@ -176,7 +179,7 @@
         for (int lane = 0; lane < 16; lane++) begin
           int first;
           int slip;
-          first = 8 + 8 * (n - 1) + lane - relock_deskew[n][lane];
+          first = 8 + position[n][lane] - relock_deskew[n][lane];
           slip = relock_slip[n][lane];
           // the checked word takes bits slip and up of one word and the bits below slip of the next
           schedule_error(n, first, lane, 16'hFFFF << slip);
@@ -190,7 +193,6 @@
       end
       wait_lclk(60);
       relock_read(lanes);
-      at_apply = 0;
       for (int n = 1; n < 8; n += 2) begin
         int    wrong;
         string first;
@@ -199,8 +201,6 @@
           snapshot_t result;
           result = relock_result[n][lane];
           checks++;
-          if (result.errs == 48)
-            at_apply++;
           if (result.errs % 16 != 0 || result.lock_lost != (result.errs == 64)) begin
             if (wrong == 0)
               first = $sformatf("lane %0d errors %0d LOCK_LOST %0d", lane, result.errs, result.lock_lost);
@@ -208,10 +208,63 @@
           end
         end
         if (wrong != 0)
-          fail($sformatf("module %0d after 4 words with every bit wrong around an apply: %0d lanes with errors not a multiple of 16, or LOCK_LOST other than for 64 errors, first %0s",
-                         n, wrong, first));
+          fail($sformatf("module %0d after 4 words with every bit wrong %0s: %0d lanes with errors not a multiple of 16, or LOCK_LOST other than for 64 errors, first %0s",
+                         n, what, wrong, first));
       end
+    endtask
+
+    // The bursts first reach the compare a word apart from lane to lane and 16 words apart from
+    // module to module, so that the fourth heavy word of one lane is compared as the apply
+    // arrives. Then every lane is burst at that lane's position, shifted by -1 to 2 words from
+    // module to module, because the sideband clock runs at another rate and the next apply can
+    // land a word earlier or later. The lanes of a module must read the same count, and every lane
+    // of at least one module counts 3 heavy words and keeps LOCK_LOST at 0.
+    task relock_heavy_at_apply();
+      int position [8][16];
+      int at_apply;
+      int hit;
+      int shift [8];
+      for (int n = 1; n < 8; n += 2)
+        for (int lane = 0; lane < 16; lane++)
+          position[n][lane] = 8 * (n - 1) + lane;
+      relock_heavy_burst(position, "around an apply");
+      at_apply = 0;
+      hit = -1;
+      for (int n = 1; n < 8; n += 2)
+        for (int lane = 0; lane < 16; lane++)
+          if (relock_result[n][lane].errs == 48) begin
+            at_apply++;
+            if (hit < 0)
+              hit = position[n][lane];
+          end
       expect_range(at_apply, 1, 2, "lanes whose fourth heavy word was compared as the apply arrived");
+      if (hit < 0)
+        return;
+
+      // every lane at the position of the first lane that counted 3
+      shift[1] = 0;
+      shift[3] = 1;
+      shift[5] = -1;
+      shift[7] = 2;
+      for (int n = 1; n < 8; n += 2)
+        for (int lane = 0; lane < 16; lane++)
+          position[n][lane] = hit + shift[n];
+      relock_heavy_burst(position, "at one position on every lane");
+      at_apply = 0;
+      for (int n = 1; n < 8; n += 2) begin
+        int same;
+        same = 0;
+        for (int lane = 0; lane < 16; lane++)
+          if (relock_result[n][lane].errs == relock_result[n][0].errs)
+            same++;
+        checks++;
+        if (same != 16)
+          fail($sformatf("module %0d with every lane burst at position %0d: %0d lanes read lane 0's %0d errors",
+                         n, hit + shift[n], same, relock_result[n][0].errs));
+        if (same == 16 && relock_result[n][0].errs == 48)
+          at_apply++;
+      end
+      expect_range(at_apply, 1, 4, "modules whose every lane compared the fourth heavy word as the apply arrived");
     endtask
 
     task test_apply_relock();
@@ -220,7 +273,7 @@
       remote_loopback(8'hFF, 1);
 
       // Modules 5 (PRBS31) and 3 (PRBS7, slipped) with deskew 3 to 7, module 1 with walking ones
-      // and zeros, module 7 with PRBS15, and lane 9 of the others with PRBS7.
+      // and zeros, module 7 with PRBS15, and one lane of the others with PRBS7.
       for (int n = 0; n < 8; n++)
         for (int lane = 0; lane < 16; lane++) begin
           relock_pattern[n][lane] = PAT_OFF;
@@ -239,9 +292,9 @@
         relock_deskew[7][lane] = lane % 4;
       end
       for (int n = 0; n < 8; n += 2) begin
-        relock_pattern[n][9] = PAT_PRBS7;
-        relock_deskew[n][9] = 7;
-        lane_delay[n][9] = 7;
+        relock_pattern[n][code_lane(n)] = PAT_PRBS7;
+        relock_deskew[n][code_lane(n)] = 7;
+        lane_delay[n][code_lane(n)] = 7;
       end
       relock_bring_up(8'hFF);
 
@@ -276,14 +329,14 @@
       relock_expect_log(1, 64, "walking streams moved");
       relock_heavy_at_apply();
 
-      // PATTERN codes 1 to 4, then 5 to 7 after lane 9 is back on PRBS7. The generator passes
+      // PATTERN codes 1 to 4, then 5 to 7 after the lane is back on PRBS7. The generator passes
       // through pattern off on the way, which reloads its seed: PRBS7 taken on from a longer PRBS
       // can start from 7 zeros and send 0 for good.
       relock_pattern_codes(8'h55, 1);
       for (int n = 0; n < 6; n += 2) begin
         tx_settle[n] = 100000;
-        set_lane(n, 9, PAT_OFF, 1, 0, 7);
-        set_lane(n, 9, PAT_PRBS7, 1, 0, 7);
+        set_lane(n, code_lane(n), PAT_OFF, 1, 0, 7);
+        set_lane(n, code_lane(n), PAT_PRBS7, 1, 0, 7);
         write(lane_address(n, REG_COMMAND), 32'h1, STATUS_OK);
       end
       sync_host();
