@@ -45,7 +45,7 @@ build/d2d_bist/5_cts.md5: $(VIEWS)/lane_partition_ff.lib flow/d2d_bist/clock_tru
 build/lane_partition/5_cts.md5: flow/lane_partition/forwarded_clock.tcl
 
 # Every stage from placement on reads its level's constraints.
-$(foreach stage,4_place 5_cts 6_grt 7_route 8_final,build/lane_partition/$(stage).md5): $(lane_partition_SDC)
+$(foreach stage,4_place 5_cts 6_grt 7_route 8_eco 8_final,build/lane_partition/$(stage).md5): $(lane_partition_SDC)
 $(foreach stage,4_place 5_cts 6_grt 7_route 8_eco 8_final,build/d2d_bist/$(stage).md5): $(d2d_bist_SDC)
 
 build/%/5_cts.odb: build/%/5_cts.md5
@@ -71,8 +71,10 @@ build/%/8_final.odb: build/%/8_final.md5
 # that fill, the final database, its DEF and GDS, and sign-off all take the
 # edited layout. At the top the edit sizes the SRAMs' clock leaves again on
 # the extracted wires. Repairs on the same wires run only when ECO_REPAIRS
-# names them (setup, hold, or both in that order).
-ECO_LEVELS := d2d_bist
+# names them (setup, hold, or both in that order). The partition's edit
+# takes the hold buffers back out of its receive delay lines, and no repair
+# follows, since the router's hold repair would pad them again.
+ECO_LEVELS := lane_partition d2d_bist
 # The extracted wires of the routed top read the sideband pointers in SHIFT
 # at SS about 55 ps worse for hold than global route's estimate did, and the
 # shared logic's setup up to 13 ps worse, so the top repairs both once more
@@ -81,7 +83,7 @@ ECO_REPAIRS ?= setup hold
 ECO_SETUP_MARGIN ?= 0
 ECO_HOLD_MARGIN ?= 5
 finish_source = $(if $(filter $(1),$(ECO_LEVELS)),8_eco,7_route)
-eco_env = $(call backend_env,$(1)) ECO_ROUNDS=16 ECO_REPAIRS="$(ECO_REPAIRS)" \
+eco_env = $(call backend_env,$(1)) ECO_ROUNDS=16 ECO_REPAIRS="$(if $(filter d2d_bist,$(1)),$(ECO_REPAIRS))" \
 	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
 
 .PHONY: eco
@@ -93,6 +95,8 @@ build/%/8_eco.md5: build/%/7_route.odb flow/eco.tcl $(SCENE_SCRIPTS) $(COMMON) F
 	cmp -s $@.new $@ && rm -f $@.new || mv -f $@.new $@
 build/d2d_bist/8_eco.md5: flow/d2d_bist/eco.tcl
 build/d2d_bist/8_final.md5: build/d2d_bist/8_eco.odb
+build/lane_partition/8_eco.md5: flow/lane_partition/eco.tcl
+build/lane_partition/8_final.md5: build/lane_partition/8_eco.odb
 
 build/%/8_eco.odb: build/%/8_eco.md5
 	@echo "$*: ECO on the routed database"
