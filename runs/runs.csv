@@ -83,3 +83,14 @@ outline-1.1-partition-skew25,lane_partition,final with the tree's skew bound at 
 release-1.1,lane_partition,make signoff --release from a clean checkout of dbb2333: SIGNOFF PASS (release),10.8,0,7.5,0,0,8039,77.3
 release-1.1,d2d_bist,make signoff --release from a clean checkout of dbb2333: SIGNOFF PASS (release),14.7,0,7.7,0,0,7601,67.1
 ci-9ca951a,both,.ci/run on a clean clone of 9ca951a: 5 of 5 steps pass in 68 min (both final DEFs as release-1.1),,,,,,,
+repairs-1,lane_partition,final (RTL of 90003b0; flow timing at SS in HI),-9.1,-483.2,7.2,,,,
+repairs-1,d2d_bist,final timing of HI at SS only (stopped),-0.9,-0.9,,,,,
+repairs-eco-area,lane_partition,ECO trial: router setup repair at 20% of area per 1% of period; no cell changed (router timer -14.4 ps); not kept,,,,,,,
+repairs-2,lane_partition,final (saturation test from wide ANDs; 9263bd1),-7.2,-329.0,6.6,,,,
+repairs-2,d2d_bist,final (phy_rx into the partitions),-1.1,-13.9,7.1,,,,
+repairs-3,lane_partition,final with the ECO bypassing 154 delay-line hold pads,-5.2,-104.6,6.6,,,,
+repairs-4,lane_partition,final with 254 pads bypassed (delay lines and input registers),-2.6,-8.6,6.6,,,,
+repairs-4,d2d_bist,final,19.2,0,7.1,,,,
+repairs-5,lane_partition,final with 294 pads bypassed (7627891): flow timing,3.6,0,4.8,,0,8028,76.9
+repairs-5,d2d_bist,final: flow timing,18.3,0,8.8,,0,,67.2
+repairs-5-signoff,lane_partition,whole sign-off (plain): 27 passed; record failed on excepted_endpoints (46780 against 46736),3.6,0,4.8,,0,8028,76.9

@@ -15,52 +15,62 @@ of runs in `runs/runs.csv`.
 
 ## Status
 
-Version 1.1 is released (`RELEASE.rst`, `runs/release-1.1.rst`): `make signoff SIGNOFF_FLAGS=--release` on a clean
-checkout of commit `dbb2333`, with an empty HOME and an empty build folder, gave SIGNOFF PASS with the release bars at
-both levels in HI, LO and SHIFT (partition 28 checks, top 30, `record` among them), and every project check passed with
-`signoff/pending` empty. It rebuilt the layouts of `runs/outline-1.1.rst` byte for byte (partition final DEF md5
-`0ea2a394`, top `b6ff8781`). Both levels start at their specified utilization with every synthesized cell counted, the
-receive delay line included, and grow north: the partition is 84.00 x 127.98 um and the top 716.208 x 256.50 um,
-within the goals of 10,800 and 184,500 um2. The RTL is that of 1.0. The figures below are from that run
-(`release-1.1`) unless the row names another. LCLK skew across the block is 109.6 ps of 120 (10.4 ps of margin, 2.0 ps
-in 1.0); the routed trunk's second level spreads the partitions' pin arrivals by 13 ps, so a layout that routes it
-differently can take much of that margin. Open: SRAM timing and power are estimates (typical-only views, no layout),
-and two control mutants of the partition survive.
+Version 1.1 is the last release (`RELEASE.rst`, `runs/release-1.1.rst`, commit `dbb2333`). Main has since taken seven
+RTL repairs (stale checked words after an apply, walking-pattern relock, requests after power-up, record labels across
+an apply, PRESET and the drop counts, the snapshot time-out, and `sbrst_n` into the sideband FIFOs' enables), each with
+a test that fails on the 1.1 RTL, and both levels were laid out again (`runs/rtl-repairs.rst`, run `repairs-5`, commit
+`7627891` for the design and flow files). The partition gained one row pair: 84.00 x 128.52 um (10,795.7 um2, goal
+10,800) and the top 716.208 x 257.04 um (184,094 um2, goal 184,500). The partition's routed database now goes through
+the ECO stage too, where the router's hold pads on its receive and timestamp inputs are taken out again.
+
+On that layout the partition's whole sign-off passed every check but `record`, whose recorded figures came from the
+1.1 layout (`excepted_endpoints` 46,780 against 46,736); a whole run with `--record` renews them (see below). Every
+project check passed at both levels with `signoff/pending` empty. The top's layout meets timing in the flow's
+extracted timing in every mode and corner, and a partial sign-off run of the top is recorded below, but **the top's
+whole sign-off has not been run on this layout**: it takes about two and a half hours and is the next step. The
+hand-off views, integration notes and the top's IR drop, power, DRC, LVS, gate-level and mutant figures are still those
+of release 1.1. Open besides: SRAM timing and power are estimates (typical-only views, no layout), two control mutants
+of the partition survive (91 in the record FIFO's ping handshake, and 99, which no test can catch, since the error
+count never passes the bit count), and the twelve bench runs take about 56 s against sign-off's 40 s guideline.
+
+The table gives `repairs-5` figures where the row names that run, and `release-1.1` figures (1.1 RTL and layouts)
+elsewhere.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| throughput | 2,048 bits per cycle each way | 2,048 generated, 2,048 compared | bench `workload`, `release-1.1` |
-| bench | every run passes | 26 of 26 at the top, 16 of 16 at the partition | `release-1.1` |
-| gate level | every run passes on both netlists | partition 24 of 24; top 24 of 24 | `release-1.1` |
+| throughput | 2,048 bits per cycle each way | 2,048 generated, 2,048 compared | bench `workload`, `repairs-5-signoff` |
+| bench | every run passes | 12 runs of 15 tests: 16 of 16 items at the partition (`repairs-5`); 26 of 26 at the top on the 1.1 RTL | partition `repairs-5-signoff`; top `release-1.1` |
+| gate level | every run passes on both netlists | partition 24 of 24 (`repairs-5`); top 24 of 24 on the 1.1 netlist | partition `repairs-5-signoff`; top `release-1.1` |
 | rate switch HI to LO to HI | no record lost, counts as the model | 320 of 320 records, every lane's counts match, on the RTL and on the netlists of both levels (1.0 layouts) | `runs/rate-switch.rst` |
-| coverage | sign-off's coverage check | partition 100% lines, 98.0% branches; top 100% and 98.8% | `release-1.1` |
-| mutants | 85% of 30, 70% of 20 in control | partition 100% and 90% (control survivors 90 and 113); top 100% and 100% | `release-1.1`, `doc/design_review.rst` |
-| setup, every mode and corner | slack at least 0 | partition +10.8 ps; top +14.7 ps | `release-1.1` |
-| hold, every mode and corner | slack at least 0 | partition +7.5 ps; top +7.7 ps (+29.0 ps in SHIFT at SS) | `release-1.1` |
-| PHY ports at the pins (review C5) | `phy_tx` 35%, `phy_ctl` 50%, `phy_rx` 40% of the period, against the pin clocks | met: `phy_tx` +45.6 ps setup at SS, +20.5 ps hold at FF; `phy_rx` +12.4 ps setup (LO at SS; +14.6 ps in HI) and +19.2 ps hold at FF | `make flat-timing`, `release-1.1` |
-| flat timing across the levels | met at SS and FF in every mode | met in every group, mode and corner | `make flat-timing`, `release-1.1` |
-| LCLK insertion | at most 650 ps | 577.7 ps from `tclk_hi`, 577.8 ps from `tclk_lo` (top, 72.2 ps inside); the partition's own 257.0 ps | `make check-clocks`, `release-1.1` |
-| RCLK insertion | at most 380 ps | 256.0 ps from `rclk0` | `make check-clocks`, `release-1.1` |
-| skew | 60 ps in a partition, 120 ps for LCLK | 49.6 ps (LCLK), 47.8 ps (RCLK) in the partition; 109.1 ps (HI) and 109.6 ps (LO) across the block, 10.4 ps inside | `make check-clocks`, `release-1.1` |
-| SRAM clock against its registers | within 15 ps | at most 11.6 ps at SS, 9.3 ps at TT, 10.5 ps at FF | `make check-sram-clocks`, `release-1.1` |
-| outline | partition at most 10,800 um2, top at most 184,500 um2 | partition 10,750 um2 (84.00 x 127.98 um); top 183,707 um2 (716.208 x 256.50 um) | sign-off `goals`, `release-1.1` |
-| utilization | partition 72%, top 66% at the start | 71.8% and 65.9% at the floorplan; after routing partition 77.3%, top 67.1% | `make check-floorplan`, `release-1.1` |
-| SLVT share | at most 28% | 15.4% partition, 9.1% top | `make check-cells`, `release-1.1` |
-| static IR drop | 1% partition, 2% top | partition 0.54% VDD, 0.51% VSS; top 1.54% VDD, 1.60% VSS | `release-1.1` |
-| router DRC, sign-off drc and lvs | none | 0 router markers; drc and lvs pass at both levels | `release-1.1` |
-| cells | about 36,000 per partition, 28,000 top | 45,450 synthesized per partition (3,328 of them receive delay cells), 51,369 after routing; 55,047 top cells after routing | `make check-cells`, `release-1.1` |
-| power | no limit; SRAMs taken at 6 and 9 mW for IR drop | 692.6 mW at TT in HI on the workload, eight partitions at 45.6 mW included | `release-1.1` |
-| clock-switch select, gating setup and hold | met in HI and LO at SS and FF | met: setup +466.3 ps, hold +55.7 ps at FF; sign-off's `slack` has no gating item of its own | `make check-switch`, `release-1.1` |
-| scan shift through every chain | every chain shifts | 40 chains (8 top, 32 through the partitions) | `make scan-shift`, `release-1.1` |
-| hand-off views | each level's models in HI, LO and SHIFT, checked against its netlist | partition models within 0.60 ps, top within 3.54 ps, every port path on both sides, 18 of 18 | `release-1.1`, `runs/handoff-4.rst` |
-| flow timer against sign-off | within a few ps | equal at both levels on the same layout (setup +10.8 and +14.7 ps, hold +7.5 and +7.7 ps; the flow prints the top's 7.746 ps as +7.8) | `make check-flow`, `release-1.1` |
+| coverage | sign-off's coverage check | partition 100% lines, 98.1% branches (`repairs-5`); top 100% and 98.8% on the 1.1 RTL | partition `repairs-5-signoff`; top `release-1.1` |
+| mutants | 85% of 30, 70% of 20 in control | partition 100% and 90% (control survivors 91 and 99, `repairs-5`); top 100% and 100% on the 1.1 RTL | partition `repairs-5-signoff`, top `release-1.1`, `doc/design_review.rst` |
+| setup, every mode and corner | slack at least 0 | partition +3.6 ps (sign-off); top +18.3 ps (flow's extracted timing, sign-off not run) | `repairs-5-signoff`, `repairs-5` |
+| hold, every mode and corner | slack at least 0 | partition +4.8 ps (sign-off); top +8.8 ps (flow's extracted timing) | `repairs-5-signoff`, `repairs-5` |
+| PHY ports at the pins (review C5) | `phy_tx` 35%, `phy_ctl` 50%, `phy_rx` 40% of the period, against the pin clocks | met: `phy_tx` +47.6 ps setup at SS, +22.1 ps hold at FF; `phy_rx` +18.3 ps setup (HI at SS) and +12.7 ps hold at FF | `make flat-timing`, `repairs-5` |
+| flat timing across the levels | met at SS and FF in every mode | met in every group, mode and corner | `make flat-timing`, `repairs-5` |
+| LCLK insertion | at most 650 ps | 589.2 ps from `tclk_hi`, 588.6 ps from `tclk_lo` (top, 60.8 ps inside); the partition's own 265.5 ps | `make check-clocks`, `repairs-5` |
+| RCLK insertion | at most 380 ps | 259.0 ps from `rclk7` | `make check-clocks`, `repairs-5` |
+| skew | 60 ps in a partition, 120 ps for LCLK | 49.5 ps (LCLK), 52.7 ps (RCLK) in the partition; 106.1 ps (HI) and 106.4 ps (LO) across the block, 13.6 ps inside | `make check-clocks`, `repairs-5` |
+| SRAM clock against its registers | within 15 ps | at most 13.2 ps at SS, 13.2 ps at TT, 14.2 ps at FF | `make check-sram-clocks`, `repairs-5` |
+| outline | partition at most 10,800 um2, top at most 184,500 um2 | partition 10,796 um2 (84.00 x 128.52 um); top 184,094 um2 (716.208 x 257.04 um) | partition sign-off `goals`, `repairs-5-signoff`; top from its DEF |
+| utilization | partition 72%, top 66% at the start | 71.8% at the partition's floorplan; after routing partition 76.9%, top 67.2% | `make check-floorplan`, `repairs-5` |
+| SLVT share | at most 28% | 14.8% partition, 8.5% top | `make check-cells`, `repairs-5` |
+| static IR drop | 1% partition, 2% top | partition 0.59% VDD, 0.55% VSS (`repairs-5`); top 1.54% VDD, 1.60% VSS on the 1.1 layout | partition `repairs-5-signoff`; top `release-1.1` |
+| router DRC, sign-off drc and lvs | none | 0 router markers at both levels; drc and lvs pass at the partition (`repairs-5`) and at the 1.1 top | `repairs-5-signoff`, top `release-1.1` |
+| cells | about 36,000 per partition, 28,000 top | 46,052 synthesized per partition (3,328 of them receive delay cells), 51,676 after routing; 56,712 top cells after routing | `make check-cells`, `repairs-5` |
+| power | no limit; SRAMs taken at 6 and 9 mW for IR drop | partition 45.5 mW at TT in HI on the workload (`repairs-5`); the block 692.6 mW on the 1.1 layout | partition `repairs-5-signoff`; block `release-1.1` |
+| clock-switch select, gating setup and hold | met in HI and LO at SS and FF | met: setup +468.6 ps, hold +55.2 ps at FF; sign-off's `slack` has no gating item of its own | `make check-switch`, `repairs-5` |
+| scan shift through every chain | every chain shifts | 40 chains (8 top of 1,305 and 1,306 flops, 32 through the partitions of 2,747 and 2,748) | `make scan-shift`, `repairs-5` |
+| hand-off views | each level's models in HI, LO and SHIFT, checked against its netlist | not rebuilt for `repairs-5`; on the 1.1 layouts partition models within 0.60 ps, top within 3.54 ps, 18 of 18 | `release-1.1`, `runs/handoff-4.rst` |
+| flow timer against sign-off | within a few ps | the partition's flow timing equals its sign-off (+3.6 and +4.8 ps); `make check-flow` passes at both levels | `make check-flow`, `repairs-5` |
 
 ## Use
 
     make test        # unit benches, four-state reset simulation, sign-off lock, design, bench, coverage and mutant checks
     make place       # synthesis, floorplan, power grid and placement of both levels
     make final       # clock trees, routing, the top's ECO stage, fill, extraction and GDS of both levels
-    make eco         # the top's ECO stage alone: SRAM clock leaves and hold repair on the routed top (ECO_REPAIRS)
+    make eco         # the ECO stage of both levels alone: the partition's input hold pads taken out, and at the top
+                     # SRAM clock leaves and repairs on the routed database (ECO_REPAIRS)
     make views       # the partition's LEF and Liberty at SS, TT and FF
     make handoff     # each level's GDS, LEF, netlists, SPEF, and SDC and Liberty in HI, LO and SHIFT at SS, TT and FF,
                      # each model checked against its netlist, and a manifest
