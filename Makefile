@@ -192,7 +192,7 @@ include flow/backend.mk
 # Both levels rebuilt from nothing to GDS, the sign-off command on each
 # level whole, partition first, then the project's own checks. Every step
 # runs whatever failed before it, and the target fails at the end if any
-# step did. The top's final target includes its ECO stage. SIGNOFF_FLAGS
+# step did. Each level's final target includes its ECO stage. SIGNOFF_FLAGS
 # goes to the sign-off command: --release holds each level to the release
 # bars, with nothing open.
 SIGNOFF_FLAGS ?=

@@ -68,7 +68,7 @@ elsewhere.
 
     make test        # unit benches, four-state reset simulation, sign-off lock, design, bench, coverage and mutant checks
     make place       # synthesis, floorplan, power grid and placement of both levels
-    make final       # clock trees, routing, the top's ECO stage, fill, extraction and GDS of both levels
+    make final       # clock trees, routing, each level's ECO stage, fill, extraction and GDS of both levels
     make eco         # the ECO stage of both levels alone: the partition's input hold pads taken out, and at the top
                      # SRAM clock leaves and repairs on the routed database (ECO_REPAIRS)
     make views       # the partition's LEF and Liberty at SS, TT and FF
