@@ -31,12 +31,6 @@ reason = "the block's asynchronous resets into the LCLK and SBCLK reset synchron
 
 [[crossing]]
 scheme = "other"
-from = ["u_reset_sync_sbclk.stage"]
-to = ["sb_in_ready", "sb_out_valid", "sb_out_sop", "u_sb_in_fifo.u_fifo.g_write_reset.held_n", "u_sb_out_fifo.u_fifo.g_read_reset.held_n"]
-reason = "the SBCLK reset synchronizer's output falls as soon as lrst_n or sbrst_n does. It forces sb_in_ready and sb_out_valid to 0 through one gate each, as the specification requires over the whole pulse, and reaches the rest of each sideband FIFO's SBCLK side only through one register, which has a whole SBCLK cycle to settle, so no enable, pointer or memory write changes between SBCLK edges"
-
-[[crossing]]
-scheme = "other"
 from = ["lrst_n"]
 to = ["u_lclk_switch.hi_meta", "u_lclk_switch.hi_enable", "u_lclk_switch.lo_meta", "u_lclk_switch.lo_enable"]
 reason = "lclk_switch's two-flop chains reset asynchronously, since LCLK is stopped while lrst_n is low; a release that meets a PLL clock edge settles in the first stage, and both gates stay closed until the second"
