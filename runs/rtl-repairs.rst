@@ -139,8 +139,13 @@ Partition, whole sign-off run (``repairs-5-signoff``)::
      - 45.5 mW
 
 ``record`` compares with the figures of the 1.1 layout in
-``runs/signoff.csv``; the new layout has 44 more excepted endpoints. The
-figures are renewed by a whole run with ``--record``.
+``runs/signoff.csv``; the new layout has 44 more excepted endpoints. A
+second whole run with ``--record`` (``repairs-5-record``) wrote the new
+figures::
+
+    N/A  record  18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS lane_partition: 27 passed; not applicable: frozen, macros,
+         antenna, rebuilt, levels, faults, record
 
 Project checks, each with ``PENDING_STRICT=1`` (``check-floorplan``,
 ``equivalence``, ``xcheck``, ``check-clocks``, ``check-sram-clocks``,

@@ -94,3 +94,4 @@ repairs-4,d2d_bist,final,19.2,0,7.1,,,,
 repairs-5,lane_partition,final with 294 pads bypassed (7627891): flow timing,3.6,0,4.8,,0,8028,76.9
 repairs-5,d2d_bist,final: flow timing,18.3,0,8.8,,0,,67.2
 repairs-5-signoff,lane_partition,whole sign-off (plain): 27 passed; record failed on excepted_endpoints (46780 against 46736),3.6,0,4.8,,0,8028,76.9
+repairs-5-record,lane_partition,whole sign-off with --record: SIGNOFF PASS (27 passed; record N/A),3.6,0,4.8,,0,8028,76.9

@@ -18,20 +18,20 @@ d2d_bist,synth_cells,33519
 d2d_bist,timed_endpoints,96670
 d2d_bist,wire_length_um,580602
 lane_partition,bench_compared_bits_per_cycle,2048
-lane_partition,bench_cycles,22061
+lane_partition,bench_cycles,22160
 lane_partition,bench_generated_bits_per_cycle,2048
-lane_partition,bench_workload_end_ns,14098
-lane_partition,bench_workload_start_ns,1733
-lane_partition,cell_area_um2,8039.12
-lane_partition,core_area_um2,10456.4
-lane_partition,die_area_um2,10750.3
-lane_partition,excepted_endpoints,46736
+lane_partition,bench_workload_end_ns,14099
+lane_partition,bench_workload_start_ns,1739
+lane_partition,cell_area_um2,8027.73
+lane_partition,core_area_um2,10501.3
+lane_partition,die_area_um2,10795.7
+lane_partition,excepted_endpoints,46780
 lane_partition,exceptions,20
-lane_partition,hold_slack_ns,0.007529
+lane_partition,hold_slack_ns,0.004794
 lane_partition,max_delays_ns,5.27333
 lane_partition,period_ns,0.666667
-lane_partition,power_mw,45.6493
-lane_partition,setup_slack_ns,0.010836
-lane_partition,synth_cells,45450
-lane_partition,timed_endpoints,78349
-lane_partition,wire_length_um,244855
+lane_partition,power_mw,45.4801
+lane_partition,setup_slack_ns,0.00358
+lane_partition,synth_cells,46052
+lane_partition,timed_endpoints,78454
+lane_partition,wire_length_um,248958

@@ -23,9 +23,10 @@ a test that fails on the 1.1 RTL, and both levels were laid out again (`runs/rtl
 10,800) and the top 716.208 x 257.04 um (184,094 um2, goal 184,500). The partition's routed database now goes through
 the ECO stage too, where the router's hold pads on its receive and timestamp inputs are taken out again.
 
-On that layout the partition's whole sign-off passed every check but `record`, whose recorded figures came from the
-1.1 layout (`excepted_endpoints` 46,780 against 46,736); a whole run with `--record` renews them (see below). Every
-project check passed at both levels with `signoff/pending` empty. The top's layout meets timing in the flow's
+On that layout the partition is signed off: a whole run with `--record` gave **SIGNOFF PASS** (27 checks passed, `record`
+N/A as it writes the figures into `runs/signoff.csv`). A plain whole run before it had passed the same 27 checks and
+failed only `record` against the 1.1 figures (`excepted_endpoints` 46,780 against 46,736). Every project check passed
+at both levels with `signoff/pending` empty. The top's layout meets timing in the flow's
 extracted timing in every mode and corner, and a partial sign-off run of the top is recorded below, but **the top's
 whole sign-off has not been run on this layout**: it takes about two and a half hours and is the next step. The
 hand-off views, integration notes and the top's IR drop, power, DRC, LVS, gate-level and mutant figures are still those
