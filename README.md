@@ -39,27 +39,27 @@ elsewhere.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| throughput | 2,048 bits per cycle each way | 2,048 generated, 2,048 compared | bench `workload`, `repairs-5-signoff` |
-| bench | every run passes | 12 runs of 15 tests: 16 of 16 items at the partition (`repairs-5`); 26 of 26 at the top on the 1.1 RTL | partition `repairs-5-signoff`; top `release-1.1` |
-| gate level | every run passes on both netlists | partition 24 of 24 (`repairs-5`); top 24 of 24 on the 1.1 netlist | partition `repairs-5-signoff`; top `release-1.1` |
+| throughput | 2,048 bits per cycle each way | 2,048 generated, 2,048 compared | bench `workload`, `repairs-5-record` |
+| bench | every run passes | 12 runs of 15 tests: 16 of 16 items at the partition, 26 of 26 at the top, on the repaired RTL | partition `repairs-5-record`; top `make test` on the RTL and bench of `79de8a2` |
+| gate level | every run passes on both netlists | partition 24 of 24 (`repairs-5`); top 24 of 24 on the 1.1 netlist | partition `repairs-5-record`; top `release-1.1` |
 | rate switch HI to LO to HI | no record lost, counts as the model | 320 of 320 records, every lane's counts match, on the RTL and on the netlists of both levels (1.0 layouts) | `runs/rate-switch.rst` |
-| coverage | sign-off's coverage check | partition 100% lines, 98.1% branches (`repairs-5`); top 100% and 98.8% on the 1.1 RTL | partition `repairs-5-signoff`; top `release-1.1` |
-| mutants | 85% of 30, 70% of 20 in control | partition 100% and 90% (control survivors 91 and 99, `repairs-5`); top 100% and 100% on the 1.1 RTL | partition `repairs-5-signoff`, top `release-1.1`, `doc/design_review.rst` |
-| setup, every mode and corner | slack at least 0 | partition +3.6 ps (sign-off); top +18.3 ps (flow's extracted timing, sign-off not run) | `repairs-5-signoff`, `repairs-5` |
-| hold, every mode and corner | slack at least 0 | partition +4.8 ps (sign-off); top +8.8 ps (flow's extracted timing) | `repairs-5-signoff`, `repairs-5` |
+| coverage | sign-off's coverage check | partition 100% lines, 98.1% branches; top 100% and 99.0%, on the repaired RTL | partition `repairs-5-record`; top `make test` (`79de8a2`) |
+| mutants | 85% of 30, 70% of 20 in control | partition 100% and 90% (control survivors 91 and 99); top 100% and 100%, on the repaired RTL | partition `repairs-5-record`, top `make test` (`79de8a2`), `doc/design_review.rst` |
+| setup, every mode and corner | slack at least 0 | partition +3.6 ps (sign-off); top +18.3 ps (flow's extracted timing, sign-off not run) | `repairs-5-record`, `repairs-5` |
+| hold, every mode and corner | slack at least 0 | partition +4.8 ps (sign-off); top +8.8 ps (flow's extracted timing) | `repairs-5-record`, `repairs-5` |
 | PHY ports at the pins (review C5) | `phy_tx` 35%, `phy_ctl` 50%, `phy_rx` 40% of the period, against the pin clocks | met: `phy_tx` +47.6 ps setup at SS, +22.1 ps hold at FF; `phy_rx` +18.3 ps setup (HI at SS) and +12.7 ps hold at FF | `make flat-timing`, `repairs-5` |
 | flat timing across the levels | met at SS and FF in every mode | met in every group, mode and corner | `make flat-timing`, `repairs-5` |
 | LCLK insertion | at most 650 ps | 589.2 ps from `tclk_hi`, 588.6 ps from `tclk_lo` (top, 60.8 ps inside); the partition's own 265.5 ps | `make check-clocks`, `repairs-5` |
 | RCLK insertion | at most 380 ps | 259.0 ps from `rclk7` | `make check-clocks`, `repairs-5` |
 | skew | 60 ps in a partition, 120 ps for LCLK | 49.5 ps (LCLK), 52.7 ps (RCLK) in the partition; 106.1 ps (HI) and 106.4 ps (LO) across the block, 13.6 ps inside | `make check-clocks`, `repairs-5` |
 | SRAM clock against its registers | within 15 ps | at most 13.2 ps at SS, 13.2 ps at TT, 14.2 ps at FF | `make check-sram-clocks`, `repairs-5` |
-| outline | partition at most 10,800 um2, top at most 184,500 um2 | partition 10,796 um2 (84.00 x 128.52 um); top 184,094 um2 (716.208 x 257.04 um) | partition sign-off `goals`, `repairs-5-signoff`; top from its DEF |
+| outline | partition at most 10,800 um2, top at most 184,500 um2 | partition 10,796 um2 (84.00 x 128.52 um); top 184,094 um2 (716.208 x 257.04 um) | partition sign-off `goals`, `repairs-5-record`; top from its DEF |
 | utilization | partition 72%, top 66% at the start | 71.8% at the partition's floorplan; after routing partition 76.9%, top 67.2% | `make check-floorplan`, `repairs-5` |
 | SLVT share | at most 28% | 14.8% partition, 8.5% top | `make check-cells`, `repairs-5` |
-| static IR drop | 1% partition, 2% top | partition 0.59% VDD, 0.55% VSS (`repairs-5`); top 1.54% VDD, 1.60% VSS on the 1.1 layout | partition `repairs-5-signoff`; top `release-1.1` |
-| router DRC, sign-off drc and lvs | none | 0 router markers at both levels; drc and lvs pass at the partition (`repairs-5`) and at the 1.1 top | `repairs-5-signoff`, top `release-1.1` |
+| static IR drop | 1% partition, 2% top | partition 0.59% VDD, 0.55% VSS (`repairs-5`); top 1.54% VDD, 1.60% VSS on the 1.1 layout | partition `repairs-5-record`; top `release-1.1` |
+| router DRC, sign-off drc and lvs | none | 0 router markers at both levels; drc and lvs pass at the partition (`repairs-5`) and at the 1.1 top | `repairs-5-record`, top `release-1.1` |
 | cells | about 36,000 per partition, 28,000 top | 46,052 synthesized per partition (3,328 of them receive delay cells), 51,676 after routing; 56,712 top cells after routing | `make check-cells`, `repairs-5` |
-| power | no limit; SRAMs taken at 6 and 9 mW for IR drop | partition 45.5 mW at TT in HI on the workload (`repairs-5`); the block 692.6 mW on the 1.1 layout | partition `repairs-5-signoff`; block `release-1.1` |
+| power | no limit; SRAMs taken at 6 and 9 mW for IR drop | partition 45.5 mW at TT in HI on the workload (`repairs-5`); the block 692.6 mW on the 1.1 layout | partition `repairs-5-record`; block `release-1.1` |
 | clock-switch select, gating setup and hold | met in HI and LO at SS and FF | met: setup +468.6 ps, hold +55.2 ps at FF; sign-off's `slack` has no gating item of its own | `make check-switch`, `repairs-5` |
 | scan shift through every chain | every chain shifts | 40 chains (8 top of 1,305 and 1,306 flops, 32 through the partitions of 2,747 and 2,748) | `make scan-shift`, `repairs-5` |
 | hand-off views | each level's models in HI, LO and SHIFT, checked against its netlist | not rebuilt for `repairs-5`; on the 1.1 layouts partition models within 0.60 ps, top within 3.54 ps, 18 of 18 | `release-1.1`, `runs/handoff-4.rst` |
