@@ -29,7 +29,7 @@ failed only `record` against the 1.1 figures (`excepted_endpoints` 46,780 agains
 at both levels with `signoff/pending` empty. The top's layout meets timing in the flow's
 extracted timing in every mode and corner, and a partial sign-off run of the top is recorded below, but **the top's
 whole sign-off has not been run on this layout**: it takes about two and a half hours and is the next step. The
-hand-off views, integration notes and the top's IR drop, power, DRC, LVS, gate-level and mutant figures are still those
+hand-off views, integration notes and the top's IR drop, power, DRC, LVS and gate-level figures are still those
 of release 1.1. Open besides: SRAM timing and power are estimates (typical-only views, no layout), two control mutants
 of the partition survive (91 in the record FIFO's ping handshake, and 99, which no test can catch, since the error
 count never passes the bit count), and the twelve bench runs take about 56 s against sign-off's 40 s guideline.
