@@ -155,6 +155,20 @@ Project checks, each with ``PENDING_STRICT=1`` (``check-floorplan``,
 FF (+19.2 ps in 1.1, since the pads taken out at the partition were hold
 margin at the top too).
 
+Top, partial sign-off run (``repairs-5-top-partial``, ``--only``, not a
+sign-off)::
+
+    PASS lock, size, structure, design, equiv, rtl, placement, grid,
+         parasitics, electrical, slack 63 of 63, corners
+    FAIL crossings 14 of 15: the entry for the SBCLK reset synchronizer's
+         fan-out matched no crossing; taken out (80b5a8c), a crossings run
+         of its own then passed 14 of 14
+
+Its timing reports give setup +19.3 ps in HI at SS and hold +9.7 ps at FF
+(the flow's own timing +18.3 and +8.8 ps). Its ``routing``, ``clocks``,
+``sdc``, ``constrained``, ``exceptions``, ``levels`` and ``goals`` had not
+finished when this record was written.
+
 Not run on ``repairs-5``: the top's whole sign-off (so its IR drop, power,
 DRC, LVS, gate-level runs, coverage and mutants on this RTL), the hand-off
 (``make handoff``: views, models and their checks), and ``make signoff`` from

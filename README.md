@@ -27,8 +27,11 @@ On that layout the partition is signed off: a whole run with `--record` gave **S
 N/A as it writes the figures into `runs/signoff.csv`). A plain whole run before it had passed the same 27 checks and
 failed only `record` against the 1.1 figures (`excepted_endpoints` 46,780 against 46,736). Every project check passed
 at both levels with `signoff/pending` empty. The top's layout meets timing in the flow's
-extracted timing in every mode and corner, and a partial sign-off run of the top is recorded below, but **the top's
-whole sign-off has not been run on this layout**: it takes about two and a half hours and is the next step. The
+extracted timing in every mode and corner. A partial sign-off run of the top (`--only`, not a sign-off) passed
+`slack` 63 of 63, `electrical`, `corners`, `parasitics`, `grid`, `equiv`, `rtl`, `placement`, `structure`, `size`,
+`design` and `lock`, and `crossings` 14 of 14 in a run of its own; its other checks had not finished when this was
+landed. **The top's whole sign-off has not been run on this layout**: it takes about two and a half hours and is the
+next step. The
 hand-off views, integration notes and the top's IR drop, power, DRC, LVS and gate-level figures are still those
 of release 1.1. Open besides: SRAM timing and power are estimates (typical-only views, no layout), two control mutants
 of the partition survive (91 in the record FIFO's ping handshake, and 99, which no test can catch, since the error
@@ -45,8 +48,8 @@ elsewhere.
 | rate switch HI to LO to HI | no record lost, counts as the model | 320 of 320 records, every lane's counts match, on the RTL and on the netlists of both levels (1.0 layouts) | `runs/rate-switch.rst` |
 | coverage | sign-off's coverage check | partition 100% lines, 98.1% branches; top 100% and 99.0%, on the repaired RTL | partition `repairs-5-record`; top `make test` (`79de8a2`) |
 | mutants | 85% of 30, 70% of 20 in control | partition 100% and 90% (control survivors 91 and 99); top 100% and 100%, on the repaired RTL | partition `repairs-5-record`, top `make test` (`79de8a2`), `doc/design_review.rst` |
-| setup, every mode and corner | slack at least 0 | partition +3.6 ps (sign-off); top +18.3 ps (flow's extracted timing, sign-off not run) | `repairs-5-record`, `repairs-5` |
-| hold, every mode and corner | slack at least 0 | partition +4.8 ps (sign-off); top +8.8 ps (flow's extracted timing) | `repairs-5-record`, `repairs-5` |
+| setup, every mode and corner | slack at least 0 | partition +3.6 ps (sign-off); top +19.3 ps (partial sign-off run's `slack`; the flow gives +18.3 ps) | `repairs-5-record`, `repairs-5-top-partial` |
+| hold, every mode and corner | slack at least 0 | partition +4.8 ps (sign-off); top +9.7 ps (partial sign-off run; the flow gives +8.8 ps) | `repairs-5-record`, `repairs-5-top-partial` |
 | PHY ports at the pins (review C5) | `phy_tx` 35%, `phy_ctl` 50%, `phy_rx` 40% of the period, against the pin clocks | met: `phy_tx` +47.6 ps setup at SS, +22.1 ps hold at FF; `phy_rx` +18.3 ps setup (HI at SS) and +12.7 ps hold at FF | `make flat-timing`, `repairs-5` |
 | flat timing across the levels | met at SS and FF in every mode | met in every group, mode and corner | `make flat-timing`, `repairs-5` |
 | LCLK insertion | at most 650 ps | 589.2 ps from `tclk_hi`, 588.6 ps from `tclk_lo` (top, 60.8 ps inside); the partition's own 265.5 ps | `make check-clocks`, `repairs-5` |
