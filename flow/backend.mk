@@ -72,8 +72,9 @@ build/%/8_final.odb: build/%/8_final.md5
 # edited layout. At the top the edit sizes the SRAMs' clock leaves again on
 # the extracted wires. Repairs on the same wires run only when ECO_REPAIRS
 # names them (setup, hold, or both in that order). The partition's edit
-# takes the hold buffers back out of its receive delay lines, and no repair
-# follows, since the router's hold repair would pad them again.
+# takes the router's hold buffers back out of its receive delay lines, in
+# front of the checkers' input registers and on the ts_gray inputs, and no
+# repair follows, since the router's hold repair would pad them again.
 ECO_LEVELS := lane_partition d2d_bist
 # The extracted wires of the routed top read the sideband pointers in SHIFT
 # at SS about 55 ps worse for hold than global route's estimate did, and the

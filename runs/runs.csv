@@ -93,6 +93,6 @@ repairs-4,lane_partition,final with 254 pads bypassed (delay lines and input reg
 repairs-4,d2d_bist,final,19.2,0,7.1,,,,
 repairs-5,lane_partition,final with 294 pads bypassed (7627891): flow timing,3.6,0,4.8,,0,8028,76.9
 repairs-5,d2d_bist,final: flow timing,18.3,0,8.8,,0,,67.2
-repairs-5-signoff,lane_partition,whole sign-off (plain): 27 passed; record failed on excepted_endpoints (46780 against 46736),3.6,0,4.8,,0,8028,76.9
-repairs-5-record,lane_partition,whole sign-off with --record: SIGNOFF PASS (27 passed; record N/A),3.6,0,4.8,,0,8028,76.9
-repairs-5-top-partial,d2d_bist,partial sign-off (--only): slack 63 of 63 and 11 more checks passed; crossings 14 of 14 in a run of its own after 80b5a8c; not a sign-off,19.3,0,9.7,,,,
+repairs-5-signoff,lane_partition,whole sign-off (plain) on the design and flow files of 7627891: 27 passed; record failed on excepted_endpoints (46780 against 46736),3.6,0,4.8,,0,8028,76.9
+repairs-5-record,lane_partition,whole sign-off with --record on the design and flow files of 7627891: SIGNOFF PASS (27 passed; record N/A),3.6,0,4.8,,0,8028,76.9
+repairs-5-top-partial,d2d_bist,partial sign-off (--only) on the design and flow files of 7627891: slack 63 of 63 and 11 more checks passed; crossings 14 of 14 in a run of its own after 80b5a8c; not a sign-off,19.3,0,9.7,,,,
