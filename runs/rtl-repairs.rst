@@ -164,12 +164,73 @@ sign-off)::
          fan-out matched no crossing; taken out (80b5a8c), a crossings run
          of its own then passed 14 of 14
 
-Its timing reports give setup +19.3 ps in HI at SS and hold +9.7 ps at FF
-(the flow's own timing +18.3 and +8.8 ps). Its ``routing``, ``clocks``,
-``sdc``, ``constrained``, ``exceptions``, ``levels`` and ``goals`` had not
-finished when this record was written.
+Its timing reports were read as setup +19.3 ps in HI at SS and hold +9.7
+ps at FF. Those are the worst setup in LO at SS and the worst hold in SHIFT
+at FF; the whole run below gives the worst of every scene.
 
-Not run on ``repairs-5``: the top's whole sign-off (so its IR drop, power,
-DRC, LVS, gate-level runs, coverage and mutants on this RTL), the hand-off
-(``make handoff``: views, models and their checks), and ``make signoff`` from
-a clean checkout.
+Top, whole sign-off run with ``--record`` (``repairs-5-top-record``,
+``signoff run signoff/d2d_bist.toml --record -j 12`` on the layouts of the
+design and flow files of ``7627891``, checkout at ``4a8131a``, 2 h 57 min)::
+
+    PASS size, structure, design, rtl, equiv, placement, grid, macros,
+         parasitics, electrical 19 of 19, corners 14 of 14, slack 63 of 63,
+         lvs 7 of 7, ir, drc 3 of 3, exceptions, clocks 21 of 21,
+         constrained 26 of 26, sdc 40 of 40, routing, levels, goals, lock
+    PASS bench 26 of 26, gatesim 24 of 24, coverage, mutants 2 of 2,
+         power 13 of 13, crossings 14 of 14
+    N/A  record  18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS d2d_bist: 29 passed; not applicable: frozen, antenna,
+         rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``top-1.1-record``
+     - ``repairs-5-top-record``
+   * - setup, worst of every mode and corner
+     - +14.7 ps
+     - +18.3 ps (HI at SS; LO at SS +19.3 ps)
+   * - hold
+     - +7.7 ps
+     - +8.8 ps (HI and LO at FF; SHIFT at FF +9.7 ps)
+   * - die
+     - 183,707 um²
+     - 184,094 um² (goal 184,500)
+   * - cell area after routing, utilization
+     - 7,601 um², 67.1%
+     - 7,716 um², 67.2%
+   * - static IR drop, VDD and VSS
+     - 1.54%, 1.60%
+     - 1.53%, 1.60% (11.2 mV; limit 2%)
+   * - power at TT in HI on the workload, partitions included
+     - 692.6 mW
+     - 691.4 mW, 655.6 mW of it in the macros (the eight partitions at
+       45.48 mW each, and the SRAMs)
+   * - coverage, lines and branches
+     - 100%, 99.0%
+     - 100% (1,054 of 1,054), 99.0% (511 of 516)
+   * - mutants, all and control
+     - 100%, 100%
+     - 30 of 30, 20 of 20
+   * - drc
+     - 0
+     - 0 (the deck on 375 of 1,872 windows; 131,778 markers in the 15 rules
+       that stock blocks break too, not judged)
+   * - wire capacitance
+     - 90.25 pF
+     - 91.60 pF
+
+The flow's own final timing of the same layout gave +18.3 ps and +8.8 ps,
+the same as sign-off. The run spent 1 h 35 min after ``drc`` in the timing
+audits of the three modes, one at a time on one thread each.
+
+Rebuild. ``make final views THREADS=4`` in a clean clone at ``4a8131a``
+with an empty build folder (``rebuild-5``, 49 min beside the sign-off run)
+gave both final DEF (md5 ``a0ca2c45`` top, ``4286d020`` partition), both
+GDS and the partition's LEF and three Liberty views byte for byte as signed
+off. The hand-off of these layouts is ``runs/handoff-5.rst``.
+
+Not run on ``repairs-5``: ``make signoff`` as one command (its clean
+rebuild and both sign-offs ran as the separate runs above), and any run
+with the release bars (``--release``).

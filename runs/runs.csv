@@ -95,6 +95,7 @@ repairs-5,lane_partition,final with 294 pads bypassed (7627891): flow timing,3.6
 repairs-5,d2d_bist,final: flow timing,18.3,0,8.8,,0,,67.2
 repairs-5-signoff,lane_partition,whole sign-off (plain) on the design and flow files of 7627891: 27 passed; record failed on excepted_endpoints (46780 against 46736),3.6,0,4.8,,0,8028,76.9
 repairs-5-record,lane_partition,whole sign-off with --record on the design and flow files of 7627891: SIGNOFF PASS (27 passed; record N/A),3.6,0,4.8,,0,8028,76.9
-repairs-5-top-partial,d2d_bist,partial sign-off (--only) on the design and flow files of 7627891: slack 63 of 63 and 11 more checks passed; crossings 14 of 14 in a run of its own after 80b5a8c; not a sign-off,19.3,0,9.7,,,,
+repairs-5-top-partial,d2d_bist,partial sign-off (--only) on the design and flow files of 7627891: slack 63 of 63 and 11 more checks passed; crossings 14 of 14 in a run of its own after 80b5a8c; not a sign-off; the slacks given are setup in LO at SS and hold in SHIFT at FF (the worst are in repairs-5-top-record),19.3,0,9.7,,,,
 handoff-5,both,hand-off of the repairs-5 layouts (clone at 4a8131a) with models in HI LO SHIFT at SS TT FF: 18 of 18 model checks pass (partition within 0.78 ps and top within 3.76 ps),,,,,,,
 rebuild-5,both,make final views THREADS=4 in a clean clone at 4a8131a: both final DEF and GDS and the partition's views byte for byte those of repairs-5 (49 min),,,,,,,
+repairs-5-top-record,d2d_bist,whole sign-off with --record on the design and flow files of 7627891 (checkout 4a8131a): SIGNOFF PASS (29 passed; record N/A),18.3,0,8.8,,0,7716,67.2
