@@ -1,24 +1,25 @@
 Integration notes
 =================
 
-``d2d_bist`` is one hard block of 716.208 x 256.50 um that sits at the
+``d2d_bist`` is one hard block of 716.208 x 257.04 um that sits at the
 die-to-die beachfront with its PHY side to the south. It contains eight
-copies of the hardened ``lane_partition`` (84.00 x 127.98 um), one per
+copies of the hardened ``lane_partition`` (84.00 x 128.52 um), one per
 module, and 24 SRAMs. The block routes on M1 to M7, so the chip can route
 over it from M8 upwards. The ports themselves are specified in *Interface*.
 
-Unless a row names another run, every figure here comes from the 1.1
-layouts of ``runs/outline-1.1.rst`` (commit ``ffb7489``, top final DEF md5
-``b6ff8781``, partition ``0ea2a394``) and from the hand-off of
-``runs/handoff-4.rst`` on them.
+Unless a row names another run, every figure here comes from the layouts
+of run ``repairs-5`` in ``runs/rtl-repairs.rst`` (the design and flow files
+of commit ``7627891``, top final DEF md5 ``a0ca2c45``, partition
+``4286d020``) and from the hand-off of ``runs/handoff-5.rst`` on them.
 
 Outline and pins
 ----------------
 
 Every signal pin is on M5, at the south edge (y = 0) or the north edge (y =
-256.50 um). The partitions stand in a row along the south edge,
-``u_module0`` at the west, each at x = 1.104 + 90N um and y = 4.32 um. The
-1.1 outline kept every pin's x and moved the north pins 8.64 um north. The
+257.04 um). The partitions stand in a row along the south edge,
+``u_module0`` at the west, each at x = 1.104 + 90N um and y = 4.32 um.
+Against release 1.1, every pin keeps its x and the north pins stand
+0.54 um further north, since each partition is one row pair taller. The
 PHY pins of module ``N`` lie directly south of its partition, in lane order
 with lane 0 at the west.
 
@@ -110,7 +111,7 @@ own transmit wires and setup, and must need no hold beyond its wire delay.
 The forwarded clock ports carry no data budget of their own. In SHIFT the
 PHY ports are timed against SHCLK like every other port.
 
-On the 1.1 layouts (commit ``ffb7489``) flat
+On these layouts flat
 timing across both levels (``make flat-timing``) gives these slacks against the windows above, each corner
 in a session of its own. The ``phy_rx`` setup slack in LO is that of the
 loopback crossing's bound, which the same paths also meet.
@@ -124,20 +125,20 @@ loopback crossing's bound, which the same paths also meet.
      - SS, LO
      - FF, LO
    * - ``phy_tx``, setup and hold
-     - +45.6, +49.9 ps
-     - +128.6, +20.5 ps
-     - +152.3, +49.9 ps
-     - +235.3, +20.5 ps
+     - +47.6, +50.6 ps
+     - +126.2, +22.1 ps
+     - +154.3, +50.6 ps
+     - +232.9, +22.1 ps
    * - ``phy_ctl``, setup and hold
-     - +133.3, +76.5 ps
-     - +226.6, +31.7 ps
-     - +290.0, +76.5 ps
-     - +383.3, +31.7 ps
+     - +106.6, +86.1 ps
+     - +207.0, +35.7 ps
+     - +263.3, +86.1 ps
+     - +363.7, +35.7 ps
    * - ``phy_rx``, setup and hold
-     - +14.6, +54.3 ps
-     - +130.3, +19.2 ps
-     - +12.4, +54.3 ps
-     - +202.4, +19.2 ps
+     - +18.3, +45.0 ps
+     - +138.9, +12.7 ps
+     - +9.7, +45.0 ps
+     - +207.7, +12.7 ps
 
 Clocks
 ------
@@ -176,7 +177,7 @@ The insertion runs from the clock pin to the register clock pins, measured
 flat through both levels' hand-off netlists and extracted wires, with the
 constraints' 5% OCV (early for the minimum, late for the maximum), rising
 edges. ``make clock-insertion`` writes the reports, one mode and corner in
-each session; the figures below are from the 1.1 layouts. The
+each session (``runs/handoff-5.rst``). The
 specification's limits are 650 ps for LCLK and 380 ps for RCLK.
 
 .. list-table:: Insertion, minimum to maximum, and skew (ps)
@@ -189,43 +190,43 @@ specification's limits are 650 ps for LCLK and 380 ps for RCLK.
      - FF
    * - LCLK, HI
      - ``tclk_hi``
-     - 439.8 to 550.2, skew 110.3
-     - 344.4 to 433.5, skew 89.1
-     - 290.3 to 369.5, skew 79.2
+     - 442.0 to 554.0, skew 112.0
+     - 347.0 to 438.6, skew 91.5
+     - 292.8 to 375.0, skew 82.2
    * - LCLK, LO
      - ``tclk_lo``
-     - 439.1 to 549.8, skew 110.7
-     - 343.9 to 433.3, skew 89.4
-     - 289.7 to 369.2, skew 79.5
+     - 441.1 to 553.5, skew 112.4
+     - 346.3 to 438.1, skew 91.8
+     - 292.1 to 374.5, skew 82.4
    * - TCLK_HI, TCLK_LO (the switch's own flops)
      - ``tclk_hi``, ``tclk_lo``
-     - 32.0 to 38.5
-     - 23.9 to 28.8
-     - 19.3 to 23.0
+     - 31.9 to 37.7
+     - 23.9 to 28.2
+     - 19.2 to 22.6
    * - RCLK0 to RCLK7, HI and LO
      - ``rclkN``
-     - 200.7 to 247.6, skew 46.9
-     - 152.6 to 188.5, skew 35.9
-     - 125.8 to 155.7, skew 29.9
+     - 200.9 to 250.2, skew 49.2
+     - 151.2 to 190.6, skew 39.4
+     - 123.6 to 157.4, skew 33.9
    * - SBCLK, HI and LO
      - ``sbclk``
-     - 464.8 to 538.3, skew 73.5
-     - 338.8 to 390.7, skew 51.8
-     - 264.8 to 304.1, skew 39.3
+     - 474.9 to 553.1, skew 78.2
+     - 345.8 to 400.9, skew 55.2
+     - 270.2 to 312.0, skew 41.8
    * - SHCLK, SHIFT
      - ``shclk``
-     - 482.0 to 626.7, skew 144.8
-     - 382.9 to 476.1, skew 93.2
-     - 318.6 to 409.2, skew 90.6
+     - 495.4 to 645.5, skew 150.2
+     - 395.8 to 494.0, skew 98.2
+     - 327.0 to 426.8, skew 99.8
 
 The eight RCLK trees agree within 0.1 ps. SBCLK is delayed after its test
 mux on purpose, so that in SHIFT its registers meet LCLK's. SHCLK reaches
 every root in SHIFT, the receive roots included, which gives its wider
 spread. The project's clock check reads the partitions through their timing
-models and gives 577.7 ps for LCLK from ``tclk_hi`` at SS on the 1.1
-layouts, 27.5 ps more than the flat figure, and a skew across the block of
-109.1 ps in HI and 109.6 ps in LO on the falling edge (limit 120 ps). The
-limits leave 72.2 ps of insertion and 10.4 ps of skew, and *Design plan*,
+models and gives 589.2 ps for LCLK from ``tclk_hi`` at SS (run
+``repairs-5``), 35.2 ps more than the flat figure, and a skew across the
+block of 106.1 ps in HI and 106.4 ps in LO (limit 120 ps). The limits leave
+60.8 ps of insertion and 13.6 ps of skew, and *Design plan*,
 section Top tree as built, explains what sets the skew.
 
 Rate switch
@@ -290,12 +291,18 @@ the chain trace of the project's checks counts in the netlists.
      - inverting stages
      - ``scan_out`` shows
      - lockup latches
-   * - partition ``N``, chains 0 to 3
-     - ``scan_in[4N+3:4N]``, ``scan_out[4N+3:4N]``
-     - 2,744
-     - 2,836, 2,932, 3,000 and 2,794
+   * - partition ``N``, chains 0 to 2
+     - ``scan_in[4N+2:4N]``, ``scan_out[4N+2:4N]``
+     - 2,748
+     - 2,830, 2,908 and 2,908
      - the bit shifted in
      - one on chain 0, from the LCLK flops to the receive root
+   * - partition ``N``, chain 3
+     - ``scan_in[4N+3]``, ``scan_out[4N+3]``
+     - 2,747
+     - 2,841
+     - its complement
+     -
    * - top, chains 0 to 6
      - ``scan_in[38:32]``, ``scan_out[38:32]``
      - 1,306
@@ -304,18 +311,18 @@ the chain trace of the project's checks counts in the netlists.
      - one on chain 0 (``scan_in[32]``), from the SBCLK root to LCLK
    * - top, chain 7
      - ``scan_in[39]``, ``scan_out[39]``
-     - 1,303
-     - 1,303
+     - 1,305
+     - 1,305
      - its complement
      -
 
-That is 40 chains and 98,253 scan flip-flops. Each partition chain runs
+That is 40 chains and 98,375 scan flip-flops. Each partition chain runs
 between its ``scan_in`` and ``scan_out`` pins through the top's port
 buffers alone. The scan inputs and outputs have half the SHCLK period
 outside the block in SHIFT. The project's scan shift simulation passes a
 pattern through all 40 chains of these netlists with the polarities above,
 each after as many SHCLK cycles as it has flip-flops (``make scan-shift``,
-on the 1.1 netlists).
+run ``repairs-5``).
 
 Power
 -----
@@ -337,20 +344,20 @@ its top-layer pin shapes.
      - limit
      - run
    * - ``lane_partition``
-     - 45.6 mW
-     - 0.54% / 0.51% (3.8 mV)
+     - 45.5 mW
+     - 0.59% / 0.55% (4.2 mV)
      - 1%
-     - ``partition-1.1-record``
+     - ``repairs-5-record``
    * - ``d2d_bist``, its own logic and SRAMs
-     - 327.4 mW, the total less the eight partitions
+     - 327.6 mW, the total less the eight partitions
      - not measured apart
      - 2%
-     - ``top-1.1-record`` (power)
+     - ``repairs-5-top-record`` (power)
    * - ``d2d_bist`` with the eight partitions
-     - 692.6 mW
-     - 1.54% / 1.60% (11.2 mV)
+     - 691.4 mW
+     - 1.53% / 1.60% (11.2 mV)
      - 2%
-     - ``top-1.1-record``
+     - ``repairs-5-top-record``
 
 Sign-off measures the top's drop only with the partitions' currents in it,
 so no figure is given for the top's own logic alone. The one in earlier
@@ -415,8 +422,8 @@ fails on a named file that is missing.
 The SPEF is the flow's extraction of the final DEF with the kit's rules and
 via resistances, made as sign-off makes its own, and the timing models and
 SDC were written with it. Its wire capacitance equals that of sign-off's
-extraction of the same layouts: 38.95 pF for the partition
-(``partition-1.1-record``) and 90.25 pF for the top (``top-1.1-record``).
+extraction of the same layouts: 39.68 pF for the partition
+(``repairs-5-record``) and 91.60 pF for the top (``repairs-5-top-record``).
 The delays of the top's PHY data and control ports in the hand-off SDC do
 not change with the corner (``phy_rx_mN`` at most 400.000 ps after the
 ``rclkN`` edge in HI). The comparison of the hand-off SDC with sign-off's
@@ -433,12 +440,11 @@ the partition's alone and the top's flat with the partitions' netlists in
 it. Both sides time every port from each root clock's pin edge, with the
 constraints' derates and no port delays. The tolerance is 5 ps. Read at
 SS, the partition's FF model moves most port paths by far more (up to
-117.5 ps on the 1.1 layouts), and it fails the check, as it must. The top's
-HI model read in LO fails it too, with paths on one side only. On the 1.1
-layouts the partition's models came within 0.60 ps of its netlist in every
-mode and corner and the top's within 3.54 ps, the largest on ``phy_tx``,
-``phy_rx`` and the scan ports, whose paths pass through the partition's
-model (``runs/handoff-4.rst``). Ports under a bound of the constraints (scan
+113.2 ps), and it fails the check, as it must. The top's HI model read in LO
+fails it too, with paths on one side only. The partition's models came
+within 0.78 ps of its netlist in every mode and corner and the top's within
+3.76 ps, the largest on ``phy_ctl``, ``phy_rx`` and the scan ports, whose
+paths pass through the partition's model (``runs/handoff-5.rst``). Ports under a bound of the constraints (scan
 ports and crossings) are not compared, 143 port and clock pairs on the
 partition and 175 at the top in HI. The check drives
 ideal edges, so the models' slew tables are not exercised.
@@ -446,12 +452,13 @@ ideal edges, so the models' slew tables are not exercised.
 What is not signed off
 ----------------------
 
-Both levels give SIGNOFF PASS in HI, LO and SHIFT on the 1.1 layouts with
-the release bars, in the 1.1 release run, ``make signoff
-SIGNOFF_FLAGS=--release`` on a clean checkout of ``dbb2333``
-(``runs/release-1.1.rst``), which rebuilt these layouts byte for byte; its
-hand-off's 18 model checks gave the figures of ``runs/handoff-4.rst``
-(within 0.60 ps and 3.54 ps). These items stand open.
+Both levels give SIGNOFF PASS in HI, LO and SHIFT on these layouts, each
+in a whole run with ``--record`` (``repairs-5-record`` for the partition,
+``repairs-5-top-record`` for the top). A clean rebuild rebuilt both layouts
+byte for byte, and the hand-off's 18 model checks pass (within 0.78 ps and
+3.76 ps, ``runs/handoff-5.rst``). These layouts have not been run with the
+release bars (``--release``); release 1.1 was, on its own layouts
+(``runs/release-1.1.rst``). These items stand open.
 
 .. list-table::
    :header-rows: 1
@@ -465,11 +472,12 @@ hand-off's 18 model checks gave the figures of ``runs/handoff-4.rst``
      - the kit gives the SRAMs a typical Liberty view only and no layout
      -
    * - LCLK skew across the block
-     - 109.6 ps in LO, 10.4 ps inside the 120 ps limit
-     - the routed trunk's second-level branches reach the partitions 13 ps
-       apart, so a rebuild that routes them differently can take much of
+     - 106.4 ps in LO, 13.6 ps inside the 120 ps limit
+     - the routed trunk's second-level branches reach the partitions at
+       different times (13 ps apart on the 1.1 layouts, not measured on
+       these), so a rebuild that routes them differently can take much of
        the margin
-     - ``make check-clocks``, ``outline-1.1``, ``release-1.1``
+     - ``make check-clocks``, ``repairs-5``
 
 The SPEF at SS, TT and FF is one extraction, since the kit has one set of
 RC rules.
