@@ -64,7 +64,8 @@ Parasitics
 
 The partition's hand-off SPEF has 52,429 nets and 39.6797 pF of wire
 capacitance, the same as the SS file of its whole sign-off run
-``repairs-5-record``.
+``repairs-5-record``. The top's has 65,428 nets and 91.5999 pF, the same
+as the SS file of ``repairs-5-top-record``.
 
 Clock insertion
 ---------------

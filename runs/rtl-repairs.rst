@@ -208,7 +208,7 @@ design and flow files of ``7627891``, checkout at ``4a8131a``, 2 h 57 min)::
      - 691.4 mW, 655.6 mW of it in the macros (the eight partitions at
        45.48 mW each, and the SRAMs)
    * - coverage, lines and branches
-     - 100%, 99.0%
+     - 100%, 98.8%
      - 100% (1,054 of 1,054), 99.0% (511 of 516)
    * - mutants, all and control
      - 100%, 100%
