@@ -132,7 +132,7 @@
       "+test=reset_rx +verilator+rand+reset+2 +verilator+seed+11",
       "+test=resets_all +verilator+rand+reset+2 +verilator+seed+7",
       "+test=rclk_stop,snapshot_timeout",
-      "+test=latency,saturation",
+      "+test=latency,saturation,prbs_shorter",
       "+test=apply_relock,patterns",
       "+test=powerup_request +verilator+rand+reset+2 +verilator+seed+14"
     ]

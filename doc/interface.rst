@@ -342,9 +342,8 @@ word, and a walking pattern then starts at its first word. A change of
 other patterns alone. The PRBS state holds while a walking pattern or the
 user word is sent, so a change to a PRBS goes on from where the last PRBS
 left it, or from the seed after ``GEN_ENABLE`` 0 or pattern off. A change
-from a longer PRBS to a shorter one can find the last ``n`` bits of the
-state all zero (``n`` the shorter polynomial's degree). The lane then sends
-0 until the seed is loaded again by ``GEN_ENABLE`` 0 or pattern off.
+to a PRBS whose newest ``n`` state bits are all zero (``n`` the polynomial's
+degree) starts from the seed.
 A write to ``INJECT`` inverts bit ``INJECT.BIT`` of the next word of each
 lane in ``INJECT.LANES`` that is sending a pattern. The stream itself is
 not changed: the word after it is the rule's.

@@ -2068,6 +2068,117 @@
       snapshot(1, 2, result, STATUS_OK, 0);
     endtask
 
+    // A change from PRBS31 or PRBS23 to PRBS7 while enabled, timed from the kept stream so that it
+    // lands where the newest 7 history bits are all zero. A write lands a fixed number of words after
+    // it is posted, give or take one or two with the phase of SBCLK, so each change is aimed at a dead
+    // history with the most frequent delay so far. The lane must then go on from the seed, and
+    // elsewhere from its history.
+    task prbs_shorter_change(input int n, input int lane, input int longer, inout int latencies [64],
+                             inout int latency, inout int dead, inout int live);
+      logic [30:0] history_start;
+      logic [30:0] history;
+      logic [15:0] predicted [$];
+      logic [15:0] word;
+      logic [15:0] expected;
+      int          start;
+      int          target;
+      int          posted_at;
+      int          landed;
+      history_start = tx_history[n][lane];
+      history = history_start;
+      start = tx_kept[n].size();
+      target = -1;
+      for (int k = 0; k < 1200; k++) begin
+        predicted.push_back(prbs_word(longer, history));
+        if (target < 0 && k >= latency + 4 && predicted[k][15:9] == 7'h00)
+          target = k + 1;
+      end
+      if (target < 0) begin
+        fail($sformatf("module %0d lane %0d: no dead PRBS7 history ahead", n, lane));
+        return;
+      end
+      while (tx_kept[n].size() < start + target - latency)
+        wait_lclk(1);
+      tx_settle[n] = 100000;
+      posted_at = tx_kept[n].size();
+      set_lane(n, lane, PAT_PRBS7, 0);
+      sync_host();
+      wait_lclk(12);
+      landed = -1;
+      for (int i = start; i < tx_kept[n].size() && landed < 0; i++)
+        if (tx_kept[n][i][16 * lane +: 16] != predicted[i - start])
+          landed = i;
+      checks++;
+      if (landed < 0) begin
+        fail($sformatf("module %0d lane %0d: the change to PRBS7 never showed", n, lane));
+        return;
+      end
+      if (landed - posted_at < 64)
+        latencies[landed - posted_at]++;
+      foreach (latencies[i])
+        if (latencies[i] > latencies[latency])
+          latency = i;
+      while (tx_kept[n].size() < landed + 8)
+        wait_lclk(1);
+      // history before the first PRBS7 word: the seed where its newest 7 bits are zero
+      history = history_start;
+      for (int i = start; i < landed; i++)
+        history = append_word(history, predicted[i - start]);
+      if ((history & prbs_mask(PAT_PRBS7)) == 0) begin
+        dead++;
+        history = generator_seed(lane);
+      end
+      else
+        live++;
+      for (int i = landed; i < landed + 8; i++) begin
+        word = tx_kept[n][i][16 * lane +: 16];
+        expected = prbs_word(PAT_PRBS7, history);
+        checks++;
+        if (word != expected) begin
+          fail($sformatf("module %0d lane %0d: word %0d after PRBS%0d to PRBS7 is %h, the rule gives %h", n,
+                         lane, i - landed, longer == PAT_PRBS31 ? 31 : 23, word, expected));
+          break;
+        end
+      end
+      tx_settle[n] = 8;
+      wait_lclk(8);
+      tx_settle[n] = 100000;
+      set_lane(n, lane, longer, 0);
+      sync_host();
+      wait_lclk(4);
+      tx_settle[n] = 8;
+      wait_lclk(8);
+    endtask
+
+    task test_prbs_shorter();
+      int latencies [64];
+      int latency;
+      int dead;
+      int live;
+      power_on();
+      for (int lane = 0; lane < 16; lane++)
+        set_lane(0, lane, lane < 8 ? PAT_PRBS31 : PAT_PRBS23, 0);
+      start_generators(0);
+      sync_host();
+      wait_lclk(20);
+      tx_kept[0].delete();
+      tx_keep[0] = 1;
+      foreach (latencies[i])
+        latencies[i] = 0;
+      latency = 0;
+      dead = 0;
+      live = 0;
+      for (int k = 0; k < 48 && dead < 6; k++)
+        prbs_shorter_change(0, (k % 2) * 8 + (k / 2) % 8, (k % 2) ? PAT_PRBS23 : PAT_PRBS31, latencies, latency,
+                            dead, live);
+      tx_keep[0] = 0;
+      tx_kept[0].delete();
+      $display("BENCH NOTE prbs_shorter: %0d changes to PRBS7 on a dead history, %0d on a live one", dead, live);
+      checks++;
+      if (dead < 6)
+        fail($sformatf("prbs_shorter: only %0d changes landed on a dead history", dead));
+    endtask
+
     `include "bench_checker.sv"
     `include "bench_sideband.sv"
     `include "bench_snapshot.sv"
@@ -2104,6 +2215,7 @@
         "apply_relock": test_apply_relock();
         "powerup_request": test_powerup_request();
         "snapshot_timeout": test_snapshot_timeout();
+        "prbs_shorter": test_prbs_shorter();
         default:        fail($sformatf("no test %s", name));
       endcase
     endtask

@@ -347,6 +347,9 @@ module d2d_bist_tb;
   int          inject_bit [8];
   longint      generated_words;
   bit          count_generated = 0;
+  // the words the check takes, kept while a test asks for a module's stream
+  bit          tx_keep [8];
+  logic [255:0] tx_kept [8][$];
 
   initial begin
     generated_words = 0;
@@ -414,6 +417,9 @@ module d2d_bist_tb;
         expected = 0;
       else if (pattern <= PAT_PRBS31) begin
         history = tx_history[n][lane];
+        // a history with only zeros in the polynomial's degree is no state of it: the seed is taken
+        if ((history & prbs_mask(pattern)) == 0)
+          history = generator_seed(lane);
         expected = prbs_word(pattern, history);
       end
       else if (pattern == PAT_USER)
@@ -462,6 +468,8 @@ module d2d_bist_tb;
       if (!take)
         continue;
       check_generators(n);
+      if (tx_keep[n])
+        tx_kept[n].push_back(phy_tx[n]);
       if (near_end[n])
         receive[n].step(phy_tx[n], model_hold[n], lclk_edges);
       else if (link[n] == LINK_LOOPED)

@@ -20,6 +20,7 @@ module lane_generator
   logic        inject_q;
   logic [3:0]  inject_bit_q;
   logic [30:0] history;
+  logic [30:0] state;
   logic [15:0] walk_word;
   logic        sending;
   logic        walking;
@@ -29,6 +30,11 @@ module lane_generator
   // PATTERN SELECT
   assign sending = enable_q && pattern_q != PATTERN_OFF;
   assign walking = sending && is_walk(pattern_q) && pattern == pattern_q;
+
+  // PRBS STATE
+  // A history whose newest bits are all zero in the polynomial's degree is
+  // not a state of that PRBS: the word is then made from the seed.
+  assign state = prbs_history_dead(history, pattern_q[1:0]) ? prbs_seed(LANE % 2 == 1) : history;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -52,7 +58,7 @@ module lane_generator
       PATTERN_WALK_ONES,
       PATTERN_WALK_ZEROS: word = walk_word;
       PATTERN_USER: word = user_word_q;
-      default: word = prbs_word(history, pattern_q[1:0]);
+      default: word = prbs_word(state, pattern_q[1:0]);
     endcase
   end
 
@@ -63,7 +69,7 @@ module lane_generator
     if (!rst_n || !sending)
       history <= prbs_seed(LANE % 2 == 1);
     else if (!pattern_q[2])
-      history <= prbs_history(history[14:0], word);
+      history <= prbs_history(state[14:0], word);
 
     if (walking)
       walk_word <= walk_next(walk_word);
