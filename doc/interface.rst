@@ -474,9 +474,10 @@ The top counts the dwell from the cycle in which it sees ``win_done`` low,
 then lowers ``win_open``. The partition stops counting and raises
 ``win_done``, and ``win_counts`` then holds until the next window. A module
 that does not answer either step within 256 LCLK cycles is skipped at that
-point. A module whose receive side is in reset when a window opens does not
-answer and is skipped. A receive reset inside an open window makes every
-lane read 255.
+point. A module whose receive side is in reset when a window opens answers
+once it leaves reset, with every lane at 255, and is skipped if it has not
+answered within 256 LCLK cycles. A receive reset inside an open window makes
+every lane read 255.
 
 Timestamp
 ---------
@@ -922,8 +923,8 @@ carried out and answered in order.
   cycles after the edge at which the partition answers the write that
   clears ``RX_RESET``. The path holds 12 two-flop crossings (the reset
   release, four ping round trips of the record FIFO, its ``alive``, and the
-  apply's request and answer), and each can take one cycle more than the 37
-  that the bench sees in every RCLK phase it runs.
+  apply's request and answer), each of which can take one cycle more than
+  its shortest time.
 
 An idle RCLK (no edge for 32 LCLK cycles) is a status only. The receive
 state is kept, the log writer goes on draining the FIFO, and ``COMMAND`` and
