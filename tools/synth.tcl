@@ -37,6 +37,15 @@ read_sdc -read_dir $::env(SDC_HELPER_DIR) $::env(SYNTH_SDC)
 # charge the tree's depth to every output and credit it to every input.
 set_clock_latency 0 [all_clocks]
 
+# Inputs whose paths only the clock tree's insertion meets (the partition's
+# receive delay lines) miss the clock by far without it. gatesyn then aims
+# at what is in reach, and any other path of the clock may miss by as much
+# (FLOW-042). Synthesis leaves these inputs untimed; the layout and sign-off
+# time them against the tree.
+if {[info exists ::env(SYNTH_UNTIMED_INPUTS)] && $::env(SYNTH_UNTIMED_INPUTS) ne ""} {
+  set_false_path -from [get_ports $::env(SYNTH_UNTIMED_INPUTS)]
+}
+
 # BUILD
 synthesize -effort $::env(SYNTH_EFFORT)
 
