@@ -20,6 +20,9 @@ lane_partition_SDC = constraints/lane_partition.sdc
 lane_partition_MACRO_LEFS =
 lane_partition_MACRO_LIBS_SS =
 lane_partition_PLACE_DENSITY = 0.78
+# The receive inputs pass through delay lines that only the receive clock's
+# insertion meets: synthesis leaves them untimed, the layout times them.
+lane_partition_SYNTH_UNTIMED_INPUTS = phy_rx[*]
 
 VIEWS := build/lane_partition/views
 # The partitions are macros at the top: their RTL is read only for the
@@ -38,7 +41,7 @@ stage_env = LEVEL=$(1) TOP=$(1) BUILD_DIR=build/$(1) SIGNOFF_MODE=$(MODE) \
 
 synth_env = SYNTH_FILES="$($(1)_RTL)" SYNTH_SDC=$($(1)_SDC) SYNTH_LIBS="$(LIBS_SS)" \
 	SYNTH_MACRO_LIBS="$($(1)_MACRO_LIBS_SS)" SYNTH_LEFS="$(SC_LEFS) $($(1)_MACRO_LEFS)" \
-	SYNTH_BLACKBOXES="$($(1)_BLACKBOXES)" SYNTH_EFFORT=high SYNTH_NETLIST=build/$(1)/1_synth.v \
+	SYNTH_BLACKBOXES="$($(1)_BLACKBOXES)" SYNTH_UNTIMED_INPUTS="$($(1)_SYNTH_UNTIMED_INPUTS)" SYNTH_EFFORT=high SYNTH_NETLIST=build/$(1)/1_synth.v \
 	SYNTH_REPORTS=build/$(1)/reports SDC_HELPER_DIR=/opt/signoff
 
 .PHONY: all synth place views images clean FORCE
