@@ -11,10 +11,12 @@ source flow/scan_swap.tcl
 # The width is fixed by the top's row of eight partitions. The height
 # follows from every synthesized cell after the scan swap, the receive delay
 # line included, at the starting utilization, rounded up to whole pairs of
-# rows.
+# rows. It stops at the last row pair within the die area goal, where the
+# start then comes out above the target.
 set utilization 0.72
 set row_height 0.270
 set die_width 84.000
+set die_area_goal 10800.0
 set margin_x 0.420
 set margin_y 1.080
 
@@ -26,6 +28,10 @@ foreach inst [[ord::get_db_block] getInsts] {
 set core_width [expr {$die_width - 2 * $margin_x}]
 set core_height [expr {$cell_area / $utilization / $core_width}]
 set core_height [expr {ceil($core_height / (2 * $row_height)) * 2 * $row_height}]
+set goal_height [expr {floor(($die_area_goal / $die_width - 2 * $margin_y) / (2 * $row_height)) * 2 * $row_height}]
+if {$core_height > $goal_height} {
+  set core_height $goal_height
+}
 set die_height [expr {$core_height + 2 * $margin_y}]
 puts [format "outline: cells %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
   $cell_area $core_width $core_height $die_width $die_height]
