@@ -117,6 +117,42 @@ proc bypass_buffer {name} {
   odb::dbNet_destroy $output
 }
 
+# TRANSMIT OUTPUTS
+# The top's port buffer and wire take some 20 ps of what the phy_tx budget
+# leaves at the partition's pins, so the bits that the partition meets by
+# under 25 ps miss at the PHY pins. Their output buffers are driven by RVT
+# inverters, which also drive the loopback muxes. Each RVT inverter in front
+# of a phy_tx output buffer is swapped for its LVT twin, as most of the
+# others are.
+proc transmit_inverters {} {
+  set block [ord::get_db_block]
+  set swapped {}
+  foreach bterm [$block getBTerms] {
+    if {![string match phy_tx* [$bterm getName]]} {
+      continue
+    }
+    foreach buffer [[$bterm getNet] getITerms] {
+      if {![$buffer isOutputSignal]} {
+        continue
+      }
+      set input [[[$buffer getInst] findITerm A] getNet]
+      foreach driver [$input getITerms] {
+        set inst [$driver getInst]
+        set name [[$inst getMaster] getName]
+        if {[$driver isOutputSignal] && [regexp {^(INV\S+)_ASAP7_75t_R$} $name -> size]} {
+          set twin [[ord::get_db] findMaster ${size}_ASAP7_75t_L]
+          if {$twin == "NULL"} {
+            error "eco: no LVT twin of $name"
+          }
+          $inst swapMaster $twin
+          lappend swapped [$inst getName]
+        }
+      }
+    }
+  }
+  return $swapped
+}
+
 proc level_eco {round} {
   if {$round != 1} {
     return 0
@@ -126,5 +162,7 @@ proc level_eco {round} {
     bypass_buffer $name
   }
   puts "eco: [llength $pads] hold buffers taken out of the receive and timestamp paths"
-  return [llength $pads]
+  set inverters [transmit_inverters]
+  puts "eco: [llength $inverters] RVT inverters in front of phy_tx output buffers swapped for LVT"
+  return [expr {[llength $pads] + [llength $inverters]}]
 }
