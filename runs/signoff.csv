@@ -22,16 +22,16 @@ lane_partition,bench_cycles,22160
 lane_partition,bench_generated_bits_per_cycle,2048
 lane_partition,bench_workload_end_ns,14099
 lane_partition,bench_workload_start_ns,1739
-lane_partition,cell_area_um2,8027.73
+lane_partition,cell_area_um2,8053.23
 lane_partition,core_area_um2,10501.3
 lane_partition,die_area_um2,10795.7
 lane_partition,excepted_endpoints,46780
 lane_partition,exceptions,20
-lane_partition,hold_slack_ns,0.004794
+lane_partition,hold_slack_ns,0.006165
 lane_partition,max_delays_ns,5.27333
 lane_partition,period_ns,0.666667
-lane_partition,power_mw,45.4801
-lane_partition,setup_slack_ns,0.00358
-lane_partition,synth_cells,46052
+lane_partition,power_mw,46.0346
+lane_partition,setup_slack_ns,0.01149
+lane_partition,synth_cells,47089
 lane_partition,timed_endpoints,78454
-lane_partition,wire_length_um,248958
+lane_partition,wire_length_um,247190
