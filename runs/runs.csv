@@ -99,3 +99,14 @@ repairs-5-top-partial,d2d_bist,partial sign-off (--only) on the design and flow 
 handoff-5,both,hand-off of the repairs-5 layouts (clone at 4a8131a) with models in HI LO SHIFT at SS TT FF: 18 of 18 model checks pass (partition within 0.78 ps and top within 3.76 ps),,,,,,,
 rebuild-5,both,make final views THREADS=4 in a clean clone at 4a8131a: both final DEF and GDS and the partition's views byte for byte those of repairs-5 (49 min),,,,,,,
 repairs-5-top-record,d2d_bist,whole sign-off with --record on the design and flow files of 7627891 (checkout 4a8131a): SIGNOFF PASS (29 passed; record N/A),18.3,0,8.8,,0,7716,67.2
+prbs-seed-1,lane_partition,final (b9008d7): flow timing; error counters of checkers 2 and 12 in a longer form after synthesis,-80.8,-4137.7,5.7,,0,,
+prbs-seed-2,lane_partition,final with phy_rx untimed in synthesis (0c768ca): flow timing; die 84.00 x 129.60 um over its goal,8.8,0,2.8,,0,,
+prbs-seed-2,d2d_bist,final (0c768ca): flow timing; die 716.208 x 258.66 um over its goal,13.3,0,10.0,,0,,
+prbs-seed-2-record,lane_partition,whole sign-off with --record on prbs-seed-2: 26 passed; goals failed (die_area_um2 10886 against 10800); not a sign-off,8.8,0,2.8,,0,,
+prbs-seed-3,lane_partition,final with the height held to the die area goal (d87aace): flow timing,11.5,0,6.2,,0,,
+prbs-seed-3,d2d_bist,final (d87aace): flow timing; phy_tx_m4[26] misses at HI SS,-2.8,-2.8,9.4,,0,,
+prbs-seed-4,lane_partition,final with LVT inverters ahead of phy_tx (ac63bcd): flow timing,11.5,0,6.2,,0,,
+prbs-seed-4,d2d_bist,final (ac63bcd): flow timing,5.9,0,9.4,,0,,
+prbs-seed-4-record,lane_partition,whole sign-off with --record on the design and flow files of ac63bcd: SIGNOFF PASS (27 passed; record N/A),11.5,0,6.2,,0,8053,77.1
+prbs-seed-4-top,d2d_bist,whole sign-off with --record on the design and flow files of ac63bcd: 28 passed; levels failed (started before the partition's run had passed) so power and ir left out the partitions; not a sign-off; figures not kept in signoff.csv,5.9,0,9.4,,0,7620,67.2
+prbs-seed-4-top-levels,d2d_bist,partial sign-off (--only levels) after prbs-seed-4-record: levels passed; not a sign-off,,,,,,,
