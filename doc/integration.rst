@@ -11,6 +11,10 @@ Unless a row names another run, every figure here comes from the layouts
 of run ``repairs-5`` in ``runs/rtl-repairs.rst`` (the design and flow files
 of commit ``7627891``, top final DEF md5 ``a0ca2c45``, partition
 ``4286d020``) and from the hand-off of ``runs/handoff-5.rst`` on them.
+The layouts of run ``prbs-seed-4`` in ``runs/generator-prbs.rst`` have
+replaced them, with the same outlines, pins and budgets. Their sign-off,
+clock, scan and model-check figures are in that record and in the README;
+the other figures here were not measured again on them.
 
 Outline and pins
 ----------------

@@ -16,62 +16,71 @@ of runs in `runs/runs.csv`.
 ## Status
 
 Version 1.1 is the last release (`RELEASE.rst`, `runs/release-1.1.rst`, commit `dbb2333`). Main has since taken seven
-RTL repairs (stale checked words after an apply, walking-pattern relock, requests after power-up, record labels across
-an apply, PRESET and the drop counts, the snapshot time-out, and `sbrst_n` into the sideband FIFOs' enables), each with
-a test that fails on the 1.1 RTL, and both levels were laid out again (`runs/rtl-repairs.rst`, run `repairs-5`, commit
-`7627891` for the design and flow files). The partition gained one row pair: 84.00 x 128.52 um (10,795.7 um2, goal
-10,800) and the top 716.208 x 257.04 um (184,094 um2, goal 184,500). The partition's routed database now goes through
-the ECO stage too, where the router's hold pads on its receive and timestamp inputs are taken out again.
+RTL repairs (`runs/rtl-repairs.rst`) and one more in the generator: a change to a PRBS whose newest state bits are all
+zero now starts from the seed, where it sent 0 for good (`b9008d7`, with the test `prbs_shorter`, which fails on the
+RTL before it). Both levels were laid out again on the design and flow files of `ac63bcd` (`runs/generator-prbs.rst`,
+run `prbs-seed-4`). To close them, synthesis leaves the partition's `phy_rx` inputs untimed (their delay lines are
+met only by the receive clock's insertion, and timed they set the aim of the whole clock), the partition's height
+stops at its die area goal, and the partition's ECO stage swaps the RVT inverters ahead of `phy_tx` for LVT. The
+outlines are unchanged: partition 84.00 x 128.52 um (10,795.7 um2, goal 10,800), top 716.208 x 257.04 um (184,094 um2,
+goal 184,500).
 
-On that layout both levels are signed off: a whole run of each with `--record` gave **SIGNOFF PASS** in HI, LO and SHIFT
-(partition 27 checks passed, `repairs-5-record`; top 29 passed, `repairs-5-top-record`, both with `record` N/A as it
-writes the figures into `runs/signoff.csv`). A plain whole run of the partition before had failed only `record` against
-the 1.1 figures (`excepted_endpoints` 46,780 against 46,736). Every project check passed at both levels with
-`signoff/pending` empty. A clean clone at `4a8131a` rebuilt both layouts byte for byte with `make final views`
-(`rebuild-5`), and the hand-off of these layouts passes its 18 model checks (`runs/handoff-5.rst`); the integration
-notes give their figures. Not run on these layouts: `make signoff` as one command, and the release bars (`--release`).
-Open besides: SRAM timing and power are estimates (typical-only views, no layout), two control mutants of the partition
-survive (91 in the record FIFO's ping handshake, and 99, which no test can catch, since the error count never passes
-the bit count), and the twelve bench runs take 56 to 59 s against sign-off's 40 s guideline.
+The partition is signed off on that layout: a whole run with `--record` gave **SIGNOFF PASS** in HI, LO and SHIFT (27
+passed, `prbs-seed-4-record`). The top is **not signed off** on it. Its whole run (`prbs-seed-4-top`) passed 28 checks,
+slack, drc, lvs, bench, gatesim, coverage and mutants among them, and failed `levels`: it started while the partition's
+run was still going, so it found no passing run of the partition's GDS, and it then counted no partition current in
+`power` and `ir`. A run of `levels` alone afterwards passed. A whole run of the top, about 2 h 35 min, is still needed;
+until then its power and IR drop are those of `repairs-5`.
 
-The table gives `repairs-5` figures (sign-off runs `repairs-5-record` and `repairs-5-top-record`, both on the design
-and flow files of `7627891`) where the row names such a run, and older figures only where it names an older run.
+One item is listed in `signoff/pending`: the partition starts at 72.48% of its core against the 72% target, since its
+cells at 72% would need one more row pair than the die area goal allows; after routing they fill 77.1% (limit 78%).
+`make handoff` ran on these layouts, its 18 model checks pass and both bad-input cases fail as they must. Not run on
+them: `make signoff` as one command, a clean rebuild, `make clock-insertion`, and the release bars (`--release`). The
+integration notes keep their `repairs-5` figures and say so. Open besides: SRAM timing and power are estimates (typical-only views, no
+layout), two control mutants of the partition survive (91 in the record FIFO's ping handshake, and 99, which no test
+can catch, since the error count never passes the bit count), and the twelve bench runs take 52 to 58 s against
+sign-off's 40 s guideline.
+
+The table gives `prbs-seed-4` figures (sign-off runs `prbs-seed-4-record` and `prbs-seed-4-top`, the top's not a
+sign-off, both on the design and flow files of `ac63bcd`) where the row names such a run, and older figures only where
+it says so.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| throughput | 2,048 bits per cycle each way | 2,048 generated, 2,048 compared | bench `workload`, `repairs-5-record` |
-| bench | every run passes | 12 runs of 15 tests: 16 of 16 items at the partition, 26 of 26 at the top, on the repaired RTL | `repairs-5-record`, `repairs-5-top-record` |
-| gate level | every run passes on both netlists | partition 24 of 24, top 24 of 24 | `repairs-5-record`, `repairs-5-top-record` |
+| throughput | 2,048 bits per cycle each way | 2,048 generated, 2,048 compared | bench `workload`, `prbs-seed-4-record` |
+| bench | every run passes | 12 runs of 16 tests: 16 of 16 items at the partition, 26 of 26 at the top | `prbs-seed-4-record`, `prbs-seed-4-top` |
+| gate level | every run passes on both netlists | partition 24 of 24, top 24 of 24 | `prbs-seed-4-record`, `prbs-seed-4-top` |
 | rate switch HI to LO to HI | no record lost, counts as the model | 320 of 320 records, every lane's counts match, on the RTL and on the netlists of both levels (1.0 layouts) | `runs/rate-switch.rst` |
-| coverage | sign-off's coverage check | partition 100% lines, 98.1% branches; top 100% and 99.0% (511 of 516) | `repairs-5-record`, `repairs-5-top-record` |
-| mutants | 85% of 30, 70% of 20 in control | partition 100% and 90% (control survivors 91 and 99); top 100% and 100% | `repairs-5-record`, `repairs-5-top-record`, `doc/design_review.rst` |
-| setup, every mode and corner | slack at least 0 | partition +3.6 ps, top +18.3 ps (HI at SS); the flow's timing gives the same | `repairs-5-record`, `repairs-5-top-record` |
-| hold, every mode and corner | slack at least 0 | partition +4.8 ps, top +8.8 ps (HI and LO at FF); the flow's timing gives the same | `repairs-5-record`, `repairs-5-top-record` |
-| PHY ports at the pins (review C5) | `phy_tx` 35%, `phy_ctl` 50%, `phy_rx` 40% of the period, against the pin clocks | met: `phy_tx` +47.6 ps setup at SS, +22.1 ps hold at FF; `phy_rx` +18.3 ps setup (HI at SS) and +12.7 ps hold at FF | `make flat-timing`, `repairs-5` |
-| flat timing across the levels | met at SS and FF in every mode | met in every group, mode and corner | `make flat-timing`, `repairs-5` |
-| LCLK insertion | at most 650 ps | 589.2 ps from `tclk_hi`, 588.6 ps from `tclk_lo` (top, 60.8 ps inside); the partition's own 265.5 ps | `make check-clocks`, `repairs-5` |
-| RCLK insertion | at most 380 ps | 259.0 ps from `rclk7` | `make check-clocks`, `repairs-5` |
-| skew | 60 ps in a partition, 120 ps for LCLK | 49.5 ps (LCLK), 52.7 ps (RCLK) in the partition; 106.1 ps (HI) and 106.4 ps (LO) across the block, 13.6 ps inside | `make check-clocks`, `repairs-5` |
-| SRAM clock against its registers | within 15 ps | at most 13.2 ps at SS, 13.2 ps at TT, 14.2 ps at FF | `make check-sram-clocks`, `repairs-5` |
-| outline | partition at most 10,800 um2, top at most 184,500 um2 | partition 10,796 um2 (84.00 x 128.52 um); top 184,094 um2 (716.208 x 257.04 um) | sign-off `goals`, `repairs-5-record`, `repairs-5-top-record` |
-| utilization | partition 72%, top 66% at the start | 71.8% at the partition's floorplan; after routing partition 76.9%, top 67.2% | `make check-floorplan`, `repairs-5` |
-| SLVT share | at most 28% | 14.8% partition, 8.5% top | `make check-cells`, `repairs-5` |
-| static IR drop | 1% partition, 2% top | partition 0.59% VDD, 0.55% VSS; top 1.53% VDD, 1.60% VSS | `repairs-5-record`, `repairs-5-top-record` |
-| router DRC, sign-off drc and lvs | none | 0 router markers at both levels; drc and lvs pass at both levels | `repairs-5-record`, `repairs-5-top-record` |
-| cells | about 36,000 per partition, 28,000 top | 46,052 synthesized per partition (3,328 of them receive delay cells), 51,676 after routing; 56,712 top cells after routing | `make check-cells`, `repairs-5` |
-| power | no limit; SRAMs taken at 6 and 9 mW for IR drop | partition 45.5 mW at TT in HI on the workload; the block 691.4 mW | `repairs-5-record`, `repairs-5-top-record` |
-| clock-switch select, gating setup and hold | met in HI and LO at SS and FF | met: setup +468.6 ps, hold +55.2 ps at FF; sign-off's `slack` has no gating item of its own | `make check-switch`, `repairs-5` |
-| scan shift through every chain | every chain shifts | 40 chains (8 top of 1,305 and 1,306 flops, 32 through the partitions of 2,747 and 2,748) | `make scan-shift`, `repairs-5` |
-| hand-off views | each level's models in HI, LO and SHIFT, checked against its netlist | partition models within 0.78 ps, top within 3.76 ps, 18 of 18 | `handoff-5` (`runs/handoff-5.rst`) |
-| flow timer against sign-off | within a few ps | each level's flow timing equals its sign-off (partition +3.6 and +4.8 ps, top +18.3 and +8.8 ps); `make check-flow` passes at both levels | `make check-flow`, `repairs-5-record`, `repairs-5-top-record` |
+| coverage | sign-off's coverage check | partition 100% lines, 98.1% branches; top 100% and 99.0% (513 of 518) | `prbs-seed-4-record`, `prbs-seed-4-top` |
+| mutants | 85% of 30, 70% of 20 in control | partition 100% and 90% (control survivors 91 and 99); top 100% and 100% | `prbs-seed-4-record`, `prbs-seed-4-top`, `doc/design_review.rst` |
+| setup, every mode and corner | slack at least 0 | partition +11.5 ps (HI at SS), top +5.9 ps (HI at SS) | `prbs-seed-4-record`, `prbs-seed-4-top` |
+| hold, every mode and corner | slack at least 0 | partition +6.2 ps (FF), top +9.4 ps (HI and LO at FF) | `prbs-seed-4-record`, `prbs-seed-4-top` |
+| PHY ports at the pins (review C5) | `phy_tx` 35%, `phy_ctl` 50%, `phy_rx` 40% of the period, against the pin clocks | met: `phy_tx` +22.7 ps setup (HI at SS), +20.3 ps hold at FF; `phy_rx` +28.8 ps setup (LO at SS) and +13.1 ps hold at FF | `make flat-timing`, `prbs-seed-4` |
+| flat timing across the levels | met at SS and FF in every mode | met in every group, mode and corner | `make flat-timing`, `prbs-seed-4` |
+| LCLK insertion | at most 650 ps | 588.7 ps from `tclk_hi`, 588.3 ps from `tclk_lo` (top); the partition's own 272.4 ps | `make check-clocks`, `prbs-seed-4` |
+| RCLK insertion | at most 380 ps | 263.0 ps from `rclk0` | `make check-clocks`, `prbs-seed-4` |
+| skew | 60 ps in a partition, 120 ps for LCLK | 50.8 ps (LCLK), 53.0 ps (RCLK) in the partition; 104.4 ps (HI) and 104.8 ps (LO) across the block | `make check-clocks`, `prbs-seed-4` |
+| SRAM clock against its registers | within 15 ps | at most 12.2 ps at SS, 9.6 ps at TT, 12.8 ps at FF | `make check-sram-clocks`, `prbs-seed-4` |
+| outline | partition at most 10,800 um2, top at most 184,500 um2 | partition 10,796 um2 (84.00 x 128.52 um); top 184,094 um2 (716.208 x 257.04 um) | sign-off `goals`, `prbs-seed-4-record`, `prbs-seed-4-top` |
+| utilization | partition 72%, top 66% at the start | partition 72.48% at its floorplan, over the target (pending), top 65.97%; after routing partition 77.1%, top 67.2% | `make check-floorplan`, `prbs-seed-4` |
+| SLVT share | at most 28% | 14.0% partition, 7.0% top | `make check-cells`, `prbs-seed-4` |
+| static IR drop | 1% partition, 2% top | partition 0.54% VDD, 0.55% VSS; top not measured on these layouts (the run of `prbs-seed-4-top` counted no partition current; 1.53% and 1.60% on `repairs-5`) | `prbs-seed-4-record`, `prbs-seed-4-top` |
+| router DRC, sign-off drc and lvs | none | 0 router markers at both levels; drc and lvs pass at the partition, and at the top (`prbs-seed-4-top`) | `prbs-seed-4-record`, `prbs-seed-4-top` |
+| cells | about 36,000 per partition, 28,000 top | 47,089 synthesized per partition (3,328 of them receive delay cells), 52,025 after routing; 55,245 top cells after routing | `make check-cells`, `prbs-seed-4-record` |
+| power | no limit; SRAMs taken at 6 and 9 mW for IR drop | partition 46.0 mW at TT in HI on the workload; the block not measured on these layouts (691.4 mW on `repairs-5`) | `prbs-seed-4-record`, `prbs-seed-4-top` |
+| clock-switch select, gating setup and hold | met in HI and LO at SS and FF | met: setup +469.1 ps, hold +53.6 ps at FF; sign-off's `slack` has no gating item of its own | `make check-switch`, `prbs-seed-4` |
+| scan shift through every chain | every chain shifts | 40 chains (8 top of 1,305 and 1,306 flops, 32 through the partitions of 2,747 and 2,748) | `make scan-shift`, `prbs-seed-4` |
+| hand-off views | each level's models in HI, LO and SHIFT, checked against its netlist | partition models within 0.62 ps, top within 3.62 ps, 18 of 18 | `make handoff check-views`, `prbs-seed-4` |
+| flow timer against sign-off | within a few ps | each level's flow timing equals its sign-off run (partition +11.5 and +6.2 ps, top +5.9 and +9.4 ps); `make check-flow` passes at both levels | `make check-flow`, `prbs-seed-4-record`, `prbs-seed-4-top` |
 
 ## Use
 
     make test        # unit benches, four-state reset simulation, sign-off lock, design, bench, coverage and mutant checks
     make place       # synthesis, floorplan, power grid and placement of both levels
     make final       # clock trees, routing, each level's ECO stage, fill, extraction and GDS of both levels
-    make eco         # the ECO stage of both levels alone: the partition's input hold pads taken out, and at the top
-                     # SRAM clock leaves and repairs on the routed database (ECO_REPAIRS)
+    make eco         # the ECO stage of both levels alone: the partition's input hold pads taken out and its RVT
+                     # inverters ahead of phy_tx swapped for LVT, and at the top SRAM clock leaves and repairs on the
+                     # routed database (ECO_REPAIRS)
     make views       # the partition's LEF and Liberty at SS, TT and FF
     make handoff     # each level's GDS, LEF, netlists, SPEF, and SDC and Liberty in HI, LO and SHIFT at SS, TT and FF,
                      # each model checked against its netlist, and a manifest
