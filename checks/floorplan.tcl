@@ -71,7 +71,8 @@ proc short_list {names} {
 # On the floorplan's own database: every synthesized cell and macro over the
 # core, taps left out, must fill it to the starting utilization. The height
 # is rounded up to whole row pairs, which lowers the figure by under half a
-# point at either level.
+# point at either level. Where the partition's die area goal stops the
+# height first, the figure comes out above the target and this item fails.
 if {[info exists ::env(CHECK_STAGE)] && $::env(CHECK_STAGE) == "start"} {
   set start_below 0.005
   set area 0.0
