@@ -4,19 +4,19 @@ d2d_bist,bench_cycles,22160
 d2d_bist,bench_generated_bits_per_cycle,2048
 d2d_bist,bench_workload_end_ns,14099
 d2d_bist,bench_workload_start_ns,1739
-d2d_bist,cell_area_um2,7716.29
+d2d_bist,cell_area_um2,7619.54
 d2d_bist,core_area_um2,182270
 d2d_bist,die_area_um2,184094
 d2d_bist,excepted_endpoints,17534
 d2d_bist,exceptions,26
-d2d_bist,hold_slack_ns,0.008754
+d2d_bist,hold_slack_ns,0.009405
 d2d_bist,max_delays_ns,8.10333
 d2d_bist,period_ns,0.666667
-d2d_bist,power_mw,691.424
-d2d_bist,setup_slack_ns,0.018297
-d2d_bist,synth_cells,33540
+d2d_bist,power_mw,695.567
+d2d_bist,setup_slack_ns,0.005918
+d2d_bist,synth_cells,33538
 d2d_bist,timed_endpoints,96682
-d2d_bist,wire_length_um,588158
+d2d_bist,wire_length_um,580792
 lane_partition,bench_compared_bits_per_cycle,2048
 lane_partition,bench_cycles,22160
 lane_partition,bench_generated_bits_per_cycle,2048
