@@ -2,9 +2,9 @@ Lockerbie-D2DBIST
 =================
 
 Lockerbie-D2DBIST is the BIST and bit-error-rate engine for one die-to-die
-port of the chiplet, built in ASAP7. The partition is routed to GDS and the
-top is placed with its clock tree. The design is not signed off, and the
-design review table gives the state of each finding.
+port of the chiplet, built in ASAP7. Both levels are routed to GDS and
+signed off (*Design plan*, section Status), and the design review table
+gives the state of each finding.
 
 .. toctree::
    :maxdepth: 2

@@ -111,7 +111,9 @@ RVT inverters in front of a ``phy_tx`` output buffer for its LVT twin.
 
 On ``prbs-seed-4`` the partition met ``phy_tx[26]`` by 27.3 ps (18.4 ps
 before), and the top's worst path is the same bit of module 4 at +5.9 ps.
-Both final DEF: partition md5 ``1475ac50``, top ``9ac2f99f``.
+Both final DEF, as both levels' sign-off runs read them: partition md5
+``cf3ae374`` (sha256 ``c6139d1f``), top md5 ``abe57835`` (sha256
+``6b5bf61f``).
 
 Checks on ``prbs-seed-4``
 -------------------------
@@ -151,7 +153,29 @@ signoff/d2d_bist.toml --only levels`` after the partition's run passed::
 
     PASS  levels       1 of 1 items passed, 40 s
 
-The top is not signed off on ``prbs-seed-4`` until a whole run passes.
+Top, second whole sign-off run with ``--record``
+(``prbs-seed-4-top-record``, ``signoff run signoff/d2d_bist.toml --record
+-j 12``, 2 h 15 min), started once the partition's run had passed::
+
+    PASS lock, size, structure, design, equiv, bench 26 of 26, rtl,
+         coverage, gatesim 24 of 24, placement, crossings 14 of 14,
+         mutants 2 of 2, lvs 7 of 7, grid 7 of 7, drc 3 of 3,
+         power 13 of 13, macros 15 of 15, parasitics, electrical 19 of 19,
+         slack 63 of 63, corners 14 of 14, ir, clocks 21 of 21,
+         exceptions, constrained 26 of 26, sdc 40 of 40, routing, levels,
+         goals
+    N/A  record  18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS d2d_bist: 29 passed; not applicable: frozen, antenna,
+         rebuilt, faults, record
+
+Its ``power`` counts each partition at the 46.03 mW of its own run: 695.6
+mW at TT in HI on the workload. ``ir`` gives 1.55% on VDD and 1.61% on VSS
+(11.3 mV, in module 2) within the 2% limit. Setup is +5.9 ps
+(``phy_tx_m4[26]``, HI at SS) and hold +9.4 ps, as in the first run; drc
+ran 258 rules on 375 of the die's 1,872 windows. The top is signed off on
+``prbs-seed-4``, and its figures are in ``runs/signoff.csv``. On this
+run's extraction ``make check-flow flat-timing PENDING_STRICT=1`` passed
+again (166 items), with the figures given below for the first run.
 
 .. list-table::
    :header-rows: 1
@@ -198,6 +222,12 @@ The top is not signed off on ``prbs-seed-4`` until a whole run passes.
    * - top wire capacitance
      - 91.60 pF
      - 90.20 pF
+   * - top static IR drop, VDD and VSS
+     - 1.53%, 1.60%
+     - 1.55%, 1.61% (``prbs-seed-4-top-record``)
+   * - block power at TT in HI on the workload
+     - 691.4 mW
+     - 695.6 mW (``prbs-seed-4-top-record``)
 
 Project checks, each with ``PENDING_STRICT=1``: ``check-floorplan``
 failed on ``lane_partition.floorplan.start`` alone (72.48%, held to 71.5

@@ -111,3 +111,4 @@ prbs-seed-4-record,lane_partition,whole sign-off with --record on the design and
 prbs-seed-4-top,d2d_bist,whole sign-off with --record on the design and flow files of ac63bcd: 28 passed; levels failed (started before the partition's run had passed) so power and ir left out the partitions; not a sign-off; figures not kept in signoff.csv,5.9,0,9.4,,0,7620,67.2
 prbs-seed-4-top-levels,d2d_bist,partial sign-off (--only levels) after prbs-seed-4-record: levels passed; not a sign-off,,,,,,,
 prbs-seed-2-top,d2d_bist,whole sign-off with --record on prbs-seed-2 stopped after its first checks once the die (716.208 x 258.66 um) was found over its goal; not a sign-off,,,,,,,
+prbs-seed-4-top-record,d2d_bist,whole sign-off with --record on the design and flow files of ac63bcd after prbs-seed-4-record had passed: SIGNOFF PASS (29 passed; record N/A); IR 1.55%/1.61%; 695.6 mW,5.9,0,9.4,,0,7620,67.2

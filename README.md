@@ -25,12 +25,10 @@ stops at its die area goal, and the partition's ECO stage swaps the RVT inverter
 outlines are unchanged: partition 84.00 x 128.52 um (10,795.7 um2, goal 10,800), top 716.208 x 257.04 um (184,094 um2,
 goal 184,500).
 
-The partition is signed off on that layout: a whole run with `--record` gave **SIGNOFF PASS** in HI, LO and SHIFT (27
-passed, `prbs-seed-4-record`). The top is **not signed off** on it. Its whole run (`prbs-seed-4-top`) passed 28 checks,
-slack, drc, lvs, bench, gatesim, coverage and mutants among them, and failed `levels`: it started while the partition's
-run was still going, so it found no passing run of the partition's GDS, and it then counted no partition current in
-`power` and `ir`. A run of `levels` alone afterwards passed. A whole run of the top, about 2 h 35 min, is still needed;
-until then its power and IR drop are those of `repairs-5`.
+Both levels are signed off on that layout: whole runs with `--record` gave **SIGNOFF PASS** in HI, LO and SHIFT, the
+partition with 27 passed (`prbs-seed-4-record`) and then the top with 29 passed, `levels` among them
+(`prbs-seed-4-top-record`, 2 h 15 min). An earlier whole run of the top (`prbs-seed-4-top`) had started before the
+partition's run passed and failed `levels`; its figures were not kept.
 
 One item is listed in `signoff/pending`: the partition starts at 72.48% of its core against the 72% target, since its
 cells at 72% would need one more row pair than the die area goal allows; after routing they fill 77.1% (limit 78%).
@@ -41,37 +39,37 @@ layout), two control mutants of the partition survive (91 in the record FIFO's p
 can catch, since the error count never passes the bit count), and the twelve bench runs take 52 to 58 s against
 sign-off's 40 s guideline.
 
-The table gives `prbs-seed-4` figures (sign-off runs `prbs-seed-4-record` and `prbs-seed-4-top`, the top's not a
-sign-off, both on the design and flow files of `ac63bcd`) where the row names such a run, and older figures only where
+The table gives `prbs-seed-4` figures (sign-off runs `prbs-seed-4-record` and `prbs-seed-4-top-record`, both on the
+design and flow files of `ac63bcd`) where the row names such a run, and older figures only where
 it says so.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | throughput | 2,048 bits per cycle each way | 2,048 generated, 2,048 compared | bench `workload`, `prbs-seed-4-record` |
-| bench | every run passes | 12 runs of 16 tests: 16 of 16 items at the partition, 26 of 26 at the top | `prbs-seed-4-record`, `prbs-seed-4-top` |
-| gate level | every run passes on both netlists | partition 24 of 24, top 24 of 24 | `prbs-seed-4-record`, `prbs-seed-4-top` |
+| bench | every run passes | 12 runs of 16 tests: 16 of 16 items at the partition, 26 of 26 at the top | `prbs-seed-4-record`, `prbs-seed-4-top-record` |
+| gate level | every run passes on both netlists | partition 24 of 24, top 24 of 24 | `prbs-seed-4-record`, `prbs-seed-4-top-record` |
 | rate switch HI to LO to HI | no record lost, counts as the model | 320 of 320 records, every lane's counts match, on the RTL and on the netlists of both levels (1.0 layouts) | `runs/rate-switch.rst` |
-| coverage | sign-off's coverage check | partition 100% lines, 98.1% branches; top 100% and 99.0% (513 of 518) | `prbs-seed-4-record`, `prbs-seed-4-top` |
-| mutants | 85% of 30, 70% of 20 in control | partition 100% and 90% (control survivors 91 and 99); top 100% and 100% | `prbs-seed-4-record`, `prbs-seed-4-top`, `doc/design_review.rst` |
-| setup, every mode and corner | slack at least 0 | partition +11.5 ps (HI at SS), top +5.9 ps (HI at SS) | `prbs-seed-4-record`, `prbs-seed-4-top` |
-| hold, every mode and corner | slack at least 0 | partition +6.2 ps (FF), top +9.4 ps (HI and LO at FF) | `prbs-seed-4-record`, `prbs-seed-4-top` |
+| coverage | sign-off's coverage check | partition 100% lines, 98.1% branches; top 100% and 99.0% (513 of 518) | `prbs-seed-4-record`, `prbs-seed-4-top-record` |
+| mutants | 85% of 30, 70% of 20 in control | partition 100% and 90% (control survivors 91 and 99); top 100% and 100% | `prbs-seed-4-record`, `prbs-seed-4-top-record`, `doc/design_review.rst` |
+| setup, every mode and corner | slack at least 0 | partition +11.5 ps (HI at SS), top +5.9 ps (HI at SS) | `prbs-seed-4-record`, `prbs-seed-4-top-record` |
+| hold, every mode and corner | slack at least 0 | partition +6.2 ps (FF), top +9.4 ps (HI and LO at FF) | `prbs-seed-4-record`, `prbs-seed-4-top-record` |
 | PHY ports at the pins (review C5) | `phy_tx` 35%, `phy_ctl` 50%, `phy_rx` 40% of the period, against the pin clocks | met: `phy_tx` +22.7 ps setup (HI at SS), +20.3 ps hold at FF; `phy_rx` +28.8 ps setup (LO at SS) and +13.1 ps hold at FF | `make flat-timing`, `prbs-seed-4` |
 | flat timing across the levels | met at SS and FF in every mode | met in every group, mode and corner | `make flat-timing`, `prbs-seed-4` |
 | LCLK insertion | at most 650 ps | 588.7 ps from `tclk_hi`, 588.3 ps from `tclk_lo` (top); the partition's own 272.4 ps | `make check-clocks`, `prbs-seed-4` |
 | RCLK insertion | at most 380 ps | 263.0 ps from `rclk0` | `make check-clocks`, `prbs-seed-4` |
 | skew | 60 ps in a partition, 120 ps for LCLK | 50.8 ps (LCLK), 53.0 ps (RCLK) in the partition; 104.4 ps (HI) and 104.8 ps (LO) across the block | `make check-clocks`, `prbs-seed-4` |
 | SRAM clock against its registers | within 15 ps | at most 12.2 ps at SS, 9.6 ps at TT, 12.8 ps at FF | `make check-sram-clocks`, `prbs-seed-4` |
-| outline | partition at most 10,800 um2, top at most 184,500 um2 | partition 10,796 um2 (84.00 x 128.52 um); top 184,094 um2 (716.208 x 257.04 um) | sign-off `goals`, `prbs-seed-4-record`, `prbs-seed-4-top` |
+| outline | partition at most 10,800 um2, top at most 184,500 um2 | partition 10,796 um2 (84.00 x 128.52 um); top 184,094 um2 (716.208 x 257.04 um) | sign-off `goals`, `prbs-seed-4-record`, `prbs-seed-4-top-record` |
 | utilization | partition 72%, top 66% at the start | partition 72.48% at its floorplan, over the target (pending), top 65.97%; after routing partition 77.1%, top 67.2% | `make check-floorplan`, `prbs-seed-4` |
 | SLVT share | at most 28% | 14.0% partition, 7.0% top | `make check-cells`, `prbs-seed-4` |
-| static IR drop | 1% partition, 2% top | partition 0.54% VDD, 0.55% VSS; top not measured on these layouts (the run of `prbs-seed-4-top` counted no partition current; 1.53% and 1.60% on `repairs-5`) | `prbs-seed-4-record`, `prbs-seed-4-top` |
-| router DRC, sign-off drc and lvs | none | 0 router markers at both levels; drc and lvs pass at the partition, and at the top (`prbs-seed-4-top`) | `prbs-seed-4-record`, `prbs-seed-4-top` |
+| static IR drop | 1% partition, 2% top | partition 0.54% VDD, 0.55% VSS; top 1.55% VDD, 1.61% VSS (11.3 mV, in module 2), with each partition's current | `prbs-seed-4-record`, `prbs-seed-4-top-record` |
+| router DRC, sign-off drc and lvs | none | 0 router markers at both levels; drc and lvs pass at the partition, and at the top (`prbs-seed-4-top-record`) | `prbs-seed-4-record`, `prbs-seed-4-top-record` |
 | cells | about 36,000 per partition, 28,000 top | 47,089 synthesized per partition (3,328 of them receive delay cells), 52,025 after routing; 55,245 top cells after routing | `make check-cells`, `prbs-seed-4-record` |
-| power | no limit; SRAMs taken at 6 and 9 mW for IR drop | partition 46.0 mW at TT in HI on the workload; the block not measured on these layouts (691.4 mW on `repairs-5`) | `prbs-seed-4-record`, `prbs-seed-4-top` |
+| power | no limit; SRAMs taken at 6 and 9 mW for IR drop | partition 46.0 mW at TT in HI on the workload; the block 695.6 mW at TT in HI on the workload, each partition counted at its own 46.03 mW | `prbs-seed-4-record`, `prbs-seed-4-top-record` |
 | clock-switch select, gating setup and hold | met in HI and LO at SS and FF | met: setup +469.1 ps, hold +53.6 ps at FF; sign-off's `slack` has no gating item of its own | `make check-switch`, `prbs-seed-4` |
 | scan shift through every chain | every chain shifts | 40 chains (8 top of 1,305 and 1,306 flops, 32 through the partitions of 2,747 and 2,748) | `make scan-shift`, `prbs-seed-4` |
 | hand-off views | each level's models in HI, LO and SHIFT, checked against its netlist | partition models within 0.62 ps, top within 3.62 ps, 18 of 18 | `make handoff check-views`, `prbs-seed-4` |
-| flow timer against sign-off | within a few ps | each level's flow timing equals its sign-off run (partition +11.5 and +6.2 ps, top +5.9 and +9.4 ps); `make check-flow` passes at both levels | `make check-flow`, `prbs-seed-4-record`, `prbs-seed-4-top` |
+| flow timer against sign-off | within a few ps | each level's flow timing equals its sign-off run (partition +11.5 and +6.2 ps, top +5.9 and +9.4 ps); `make check-flow` passes at both levels | `make check-flow`, `prbs-seed-4-record`, `prbs-seed-4-top-record` |
 
 ## Use
 
