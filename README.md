@@ -34,10 +34,11 @@ One item is listed in `signoff/pending`: the partition starts at 72.48% of its c
 cells at 72% would need one more row pair than the die area goal allows; after routing they fill 77.1% (limit 78%).
 `make handoff` ran on these layouts, its 18 model checks pass and both bad-input cases fail as they must. Not run on
 them: `make signoff` as one command, a clean rebuild, `make clock-insertion`, and the release bars (`--release`). The
-integration notes keep their `repairs-5` figures and say so. Open besides: SRAM timing and power are estimates (typical-only views, no
-layout), two control mutants of the partition survive (91 in the record FIFO's ping handshake, and 99, which no test
-can catch, since the error count never passes the bit count), and the twelve bench runs take 52 to 58 s against
-sign-off's 40 s guideline.
+integration notes keep their `repairs-5` figures and say so. Open besides: SRAM timing and power are estimates
+(typical-only views, no layout), two control mutants of the partition survive (91 in the record FIFO's ping handshake,
+and 99, which no test can catch, since the error count never passes the bit count), and the twelve bench runs take
+longer than sign-off's 40 s guideline: 49 s in `prbs-seed-4-record`, 51 s in `prbs-seed-4-top-record`, and up to 73 s
+in the bench-only runs of `make test`.
 
 The table gives `prbs-seed-4` figures (sign-off runs `prbs-seed-4-record` and `prbs-seed-4-top-record`, both on the
 design and flow files of `ac63bcd`) where the row names such a run, and older figures only where
@@ -63,7 +64,7 @@ it says so.
 | utilization | partition 72%, top 66% at the start | partition 72.48% at its floorplan, over the target (pending), top 65.97%; after routing partition 77.1%, top 67.2% | `make check-floorplan`, `prbs-seed-4` |
 | SLVT share | at most 28% | 14.0% partition, 7.0% top | `make check-cells`, `prbs-seed-4` |
 | static IR drop | 1% partition, 2% top | partition 0.54% VDD, 0.55% VSS; top 1.55% VDD, 1.61% VSS (11.3 mV, in module 2), with each partition's current | `prbs-seed-4-record`, `prbs-seed-4-top-record` |
-| router DRC, sign-off drc and lvs | none | 0 router markers at both levels; drc and lvs pass at the partition, and at the top (`prbs-seed-4-top-record`) | `prbs-seed-4-record`, `prbs-seed-4-top-record` |
+| router DRC, sign-off drc and lvs | none | 0 router markers at both levels; drc and lvs pass at both levels | `prbs-seed-4-record`, `prbs-seed-4-top-record` |
 | cells | about 36,000 per partition, 28,000 top | 47,089 synthesized per partition (3,328 of them receive delay cells), 52,025 after routing; 55,245 top cells after routing | `make check-cells`, `prbs-seed-4-record` |
 | power | no limit; SRAMs taken at 6 and 9 mW for IR drop | partition 46.0 mW at TT in HI on the workload; the block 695.6 mW at TT in HI on the workload, each partition counted at its own 46.03 mW | `prbs-seed-4-record`, `prbs-seed-4-top-record` |
 | clock-switch select, gating setup and hold | met in HI and LO at SS and FF | met: setup +469.1 ps, hold +53.6 ps at FF; sign-off's `slack` has no gating item of its own | `make check-switch`, `prbs-seed-4` |
