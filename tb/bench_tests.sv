@@ -546,7 +546,7 @@
     // MARGIN SWEEP OVER TWO PASSES
     // Only for a top built with 8 checkers (+checkers=8). Each pass has its own damage at each
     // point, and the map must hold each lane's count from the sweep of its own pass, so the
-    // second sweep must not write over the first pass's lanes.
+    // second pass's sweeps must not write over the first pass's lanes, in either map SRAM.
     localparam logic [7:0] PASS_MODULES = 8'h21;
 
     int checkers;
@@ -579,9 +579,21 @@
         end
     endtask
 
+    // The sweeps of each pass run over phases 2 to 3 and over phases 18 to 19, Vrefs 5 to 7. Phase
+    // bit 4 selects the map SRAM, and phases 2 and 18 share an address, so both SRAMs hold words at
+    // the same addresses, with other counts.
+    function int pass_first_phase(input int half);
+      return 2 + 16 * half;
+    endfunction
+
     // Damage at the points of one sweep: a closed point and a one-bit point on each module, over
-    // lanes of both halves, placed by turn so that the two sweeps differ.
-    task damage_points(input int turn);
+    // lanes of both halves, placed by turn and shifted by half so that the four sweeps differ. At
+    // Vref 5, lanes 0 and 1 of each module read 255 at phase 2 and 0 at phase 18.
+    task damage_points(input int turn, input int half);
+      int base;
+      int shift;
+      base = pass_first_phase(half);
+      shift = turn + 2 * half;
       for (int n = 0; n < 8; n++)
         for (int p = 0; p < 512; p++) begin
           point_kind[n][p] = POINT_CLEAN;
@@ -589,23 +601,25 @@
         end
       for (int n = 0; n < 8; n++)
         if (PASS_MODULES[n]) begin
-          point_kind[n][point_index(2 + turn, 5 + n % 2)] = POINT_CLOSED;
-          point_lanes[n][point_index(2 + turn, 5 + n % 2)] = 16'h0F0F << turn;
-          point_kind[n][point_index(3 - turn, 7)] = POINT_ONE_BIT;
-          point_lanes[n][point_index(3 - turn, 7)] = 16'hFFFF;
-          point_kind[n][point_index(2, 7 - turn)] = POINT_ONE_BIT;
-          point_lanes[n][point_index(2, 7 - turn)] = 16'h3C3C << turn;
+          point_kind[n][point_index(base + turn, 5 + n % 2)] = POINT_CLOSED;
+          point_lanes[n][point_index(base + turn, 5 + n % 2)] = 16'h0F0F << shift;
+          point_kind[n][point_index(base + 1 - turn, 7)] = POINT_ONE_BIT;
+          point_lanes[n][point_index(base + 1 - turn, 7)] = 16'hFFFF;
+          point_kind[n][point_index(base, 7 - turn)] = POINT_ONE_BIT;
+          point_lanes[n][point_index(base, 7 - turn)] = 16'h3C3C << shift;
         end
     endtask
 
-    // Counts expected at each point of a sweep over phases 2 to 3 and Vrefs 5 to 7, from the damage
-    // now set. A lane that lost lock at a closed point cannot lock again while every word has an
-    // error, so a one-bit point right after a closed one reads 255 too.
-    task expected_map(input int n, output int low [16][2][3], output int high [16][2][3]);
+    // Counts expected at each point of a sweep over two phases from the first phase of half, Vrefs
+    // 5 to 7, from the damage now set. A lane that lost lock at a closed point cannot lock again
+    // while every word has an error, so a one-bit point right after a closed one reads 255 too.
+    task expected_map(input int n, input int half, output int low [16][2][3], output int high [16][2][3]);
       bit locked [16];
+      int base;
+      base = pass_first_phase(half);
       foreach (locked[lane])
         locked[lane] = 1;
-      for (int phase = 2; phase <= 3; phase++)
+      for (int phase = base; phase <= base + 1; phase++)
         for (int vref = 5; vref <= 7; vref++)
           for (int lane = 0; lane < 16; lane++) begin
             int          point;
@@ -618,17 +632,19 @@
               locked[lane] = 0;
             if (kind == POINT_CLEAN)
               locked[lane] = 1;
-            margin_expected(kind, SWEEP_DWELL, low[lane][phase - 2][vref - 5],
-                            high[lane][phase - 2][vref - 5]);
+            margin_expected(kind, SWEEP_DWELL, low[lane][phase - base][vref - 5],
+                            high[lane][phase - base][vref - 5]);
           end
     endtask
 
-    task pass_sweep(input logic [7:0] modules);
+    task pass_sweep(input logic [7:0] modules, input int half);
       logic [31:0] value;
+      logic [4:0]  base;
+      base = 5'(pass_first_phase(half));
       foreach (model_hold[i])
         model_hold[i] = 1;
       write(top_address(REG_SWEEP_MODULES), {24'h0, modules});
-      write(top_address(REG_SWEEP_RANGE), {4'h0, 4'd7, 4'h0, 4'd5, 3'h0, 5'd3, 3'h0, 5'd2});
+      write(top_address(REG_SWEEP_RANGE), {4'h0, 4'd7, 4'h0, 4'd5, 3'h0, base + 5'd1, 3'h0, base});
       write(top_address(REG_SWEEP_TIMING), {16'(SWEEP_SETTLE), 16'(SWEEP_DWELL)});
       write(top_address(REG_SWEEP_START), 32'h1);
       do begin
@@ -642,8 +658,8 @@
     endtask
 
     task test_margin_passes();
-      int low [8][2][16][2][3];
-      int high [8][2][16][2][3];
+      int low [8][2][2][16][2][3];
+      int high [8][2][2][16][2][3];
       if (!$value$plusargs("checkers=%d", checkers))
         checkers = 16;
       if (checkers != 8) begin
@@ -659,36 +675,44 @@
           restrict_to_pass(n);
       wait_lclk(30);
 
+      // Each pass sweeps phases 2 to 3, then phases 18 to 19. The second pass's sweep of each
+      // SRAM comes after the first pass has written both, so the word it reads back for the
+      // first pass's lanes differs between the two SRAMs.
       for (int pass = 0; pass < 2; pass++) begin
         if (pass == 1)
           select_pass(PASS_MODULES, 1);
-        wait_lclk(30);
-        damage_points(pass);
-        for (int n = 0; n < 8; n++)
-          if (PASS_MODULES[n])
-            expected_map(n, low[n][pass], high[n][pass]);
-        pass_sweep(PASS_MODULES);
+        for (int half = 0; half < 2; half++) begin
+          wait_lclk(30);
+          damage_points(pass, half);
+          for (int n = 0; n < 8; n++)
+            if (PASS_MODULES[n])
+              expected_map(n, half, low[n][half][pass], high[n][half][pass]);
+          pass_sweep(PASS_MODULES, half);
+        end
       end
 
-      // each lane's count comes from the sweep of its own pass
+      // each lane's count comes from the sweep of its own pass, in the SRAM of its own phase
       for (int n = 0; n < 8; n++) begin
         if (!PASS_MODULES[n])
           continue;
-        for (int phase = 2; phase <= 3; phase++) begin
-          request_entry entry;
-          entry = make_request(OP_MARGIN, {n[2:0], 9'(point_index(phase, 5)), 3'h0, 9'd2},
-                               $sformatf("margin %0d", n));
-          post(entry);
-          wait_answer(entry);
-          for (int vref = 5; vref <= 7; vref++)
-            for (int lane = 0; lane < 16; lane++) begin
-              int pass;
-              pass = lane / checkers;
-              expect_range(int'(entry.answer[1 + 4 * (vref - 5) + lane / 4][8 * (lane % 4) +: 8]),
-                           low[n][pass][lane][phase - 2][vref - 5], high[n][pass][lane][phase - 2][vref - 5],
-                           $sformatf("module %0d map phase %0d vref %0d lane %0d", n, phase, vref, lane));
-            end
-        end
+        for (int half = 0; half < 2; half++)
+          for (int step = 0; step < 2; step++) begin
+            request_entry entry;
+            int           phase;
+            phase = pass_first_phase(half) + step;
+            entry = make_request(OP_MARGIN, {n[2:0], 9'(point_index(phase, 5)), 3'h0, 9'd2},
+                                 $sformatf("margin %0d", n));
+            post(entry);
+            wait_answer(entry);
+            for (int vref = 5; vref <= 7; vref++)
+              for (int lane = 0; lane < 16; lane++) begin
+                int pass;
+                pass = lane / checkers;
+                expect_range(int'(entry.answer[1 + 4 * (vref - 5) + lane / 4][8 * (lane % 4) +: 8]),
+                             low[n][half][pass][lane][step][vref - 5], high[n][half][pass][lane][step][vref - 5],
+                             $sformatf("module %0d map phase %0d vref %0d lane %0d", n, phase, vref, lane));
+              end
+          end
       end
 
       // a lane outside the pass reads 0, and STATUS shows the pass's lanes locked
