@@ -30,6 +30,11 @@ partition with 27 passed (`prbs-seed-4-record`) and then the top with 29 passed,
 (`prbs-seed-4-top-record`, 2 h 15 min). An earlier whole run of the top (`prbs-seed-4-top`) had started before the
 partition's run passed and failed `levels`; its figures were not kept.
 
+Since then only the block bench built at 8 checkers has changed: `margin_passes` in `make unit-top` sweeps each pass
+over both map SRAMs, so that a sequencer reading the first pass's lanes back from the wrong SRAM fails (`eba91be`;
+`make test` passed on it). The RTL and the tests that sign-off's bench runs are unchanged, but the whole runs above read
+the bench file of `ac63bcd`.
+
 One item is listed in `signoff/pending`: the partition starts at 72.48% of its core against the 72% target, since its
 cells at 72% would need one more row pair than the die area goal allows; after routing they fill 77.1% (limit 78%).
 `make handoff` ran on these layouts, its 18 model checks pass and both bad-input cases fail as they must. Not run on
