@@ -587,8 +587,9 @@
     endfunction
 
     // Damage at the points of one sweep: a closed point and a one-bit point on each module, over
-    // lanes of both halves, placed by turn and shifted by half so that the four sweeps differ. At
-    // Vref 5, lanes 0 and 1 of each module read 255 at phase 2 and 0 at phase 18.
+    // lanes of both halves, placed by turn and shifted by half so that the four sweeps differ. In
+    // pass 0, lanes 0 and 1 read 255 at the closed point of phase 2 and 0 at the same Vref of
+    // phase 18, so the two SRAMs hold other counts for the first pass's lanes.
     task damage_points(input int turn, input int half);
       int base;
       int shift;
