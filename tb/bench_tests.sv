@@ -580,21 +580,21 @@
     endtask
 
     // The sweeps of each pass run over phases 2 to 3 and over phases 18 to 19, Vrefs 5 to 7. Phase
-    // bit 4 selects the map SRAM, and phases 2 and 18 share an address, so both SRAMs hold words at
-    // the same addresses, with other counts.
-    function int pass_first_phase(input int half);
-      return 2 + 16 * half;
+    // bit 4 selects the map SRAM (the bank), and phases 2 and 18 share an address, so both SRAMs
+    // hold words at the same addresses, with other counts.
+    function int bank_first_phase(input int bank);
+      return 2 + 16 * bank;
     endfunction
 
     // Damage at the points of one sweep: a closed point and a one-bit point on each module, over
-    // lanes of both halves, placed by turn and shifted by half so that the four sweeps differ. In
+    // lanes of both halves, placed by turn and shifted by bank so that the four sweeps differ. In
     // pass 0, lanes 0 and 1 read 255 at the closed point of phase 2 and 0 at the same Vref of
     // phase 18, so the two SRAMs hold other counts for the first pass's lanes.
-    task damage_points(input int turn, input int half);
+    task damage_points(input int turn, input int bank);
       int base;
       int shift;
-      base = pass_first_phase(half);
-      shift = turn + 2 * half;
+      base = bank_first_phase(bank);
+      shift = turn + 2 * bank;
       for (int n = 0; n < 8; n++)
         for (int p = 0; p < 512; p++) begin
           point_kind[n][p] = POINT_CLEAN;
@@ -611,13 +611,13 @@
         end
     endtask
 
-    // Counts expected at each point of a sweep over two phases from the first phase of half, Vrefs
+    // Counts expected at each point of a sweep over two phases from the first phase of bank, Vrefs
     // 5 to 7, from the damage now set. A lane that lost lock at a closed point cannot lock again
     // while every word has an error, so a one-bit point right after a closed one reads 255 too.
-    task expected_map(input int n, input int half, output int low [16][2][3], output int high [16][2][3]);
+    task expected_map(input int n, input int bank, output int low [16][2][3], output int high [16][2][3]);
       bit locked [16];
       int base;
-      base = pass_first_phase(half);
+      base = bank_first_phase(bank);
       foreach (locked[lane])
         locked[lane] = 1;
       for (int phase = base; phase <= base + 1; phase++)
@@ -638,10 +638,10 @@
           end
     endtask
 
-    task pass_sweep(input logic [7:0] modules, input int half);
+    task pass_sweep(input logic [7:0] modules, input int bank);
       logic [31:0] value;
       logic [4:0]  base;
-      base = 5'(pass_first_phase(half));
+      base = 5'(bank_first_phase(bank));
       foreach (model_hold[i])
         model_hold[i] = 1;
       write(top_address(REG_SWEEP_MODULES), {24'h0, modules});
@@ -682,13 +682,13 @@
       for (int pass = 0; pass < 2; pass++) begin
         if (pass == 1)
           select_pass(PASS_MODULES, 1);
-        for (int half = 0; half < 2; half++) begin
+        for (int bank = 0; bank < 2; bank++) begin
           wait_lclk(30);
-          damage_points(pass, half);
+          damage_points(pass, bank);
           for (int n = 0; n < 8; n++)
             if (PASS_MODULES[n])
-              expected_map(n, half, low[n][half][pass], high[n][half][pass]);
-          pass_sweep(PASS_MODULES, half);
+              expected_map(n, bank, low[n][bank][pass], high[n][bank][pass]);
+          pass_sweep(PASS_MODULES, bank);
         end
       end
 
@@ -696,11 +696,11 @@
       for (int n = 0; n < 8; n++) begin
         if (!PASS_MODULES[n])
           continue;
-        for (int half = 0; half < 2; half++)
+        for (int bank = 0; bank < 2; bank++)
           for (int step = 0; step < 2; step++) begin
             request_entry entry;
             int           phase;
-            phase = pass_first_phase(half) + step;
+            phase = bank_first_phase(bank) + step;
             entry = make_request(OP_MARGIN, {n[2:0], 9'(point_index(phase, 5)), 3'h0, 9'd2},
                                  $sformatf("margin %0d", n));
             post(entry);
@@ -710,7 +710,7 @@
                 int pass;
                 pass = lane / checkers;
                 expect_range(int'(entry.answer[1 + 4 * (vref - 5) + lane / 4][8 * (lane % 4) +: 8]),
-                             low[n][half][pass][lane][step][vref - 5], high[n][half][pass][lane][step][vref - 5],
+                             low[n][bank][pass][lane][step][vref - 5], high[n][bank][pass][lane][step][vref - 5],
                              $sformatf("module %0d map phase %0d vref %0d lane %0d", n, phase, vref, lane));
               end
           end
